@@ -1,0 +1,38 @@
+# Link partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[timing]
+max_delay_ns = 0.8
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func_full", "func_half"]
+period_ns = 0.941
+uncertainty_ns = [0.010, 0.0283]
+
+[[timing.clock]]
+name = ["rx_full*"]
+modes = ["func_full"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["rx_half*"]
+modes = ["func_half"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
