@@ -319,33 +319,33 @@ handshake. The core domain uses each field from the training that starts after
 the set arrives, except ``CTRL.EN``, ``CTRL.LINK_EN``, ``CTRL.RATE`` and
 ``RETRAIN``, which act at the next sync.
 
-====== ============= ====== ===== ============ =========================================
+====== ============= ====== ====== ============ =========================================
 offset register      access domain reset        fields
-====== ============= ====== ===== ============ =========================================
-0x000  ID            RO     hclk  0x444C_4131  identification
-0x004  CTRL          RW     hclk  0x0000_00F0  [0] EN, [7:4] LINK_EN, [8] RATE
-                                               (0 full, 1 half), [9] AUTO_RETRAIN
-0x008  FRAME         RW     hclk  0x0000_3004  [7:0] K (1 to 255), [15:8] ARRIVAL_BOUND
-0x00C  LATENCY       RW     hclk  0x0003_0064  [8:0] TARGET, [19:16] MARGIN
-0x010  WINDOW        RW     hclk  0x0000_0C01  [4:0] WIN_LO, [12:8] WIN_HI
-0x014  OPEN          RW     hclk  0x0000_0018  [7:0] SYNCS, syncs from start to open
-0x018  RETRAIN       WO     hclk  0            [3:0] write 1 to retrain link n; reads 0
-0x01C  CFG_STATUS    RO     hclk  0            [0] PENDING (a transfer waits or is in
-                                               flight), [1] CORE_READY
-0x020  IRQ_STATUS    W1C    hclk  0            [3:0] LINK_ERR, [7:4] LINK_UP, [8] SYNC_ERR
-0x024  IRQ_ENABLE    RW     hclk  0            same bits as IRQ_STATUS
-0x028  SYNC          RO     core  0            [15:0] COUNT (syncs since core reset),
-                                               [16] OFF_PERIOD (sticky until core reset)
-0x02C  SKEW          RO     core  0            [8:0] SPREAD, the largest minus the
-                                               smallest ``MESH_ARRIVAL`` of running links
-0x040  LINK_STATUS   RO     core  0            [3:0] STATE, [4] LOCK, [5] OPEN,
-       + 0x10*n                                [15:8] FLAGS
-0x044  LINK_TRAIN    RO     core  0            [7:0] ARRIVAL, [15:8] RELEASE, [22:16] PAD
+====== ============= ====== ====== ============ =========================================
+0x000  ID            RO     hclk   0x444C_4131  identification
+0x004  CTRL          RW     hclk   0x0000_00F0  [0] EN, [7:4] LINK_EN, [8] RATE
+                                                (0 full, 1 half), [9] AUTO_RETRAIN
+0x008  FRAME         RW     hclk   0x0000_3004  [7:0] K (1 to 255), [15:8] ARRIVAL_BOUND
+0x00C  LATENCY       RW     hclk   0x0003_0064  [8:0] TARGET, [19:16] MARGIN
+0x010  WINDOW        RW     hclk   0x0000_0C01  [4:0] WIN_LO, [12:8] WIN_HI
+0x014  OPEN          RW     hclk   0x0000_0018  [7:0] SYNCS, syncs from start to open
+0x018  RETRAIN       WO     hclk   0            [3:0] write 1 to retrain link n; reads 0
+0x01C  CFG_STATUS    RO     hclk   0            [0] PENDING (a transfer waits or is in
+                                                flight), [1] CORE_READY
+0x020  IRQ_STATUS    W1C    hclk   0            [3:0] LINK_ERR, [7:4] LINK_UP, [8] SYNC_ERR
+0x024  IRQ_ENABLE    RW     hclk   0            same bits as IRQ_STATUS
+0x028  SYNC          RO     core   0            [15:0] COUNT (syncs since core reset),
+                                                [16] OFF_PERIOD (sticky until core reset)
+0x02C  SKEW          RO     core   0            [8:0] SPREAD, the largest minus the
+                                                smallest ``MESH_ARRIVAL`` of running links
+0x040  LINK_STATUS   RO     core   0            [3:0] STATE, [4] LOCK, [5] OPEN,
+       + 0x10*n                                 [15:8] FLAGS
+0x044  LINK_TRAIN    RO     core   0            [7:0] ARRIVAL, [15:8] RELEASE, [22:16] PAD
        + 0x10*n
-0x048  LINK_TRACK    RO     core  0            [4:0] OCCUPANCY, [24:16] MESH_ARRIVAL,
-       + 0x10*n                                cycles from ``S`` to the start word at
-                                               the mesh port at the last sync
-====== ============= ====== ===== ============ =========================================
+0x048  LINK_TRACK    RO     core   0            [4:0] OCCUPANCY, [24:16] MESH_ARRIVAL,
+       + 0x10*n                                 cycles from ``S`` to the start word at
+                                                the mesh port at the last sync
+====== ============= ====== ====== ============ =========================================
 
 Registers marked "core" show a snapshot that the core domain refreshes at
 least every 64 ``hclk`` cycles. ``irq`` is high while ``IRQ_STATUS`` and
