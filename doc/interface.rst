@@ -56,8 +56,12 @@ Lane deskew
 
 When all four lanes are locked, their words are read in lockstep so that the
 four markers of one frame form one start word. Deskew tolerates a lane skew of
-up to ``DESKEW_DEPTH - 1`` word times (7 with ``DESKEW_DEPTH`` = 8). With a
-larger skew, deskew never locks and the link cannot train. Deskew lock is lost
+up to ``DESKEW_DEPTH - 1`` word times (11 with the implemented ``DESKEW_DEPTH``
+of 12). With a
+larger skew, deskew never locks and the link cannot train, provided that the
+skew is also less than a frame minus ``DESKEW_DEPTH - 1`` words. A skew close
+to a whole frame locks one frame off, so ``K`` must be at least 2 (at least 3
+at half rate with ``DESKEW_DEPTH`` = 12). Deskew lock is lost
 when the four markers of a frame are not read in the same word time. Link lock
 (``LINK_STATUS.LOCK``) is all four lanes locked and deskew locked.
 
@@ -68,9 +72,9 @@ Latency
 the start word of the frame sent at ``S`` is at the mesh port
 (``mesh_start_<n>`` high). It is programmed, never derived from a measurement.
 
-Training measures each link's ``ARRIVAL``: the number of core cycles from edge
-``S`` to the first cycle in which the link's read side could read the start
-word. It then sets
+Training measures each link's ``ARRIVAL``: the smallest release offset at
+which the link's read side could read the start word of the measured frame.
+It then sets
 
 * ``RELEASE = ARRIVAL + MARGIN``, the read side's release offset,
 * ``PAD = TARGET - RELEASE - 8``, the delay-line pad.
@@ -84,6 +88,11 @@ leaves its elastic buffer and is at the mesh port 5 register stages later
 ``FRAME.ARRIVAL_BOUND`` sets ``ALIAS`` and the link fails training, because an
 arrival close to a whole frame may alias into the next sync period. Choose
 ``K`` so that ``17*K`` exceeds the largest arrival by at least 16 cycles.
+
+``MARGIN`` must be at least 1. With ``MARGIN`` = 0 the read side starts at the
+first cycle in which the start word can be read, and 16 reads in 17 cycles then
+overtake the writer. A margin of 2 or more also covers the uncertainty of the
+write count's synchronizer.
 
 Read pattern
 ^^^^^^^^^^^^
@@ -160,7 +169,12 @@ depend on how long lock took.
 
 A failed link stays down (``STATE`` = FAIL) until a retrain request, an
 auto-retrain, or ``CTRL.EN`` falling and rising again. Clearing ``CTRL.EN`` or
-``CTRL.LINK_EN[n]`` stops the link at once and returns it to IDLE.
+``CTRL.LINK_EN[n]`` stops the link's read side at once and returns it to IDLE.
+When a link stops for any reason but a core reset, the words that it read
+before the stop are still in the delay line and reach the mesh port valid, at
+their normal cycles. A changed ``PAD`` takes effect once the delay line holds
+no valid word, so no word is delivered twice. ``OPEN.SYNCS`` = 0 makes every
+training fail with ``LATE``.
 
 A rate switch under traffic runs the whole training at the new rate and ends
 at the same ``TARGET``. The PHY may stop the old clock at any time after the
@@ -308,8 +322,10 @@ The AHB-Lite slave accepts 32-bit accesses (``hsize`` = 3'b010) to word-aligned
 addresses. It answers with a zero-wait-state OKAY, or with the two-cycle ERROR
 response for an unmapped address, a size other than a word, an unaligned
 address, and for an access to a register marked "core" while the core domain is
-in reset. The core domain counts as in reset from ``core_rst_n`` falling until
-``CFG_STATUS.CORE_READY`` reads 1. Writes to read-only registers are ignored
+in reset. The core domain counts as in reset from two ``hclk`` edges after
+``core_rst_n`` falls until ``CFG_STATUS.CORE_READY`` reads 1. After ``hresetn``
+alone, ``CORE_READY`` reads 0 until the first status snapshot arrives, about 10
+``hclk`` cycles later, and the core registers answer ERROR until then. Writes to read-only registers are ignored
 and answered OKAY. IDLE and BUSY transfers get a zero-wait-state OKAY.
 
 Register writes do not reach the core domain one by one. Every write to a
@@ -325,7 +341,7 @@ offset register      access domain reset        fields
 0x000  ID            RO     hclk   0x444C_4131  identification
 0x004  CTRL          RW     hclk   0x0000_00F0  [0] EN, [7:4] LINK_EN, [8] RATE
                                                 (0 full, 1 half), [9] AUTO_RETRAIN
-0x008  FRAME         RW     hclk   0x0000_3004  [7:0] K (1 to 255), [15:8] ARRIVAL_BOUND
+0x008  FRAME         RW     hclk   0x0000_3004  [7:0] K (1 to 255; 0 is not allowed), [15:8] ARRIVAL_BOUND
 0x00C  LATENCY       RW     hclk   0x0003_0064  [8:0] TARGET, [19:16] MARGIN
 0x010  WINDOW        RW     hclk   0x0000_0C01  [4:0] WIN_LO, [12:8] WIN_HI
 0x014  OPEN          RW     hclk   0x0000_0018  [7:0] SYNCS, syncs from start to open

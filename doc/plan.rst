@@ -83,8 +83,8 @@ The sync period is ``17*K`` core cycles, and a frame is ``16*K`` words at full
 rate and ``8*K`` words at half rate. ``K`` must be large enough that a whole
 frame exceeds the largest release offset by 16 cycles, or an arrival aliases
 into the next period (``ALIAS``). The lane path to the elastic buffer takes
-about 20 to 25 core cycles with ``DESKEW_DEPTH`` = 8, so ``K`` = 4 (68 cycles)
-is the smallest value that the testbench uses.
+about 20 to 30 core cycles, so ``K`` = 4 (68 cycles) is the smallest value
+that the testbench uses.
 
 Sizing
 ------
@@ -94,8 +94,11 @@ Sizing
 their read multiplexers in each partition. The depth sets the tolerated lane
 skew at ``DESKEW_DEPTH - 1`` word times, 7 ns at full rate with the planned 8.
 The depth is set at the first synthesis, within 4 to 12, to bring the
-partition nearest 23,000 cells; the value and the count are recorded in
-``runs/``.
+partition nearest 23,000 cells. The first synthesis gave 9,726 cells at a
+depth of 4 and 11,465 at 12, so the partition is built with a depth of 12
+and tolerates 11 word times of lane skew. It is about half the estimate,
+because the lane logic is smaller than planned, and the outline is sized
+from the measured cells. The counts are recorded in ``runs/``.
 
 The elastic buffer holds 16 words. In normal operation it holds about
 ``MARGIN`` plus the three cycles of the Gray count's crossing, so the window
