@@ -92,7 +92,7 @@ Sizing
 ``DESKEW_DEPTH`` moves the partition's size most. Each lane's FIFO holds
 ``DESKEW_DEPTH`` words of 32 bits, so one more word of depth costs 128 flops and
 their read multiplexers in each partition. The depth sets the tolerated lane
-skew at ``DESKEW_DEPTH - 1`` word times, 7 ns at full rate with the planned 8.
+skew at ``DESKEW_DEPTH - 1`` word times.
 The depth is set at the first synthesis, within 4 to 12, to bring the
 partition nearest 23,000 cells. The first synthesis gave 9,726 cells at a
 depth of 4 and 11,465 at 12, so the partition is built with a depth of 12
