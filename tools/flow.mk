@@ -1,0 +1,57 @@
+# Tool command lines
+
+SYNTH_EXE ?= gatesyn
+LAYOUT_EXE ?= laypnr
+EQUIV_EXE ?= eqcheck
+
+# Threads for one run; give THREADS=4 when two runs go side by side
+THREADS ?= 8
+
+# Synthesis of level $(1)
+synth_command = DESIGN=$(1) RESULTS_DIR=build/$(1) \
+  MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" RTL_FILES="$(RTL_$(1))" \
+  SDC_FILE=$(SDC_$(1)) SYNTH_PARAMETERS="$(PARAMETERS_$(1))" \
+  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_THREADS=$(THREADS) \
+  SDC_READ_DIRS="constraints /opt/signoff" \
+  flow/scripts/run_stage.sh 1_synth build/$(1)/logs \
+  $(SYNTH_EXE) tools/synth.tcl && \
+  if grep -q 'SDC-002' build/$(1)/logs/1_synth.log; then \
+    grep 'SDC-002' build/$(1)/logs/1_synth.log; \
+    echo "synthesis: constraint lines failed"; exit 1; fi
+
+# Layout script $(2) of level $(1), logged as stage $(3)
+layout_command = LEVEL=$(1) RESULTS_DIR=build/$(1) \
+  MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  SDC_FILE=$(SDC_$(1)) \
+  flow/scripts/run_stage.sh $(3) build/$(1)/logs \
+  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/scripts/$(2).tcl
+
+# Equivalence of the placed link netlist with the RTL
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real folder with its inputs one level below.
+equiv-dla_link: build/dla_link/eqcheck/passed
+
+build/dla_link/eqcheck/passed: build/dla_link/stamps/eqcheck
+	@rm -rf build/dla_link/eqcheck/in build/dla_link/eqcheck/passed
+	@mkdir -p build/dla_link/eqcheck/in
+	@job_dir=$$(realpath build/dla_link/eqcheck) && \
+	  cd $$job_dir && \
+	  $(CURDIR)/flow/scripts/run_stage.sh eqcheck_ref logs \
+	    $(SYNTH_EXE) ref --top dla_link --threads $(THREADS) \
+	    $(foreach lib,$(LIB_FILES) $(MACRO_LIBS_dla_link),--lib $(lib)) \
+	    $(foreach parameter,$(PARAMETERS_dla_link),-G $(parameter)) \
+	    --remove-port scan_out --findings in/findings.txt \
+	    -o in/reference.v $(addprefix $(CURDIR)/,$(RTL_dla_link)) && \
+	  cd $(CURDIR) && \
+	  MACRO_LIB_FILES="$(MACRO_LIBS_dla_link)" EQUIV_THREADS=$(THREADS) \
+	    tclsh tools/eqcheck_job.tcl dla_link build/dla_link $$job_dir && \
+	  cd $$job_dir && \
+	  $(CURDIR)/flow/scripts/run_stage.sh eqcheck logs \
+	    $(EQUIV_EXE) --config job.yaml
+	@touch $@
+
+build/dla_link/stamps/eqcheck: build/dla_link/6_dpl.odb FORCE
+	@STAMP_SETTINGS="$(PARAMETERS_dla_link)" flow/scripts/stamp.sh $@ \
+	  build/dla_link/6_dpl.v $(RTL_dla_link) tools/eqcheck_job.tcl tools/flow.mk
+
+.PHONY: equiv-dla_link
