@@ -1,0 +1,78 @@
+# Top level layout settings
+
+# Outline
+# The four partitions sit in link order 2 um below the north edge, with
+# 10 um channels and 5 um at each end. The strip below them holds the
+# SRAMs and the top's own logic, and sets the die's height.
+set partition_master dla_link
+set partition_count 4
+set partition_channel 10.0
+set end_space 5.0
+set north_gap 2.0
+set strip_height 40.0
+set core_margin 1.08
+
+# SRAM pairs
+# Each link's two SRAMs face one channel under the middle of the
+# partition, the low half mirrored so that its pins face east.
+set sram_low {u_delay_line%d.u_sram_low.u_macro}
+set sram_high {u_delay_line%d.u_sram_high.u_macro}
+set sram_channel 16.0
+set macro_halo 1.08
+
+# Pins
+# Each link's PHY pins line up with its partition's lane pins on M5, 2 um
+# above them, and its mesh pins lie on M7 over the same span, half a pin
+# pitch aside. The west edge faces the strip.
+set phy_pin_layer M5
+set phy_pins {rx_full_clk_%d rx_half_clk_%d phy_data_%d[0:127]}
+set partition_phy_pins {rx_full_clk rx_half_clk lane_data[0:127]}
+set mesh_pin_layer M7
+set mesh_pins {mesh_data_%d[0:127] mesh_valid_%d mesh_start_%d}
+set west_pin_layer M4
+set west_pin_pitch 0.24
+set west_pins {
+  hclk hresetn hsel haddr[0:11] htrans[0:1] hwrite hsize[0:2] hwdata[0:31] hready
+  hrdata[0:31] hreadyout hresp irq
+  sync_in core_rst_n rx_rst_n
+  scan_clk scan_mode scan_en scan_in[0:24] scan_out[0:24]
+}
+set south_pin_layer M5
+set south_pins {core_clk}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M7 straps take the strip's rails and land on the partitions' M6 supply
+# pins. The M8/M9 mesh above carries the supply from bump points at
+# 40 um per rail, which lie on its M9 straps (20 um apart per rail).
+set rail_pitch 0.54
+set sram_strap_pitch 2.7
+set landing_pitch 5.4
+set mesh_pitch 20.0
+set mesh_width 1.6
+set supply_pin_layer M9
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.60
+set clock_wire_layer M5
+
+# Scan chains
+# Chains 20 to 23 run on the core tree and chain 24 on the hclk tree. The
+# partitions' own chains pass through them to the top's scan pins.
+set scan_trees {
+  u_core_clock_mux.u_scan_mux {20 21 22 23}
+  u_hclk_mux.u_scan_mux {24}
+}
+set sync_first_stage_pattern {*.meta$*}
+set max_chain_length 1000
+set scan_enable_fanout 24
+set scan_band_height 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R

@@ -1,0 +1,27 @@
+# Detailed placement and placed timing
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+open_checkpoint 5_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Time at the slow corner with 5% on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+estimate_parasitics -placement
+report_slack_by_clock $reports/6_dpl_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/6_dpl_setup_paths.rpt
+report_design_area > $reports/6_dpl_area.rpt
+
+# Save the placed design, its DEF and its netlist
+save_checkpoint 6_dpl
+write_def $results/6_dpl.def
+write_verilog -remove_cells $tap_cell $results/6_dpl.v
