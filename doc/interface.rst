@@ -251,8 +251,8 @@ rx_rst_n           in    1      async     every link's write side reset
 scan_clk           in    1                shift clock, 100 MHz
 scan_mode          in    1      static    selects scan_clk on every tree
 scan_en            in    1      scan_clk  shift enable
-scan_in            in    25     scan_clk  chain inputs
-scan_out           out   25     scan_clk  chain outputs
+scan_in            in    30     scan_clk  chain inputs
+scan_out           out   30     scan_clk  chain outputs
 ================== ===== ====== ========= =============================================
 
 ``sync_in`` must be high for exactly one cycle. A sync that does not come
@@ -260,9 +260,9 @@ scan_out           out   25     scan_clk  chain outputs
 ``IRQ_STATUS.SYNC_ERR``. Links that see their start word move then raise
 ``START_MISS``.
 
-Scan chains 5n to 5n+4 belong to link n (5n to 5n+3 on its rx tree, 5n+4 on
-its core tree). Chains 20 to 23 are the top's ``core_clk`` chains and chain 24
-its ``hclk`` chain. In ``scan_mode`` every tree carries ``scan_clk`` and every
+Scan chains 6n to 6n+5 belong to link n (6n to 6n+4 on its rx tree, 6n+5 on
+its core tree). Chains 24 to 28 are the top's ``core_clk`` chains and chain 29
+its ``hclk`` chain. No chain is longer than about 1,000 flops. In ``scan_mode`` every tree carries ``scan_clk`` and every
 reset synchronizer output is held inactive.
 
 Ports of dla_link
@@ -303,8 +303,8 @@ sts_flags            out   5      core      OVERFLOW, UNDERFLOW, WINDOW, START_M
 scan_clk             in    1                shift clock
 scan_mode            in    1      static    scan mode
 scan_en              in    1      scan_clk  shift enable
-scan_in              in    5      scan_clk  chains 0 to 3 on the rx tree, 4 on the core tree
-scan_out             out   5      scan_clk  chain outputs
+scan_in              in    6      scan_clk  chains 0 to 4 on the rx tree, 5 on the core tree
+scan_out             out   6      scan_clk  chain outputs
 ==================== ===== ====== ========= =========================================
 
 ``ctl_sync`` is driven by the top's register that is loaded at edge ``S + 2``,

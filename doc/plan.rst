@@ -222,12 +222,15 @@ The mesh drops to each partition's M6 supply pins through M7 landing pads.
 Scan
 ----
 
-Every flop is a scan flop except the reset synchronizers' first stages and
-the clock mux's enable flops. A chain never crosses from one clock tree to
+Every flop is a scan flop except the reset synchronizers' first stages, the
+clock mux's enable flops and the AHB slave's ready flop. A chain never crosses from one clock tree to
 another, so no chain meets hold across the rx and core trees at the fast
-corner. Each partition has four chains on its rx tree and one on its core
-tree, and the top has four chains on ``core_clk`` and one on ``hclk``, each at
-most about 1,000 flops long. The falling-edge lane capture flops head their
+corner. Each partition has five chains on its rx tree and one on its core
+tree, and the top has five chains on ``core_clk`` and one on ``hclk``, each at
+most about 1,000 flops long. The partition's rx side holds about 5,000 flops
+and the top's core side about 4,500, which sets the chain counts. The AHB
+slave's ready flop is also non-scan: ``hresetn`` sets it asynchronously, so
+that ``hreadyout`` is high during the reset as AHB-Lite requires. The falling-edge lane capture flops head their
 chains, ahead of every rising-edge flop, and no chain ends on a
 synchronizer's first stage. ``scan_en`` gets a buffer tree. The scan ports are
 in the RTL, and the chains are stitched by location after the first global

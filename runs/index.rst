@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Times are in ps, at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, and come from the flow's own reports unless the row names the sign-off
+command. Hold, overflow and DRC are empty until the stage that gives them is
+reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 10 8 8 8 10
+
+   * - run
+     - commit
+     - stage reached
+     - level
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um²)
+   * - `2026-12-20 first synthesis <2026-12-20-first-synthesis.rst>`_
+     - 31178c1
+     - synthesis
+     - dla_link
+     -
+     -
+     -
+     -
+     -
+     - 2,292 (10,559 cells)
+   * - `2026-12-20 first placement <2026-12-20-first-placement.rst>`_
+     - 5a6f8ea
+     - detailed placement
+     - dla_link
+     - +24.8 (rx_full)
+     - 0
+     -
+     -
+     -
+     - 2,597
+   * - `2026-12-20 first placement <2026-12-20-first-placement.rst>`_
+     - 5a6f8ea
+     - detailed placement
+     - dla_top
+     - -504.3 (core_clk)
+     - -19,381
+     -
+     -
+     -
+     - 2,762 and 21,384 of macros
