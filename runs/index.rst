@@ -30,7 +30,7 @@ reached.
      -
      -
      -
-     - 2,292 (10,559 cells)
+     - 10,559 cells
    * - `2026-12-20 first placement <2026-12-20-first-placement.rst>`_
      - 5a6f8ea
      - detailed placement
