@@ -287,8 +287,8 @@ ctl_arm              in    1      core      arm the elastic buffer
 ctl_release_en       in    1      core      allow the read side to release
 ctl_release_offset   in    8      core      ``RELEASE``
 ctl_frame_k          in    8      core      ``K``, changed only with the write side held
-ctl_win_lo           in    5      core      ``WIN_LO``
-ctl_win_hi           in    5      core      ``WIN_HI``
+ctl_win_lo           in    5      core      ``WIN_LO``, held while ``ctl_release_en`` is 1
+ctl_win_hi           in    5      core      ``WIN_HI``, held while ``ctl_release_en`` is 1
 eb_data              out   128    core      word read from the elastic buffer
 eb_valid             out   1      core      a word was read
 eb_start             out   1      core      the word is a start word

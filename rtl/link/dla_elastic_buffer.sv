@@ -11,11 +11,14 @@ module dla_elastic_buffer (
   input  logic         arm,
   input  logic         rd_clear,
   input  logic         rd_en,
+  input  logic [4:0]   win_lo,
+  input  logic [4:0]   win_hi,
   output logic         arm_echo,
   output logic         overflow,
   output logic [4:0]   wr_count_seen,
   output logic         rd_available,
   output logic [4:0]   occupancy,
+  output logic         outside_window,
   output logic         head_start,
   output logic [127:0] eb_data,
   output logic         eb_valid,
@@ -43,7 +46,12 @@ module dla_elastic_buffer (
   logic [4:0]   rd_count_next;
   logic [4:0]   rd_count_hold;
   logic [4:0]   rd_count_step;
+  logic [4:0]   occupancy_hold;
+  logic [4:0]   occupancy_step;
+  logic         outside_hold;
+  logic         outside_step;
   logic [4:0]   rd_gray;
+  logic [3:0]   rd_index;
   logic [128:0] head;
 
   // Carry arm to the write side and echo it back
@@ -158,6 +166,14 @@ module dla_elastic_buffer (
   assign rd_count_hold = rd_clear ? 5'd0 : rd_count;
   assign rd_count_step = rd_count + 5'd1;
   assign rd_count_next = rd_en ? rd_count_step : rd_count_hold;
+  assign occupancy_hold = wr_count_seen - rd_count_hold;
+  assign occupancy_step = wr_count_seen - rd_count_step;
+
+  // Compare the next occupancy with the window a cycle ahead, so that the
+  // release check reads a register. The window changes only while the
+  // write side is held, when no check is made.
+  assign outside_hold = (occupancy_hold < win_lo) | (occupancy_hold > win_hi);
+  assign outside_step = (occupancy_step < win_lo) | (occupancy_step > win_hi);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -165,18 +181,30 @@ module dla_elastic_buffer (
       rd_gray <= '0;
       rd_available <= 1'b0;
       occupancy <= '0;
+      outside_window <= 1'b0;
       head_start <= 1'b0;
     end else begin
       rd_count <= rd_count_next;
       rd_gray <= rd_en ? (rd_count_step ^ (rd_count_step >> 1)) : (rd_count_hold ^ (rd_count_hold >> 1));
       rd_available <= rd_en ? (wr_count_seen != rd_count_step) : (~rd_clear & (wr_count_seen != rd_count_hold));
-      occupancy <= rd_en ? (wr_count_seen - rd_count_step) : (wr_count_seen - rd_count_hold);
+      occupancy <= rd_en ? occupancy_step : occupancy_hold;
+      outside_window <= rd_en ? outside_step : outside_hold;
       head_start <= rd_en ? store[rd_count_step[3:0]][128] : store[rd_count_hold[3:0]][128];
     end
   end
 
   // Examine the head entry
-  assign head = store[rd_count[3:0]];
+  // The read mux takes its select from a copy of the count, so that the
+  // count's arithmetic does not carry the mux's fanout.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rd_index <= '0;
+    end else begin
+      rd_index <= rd_count_next[3:0];
+    end
+  end
+
+  assign head = store[rd_index];
 
   // Load the read register
   // No reset is needed: rd_en is low throughout reset, which clears it.

@@ -106,8 +106,21 @@ module dla_lane_deskew #(
       end
     end
 
-    assign read_word[32*lane +: 32] = store[read_index[lane]][32*lane +: 32];
-    assign read_marker[lane] = store[read_index[lane]][128 + lane];
+    // Select the entry by compare, so that an index past the last entry,
+    // which only a read index from before the first lock can hold, reads 0
+    logic [32:0] read_entry;
+
+    always_comb begin
+      read_entry = '0;
+      for (int entry = 0; entry < DESKEW_DEPTH; entry++) begin
+        if (read_index[lane] == INDEX_BITS'(entry)) begin
+          read_entry = {store[entry][128 + lane], store[entry][32*lane +: 32]};
+        end
+      end
+    end
+
+    assign read_word[32*lane +: 32] = read_entry[31:0];
+    assign read_marker[lane] = read_entry[32];
   end
 
   // Register the link word

@@ -30,8 +30,8 @@ module dla_link #(
   input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [4:0]   scan_in,
-  output logic [4:0]   scan_out
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out
 );
 
   logic         core_reset_n;
@@ -64,6 +64,7 @@ module dla_link #(
   logic [4:0]   wr_count_seen;
   logic         rd_available;
   logic [4:0]   occupancy;
+  logic         outside_window;
   logic         head_start;
 
   // Synchronize the core reset
@@ -178,25 +179,28 @@ module dla_link #(
 
   // Cross into the core clock
   dla_elastic_buffer u_elastic_buffer (
-    .rx_clk        (rx_clk),
-    .rx_rst_n      (rx_reset_n),
-    .scan_en       (scan_en),
-    .wr_data       (link_word),
-    .wr_start      (link_start),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .arm           (armed),
-    .rd_clear      (rd_clear),
-    .rd_en         (rd_en),
-    .arm_echo      (arm_echo),
-    .overflow      (overflow),
-    .wr_count_seen (wr_count_seen),
-    .rd_available  (rd_available),
-    .occupancy     (occupancy),
-    .head_start    (head_start),
-    .eb_data       (eb_data),
-    .eb_valid      (eb_valid),
-    .eb_start      (eb_start)
+    .rx_clk         (rx_clk),
+    .rx_rst_n       (rx_reset_n),
+    .scan_en        (scan_en),
+    .wr_data        (link_word),
+    .wr_start       (link_start),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .arm            (armed),
+    .rd_clear       (rd_clear),
+    .rd_en          (rd_en),
+    .win_lo         (win_lo_q),
+    .win_hi         (win_hi_q),
+    .arm_echo       (arm_echo),
+    .overflow       (overflow),
+    .wr_count_seen  (wr_count_seen),
+    .rd_available   (rd_available),
+    .occupancy      (occupancy),
+    .outside_window (outside_window),
+    .head_start     (head_start),
+    .eb_data        (eb_data),
+    .eb_valid       (eb_valid),
+    .eb_start       (eb_start)
   );
 
   // Control the read side
@@ -210,14 +214,13 @@ module dla_link #(
     .arm_request       (arm_q),
     .release_en        (release_en_q),
     .release_offset    (release_offset_q),
-    .win_lo            (win_lo_q),
-    .win_hi            (win_hi_q),
     .link_lock         (link_lock),
     .arm_echo          (arm_echo),
     .overflow          (overflow),
     .wr_count_seen     (wr_count_seen),
     .rd_available      (rd_available),
     .occupancy         (occupancy),
+    .outside_window    (outside_window),
     .head_start        (head_start),
     .armed             (armed),
     .rd_clear          (rd_clear),

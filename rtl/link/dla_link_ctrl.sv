@@ -10,14 +10,13 @@ module dla_link_ctrl (
   input  logic       arm_request,
   input  logic       release_en,
   input  logic [7:0] release_offset,
-  input  logic [4:0] win_lo,
-  input  logic [4:0] win_hi,
   input  logic       link_lock,
   input  logic       arm_echo,
   input  logic       overflow,
   input  logic [4:0] wr_count_seen,
   input  logic       rd_available,
   input  logic [4:0] occupancy,
+  input  logic       outside_window,
   input  logic       head_start,
   output logic       armed,
   output logic       rd_clear,
@@ -156,7 +155,7 @@ module dla_link_ctrl (
 
   assign overflow_now = active & overflow;
   assign underflow_now = running & slot_read & ~rd_available;
-  assign window_now = check_now & ((occupancy < win_lo) | (occupancy > win_hi));
+  assign window_now = check_now & outside_window;
   assign start_miss_now = check_now & ((slot_now != 5'd0) | (rd_available & ~head_start));
   assign lock_loss_now = (armed | running) & lock_bad;
   assign stop_now = (active & lock_bad) | overflow_now | underflow_now | window_now | start_miss_now;

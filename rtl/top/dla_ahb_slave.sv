@@ -20,9 +20,9 @@ module dla_ahb_slave (
   output logic        check_write,
   input  logic        check_error,
   output logic        reg_write_en,
-  output logic        reg_read_en,
   output logic [11:2] reg_addr,
   output logic [31:0] reg_wdata,
+  output logic [11:2] reg_read_addr,
   input  logic [31:0] reg_rdata
 );
 
@@ -30,49 +30,72 @@ module dla_ahb_slave (
   logic [11:0] data_addr_q;
   logic        data_write_q;
   logic [2:0]  data_size_q;
+  logic        data_valid_next;
+  logic [11:0] data_addr_next;
+  logic        data_write_next;
+  logic [2:0]  data_size_next;
   logic        boot_q;
+  logic        boot_next;
   logic        ready_q;
   logic        ready_next;
   logic        ready_d_n;
   logic        hresp_q;
+  logic        hresp_next;
+  logic        read_next;
+  logic [31:0] hrdata_q;
   logic        error_first;
   logic        live_accept;
   logic        live_error;
   logic        held_error;
+  logic        size_error_live;
+  logic        size_error_held;
+  logic        format_error_next;
   logic        respond_ok;
 
   // Hold the address phase of the transfer in its data phase. These flops
   // have no reset, so a transfer presented in the first cycle after hresetn
   // is kept while the synchronized reset still holds the rest.
+  assign data_valid_next = hready ? (hsel & htrans[1]) : data_valid_q;
+  assign data_addr_next = hready ? haddr : data_addr_q;
+  assign data_write_next = hready ? hwrite : data_write_q;
+  assign data_size_next = hready ? hsize : data_size_q;
+
   always_ff @(posedge clk) begin
-    if (hready) begin
-      data_valid_q <= hsel & htrans[1];
-      data_addr_q <= haddr;
-      data_write_q <= hwrite;
-      data_size_q <= hsize;
-    end
+    data_valid_q <= data_valid_next;
+    data_addr_q <= data_addr_next;
+    data_write_q <= data_write_next;
+    data_size_q <= data_size_next;
   end
 
   // Check the live transfer, or the held one on the first edge out of reset
   assign check_addr = boot_q ? data_addr_q[11:2] : haddr[11:2];
   assign check_write = boot_q ? data_write_q : hwrite;
   assign live_accept = hsel & hready & htrans[1];
-  assign live_error = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | check_error;
-  assign held_error = data_valid_q & ((data_size_q != 3'b010) | (data_addr_q[1:0] != 2'b00) | check_error);
+  assign size_error_live = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
+  assign size_error_held = (data_size_q != 3'b010) | (data_addr_q[1:0] != 2'b00);
+  assign live_error = size_error_live | check_error;
+  assign held_error = data_valid_q & (size_error_held | check_error);
   assign error_first = hresp_q & !ready_q;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n) begin
-      boot_q <= 1'b1;
-      hresp_q <= 1'b0;
+      boot_next = 1'b1;
+      hresp_next = 1'b0;
     end else if (error_first) begin
-      hresp_q <= 1'b1;
+      boot_next = boot_q;
+      hresp_next = 1'b1;
     end else if (boot_q) begin
-      boot_q <= 1'b0;
-      hresp_q <= held_error;
+      boot_next = 1'b0;
+      hresp_next = held_error;
     end else begin
-      hresp_q <= live_accept & live_error;
+      boot_next = 1'b0;
+      hresp_next = live_accept & live_error;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    boot_q <= boot_next;
+    hresp_q <= hresp_next;
   end
 
   always_comb begin
@@ -102,9 +125,27 @@ module dla_ahb_slave (
   // Complete an OKAY data phase
   assign respond_ok = ready_q & !hresp_q & !boot_q & data_valid_q;
   assign reg_write_en = respond_ok & data_write_q;
-  assign reg_read_en = respond_ok & !data_write_q;
   assign reg_addr = data_addr_q[11:2];
   assign reg_wdata = hwdata;
-  assign hrdata = reg_rdata;
+
+  // Register the read data at the edge that starts an OKAY read data phase
+  // ready_q is left out: it is low only with hresp_q or boot_q high. The
+  // map check is left out too, because it is slow: an unmapped address
+  // reads 0, and the core registers read 0 until the core domain is ready,
+  // so every ERROR response still carries 0.
+  assign format_error_next = error_first | (boot_q ? (data_valid_q & size_error_held) : (live_accept & size_error_live));
+  assign read_next = !format_error_next & !boot_next & data_valid_next & !data_write_next;
+
+  // Read at the held address only for a transfer held through the reset.
+  // Every other read is in its address phase now, because hready is low in
+  // a data phase of this slave only while it answers ERROR or is held.
+  // This keeps hready out of the address decode.
+  assign reg_read_addr = (boot_q & data_valid_q) ? data_addr_q[11:2] : haddr[11:2];
+
+  always_ff @(posedge clk) begin
+    hrdata_q <= read_next ? reg_rdata : 32'd0;
+  end
+
+  assign hrdata = hrdata_q;
 
 endmodule

@@ -11,7 +11,8 @@ module dla_delay_line (
   output logic         pad_applied,
   output logic [127:0] mesh_data,
   output logic         mesh_valid,
-  output logic         mesh_start
+  output logic         mesh_start,
+  output logic         track_start
 );
 
   logic         open_request_q;
@@ -22,7 +23,10 @@ module dla_delay_line (
   logic         in_valid_q;
   logic         in_start_q;
   logic [6:0]   write_ptr_q;
+  logic [6:0]   read_ptr_next;
   logic [6:0]   read_ptr_q;
+  logic [7:0]   tag_row_q;
+  logic [15:0]  tag_column_q;
   logic         read_enable_q;
   logic         sram_read_q;
   logic [7:0]   quiet_q;
@@ -35,6 +39,7 @@ module dla_delay_line (
   logic         bypass_valid_q;
   logic         bypass_start_q;
   logic [1:0]   tag_memory [128];
+  logic [1:0]   tag_read_next;
   logic [1:0]   tag_read_q;
   logic [127:0] sram_read_data;
   logic [127:0] read_data_q;
@@ -43,6 +48,7 @@ module dla_delay_line (
   logic [127:0] mesh_data_q;
   logic         mesh_valid_q;
   logic         mesh_start_q;
+  logic         track_start_q;
 
   // Retime the sequencer's controls into the strip
   always_ff @(posedge clk) begin
@@ -132,12 +138,20 @@ module dla_delay_line (
 
   // Read pointer, pad entries behind the write. The enable is registered
   // with the pointer, so a pad change never reads the address being written.
+  // The tag array's row and column selects are decoded from the same value
+  // a cycle ahead, which keeps its 128-entry read off the pointer's fanout.
+  assign read_ptr_next = write_ptr_q - pad_less_one_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr_q <= '0;
+      tag_row_q <= 8'd1;
+      tag_column_q <= 16'd1;
       read_enable_q <= 1'b0;
     end else begin
-      read_ptr_q <= write_ptr_q - pad_less_one_q;
+      read_ptr_q <= read_ptr_next;
+      tag_row_q <= 8'd1 << read_ptr_next[6:4];
+      tag_column_q <= 16'd1 << read_ptr_next[3:0];
       read_enable_q <= !pad_zero_q;
     end
   end
@@ -168,9 +182,16 @@ module dla_delay_line (
     tag_memory[write_ptr_q] <= {in_start_q, in_valid_q};
   end
 
+  always_comb begin
+    tag_read_next = '0;
+    for (int entry = 0; entry < 128; entry++) begin
+      tag_read_next = tag_read_next | (tag_memory[entry] & {2{tag_row_q[entry / 16] & tag_column_q[entry % 16]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_enable_q) begin
-      tag_read_q <= tag_memory[read_ptr_q];
+      tag_read_q <= tag_read_next;
     end
   end
 
@@ -220,6 +241,19 @@ module dla_delay_line (
   assign mesh_data = mesh_data_q;
   assign mesh_valid = mesh_valid_q;
   assign mesh_start = mesh_start_q;
+
+  // Copy the start tag for the skew tracker
+  // The mesh registers drive only their pins. The copy is loaded on the
+  // same edge, so the tracker sees the start word in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_start_q <= 1'b0;
+    end else begin
+      track_start_q <= read_valid_q & read_start_q;
+    end
+  end
+
+  assign track_start = track_start_q;
 
   // Never read the entry being written
   read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

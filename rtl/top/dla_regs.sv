@@ -10,11 +10,11 @@ module dla_regs
   input  logic        check_write,
   output logic        check_error,
   input  logic        write_en,
-  input  logic        read_en,
   input  logic [11:2] addr,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] wdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [11:2] read_addr,
   output logic [31:0] rdata,
   output logic        config_req,
   output dla_config_t config_hold,
@@ -48,6 +48,7 @@ module dla_regs
   logic        check_core;
   logic        check_retrain;
   logic [9:0]  index;
+  logic [9:0]  read_index;
   logic [1:0]  link_select;
   logic        ctrl_enable_q;
   logic [3:0]  ctrl_link_en_q;
@@ -60,9 +61,23 @@ module dla_regs
   logic [4:0]  win_lo_q;
   logic [4:0]  win_hi_q;
   logic [7:0]  open_syncs_q;
+  logic        ctrl_enable_next;
+  logic [3:0]  ctrl_link_en_next;
+  logic        ctrl_rate_half_next;
+  logic        ctrl_auto_retrain_next;
+  logic [7:0]  frame_k_next;
+  logic [7:0]  arrival_bound_next;
+  logic [8:0]  target_next;
+  logic [3:0]  margin_next;
+  logic [4:0]  win_lo_next;
+  logic [4:0]  win_hi_next;
+  logic [7:0]  open_syncs_next;
+  logic [8:0]  irq_enable_next;
   logic [3:0]  retrain_q;
   logic [8:0]  irq_status_q;
+  logic [8:0]  irq_status_next;
   logic [8:0]  irq_enable_q;
+  logic        irq_q;
   logic        config_write;
   logic [3:0]  retrain_write;
   logic        config_ack_sync;
@@ -71,6 +86,8 @@ module dla_regs
   logic        config_load_q;
   logic        config_req_q;
   logic        config_pending_q;
+  logic        config_pending_next;
+  logic        config_req_next;
   dla_config_t config_hold_q;
   dla_config_t config_now;
   logic        status_req_sync;
@@ -84,7 +101,7 @@ module dla_regs
   logic [15:0] sync_count_q;
   logic [8:0]  irq_cause;
   logic [8:0]  irq_clear;
-  logic        pending;
+  logic        pending_next;
   dla_link_status_t link_view;
   logic [31:0] read_value;
 
@@ -103,6 +120,53 @@ module dla_regs
   assign irq_clear = (write_en & (index == IrqStatusIndex)) ? wdata[8:0] : 9'd0;
 
   // Configuration registers
+  // The next values also feed the read path, so a read sees a write made
+  // in the data phase just before it.
+  always_comb begin
+    ctrl_enable_next = ctrl_enable_q;
+    ctrl_link_en_next = ctrl_link_en_q;
+    ctrl_rate_half_next = ctrl_rate_half_q;
+    ctrl_auto_retrain_next = ctrl_auto_retrain_q;
+    frame_k_next = frame_k_q;
+    arrival_bound_next = arrival_bound_q;
+    target_next = target_q;
+    margin_next = margin_q;
+    win_lo_next = win_lo_q;
+    win_hi_next = win_hi_q;
+    open_syncs_next = open_syncs_q;
+    irq_enable_next = irq_enable_q;
+    if (write_en) begin
+      unique case (index)
+        CtrlIndex: begin
+          ctrl_enable_next = wdata[0];
+          ctrl_link_en_next = wdata[7:4];
+          ctrl_rate_half_next = wdata[8];
+          ctrl_auto_retrain_next = wdata[9];
+        end
+        FrameIndex: begin
+          frame_k_next = wdata[7:0];
+          arrival_bound_next = wdata[15:8];
+        end
+        LatencyIndex: begin
+          target_next = wdata[8:0];
+          margin_next = wdata[19:16];
+        end
+        WindowIndex: begin
+          win_lo_next = wdata[4:0];
+          win_hi_next = wdata[12:8];
+        end
+        OpenIndex: begin
+          open_syncs_next = wdata[7:0];
+        end
+        IrqEnableIndex: begin
+          irq_enable_next = wdata[8:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_enable_q <= 1'b0;
@@ -117,35 +181,19 @@ module dla_regs
       win_hi_q <= 5'd12;
       open_syncs_q <= 8'h18;
       irq_enable_q <= '0;
-    end else if (write_en) begin
-      unique case (index)
-        CtrlIndex: begin
-          ctrl_enable_q <= wdata[0];
-          ctrl_link_en_q <= wdata[7:4];
-          ctrl_rate_half_q <= wdata[8];
-          ctrl_auto_retrain_q <= wdata[9];
-        end
-        FrameIndex: begin
-          frame_k_q <= wdata[7:0];
-          arrival_bound_q <= wdata[15:8];
-        end
-        LatencyIndex: begin
-          target_q <= wdata[8:0];
-          margin_q <= wdata[19:16];
-        end
-        WindowIndex: begin
-          win_lo_q <= wdata[4:0];
-          win_hi_q <= wdata[12:8];
-        end
-        OpenIndex: begin
-          open_syncs_q <= wdata[7:0];
-        end
-        IrqEnableIndex: begin
-          irq_enable_q <= wdata[8:0];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      ctrl_enable_q <= ctrl_enable_next;
+      ctrl_link_en_q <= ctrl_link_en_next;
+      ctrl_rate_half_q <= ctrl_rate_half_next;
+      ctrl_auto_retrain_q <= ctrl_auto_retrain_next;
+      frame_k_q <= frame_k_next;
+      arrival_bound_q <= arrival_bound_next;
+      target_q <= target_next;
+      margin_q <= margin_next;
+      win_lo_q <= win_lo_next;
+      win_hi_q <= win_hi_next;
+      open_syncs_q <= open_syncs_next;
+      irq_enable_q <= irq_enable_next;
     end
   end
 
@@ -166,16 +214,15 @@ module dla_regs
 
   assign config_start = !config_req_q & !config_load_q & !config_ack_sync & (config_pending_q | config_need_sync);
 
+  assign config_pending_next = config_start ? config_write : (config_pending_q | config_write);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_pending_q <= 1'b0;
       retrain_q <= '0;
-    end else if (config_start) begin
-      config_pending_q <= config_write;
-      retrain_q <= retrain_write;
     end else begin
-      config_pending_q <= config_pending_q | config_write;
-      retrain_q <= retrain_q | retrain_write;
+      config_pending_q <= config_pending_next;
+      retrain_q <= config_start ? retrain_write : (retrain_q | retrain_write);
     end
   end
 
@@ -202,23 +249,24 @@ module dla_regs
     end
   end
 
+  assign config_req_next = config_load_q | (config_req_q & !config_ack_sync);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_load_q <= 1'b0;
       config_req_q <= 1'b0;
     end else begin
       config_load_q <= config_start;
-      if (config_load_q) begin
-        config_req_q <= 1'b1;
-      end else if (config_ack_sync) begin
-        config_req_q <= 1'b0;
-      end
+      config_req_q <= config_req_next;
     end
   end
 
   assign config_req = config_req_q;
   assign config_hold = config_hold_q;
-  assign pending = config_pending_q | config_need_sync | config_load_q | config_req_q | config_ack_sync;
+
+  // The synchronized acknowledge and request are taken as they stand
+  // before the edge, because they move asynchronously to hclk anyway.
+  assign pending_next = config_pending_next | config_need_sync | config_start | config_req_next | config_ack_sync;
 
   // Take each status snapshot once
   dla_sync_bit u_status_req_sync (
@@ -279,47 +327,66 @@ module dla_regs
   // Interrupt status, write 1 to clear. A new cause wins over the clear.
   assign irq_cause = status_capture ? {status_hold.sync_err_event, status_hold.link_up_event, status_hold.link_err_event} : 9'd0;
 
+  assign irq_status_next = (irq_status_q & ~irq_clear) | irq_cause;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status_q <= '0;
     end else begin
-      irq_status_q <= (irq_status_q & ~irq_clear) | irq_cause;
+      irq_status_q <= irq_status_next;
     end
   end
 
-  assign irq = |(irq_status_q & irq_enable_q);
+  // Drive irq from a register, loaded from the next status and enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_q <= 1'b0;
+    end else begin
+      irq_q <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  assign irq = irq_q;
 
   // Read multiplexer
-  assign link_select = index[3:2];
+  // The slave registers the read data at the edge that starts the data
+  // phase, so the read takes the address of that phase and the registers'
+  // next values. The core snapshot is taken as held before that edge,
+  // since snapshots arrive asynchronously to hclk. Core registers read 0
+  // while the core domain is not ready, as the ERROR response requires.
+  assign read_index = read_addr;
+  assign link_select = read_index[3:2];
   assign link_view = link_q[link_select];
 
   always_comb begin
     read_value = 32'd0;
-    if (index[9:4] == 6'd1) begin
-      unique case (index[1:0])
-        2'd0: read_value = {16'd0, link_view.flags, 2'd0, link_view.open, link_view.lock, link_view.state};
-        2'd1: read_value = {9'd0, link_view.pad, link_view.release_offset, link_view.arrival};
-        2'd2: read_value = {7'd0, link_view.mesh_arrival, 11'd0, link_view.occupancy};
-        default: read_value = 32'd0;
-      endcase
+    if (read_index[9:4] == 6'd1) begin
+      if (core_ready_q) begin
+        unique case (read_index[1:0])
+          2'd0: read_value = {16'd0, link_view.flags, 2'd0, link_view.open, link_view.lock, link_view.state};
+          2'd1: read_value = {9'd0, link_view.pad, link_view.release_offset, link_view.arrival};
+          2'd2: read_value = {7'd0, link_view.mesh_arrival, 11'd0, link_view.occupancy};
+          default: read_value = 32'd0;
+        endcase
+      end
     end else begin
-      unique case (index)
+      unique case (read_index)
         IdIndex: read_value = IdValue;
-        CtrlIndex: read_value = {22'd0, ctrl_auto_retrain_q, ctrl_rate_half_q, ctrl_link_en_q, 3'd0, ctrl_enable_q};
-        FrameIndex: read_value = {16'd0, arrival_bound_q, frame_k_q};
-        LatencyIndex: read_value = {12'd0, margin_q, 7'd0, target_q};
-        WindowIndex: read_value = {19'd0, win_hi_q, 3'd0, win_lo_q};
-        OpenIndex: read_value = {24'd0, open_syncs_q};
-        ConfigStatusIndex: read_value = {30'd0, core_ready_q, pending};
-        IrqStatusIndex: read_value = {23'd0, irq_status_q};
-        IrqEnableIndex: read_value = {23'd0, irq_enable_q};
-        SyncIndex: read_value = {15'd0, off_period_q, sync_count_q};
-        SkewIndex: read_value = {23'd0, spread_q};
+        CtrlIndex: read_value = {22'd0, ctrl_auto_retrain_next, ctrl_rate_half_next, ctrl_link_en_next, 3'd0, ctrl_enable_next};
+        FrameIndex: read_value = {16'd0, arrival_bound_next, frame_k_next};
+        LatencyIndex: read_value = {12'd0, margin_next, 7'd0, target_next};
+        WindowIndex: read_value = {19'd0, win_hi_next, 3'd0, win_lo_next};
+        OpenIndex: read_value = {24'd0, open_syncs_next};
+        ConfigStatusIndex: read_value = {30'd0, core_ready_q, pending_next};
+        IrqStatusIndex: read_value = {23'd0, irq_status_next};
+        IrqEnableIndex: read_value = {23'd0, irq_enable_next};
+        SyncIndex: read_value = core_ready_q ? {15'd0, off_period_q, sync_count_q} : 32'd0;
+        SkewIndex: read_value = core_ready_q ? {23'd0, spread_q} : 32'd0;
         default: read_value = 32'd0;
       endcase
     end
   end
 
-  assign rdata = read_en ? read_value : 32'd0;
+  assign rdata = read_value;
 
 endmodule

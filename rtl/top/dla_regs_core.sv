@@ -28,8 +28,9 @@ module dla_regs_core
   logic             config_valid_q;
   logic             config_need_q;
   logic             status_ack_sync;
-  logic             status_load;
-  logic             status_load_q;
+  logic             status_start;
+  logic [4:0]       status_load_q;
+  logic             status_loaded_q;
   logic             status_req_q;
   dla_status_t      status_hold_q;
   dla_status_t      snapshot;
@@ -118,7 +119,7 @@ module dla_regs_core
       link_err_event_q <= '0;
       link_up_event_q <= '0;
       sync_err_event_q <= 1'b0;
-    end else if (status_load) begin
+    end else if (status_load_q[4]) begin
       link_err_event_q <= link_err_new;
       link_up_event_q <= link_up_new;
       sync_err_event_q <= off_period_event;
@@ -142,28 +143,46 @@ module dla_regs_core
   end
 
   // Send snapshots back to back. The holding register has no reset and
-  // loads only while request and acknowledge are both low.
+  // loads only while request and acknowledge are both low. The load is
+  // decided a cycle ahead and registered once for each link's part and
+  // once for the rest, so the wide load runs from flops near its bits.
   dla_sync_bit u_status_ack_sync (
     .clk (clk),
     .d   (status_ack),
     .q   (status_ack_sync)
   );
 
-  assign status_load = !status_req_q & !status_load_q & !status_ack_sync;
+  assign status_start = !status_req_q & !(|status_load_q) & !status_loaded_q & !status_ack_sync;
+
+  for (genvar link = 0; link < 4; link++) begin : gen_link_hold
+    always_ff @(posedge clk) begin
+      if (status_load_q[link]) begin
+        status_hold_q.link[link] <= snapshot.link[link];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (status_load) begin
-      status_hold_q <= snapshot;
+    if (status_load_q[4]) begin
+      status_hold_q.spread <= snapshot.spread;
+      status_hold_q.off_period <= snapshot.off_period;
+      status_hold_q.sync_count <= snapshot.sync_count;
+      status_hold_q.sync_err_event <= snapshot.sync_err_event;
+      status_hold_q.link_up_event <= snapshot.link_up_event;
+      status_hold_q.link_err_event <= snapshot.link_err_event;
+      status_hold_q.config_valid <= snapshot.config_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_load_q <= 1'b0;
+      status_load_q <= '0;
+      status_loaded_q <= 1'b0;
       status_req_q <= 1'b0;
     end else begin
-      status_load_q <= status_load;
-      if (status_load_q) begin
+      status_load_q <= {5{status_start}};
+      status_loaded_q <= status_load_q[4];
+      if (status_loaded_q) begin
         status_req_q <= 1'b1;
       end else if (status_ack_sync) begin
         status_req_q <= 1'b0;

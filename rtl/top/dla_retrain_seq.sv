@@ -6,6 +6,7 @@ module dla_retrain_seq
   input  logic       clk,
   input  logic       rst_n,
   input  logic       sync_pulse,
+  input  logic       latch_pulse,
   input  logic       cfg_valid,
   input  logic       cfg_enable,
   input  logic       cfg_rate_half,
@@ -60,7 +61,9 @@ module dla_retrain_seq
   logic        enabled;
   logic        retrain_seen;
   logic        rate_change;
+  logic        start_wanted;
   logic        start_training;
+  logic        start_latch;
   logic        training;
   logic        checking_flags;
   logic        flag_hit;
@@ -71,6 +74,10 @@ module dla_retrain_seq
   logic        pad_bad;
   logic        retrain_pending_q;
   logic [7:0]  syncs_seen_q;
+  logic        sync_count_step;
+  logic        open_sync_due_q;
+  logic        measure_pass;
+  logic        trained_load;
   logic        lock_dropped_q;
   logic        trained_rate_q;
   logic [7:0]  frame_k_q;
@@ -97,6 +104,49 @@ module dla_retrain_seq
   logic [4:0]  win_lo_out_q;
   logic [4:0]  win_hi_out_q;
   logic        link_open_q;
+  logic        cfg_valid_q;
+  logic        cfg_enable_q;
+  logic        cfg_rate_half_q;
+  logic        cfg_auto_retrain_q;
+  logic [7:0]  cfg_frame_k_q;
+  logic [7:0]  cfg_arrival_bound_q;
+  logic [8:0]  cfg_target_q;
+  logic [3:0]  cfg_margin_q;
+  logic [4:0]  cfg_win_lo_q;
+  logic [4:0]  cfg_win_hi_q;
+  logic [7:0]  cfg_open_syncs_q;
+  logic        retrain_request_q;
+
+  // Register the configuration at the link's strip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid_q <= 1'b0;
+      cfg_enable_q <= 1'b0;
+      cfg_rate_half_q <= 1'b0;
+      cfg_auto_retrain_q <= 1'b0;
+      cfg_frame_k_q <= '0;
+      cfg_arrival_bound_q <= '0;
+      cfg_target_q <= '0;
+      cfg_margin_q <= '0;
+      cfg_win_lo_q <= '0;
+      cfg_win_hi_q <= '0;
+      cfg_open_syncs_q <= '0;
+      retrain_request_q <= 1'b0;
+    end else begin
+      cfg_valid_q <= cfg_valid;
+      cfg_enable_q <= cfg_enable;
+      cfg_rate_half_q <= cfg_rate_half;
+      cfg_auto_retrain_q <= cfg_auto_retrain;
+      cfg_frame_k_q <= cfg_frame_k;
+      cfg_arrival_bound_q <= cfg_arrival_bound;
+      cfg_target_q <= cfg_target;
+      cfg_margin_q <= cfg_margin;
+      cfg_win_lo_q <= cfg_win_lo;
+      cfg_win_hi_q <= cfg_win_hi;
+      cfg_open_syncs_q <= cfg_open_syncs;
+      retrain_request_q <= retrain_request;
+    end
+  end
 
   // Register the partition's status at the strip
   always_ff @(posedge clk) begin
@@ -116,17 +166,19 @@ module dla_retrain_seq
   end
 
   // Decide whether a training starts at this sync
-  assign enabled = cfg_valid & cfg_enable;
-  assign retrain_seen = retrain_pending_q | retrain_request;
-  assign rate_change = cfg_rate_half != trained_rate_q;
-  assign start_training = sync_pulse & enabled & ((state_q == STATE_IDLE) | retrain_seen | rate_change | (cfg_auto_retrain & (state_q == STATE_FAIL)));
+  assign enabled = cfg_valid_q & cfg_enable_q;
+  assign retrain_seen = retrain_pending_q | retrain_request_q;
+  assign rate_change = cfg_rate_half_q != trained_rate_q;
+  assign start_wanted = enabled & ((state_q == STATE_IDLE) | retrain_seen | rate_change | (cfg_auto_retrain_q & (state_q == STATE_FAIL)));
+  assign start_training = sync_pulse & start_wanted;
+  assign start_latch = latch_pulse & start_wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retrain_pending_q <= 1'b0;
     end else if (sync_pulse) begin
       retrain_pending_q <= 1'b0;
-    end else if (retrain_request) begin
+    end else if (retrain_request_q) begin
       retrain_pending_q <= 1'b1;
     end
   end
@@ -135,7 +187,7 @@ module dla_retrain_seq
   assign training = (state_q == STATE_RESET) | (state_q == STATE_LOCK_WAIT) | (state_q == STATE_MEASURE) | (state_q == STATE_REARM) | (state_q == STATE_RELEASE_WAIT) | (state_q == STATE_OPEN_WAIT);
   assign checking_flags = (state_q == STATE_MEASURE) | (state_q == STATE_REARM) | (state_q == STATE_RELEASE_WAIT) | (state_q == STATE_OPEN_WAIT) | (state_q == STATE_RUN);
   assign flag_hit = checking_flags & (|link_flags_q);
-  assign open_sync_due = ({1'b0, syncs_seen_q} + 9'd1) >= {1'b0, open_syncs_q};
+  assign open_sync_due = open_sync_due_q;
   assign pad_bad = pad_diff_q[10] | (pad_diff_q[9:7] != 3'b000) | release_sum_q[8];
 
   // Next state
@@ -220,13 +272,21 @@ module dla_retrain_seq
   end
 
   // Count syncs since the start sync
+  // The open-sync compare is registered for the count and bound of the
+  // next cycle, worked out for a start and for a counted sync, so the
+  // state logic reads it from a flop.
+  assign sync_count_step = sync_pulse & (syncs_seen_q != '1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       syncs_seen_q <= '0;
+      open_sync_due_q <= 1'b1;
     end else if (start_training) begin
       syncs_seen_q <= '0;
-    end else if (sync_pulse & (syncs_seen_q != '1)) begin
+      open_sync_due_q <= (cfg_open_syncs_q <= 8'd1);
+    end else if (sync_count_step) begin
       syncs_seen_q <= syncs_seen_q + 8'd1;
+      open_sync_due_q <= ({1'b0, syncs_seen_q} + 9'd2) >= {1'b0, open_syncs_q};
     end
   end
 
@@ -252,15 +312,15 @@ module dla_retrain_seq
       target_q <= '0;
       margin_q <= '0;
       open_syncs_q <= '0;
-    end else if (start_training) begin
-      trained_rate_q <= cfg_rate_half;
-      frame_k_q <= cfg_frame_k;
-      win_lo_q <= cfg_win_lo;
-      win_hi_q <= cfg_win_hi;
-      arrival_bound_q <= cfg_arrival_bound;
-      target_q <= cfg_target;
-      margin_q <= cfg_margin;
-      open_syncs_q <= cfg_open_syncs;
+    end else if (start_latch) begin
+      trained_rate_q <= cfg_rate_half_q;
+      frame_k_q <= cfg_frame_k_q;
+      win_lo_q <= cfg_win_lo_q;
+      win_hi_q <= cfg_win_hi_q;
+      arrival_bound_q <= cfg_arrival_bound_q;
+      target_q <= cfg_target_q;
+      margin_q <= cfg_margin_q;
+      open_syncs_q <= cfg_open_syncs_q;
     end
   end
 
@@ -286,11 +346,16 @@ module dla_retrain_seq
   end
 
   // Keep the trained values of a passing measurement
+  // The load is the MEASURE to REARM step of the next-state logic, written
+  // out from registers to keep it short.
+  assign measure_pass = (state_q == STATE_MEASURE) & (step_q == MeasureCheckStep) & ~alias_hit_q & ~pad_bad;
+  assign trained_load = measure_pass & enabled & ~(|link_flags_q) & ~(sync_pulse & (open_sync_due_q | retrain_seen | rate_change));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pad_q <= '0;
       release_offset_q <= '0;
-    end else if ((state_q == STATE_MEASURE) & (state_next == STATE_REARM)) begin
+    end else if (trained_load) begin
       pad_q <= pad_diff_q[6:0];
       release_offset_q <= release_sum_q[7:0];
     end

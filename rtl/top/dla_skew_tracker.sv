@@ -3,7 +3,9 @@
 module dla_skew_tracker (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic [3:0]      link_rst_n,
   input  logic            sync_pulse,
+  input  logic [3:0]      link_pulse,
   input  logic [12:0]     period,
   input  logic [3:0]      mesh_start,
   input  logic [3:0]      link_open,
@@ -14,89 +16,117 @@ module dla_skew_tracker (
 );
 
   // The sequencer opens a link at edge S + 3 of its open sync, so the
-  // tracker first sees it open at edge S + 4
+  // tracker first sees it open at edge S + 4. The tracker takes its open,
+  // sync and start inputs through a register each, so that the start copy
+  // has a whole cycle to cross the strip, and works exactly one cycle
+  // behind. Ages and arrivals come out the same, a cycle later.
   localparam logic [9:0] OpenSeenEdge = 10'd4;
 
-  logic [3:0]      running_q;
-  logic [3:0][4:0] pending_q;
-  logic [3:0][9:0] age_q;
-  logic [9:0]      period_short;
-  logic [3:0][4:0] occupancy_q;
-  logic [3:0][8:0] arrival_q;
-  logic [1:0][8:0] pair_max_q;
-  logic [1:0][8:0] pair_min_q;
-  logic [1:0]      pair_any_q;
-  logic [8:0]      all_max_q;
-  logic [8:0]      all_min_q;
-  logic            all_any_q;
-  logic [8:0]      spread_next_q;
-  logic [8:0]      spread_q;
-  logic [3:0][8:0] max_candidate;
-  logic [3:0][8:0] min_candidate;
+  logic [3:0]        open_in_q;
+  logic [3:0]        pulse_in_q;
+  logic [3:0]        start_in_q;
+  logic [3:0]        running_q;
+  logic [3:0][4:0]   pending_q;
+  logic [3:0][9:0]   age_q;
+  logic [3:0][12:0]  period_q;
+  logic [3:0][9:0]   period_short;
+  logic [3:0][4:0]   occupancy_q;
+  logic [3:0][8:0]   arrival_q;
+  logic [1:0][8:0]   pair_max_q;
+  logic [1:0][8:0]   pair_min_q;
+  logic [1:0]        pair_any_q;
+  logic [8:0]        all_max_q;
+  logic [8:0]        all_min_q;
+  logic              all_any_q;
+  logic [8:0]        spread_next_q;
+  logic [8:0]        spread_q;
+  logic [3:0][8:0]   max_candidate;
+  logic [3:0][8:0]   min_candidate;
 
   // Track the oldest sync whose start word has not reached the mesh port.
   // TARGET may exceed the sync period, so several frames can be in the
   // delay line at once. Start words leave in sync order, and the next
-  // oldest sync is exactly one period younger.
-  assign period_short = (period[12:10] != 3'd0) ? 10'h3ff : period[9:0];
+  // oldest sync is exactly one period younger. Each link's part sits in
+  // its own strip, with the link's reset, sync copy and period copy.
+  for (genvar link = 0; link < 4; link++) begin : gen_link
+    always_ff @(posedge clk) begin
+      if (!link_rst_n[link]) begin
+        open_in_q[link] <= 1'b0;
+        pulse_in_q[link] <= 1'b0;
+        start_in_q[link] <= 1'b0;
+      end else begin
+        open_in_q[link] <= link_open[link];
+        pulse_in_q[link] <= link_pulse[link];
+        start_in_q[link] <= mesh_start[link];
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_q <= '0;
-      age_q <= '0;
-      arrival_q <= '0;
-    end else begin
-      for (int link = 0; link < 4; link++) begin
-        if (!link_open[link]) begin
-          pending_q[link] <= '0;
-        end else if (!running_q[link]) begin
-          pending_q[link] <= 5'd1;
-          age_q[link] <= OpenSeenEdge;
-        end else if (mesh_start[link]) begin
-          arrival_q[link] <= (age_q[link][9] == 1'b0) ? age_q[link][8:0] : 9'h1ff;
-          if (pending_q[link] > 5'd1) begin
-            pending_q[link] <= pending_q[link] - 5'd1 + {4'd0, sync_pulse};
-            age_q[link] <= age_q[link] + 10'd1 - period_short;
-          end else if (sync_pulse) begin
-            age_q[link] <= 10'd3;
-          end else begin
-            pending_q[link] <= '0;
-          end
-        end else if (sync_pulse & (pending_q[link] == 5'd0)) begin
-          pending_q[link] <= 5'd1;
+    // No reset: the copy is read only while the link is open
+    always_ff @(posedge clk) begin
+      period_q[link] <= period;
+    end
+
+    assign period_short[link] = (period_q[link][12:10] != 3'd0) ? 10'h3ff : period_q[link][9:0];
+
+    // The count and age take no reset: the sequencer's reset closes the
+    // link, which clears the count, and the age is loaded when it opens.
+    always_ff @(posedge clk) begin
+      if (!open_in_q[link]) begin
+        pending_q[link] <= '0;
+      end else if (!running_q[link]) begin
+        pending_q[link] <= 5'd1;
+        age_q[link] <= OpenSeenEdge;
+      end else if (start_in_q[link]) begin
+        if (pending_q[link] > 5'd1) begin
+          pending_q[link] <= pending_q[link] - 5'd1 + {4'd0, pulse_in_q[link]};
+          age_q[link] <= age_q[link] + 10'd1 - period_short[link];
+        end else if (pulse_in_q[link]) begin
           age_q[link] <= 10'd3;
         end else begin
-          if (sync_pulse & (pending_q[link] != 5'd31)) begin
-            pending_q[link] <= pending_q[link] + 5'd1;
-          end
-          if (age_q[link] != 10'h3ff) begin
-            age_q[link] <= age_q[link] + 10'd1;
-          end
+          pending_q[link] <= '0;
         end
+      end else if (pulse_in_q[link] & (pending_q[link] == 5'd0)) begin
+        pending_q[link] <= 5'd1;
+        age_q[link] <= 10'd3;
+      end else begin
+        if (pulse_in_q[link] & (pending_q[link] != 5'd31)) begin
+          pending_q[link] <= pending_q[link] + 5'd1;
+        end
+        if (age_q[link] != 10'h3ff) begin
+          age_q[link] <= age_q[link] + 10'd1;
+        end
+      end
+    end
+
+    // Record the age at which each start word reaches the mesh port
+    always_ff @(posedge clk) begin
+      if (!link_rst_n[link]) begin
+        arrival_q[link] <= '0;
+      end else if (open_in_q[link] & running_q[link] & start_in_q[link]) begin
+        arrival_q[link] <= (age_q[link][9] == 1'b0) ? age_q[link][8:0] : 9'h1ff;
+      end
+    end
+
+    // Record occupancy at every sync
+    always_ff @(posedge clk) begin
+      if (!link_rst_n[link]) begin
+        occupancy_q[link] <= '0;
+      end else if (link_pulse[link]) begin
+        occupancy_q[link] <= occupancy[link];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!link_rst_n[link]) begin
+        running_q[link] <= 1'b0;
+      end else begin
+        running_q[link] <= open_in_q[link];
       end
     end
   end
 
   assign mesh_arrival = arrival_q;
-
-  // Record occupancy at every sync
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      occupancy_q <= '0;
-    end else if (sync_pulse) begin
-      occupancy_q <= occupancy;
-    end
-  end
-
   assign occupancy_seen = occupancy_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running_q <= '0;
-    end else begin
-      running_q <= link_open;
-    end
-  end
 
   // Leave idle links out of the extremes
   always_comb begin

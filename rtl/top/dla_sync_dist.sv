@@ -3,10 +3,14 @@
 module dla_sync_dist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [3:0]  link_rst_n,
   input  logic        sync_in,
   input  logic        check_enable,
   input  logic [7:0]  frame_k,
   output logic [3:0]  link_sync,
+  output logic [3:0]  link_pulse,
+  output logic [3:0]  latch_pulse,
+  output logic [3:0]  track_pulse,
   output logic        sync_pulse,
   output logic [12:0] period,
   output logic [15:0] sync_count,
@@ -17,6 +21,9 @@ module dla_sync_dist (
   logic        capture_q;
   logic [3:0]  link_stage_q;
   logic [3:0]  link_sync_q;
+  logic [3:0]  link_pulse_q;
+  logic [3:0]  latch_pulse_q;
+  logic [3:0]  track_pulse_q;
   logic        top_stage_q;
   logic        sync_pulse_q;
   logic [12:0] period_expected_q;
@@ -37,22 +44,43 @@ module dla_sync_dist (
   end
 
   // Carry one copy per link and one for the top through the same two
-  // stages, so every copy is loaded at edge S + 2
+  // stages, so every copy is loaded at edge S + 2. Each link's stage
+  // feeds a register for the partition's pin, two for the sequencer and
+  // one for the tracker in that link's strip, and takes that link's reset.
+  // The sequencer's second copy loads its configuration latch, which keeps
+  // that wide load off the fanout of its start decision.
+  for (genvar link = 0; link < 4; link++) begin : gen_link
+    always_ff @(posedge clk) begin
+      if (!link_rst_n[link]) begin
+        link_stage_q[link] <= 1'b0;
+        link_sync_q[link] <= 1'b0;
+        link_pulse_q[link] <= 1'b0;
+        latch_pulse_q[link] <= 1'b0;
+        track_pulse_q[link] <= 1'b0;
+      end else begin
+        link_stage_q[link] <= capture_q;
+        link_sync_q[link] <= link_stage_q[link];
+        link_pulse_q[link] <= link_stage_q[link];
+        latch_pulse_q[link] <= link_stage_q[link];
+        track_pulse_q[link] <= link_stage_q[link];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_stage_q <= '0;
-      link_sync_q <= '0;
       top_stage_q <= 1'b0;
       sync_pulse_q <= 1'b0;
     end else begin
-      link_stage_q <= {4{capture_q}};
-      link_sync_q <= link_stage_q;
       top_stage_q <= capture_q;
       sync_pulse_q <= top_stage_q;
     end
   end
 
   assign link_sync = link_sync_q;
+  assign link_pulse = link_pulse_q;
+  assign latch_pulse = latch_pulse_q;
+  assign track_pulse = track_pulse_q;
   assign sync_pulse = sync_pulse_q;
 
   // Expected period, 17 * K

@@ -48,17 +48,22 @@ module dla_top
   input  logic         scan_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [24:0]  scan_in,
+  input  logic [29:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [24:0]  scan_out
+  output logic [29:0]  scan_out
 );
 
   logic                   core_clock;
   logic                   ahb_clock;
   logic                   core_reset_n;
+  logic [3:0]             link_reset_n;
+  logic [3:0]             line_reset_n;
   logic                   ahb_reset_n;
   logic                   core_reset_ahb_n;
   logic [3:0]             link_sync;
+  logic [3:0]             link_pulse;
+  logic [3:0]             latch_pulse;
+  logic [3:0]             track_pulse;
   logic                   sync_pulse;
   logic [12:0]            sync_period;
   logic [15:0]            sync_count;
@@ -97,6 +102,7 @@ module dla_top
   logic [3:0][127:0]      mesh_data;
   logic [3:0]             mesh_valid;
   logic [3:0]             mesh_start;
+  logic [3:0]             track_start;
   logic [3:0][3:0]        link_state;
   logic [3:0]             link_lock;
   logic [3:0][7:0]        link_flags;
@@ -108,11 +114,11 @@ module dla_top
   logic                   check_write;
   logic                   check_error;
   logic                   reg_write_en;
-  logic                   reg_read_en;
   logic [11:2]            reg_addr;
   logic [31:0]            reg_wdata;
+  logic [11:2]            reg_read_addr;
   logic [31:0]            reg_rdata;
-  logic [3:0][4:0]        link_scan_out;
+  logic [3:0][5:0]        link_scan_out;
 
   // Select scan_clk at the clock roots
   dla_clock_mux_static u_core_clock_mux (
@@ -156,10 +162,14 @@ module dla_top
   dla_sync_dist u_sync_dist (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .link_rst_n       (link_reset_n),
     .sync_in          (sync_in),
     .check_enable     (config_valid),
     .frame_k          (config_core.frame_k),
     .link_sync        (link_sync),
+    .link_pulse       (link_pulse),
+    .latch_pulse      (latch_pulse),
+    .track_pulse      (track_pulse),
     .sync_pulse       (sync_pulse),
     .period           (sync_period),
     .sync_count       (sync_count),
@@ -168,6 +178,24 @@ module dla_top
   );
 
   // Link 0
+  // The sequencer and delay line of each link take the core reset from
+  // synchronizers of their own in the link's strip, so that no reset net
+  // spans the die. The delay line's 130 mesh registers have one to
+  // themselves.
+  dla_reset_sync u_link_reset_sync0 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (link_reset_n[0])
+  );
+
+  dla_reset_sync u_line_reset_sync0 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (line_reset_n[0])
+  );
+
   dla_link u_link0 (
     .rx_full_clk        (rx_full_clk_0),
     .rx_half_clk        (rx_half_clk_0),
@@ -196,14 +224,15 @@ module dla_top
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[4:0]),
+    .scan_in            (scan_in[5:0]),
     .scan_out           (link_scan_out[0])
   );
 
   dla_retrain_seq u_retrain_seq0 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
-    .sync_pulse         (sync_pulse),
+    .rst_n              (link_reset_n[0]),
+    .sync_pulse         (link_pulse[0]),
+    .latch_pulse        (latch_pulse[0]),
     .cfg_valid          (config_valid),
     .cfg_enable         (config_core.enable & config_core.link_en[0]),
     .cfg_rate_half      (config_core.rate_half),
@@ -240,7 +269,7 @@ module dla_top
 
   dla_delay_line u_delay_line0 (
     .clk         (core_clock),
-    .rst_n       (core_reset_n),
+    .rst_n       (line_reset_n[0]),
     .eb_data     (eb_data[0]),
     .eb_valid    (eb_valid[0]),
     .eb_start    (eb_start[0]),
@@ -249,10 +278,25 @@ module dla_top
     .pad_applied (pad_applied[0]),
     .mesh_data   (mesh_data[0]),
     .mesh_valid  (mesh_valid[0]),
-    .mesh_start  (mesh_start[0])
+    .mesh_start  (mesh_start[0]),
+    .track_start (track_start[0])
   );
 
   // Link 1
+  dla_reset_sync u_link_reset_sync1 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (link_reset_n[1])
+  );
+
+  dla_reset_sync u_line_reset_sync1 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (line_reset_n[1])
+  );
+
   dla_link u_link1 (
     .rx_full_clk        (rx_full_clk_1),
     .rx_half_clk        (rx_half_clk_1),
@@ -281,14 +325,15 @@ module dla_top
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[9:5]),
+    .scan_in            (scan_in[11:6]),
     .scan_out           (link_scan_out[1])
   );
 
   dla_retrain_seq u_retrain_seq1 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
-    .sync_pulse         (sync_pulse),
+    .rst_n              (link_reset_n[1]),
+    .sync_pulse         (link_pulse[1]),
+    .latch_pulse        (latch_pulse[1]),
     .cfg_valid          (config_valid),
     .cfg_enable         (config_core.enable & config_core.link_en[1]),
     .cfg_rate_half      (config_core.rate_half),
@@ -325,7 +370,7 @@ module dla_top
 
   dla_delay_line u_delay_line1 (
     .clk         (core_clock),
-    .rst_n       (core_reset_n),
+    .rst_n       (line_reset_n[1]),
     .eb_data     (eb_data[1]),
     .eb_valid    (eb_valid[1]),
     .eb_start    (eb_start[1]),
@@ -334,10 +379,25 @@ module dla_top
     .pad_applied (pad_applied[1]),
     .mesh_data   (mesh_data[1]),
     .mesh_valid  (mesh_valid[1]),
-    .mesh_start  (mesh_start[1])
+    .mesh_start  (mesh_start[1]),
+    .track_start (track_start[1])
   );
 
   // Link 2
+  dla_reset_sync u_link_reset_sync2 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (link_reset_n[2])
+  );
+
+  dla_reset_sync u_line_reset_sync2 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (line_reset_n[2])
+  );
+
   dla_link u_link2 (
     .rx_full_clk        (rx_full_clk_2),
     .rx_half_clk        (rx_half_clk_2),
@@ -366,14 +426,15 @@ module dla_top
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[14:10]),
+    .scan_in            (scan_in[17:12]),
     .scan_out           (link_scan_out[2])
   );
 
   dla_retrain_seq u_retrain_seq2 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
-    .sync_pulse         (sync_pulse),
+    .rst_n              (link_reset_n[2]),
+    .sync_pulse         (link_pulse[2]),
+    .latch_pulse        (latch_pulse[2]),
     .cfg_valid          (config_valid),
     .cfg_enable         (config_core.enable & config_core.link_en[2]),
     .cfg_rate_half      (config_core.rate_half),
@@ -410,7 +471,7 @@ module dla_top
 
   dla_delay_line u_delay_line2 (
     .clk         (core_clock),
-    .rst_n       (core_reset_n),
+    .rst_n       (line_reset_n[2]),
     .eb_data     (eb_data[2]),
     .eb_valid    (eb_valid[2]),
     .eb_start    (eb_start[2]),
@@ -419,10 +480,25 @@ module dla_top
     .pad_applied (pad_applied[2]),
     .mesh_data   (mesh_data[2]),
     .mesh_valid  (mesh_valid[2]),
-    .mesh_start  (mesh_start[2])
+    .mesh_start  (mesh_start[2]),
+    .track_start (track_start[2])
   );
 
   // Link 3
+  dla_reset_sync u_link_reset_sync3 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (link_reset_n[3])
+  );
+
+  dla_reset_sync u_line_reset_sync3 (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (line_reset_n[3])
+  );
+
   dla_link u_link3 (
     .rx_full_clk        (rx_full_clk_3),
     .rx_half_clk        (rx_half_clk_3),
@@ -451,14 +527,15 @@ module dla_top
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[19:15]),
+    .scan_in            (scan_in[23:18]),
     .scan_out           (link_scan_out[3])
   );
 
   dla_retrain_seq u_retrain_seq3 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
-    .sync_pulse         (sync_pulse),
+    .rst_n              (link_reset_n[3]),
+    .sync_pulse         (link_pulse[3]),
+    .latch_pulse        (latch_pulse[3]),
     .cfg_valid          (config_valid),
     .cfg_enable         (config_core.enable & config_core.link_en[3]),
     .cfg_rate_half      (config_core.rate_half),
@@ -495,7 +572,7 @@ module dla_top
 
   dla_delay_line u_delay_line3 (
     .clk         (core_clock),
-    .rst_n       (core_reset_n),
+    .rst_n       (line_reset_n[3]),
     .eb_data     (eb_data[3]),
     .eb_valid    (eb_valid[3]),
     .eb_start    (eb_start[3]),
@@ -504,7 +581,8 @@ module dla_top
     .pad_applied (pad_applied[3]),
     .mesh_data   (mesh_data[3]),
     .mesh_valid  (mesh_valid[3]),
-    .mesh_start  (mesh_start[3])
+    .mesh_start  (mesh_start[3]),
+    .track_start (track_start[3])
   );
 
   // Mesh ports
@@ -525,9 +603,11 @@ module dla_top
   dla_skew_tracker u_skew_tracker (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .link_rst_n     (link_reset_n),
     .sync_pulse     (sync_pulse),
+    .link_pulse     (track_pulse),
     .period         (sync_period),
-    .mesh_start     (mesh_start),
+    .mesh_start     (track_start),
     .link_open      (link_open),
     .occupancy      (sts_occupancy),
     .occupancy_seen (occupancy_seen),
@@ -572,27 +652,27 @@ module dla_top
 
   // AHB slave and registers
   dla_ahb_slave u_ahb_slave (
-    .clk          (ahb_clock),
-    .hresetn      (hresetn),
-    .rst_n        (ahb_reset_n),
-    .hsel         (hsel),
-    .haddr        (haddr),
-    .htrans       (htrans),
-    .hwrite       (hwrite),
-    .hsize        (hsize),
-    .hwdata       (hwdata),
-    .hready       (hready),
-    .hrdata       (hrdata),
-    .hreadyout    (hreadyout),
-    .hresp        (hresp),
-    .check_addr   (check_addr),
-    .check_write  (check_write),
-    .check_error  (check_error),
-    .reg_write_en (reg_write_en),
-    .reg_read_en  (reg_read_en),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_rdata    (reg_rdata)
+    .clk           (ahb_clock),
+    .hresetn       (hresetn),
+    .rst_n         (ahb_reset_n),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .check_addr    (check_addr),
+    .check_write   (check_write),
+    .check_error   (check_error),
+    .reg_write_en  (reg_write_en),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_read_addr (reg_read_addr),
+    .reg_rdata     (reg_rdata)
   );
 
   dla_regs u_regs (
@@ -603,9 +683,9 @@ module dla_top
     .check_write (check_write),
     .check_error (check_error),
     .write_en    (reg_write_en),
-    .read_en     (reg_read_en),
     .addr        (reg_addr),
     .wdata       (reg_wdata),
+    .read_addr   (reg_read_addr),
     .rdata       (reg_rdata),
     .config_req  (config_req),
     .config_hold (config_hold),
@@ -617,8 +697,8 @@ module dla_top
     .irq         (irq)
   );
 
-  // Pass the partition chains through. The top's own chains 20 to 24 are
+  // Pass the partition chains through. The top's own chains 24 to 29 are
   // stitched in layout and read 0 here.
-  assign scan_out = {5'b00000, link_scan_out[3], link_scan_out[2], link_scan_out[1], link_scan_out[0]};
+  assign scan_out = {6'b000000, link_scan_out[3], link_scan_out[2], link_scan_out[1], link_scan_out[0]};
 
 endmodule
