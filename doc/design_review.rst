@@ -28,7 +28,7 @@ First review
      - Delay-line read one entry off: pad 127 read and wrote one address on one edge, and pads 0 and 1 gave the same latency.
      - serious
      - The read address is the write address minus ``PAD`` for 1 to 127, a bypass register serves ``PAD`` = 0, and the latency is exactly 5 + ``PAD``.
-     - ``+test=pads``; the SRAM model raises an error on a read and a write to one address on one edge
+     - ``+test=pads``; the SRAM model returns unknown data for a read and a write of one address on one edge, which the scoreboard catches
    * - R3
      - The sequencer waited for lock and then switched the rate, which reset the lanes and unlocked them.
      - serious

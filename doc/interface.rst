@@ -51,6 +51,13 @@ starts without it. A frame start is ``16*K`` (full rate) or ``8*K`` (half rate)
 words after the previous one. Payload words that happen to equal the marker
 are ignored once the lane has a candidate offset.
 
+A locked lane that misses its marker keeps its frame position and passes on
+the word that it received there, so the start word of that frame carries
+that word in place of the lane's marker and is delivered with
+``mesh_start_<n>`` high. A single corrupted marker therefore costs no data.
+The lane unlocks at its third miss in a row, and the link then raises
+``LOCK_LOSS`` and stops.
+
 Lane deskew
 ^^^^^^^^^^^
 
@@ -61,8 +68,9 @@ of 12). With a
 larger skew, deskew never locks and the link cannot train, provided that the
 skew is also less than a frame minus ``DESKEW_DEPTH - 1`` words. A skew close
 to a whole frame locks one frame off, so ``K`` must be at least 2 (at least 3
-at half rate with ``DESKEW_DEPTH`` = 12). Deskew lock is lost
-when the four markers of a frame are not read in the same word time. Link lock
+at half rate with ``DESKEW_DEPTH`` = 12). Deskew compares the lanes'
+frame positions, not the content of their markers. Deskew lock is lost when
+the four lanes' frame starts are not read in the same word time. Link lock
 (``LINK_STATUS.LOCK``) is all four lanes locked and deskew locked.
 
 Latency

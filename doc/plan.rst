@@ -101,9 +101,12 @@ because the lane logic is smaller than planned, and the outline is sized
 from the measured cells. The counts are recorded in ``runs/``.
 
 The elastic buffer holds 16 words. In normal operation it holds about
-``MARGIN`` plus the three cycles of the Gray count's crossing, so the window
-``WIN_LO`` = 1 to ``WIN_HI`` = 12 leaves room for a cycle of phase change in
-either direction and flags a slip long before an overflow.
+``MARGIN`` plus the three cycles of the Gray count's crossing. The occupancy
+is read from the synchronized write count, so it reads about three words
+below what the buffer holds. With the reset window of ``WIN_LO`` = 1 to
+``WIN_HI`` = 12 a slow drift therefore reaches ``OVERFLOW`` before
+``WINDOW``. Software that wants the window to warn first programs ``WIN_HI``
+at 8 or less.
 
 Clocks
 ------

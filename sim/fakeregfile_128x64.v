@@ -22,6 +22,10 @@ module fakeregfile_128x64 (
   reg [6:0] write_addr_seen;
   reg [6:0] read_addr_seen;
 
+  // A read and a write of one address on one edge leave the read data
+  // unknown, so a delay line that collides delivers wrong words. An error
+  // here would also fire on the random state before reset acts.
+
   // Write the masked bits
   always @(posedge wclk) begin
     if (wen_in) begin
@@ -29,7 +33,7 @@ module fakeregfile_128x64 (
       write_time = $realtime;
       write_addr_seen = waddr_in;
       if (read_time == write_time && read_addr_seen == waddr_in) begin
-        $error("fakeregfile_128x64: read and write of address %0d on one edge", waddr_in);
+        rdata_out <= {64{1'bx}};
       end
     end
   end
@@ -41,7 +45,7 @@ module fakeregfile_128x64 (
       read_time = $realtime;
       read_addr_seen = raddr_in;
       if (read_time == write_time && write_addr_seen == raddr_in) begin
-        $error("fakeregfile_128x64: read and write of address %0d on one edge", raddr_in);
+        rdata_out <= {64{1'bx}};
       end
     end
   end

@@ -1,0 +1,245 @@
+Test plan
+=========
+
+The top-level testbench ``dla_tb`` (``tb/dla_tb.sv``) drives ``dla_top`` as
+its only design instance and checks it against the reference model
+``dla_model_pkg`` (``model/dla_model.sv``). Both are written from the
+interface specification. The model gives, for a link's configuration
+(``K``, rate, ``TARGET``) and its open sync, the cycle and the data of every
+word at the mesh port, following the latency and read-pattern rules and the
+open sync rule.
+
+How the bench works
+-------------------
+
+Every clock is derived from one 62.5 MHz reference (16 ns). The bench places
+edge n of ``core_clk`` at n * 16/17 ns, the edges of ``rx_full`` on a 1 ns
+grid and those of ``rx_half`` on a 2 ns grid, each with a random phase per
+link, at a time precision of 1 fs. The clocks therefore keep exact 17:16 and
+17:8 ratios and never slip. ``hclk`` runs at 2.5 ns with a random phase.
+``sync_in`` is high for one cycle every ``17*K`` core cycles.
+
+A PHY model per link sends frames of ``16*K`` words per lane at full rate and
+``8*K`` at half rate. Word 0 of every lane is the marker ``32'hBC4A_F31D`` and
+the other words are payload, derived from the run's seed, the link, the rate,
+the frame and the word. Frame m starts at sync m plus a random PHY latency.
+Each lane is cut at a random bit offset (0 to 31) and delayed by its own lane
+skew in words. A word changes 300 ps after the rising rx edge at full rate and
+500 ps after it at half rate. For a rate switch the PHY starts the new clock
+at the request, and at a random time up to one and a half sync periods later
+it moves the lanes to the new clock and stops the old one.
+
+The scoreboard samples the mesh ports of all four links in every core cycle
+and fails the run when any of these rules breaks:
+
+* every valid word has the model's data and start flag, on the model's
+  cycle, and no slot of the read pattern is left empty;
+* ``mesh_data`` is zero and ``mesh_start`` is low while ``mesh_valid`` is low;
+* a link opens with the start word of the frame of its open sync, at
+  ``S_open + TARGET``, and never carries a valid word before that;
+* a link that stops (after a flag, a reset, a retrain or a disable) carries no
+  valid word after its first empty slot until it opens again, and a stopped
+  link must have stopped by a deadline;
+* all running links at one rate agree on ``mesh_valid`` and ``mesh_start`` in
+  every cycle.
+
+A training is started by register writes made early in a sync period. The
+bench confirms through ``CFG_STATUS`` that the transfer has reached the core
+before the next sync, so the start sync, and with it the open sync, is known
+exactly. A run fails if the transfer takes longer.
+
+An AHB-Lite master makes single and pipelined transfers. A monitor checks the
+slave's responses in every ``hclk`` cycle: ``hreadyout`` high while
+``hresetn`` is low, low for the two cycles after it rises, zero-wait OKAY
+otherwise, and the two-cycle ERROR response. A watchdog ends a run that
+outlasts its time limit (200 us of simulated time by default).
+
+A run passes when its last line is ``BENCH PASS``. Progress lines name each
+case as it starts.
+
+Running the bench
+-----------------
+
+The runs are the ``plusargs`` entries of ``design.json``. You can run them all
+in Verilator with ``make bench-verilator`` and in the simulator with
+``make bench-sim``; logs go to ``build/tb/runs/``. Add ``+seed=N`` to draw
+other phases, skews and offsets. ``make latency`` makes the latency runs
+outside CI and writes ``doc/latency_table.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - run
+     - K
+     - figures printed
+   * - ``+test=workload``
+     - 4
+     - ``full_rate_words_per_17_cycles``
+   * - ``+test=half_rate``
+     - 6
+     - ``half_rate_words_per_17_cycles``
+   * - ``+test=pads``
+     - 4
+     - ``zero_pad_latency_cycles``
+   * - ``+test=lockstep``
+     - 4
+     -
+   * - ``+test=rate_switch``
+     - 6
+     -
+   * - ``+test=resets``
+     - 4
+     -
+   * - ``+test=resets +rate=half``
+     - 6
+     -
+   * - ``+test=errors``
+     - 4
+     -
+   * - ``+test=registers``
+     - 4
+     -
+   * - ``+test=latency``
+     - 4
+     - ``zero_pad_latency_cycles``
+   * - ``+test=latency +rate=half``
+     - 6
+     - ``zero_pad_latency_cycles``
+
+The throughput figure is the least, over the four links, of the valid words
+per 17 core cycles, counted over whole 17-cycle groups after the link opened.
+The zero-pad figure is the most cycles seen in the run from an elastic-buffer
+read to the mesh port on a link at ``PAD`` = 0. It is computed from the
+observed arrival of the start word at the mesh port, ``A`` cycles after its
+sync, and the link's ``RELEASE`` as ``A - (4 + RELEASE) + 1``.
+
+Cases
+-----
+
+The last column names the finding of the design review, or the case of its
+second round, that the case covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - case
+     - what it checks
+     - run
+     - finding
+   * - training and release
+     - Four links train from a cold start and open at ``S_open + TARGET``; ``LINK_TRAIN``, ``LINK_TRACK``, ``LINK_STATUS`` and ``SKEW`` follow the training rules.
+     - every run
+     - R1
+   * - sustained traffic
+     - 32 syncs with every word checked; 16 words in every 17 cycles at full rate and 8 at half rate; the occupancy at the release check does not move.
+     - ``workload``, ``half_rate``
+     - R1, R11, R13
+   * - pads 0, 1, 126, 127
+     - ``TARGET`` set from the trained ``RELEASE`` so the slowest (for 126 and 127 the fastest) link reaches the pad; retrain; every word on its cycle, ``PAD`` as wanted.
+     - ``pads``
+     - R2, R10
+   * - pad -1 and 128
+     - The link outside the range fails with ``PAD_ERR`` and stays quiet; the others open.
+     - ``pads``
+     - R2
+   * - lane skew ``DESKEW_DEPTH`` - 1
+     - Lanes skewed by up to ``DESKEW_DEPTH`` - 1 words train and deliver every word.
+     - ``lockstep``
+     -
+   * - first frame against lock time
+     - New phases and skews, and a PHY that comes up four frames into the training, give the same first delivered frame, the one of the open sync.
+     - ``lockstep``
+     - S1
+   * - lane skew ``DESKEW_DEPTH``
+     - The link never locks, fails with ``LATE`` and carries no valid word; the other links open.
+     - ``lockstep``
+     -
+   * - rate switch
+     - Full to half and back under traffic; the PHY stops the old clock; each switch retrains and opens at the same ``TARGET``. The switch back also carries a retrain request at the same sync, and one training runs.
+     - ``rate_switch``
+     - R3, R4
+   * - core reset alone
+     - ``core_rst_n`` in mid-traffic: the links stop; core registers answer ERROR in reset and in the first ``hclk`` cycle after it; a write during the reset is sent afterwards; the links retrain at the first sync after the configuration arrives, with the programmed settings, at the same ``TARGET``.
+     - ``resets`` (both rates)
+     - S3, R12
+   * - rx reset alone
+     - ``rx_rst_n`` in mid-traffic: every link stops with no stale word, raises ``LOCK_LOSS`` and stays quiet until a retrain; an access in the first cycle after the reset answers OKAY.
+     - ``resets`` (both rates)
+     - R5
+   * - rx reset with ``AUTO_RETRAIN``
+     - The links retrain at the sync after the flag and open on the open sync rule.
+     - ``resets`` (both rates)
+     - R5
+   * - hresetn alone
+     - In mid-traffic: traffic goes on undisturbed; a write in the first cycle after the reset is held two cycles and lands; the registers read their reset values; rewriting them keeps the links running.
+     - ``resets`` (both rates)
+     - S5, R12
+   * - both resets
+     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured.
+     - ``resets`` (both rates)
+     - R12
+   * - hresetn during a transfer
+     - ``hresetn`` 0 to 4 cycles after a ``LATENCY`` write; an rx reset with ``AUTO_RETRAIN`` then retrains on the core's copy, which must be the whole old or the whole new set (``TARGET`` and ``MARGIN`` from one set).
+     - ``resets`` (both rates)
+     - S4
+   * - overflow
+     - A PHY clock 2% fast with the window open wide: the link stops with ``OVERFLOW`` and no wrong word; ``LINK_ERR`` raises ``irq``.
+     - ``errors``
+     - S2
+   * - underflow
+     - A PHY clock 2% slow: the link stops with ``UNDERFLOW`` and no stale word.
+     - ``errors``
+     - R5
+   * - out of window
+     - A PHY clock 1% fast with ``WIN_HI`` = 8: the link stops with ``WINDOW``.
+     - ``errors``
+     -
+   * - lost markers
+     - One lane of one link loses its marker in four frames in a row: the link must raise ``LOCK_LOSS`` and stop before the first frame whose start word lacks a marker; a retrain brings it back. The other links keep running.
+     - ``errors``
+     - R5
+   * - arrival past ``ARRIVAL_BOUND``
+     - A bound of 4: every link fails with ``ALIAS`` and stays quiet.
+     - ``errors``
+     - R9
+   * - off-period sync
+     - An extra sync mid-period: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link stops with ``START_MISS``; a core reset clears ``OFF_PERIOD`` and the links retrain.
+     - ``errors``
+     -
+   * - register map
+     - Reset values, writable fields, writes to read-only registers, ``RETRAIN`` reading 0, ERROR for unmapped addresses, sizes other than a word and unaligned addresses, zero-wait OKAY for IDLE and BUSY, a read pipelined behind a write.
+     - ``registers``
+     -
+   * - interrupts
+     - ``LINK_UP`` on open, write 1 to clear, no new set while the cause stays, ``LINK_ERR`` on ``ALIAS``, ``irq`` following ``IRQ_ENABLE``.
+     - ``registers``
+     -
+   * - two writes in one transfer
+     - ``LATENCY`` and ``OPEN`` written back to back both take effect at the next training.
+   * - retrain during a training
+     - A second retrain request three syncs into a training restarts it; the links open on the later start sync.
+     - ``registers``
+     -
+     - ``registers``
+     -
+   * - link enables
+     - Clearing ``LINK_EN[2]`` stops that link alone; setting it again trains it alone while the others keep running. ``OPEN.SYNCS`` = 0 fails a training with ``LATE``, and ``CTRL.EN`` falling and rising brings failed links back.
+     - ``registers``
+     -
+   * - latency runs
+     - Random phase, skew and offsets; training at ``TARGET`` = 100 and again with the slowest link at pad 0; every word on its cycle on every link.
+     - ``latency`` (both rates)
+     - R1, R10
+
+Findings R6, R7 and R8 concern timing and power and are covered by sign-off
+runs, not by the bench. R14 concerns the cell count.
+
+Latency runs outside CI
+-----------------------
+
+``make latency`` runs ``+test=latency`` with seeds 1 to 8 at each rate in the
+simulator. Each run prints one ``LATENCY`` line per link, and
+``tests/latency_table.tcl`` collects them into ``doc/latency_table.rst``. The
+target fails when a run fails or prints no measurement.

@@ -1,0 +1,2178 @@
+// Oronoco-DLA top-level testbench
+`timescale 1ns/1fs
+
+module dla_tb;
+  import dla_model_pkg::*;
+
+  // Scan chains of the top, held idle
+  localparam int unsigned SCAN_CHAINS = 30;
+
+  // Reference and clock timing in femtoseconds
+  localparam longint REF_FS = 64'd16_000_000;
+  localparam longint CORE_T0_FS = 64'd10_000_000;
+  localparam longint CORE_HIGH_FS = 64'd470_588;
+  localparam longint FULL_FS = 64'd1_000_000;
+  localparam longint HALF_FS = 64'd2_000_000;
+  localparam longint NS = 64'd1_000_000;
+
+  // hclk runs 15 ppm slow, so its phase sweeps against the reference
+  localparam longint HCLK_FS = 64'd2_500_038;
+
+  // Pacing: training writes start this many core cycles after a sync, and
+  // core registers are read this many hclk cycles after an event
+  localparam int unsigned WINDOW_LEAD = 8;
+  localparam int unsigned SNAPSHOT_HCLK = 80;
+
+  // Run settings
+  string test_name;
+  string rate_name;
+  int unsigned seed;
+  int unsigned k_run;
+  real period_ns;
+  bit bench_ready = 0;
+  int errors = 0;
+  int max_errors = 40;
+
+  // DUT connections
+  logic core_clk;
+  logic rx_full_clk [LINKS];
+  logic rx_half_clk [LINKS];
+  logic [127:0] phy_data [LINKS];
+  logic [127:0] mesh_data [LINKS];
+  logic mesh_valid [LINKS];
+  logic mesh_start [LINKS];
+  logic sync_in;
+  logic hclk;
+  logic hresetn;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic irq;
+  logic core_rst_n;
+  logic rx_rst_n;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // One slave, so the bus ready is its own
+  assign hready = hreadyout;
+
+  dla_top dut (
+    .core_clk      (core_clk),
+    .rx_full_clk_0 (rx_full_clk[0]),
+    .rx_full_clk_1 (rx_full_clk[1]),
+    .rx_full_clk_2 (rx_full_clk[2]),
+    .rx_full_clk_3 (rx_full_clk[3]),
+    .rx_half_clk_0 (rx_half_clk[0]),
+    .rx_half_clk_1 (rx_half_clk[1]),
+    .rx_half_clk_2 (rx_half_clk[2]),
+    .rx_half_clk_3 (rx_half_clk[3]),
+    .phy_data_0    (phy_data[0]),
+    .phy_data_1    (phy_data[1]),
+    .phy_data_2    (phy_data[2]),
+    .phy_data_3    (phy_data[3]),
+    .mesh_data_0   (mesh_data[0]),
+    .mesh_data_1   (mesh_data[1]),
+    .mesh_data_2   (mesh_data[2]),
+    .mesh_data_3   (mesh_data[3]),
+    .mesh_valid_0  (mesh_valid[0]),
+    .mesh_valid_1  (mesh_valid[1]),
+    .mesh_valid_2  (mesh_valid[2]),
+    .mesh_valid_3  (mesh_valid[3]),
+    .mesh_start_0  (mesh_start[0]),
+    .mesh_start_1  (mesh_start[1]),
+    .mesh_start_2  (mesh_start[2]),
+    .mesh_start_3  (mesh_start[3]),
+    .sync_in       (sync_in),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .irq           (irq),
+    .core_rst_n    (core_rst_n),
+    .rx_rst_n      (rx_rst_n),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Time
+
+  // Read the time through a real variable, which both simulators round alike
+  function automatic longint now_fs();
+    real r;
+    r = $realtime;
+    return longint'(r * 1.0e6);
+  endfunction
+
+  task automatic wait_fs(longint d);
+    if (d > 0)
+      #(real'(d) * 1.0e-6);
+  endtask
+
+  task automatic wait_until_fs(longint t);
+    wait_fs(t - now_fs());
+  endtask
+
+  function automatic string time_text();
+    return $sformatf("%0.3f ns", real'(now_fs()) / 1.0e6);
+  endfunction
+
+  function automatic longint floor_div(longint a, longint b);
+    if (a >= 0)
+      return a / b;
+    return -((-a + b - 1) / b);
+  endfunction
+
+  function automatic longint ceil_div(longint a, longint b);
+    return -floor_div(-a, b);
+  endfunction
+
+  // Messages
+
+  bit finishing = 0;
+  real figure_full = 0.0;
+  bit figure_full_set = 0;
+  real figure_half = 0.0;
+  bit figure_half_set = 0;
+  int zero_pad_max = 0;
+  bit zero_pad_set = 0;
+
+  task automatic note(string text);
+    $display("[%s] %s", time_text(), text);
+  endtask
+
+  // Keep fail small: every call site gets its own copy
+  bit stop_now = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR [%s] %s", time_text(), text);
+    if (errors >= max_errors)
+      stop_now = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    finishing = 1;
+    if (figure_full_set)
+      $display("FIGURE full_rate_words_per_17_cycles %0.3f", figure_full);
+    if (figure_half_set)
+      $display("FIGURE half_rate_words_per_17_cycles %0.3f", figure_half);
+    if (zero_pad_set)
+      $display("FIGURE zero_pad_latency_cycles %0d", zero_pad_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // Random numbers, the same in every simulator
+
+  logic [63:0] prng_state;
+
+  function automatic longint unsigned rand_next();
+    prng_state = prng_state ^ (prng_state << 13);
+    prng_state = prng_state ^ (prng_state >> 7);
+    prng_state = prng_state ^ (prng_state << 17);
+    return prng_state;
+  endfunction
+
+  // Uniform in 0 to limit - 1
+  function automatic longint rand_below(longint limit);
+    longint unsigned value;
+    value = rand_next();
+    return longint'(value % longint'(limit));
+  endfunction
+
+  // Core clock and hclk
+
+  longint core_edge = -1;
+  longint hclk_phase_fs = 0;
+
+  function automatic longint core_rise_fs(longint edge_index);
+    return CORE_T0_FS + (edge_index * REF_FS) / 17;
+  endfunction
+
+  initial begin : core_clock
+    longint edge_index;
+    core_clk = 1'b0;
+    core_edge = -1;
+    wait (bench_ready);
+    edge_index = 0;
+    forever begin
+      wait_until_fs(core_rise_fs(edge_index));
+      core_clk = 1'b1;
+      core_edge = edge_index;
+      wait_until_fs(core_rise_fs(edge_index) + CORE_HIGH_FS);
+      core_clk = 1'b0;
+      edge_index++;
+    end
+  end
+
+  initial begin : ahb_clock
+    hclk = 1'b0;
+    wait (bench_ready);
+    wait_fs(hclk_phase_fs);
+    forever begin
+      hclk = 1'b1;
+      wait_fs(HCLK_FS / 2);
+      hclk = 1'b0;
+      wait_fs(HCLK_FS - HCLK_FS / 2);
+    end
+  end
+
+  task automatic wait_edge(longint edge_index);
+    wait (core_edge >= edge_index);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  // Sync grid
+
+  longint sync_from = 64'h7FFF_FFFF_FFFF;
+  longint extra_sync_edge = -1;
+
+  function automatic longint period_cycles();
+    return longint'(sync_period(k_run));
+  endfunction
+
+  function automatic longint sync_edge(longint index);
+    return index * period_cycles();
+  endfunction
+
+  // Index of the first sync whose edge is after the given edge
+  function automatic longint sync_after(longint edge_index);
+    return floor_div(edge_index, period_cycles()) + 1;
+  endfunction
+
+  // Drive sync_in in the cycle before the edge that samples it
+  always @(negedge core_clk) begin
+    longint next_edge;
+    next_edge = core_edge + 1;
+    sync_in = ((next_edge % period_cycles()) == 0 && next_edge / period_cycles() >= sync_from)
+              || next_edge == extra_sync_edge;
+  end
+
+  // PHY: recovered clocks and lane words
+
+  // Clock 0 is rx_full and clock 1 rx_half of each link
+  bit rx_run [LINKS][2] = '{default: '{default: 0}};
+  longint rx_period [LINKS][2];
+  longint rx_phase [LINKS][2];
+  longint rx_index [LINKS][2];
+  longint rx_grid [LINKS][2];
+  logic rx_clock [LINKS][2];
+
+  bit phy_half [LINKS] = '{default: 0};
+  int unsigned phy_latency [LINKS];
+  int unsigned phy_skew [LINKS][LANES];
+  int unsigned phy_offset [LINKS][LANES];
+  longint phy_up_fs [LINKS] = '{default: 0};
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_phy_ports
+    assign rx_full_clk[n] = rx_clock[n][0];
+    assign rx_half_clk[n] = rx_clock[n][1];
+  end
+
+  // Frames whose marker the PHY loses on one lane of a link
+  longint phy_lost_first [LINKS] = '{default: -1};
+  longint phy_lost_count [LINKS] = '{default: 0};
+  int unsigned phy_lost_lane [LINKS] = '{default: 0};
+
+  // Transmitted word w of a lane, counted from word 0 of frame 0
+  function automatic logic [31:0] tx_word(int unsigned link, bit half, longint w, int unsigned lane);
+    longint words;
+    longint frame;
+    int unsigned j;
+    words = longint'(frame_words(half, k_run));
+    frame = floor_div(w, words);
+    j = int'(w - frame * words);
+    if (j == 0 && lane == phy_lost_lane[link] && frame >= phy_lost_first[link]
+        && frame < phy_lost_first[link] + phy_lost_count[link] && phy_lost_first[link] >= 0)
+      return ~MARKER;
+    return lane_word(seed, link, half, frame, j, lane);
+  endfunction
+
+  // Word that the PHY delivers on a lane: the stream cut at the lane's bit
+  // offset, delayed by the PHY latency and the lane's skew
+  function automatic logic [127:0] phy_word(int unsigned link, int unsigned clock);
+    logic [127:0] value;
+    logic [31:0] current;
+    logic [31:0] previous;
+    longint w;
+    int unsigned offset;
+    for (int unsigned lane = 0; lane < LANES; lane++) begin
+      if (now_fs() < phy_up_fs[link]) begin
+        value[32*lane +: 32] = mix({8'hF1, link[3:0], lane[3:0], rx_index[link][clock][47:0]});
+        if (value[32*lane +: 32] == MARKER)
+          value[32*lane +: 32] = ~MARKER;
+        continue;
+      end
+      w = rx_index[link][clock] - rx_grid[link][clock] - longint'(phy_latency[link])
+          - longint'(phy_skew[link][lane]);
+      offset = phy_offset[link][lane];
+      current = tx_word(link, clock[0], w, lane);
+      previous = tx_word(link, clock[0], w - 1, lane);
+      if (offset == 0)
+        value[32*lane +: 32] = current;
+      else
+        value[32*lane +: 32] = (current << offset) | (previous >> (32 - offset));
+    end
+    return value;
+  endfunction
+
+  // Each clock runs on its own phase grid until stopped, and drives the
+  // lanes when it carries the data (300 ps after the edge at full rate,
+  // 500 ps at half rate)
+  for (genvar n = 0; n < LINKS; n++) begin : g_phy
+    for (genvar c = 0; c < 2; c++) begin : g_clock
+      initial begin : generator
+        longint next;
+        longint period;
+        rx_clock[n][c] = 1'b0;
+        wait (bench_ready);
+        forever begin
+          wait (rx_run[n][c]);
+          period = rx_period[n][c];
+          next = rx_phase[n][c] + period * ceil_div(now_fs() + period / 2 - rx_phase[n][c], period);
+          rx_index[n][c] = (next - rx_phase[n][c]) / period - 1;
+          rx_grid[n][c] = ceil_div(core_rise_fs(0) - rx_phase[n][c], period);
+          while (rx_run[n][c]) begin
+            wait_until_fs(next);
+            rx_clock[n][c] = 1'b1;
+            rx_index[n][c]++;
+            if (int'(phy_half[n]) == c) begin
+              wait_fs(c == 1 ? 64'd500_000 : 64'd300_000);
+              phy_data[n] = phy_word(n, c);
+            end
+            wait_until_fs(next + rx_period[n][c] / 2);
+            rx_clock[n][c] = 1'b0;
+            next += rx_period[n][c];
+          end
+        end
+      end
+    end
+  end
+
+  // Draw a new lane alignment: PHY latency, skews with the given spread,
+  // bit offsets
+  task automatic phy_draw(int unsigned link, bit half, int unsigned spread);
+    int unsigned low_lane;
+    int unsigned high_lane;
+    phy_latency[link] = int'(rand_below(half ? 3 : 7));
+    low_lane = int'(rand_below(LANES));
+    high_lane = (low_lane + 1 + int'(rand_below(LANES - 1))) % LANES;
+    for (int unsigned lane = 0; lane < LANES; lane++) begin
+      phy_skew[link][lane] = int'(rand_below(spread + 1));
+      phy_offset[link][lane] = int'(rand_below(32));
+    end
+    phy_skew[link][low_lane] = 0;
+    phy_skew[link][high_lane] = spread;
+  endtask
+
+  function automatic string phy_text(int unsigned link);
+    return $sformatf("link %0d %s phase %0d ps latency %0d skew %0d,%0d,%0d,%0d offset %0d,%0d,%0d,%0d",
+                     link, phy_half[link] ? "half" : "full",
+                     rx_phase[link][phy_half[link]] / 1000, phy_latency[link],
+                     phy_skew[link][0], phy_skew[link][1], phy_skew[link][2], phy_skew[link][3],
+                     phy_offset[link][0], phy_offset[link][1], phy_offset[link][2], phy_offset[link][3]);
+  endfunction
+
+  // Restart a link's PHY at a rate with a new phase and alignment. The
+  // other rate's clock keeps running or stops as asked.
+  task automatic phy_restart(int unsigned link, bit half, int unsigned spread, bit other_runs, longint up_fs);
+    rx_run[link][0] = 1'b0;
+    rx_run[link][1] = 1'b0;
+    wait_fs(3 * HALF_FS);
+    phy_half[link] = half;
+    phy_draw(link, half, spread);
+    phy_up_fs[link] = up_fs;
+    rx_period[link][0] = FULL_FS;
+    rx_period[link][1] = HALF_FS;
+    rx_phase[link][0] = rand_below(FULL_FS);
+    rx_phase[link][1] = rand_below(HALF_FS);
+    rx_run[link][half] = 1'b1;
+    rx_run[link][!half] = other_runs;
+    note($sformatf("PHY %s", phy_text(link)));
+  endtask
+
+  // Rate switch as the PHY does it: the new clock runs from the request,
+  // and after a delay the lanes move to it and the old clock stops
+  task automatic phy_switch(int unsigned link, bit half, longint delay_fs);
+    if (!rx_run[link][half]) begin
+      rx_period[link][half] = half ? HALF_FS : FULL_FS;
+      rx_phase[link][half] = rand_below(half ? HALF_FS : FULL_FS);
+      rx_run[link][half] = 1'b1;
+    end
+    wait_fs(delay_fs);
+    phy_draw(link, half, 2);
+    phy_half[link] = half;
+    rx_run[link][!half] = 1'b0;
+    note($sformatf("PHY switched, old clock stopped: %s", phy_text(link)));
+  endtask
+
+  // Scoreboard
+
+  localparam int SB_IDLE = 0;
+  localparam int SB_PENDING = 1;
+  localparam int SB_RUN = 2;
+  localparam int SB_STOPPING = 3;
+
+  bit checks_on = 0;
+  int sb_state [LINKS] = '{default: 0};
+  dla_mesh_model sb_current [LINKS];
+  dla_mesh_model sb_next [LINKS];
+  dla_mesh_model sb_alternative [LINKS];
+  bit sb_has_next [LINKS] = '{default: 0};
+  bit sb_has_alternative [LINKS] = '{default: 0};
+  int sb_choice [LINKS] = '{default: 0};
+  longint sb_deadline [LINKS] = '{default: 0};
+  longint sb_start_index [LINKS] = '{default: 0};
+  longint sb_first_frame [LINKS] = '{default: 0};
+  longint sb_mesh_offset [LINKS] = '{default: 0};
+  longint sb_words [LINKS] = '{default: 0};
+  longint sb_blocks [LINKS] = '{default: 0};
+  longint sb_block_words [LINKS] = '{default: 0};
+  longint sb_checked [LINKS] = '{default: 0};
+  longint sb_unexpected [LINKS] = '{default: 0};
+  int sb_quiet [LINKS] = '{default: 0};
+
+  function automatic string state_name(int state);
+    case (state)
+      SB_IDLE: return "idle";
+      SB_PENDING: return "waiting to open";
+      SB_RUN: return "running";
+      default: return "stopping";
+    endcase
+  endfunction
+
+  task automatic sb_compare(int unsigned link, longint edge_index, logic start, logic [127:0] data);
+    logic [127:0] expected;
+    bit expected_start;
+    longint frame;
+    int unsigned j;
+    void'(sb_current[link].expect_word(edge_index, expected, expected_start, frame, j));
+    sb_checked[link]++;
+    if (data !== expected || start !== expected_start)
+      fail($sformatf("link %0d edge %0d: frame %0d word %0d expected %h start %0d, got %h start %0d",
+                     link, edge_index, frame, j, expected, expected_start, data, start));
+  endtask
+
+  task automatic sb_open(int unsigned link, longint edge_index, int choice);
+    sb_current[link] = (choice == 0) ? sb_next[link] : sb_alternative[link];
+    sb_choice[link] = choice;
+    sb_state[link] = SB_RUN;
+    sb_has_next[link] = 0;
+    sb_has_alternative[link] = 0;
+    sb_words[link] = 0;
+    sb_blocks[link] = 0;
+    sb_block_words[link] = 0;
+    sb_first_frame[link] = sb_current[link].open_index;
+    sb_mesh_offset[link] = edge_index - sb_current[link].sync_edge(sb_current[link].open_index);
+    note($sformatf("link %0d open: frame of sync %0d (start sync %0d + %0d) at S + %0d",
+                   link, sb_first_frame[link], sb_start_index[link],
+                   sb_first_frame[link] - sb_start_index[link], sb_mesh_offset[link]));
+  endtask
+
+  task automatic sb_after_stop(int unsigned link);
+    sb_state[link] = sb_has_next[link] ? SB_PENDING : SB_IDLE;
+  endtask
+
+  task automatic sb_link(int unsigned link, longint edge_index, logic valid, logic start, logic [127:0] data);
+    logic [127:0] expected;
+    bit expected_start;
+    bit expected_valid;
+    longint frame;
+    longint first;
+    int unsigned j;
+
+    // Open at S_open + TARGET, on one of at most two candidate schedules
+    if (sb_state[link] == SB_PENDING) begin
+      first = sb_next[link].open_edge();
+      if (sb_has_alternative[link] && sb_alternative[link].open_edge() < first)
+        first = sb_alternative[link].open_edge();
+      if (valid === 1'b1 && edge_index == sb_next[link].open_edge())
+        sb_open(link, edge_index, 0);
+      else if (valid === 1'b1 && sb_has_alternative[link] && edge_index == sb_alternative[link].open_edge())
+        sb_open(link, edge_index, 1);
+      else if (valid === 1'b1) begin
+        fail($sformatf("link %0d edge %0d: valid word before its open at edge %0d", link, edge_index, first));
+        sb_state[link] = SB_IDLE;
+      end else if (edge_index >= sb_next[link].open_edge()
+                   && (!sb_has_alternative[link] || edge_index >= sb_alternative[link].open_edge())) begin
+        fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
+                       link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
+        sb_state[link] = SB_IDLE;
+      end
+    end
+
+    case (sb_state[link])
+      SB_IDLE: begin
+        // Report the first word of a burst, and the burst's length at its end
+        if (valid === 1'b1) begin
+          if (sb_unexpected[link] == 0)
+            fail($sformatf("link %0d edge %0d: unexpected valid word %h (no open link)", link, edge_index, data));
+          sb_unexpected[link]++;
+          sb_quiet[link] = 0;
+        end else if (sb_unexpected[link] != 0 && sb_quiet[link] == 16) begin
+          fail($sformatf("link %0d: %0d unexpected valid words up to edge %0d", link, sb_unexpected[link],
+                         edge_index - 17));
+          sb_unexpected[link] = 0;
+        end else if (sb_unexpected[link] != 0)
+          sb_quiet[link]++;
+      end
+      SB_RUN, SB_STOPPING: begin
+        expected_valid = sb_current[link].expect_word(edge_index, expected, expected_start, frame, j);
+        if (valid === 1'b1 && !expected_valid)
+          fail($sformatf("link %0d edge %0d: valid word %h in an empty slot", link, edge_index, data));
+        else if (valid === 1'b1)
+          sb_compare(link, edge_index, start, data);
+        if (valid === 1'b1)
+          sb_words[link]++;
+        if (sb_state[link] == SB_RUN) begin
+          if (expected_valid && valid !== 1'b1) begin
+            fail($sformatf("link %0d edge %0d: frame %0d word %0d missing", link, edge_index, frame, j));
+            sb_after_stop(link);
+          end else if ((edge_index - sb_current[link].open_edge()) % 17 == 16) begin
+            sb_blocks[link]++;
+            sb_block_words[link] = sb_words[link];
+          end
+        end else if (expected_valid && valid !== 1'b1) begin
+          note($sformatf("link %0d stopped before frame %0d word %0d", link, frame, j));
+          sb_after_stop(link);
+        end else if (edge_index >= sb_deadline[link]) begin
+          fail($sformatf("link %0d still delivering at edge %0d", link, edge_index));
+          sb_after_stop(link);
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  always @(negedge core_clk) begin
+    logic reference_valid;
+    logic reference_start;
+    int reference_link;
+    if (checks_on && !finishing) begin
+      reference_link = -1;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        if ($isunknown(mesh_valid[link]) || $isunknown(mesh_start[link]))
+          fail($sformatf("link %0d: mesh_valid or mesh_start unknown", link));
+        if (mesh_valid[link] !== 1'b1 && mesh_data[link] !== '0)
+          fail($sformatf("link %0d edge %0d: mesh_data %h while mesh_valid is low", link, core_edge, mesh_data[link]));
+        if (mesh_valid[link] !== 1'b1 && mesh_start[link] === 1'b1)
+          fail($sformatf("link %0d edge %0d: mesh_start without mesh_valid", link, core_edge));
+        sb_link(link, core_edge, mesh_valid[link], mesh_start[link], mesh_data[link]);
+
+        // Compare every running link with the first one at the same rate
+        if (sb_state[link] == SB_RUN) begin
+          if (reference_link < 0) begin
+            reference_link = link;
+            reference_valid = mesh_valid[link];
+            reference_start = mesh_start[link];
+          end else if (sb_current[link].half == sb_current[reference_link].half
+                       && (mesh_valid[link] !== reference_valid || mesh_start[link] !== reference_start))
+            fail($sformatf("edge %0d: links %0d and %0d disagree on valid or start", core_edge, reference_link, link));
+        end
+      end
+    end
+  end
+
+  // Expect a link to open at the open sync of a training that starts at
+  // start_index. A running link stops first, within a deadline.
+  task automatic sb_expect_open(int unsigned link, longint start_index, int unsigned syncs,
+                                int unsigned target, bit half);
+    longint open_index;
+
+    // Pass plain variables to the constructor, because a function call
+    // given as a constructor argument is lost when the bench is verilated
+    open_index = open_sync(start_index, syncs);
+    sb_next[link] = new(seed, link, half, k_run, target, 0, open_index);
+    sb_has_next[link] = 1;
+    sb_has_alternative[link] = 0;
+    sb_start_index[link] = start_index;
+    if (sb_next[link].open_edge() <= core_edge + 1)
+      fail($sformatf("bench: link %0d expected to open at edge %0d, already past", link, sb_next[link].open_edge()));
+    case (sb_state[link])
+      SB_IDLE, SB_PENDING: sb_state[link] = SB_PENDING;
+      SB_RUN: begin
+        sb_state[link] = SB_STOPPING;
+        sb_deadline[link] = sync_edge(start_index) + longint'(sb_current[link].target) + 40;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // A second schedule that the link may open on instead
+  task automatic sb_expect_alternative(int unsigned link, longint start_index, int unsigned syncs,
+                                       int unsigned target, bit half);
+    longint open_index;
+    open_index = open_sync(start_index, syncs);
+    sb_alternative[link] = new(seed, link, half, k_run, target, 0, open_index);
+    sb_has_alternative[link] = 1;
+  endtask
+
+  // Expect a link to stop by a deadline and then stay quiet
+  task automatic sb_expect_stop(int unsigned link, longint deadline);
+    sb_has_next[link] = 0;
+    sb_has_alternative[link] = 0;
+    case (sb_state[link])
+      SB_RUN: begin
+        sb_state[link] = SB_STOPPING;
+        sb_deadline[link] = deadline;
+      end
+      SB_STOPPING: begin
+        if (deadline < sb_deadline[link])
+          sb_deadline[link] = deadline;
+      end
+      default: sb_state[link] = SB_IDLE;
+    endcase
+  endtask
+
+  // TARGET of the schedule a link delivers on, which bounds how long words
+  // already read keep arriving after a stop
+  function automatic int unsigned running_target(int unsigned link);
+    if (sb_state[link] == SB_RUN || sb_state[link] == SB_STOPPING)
+      return sb_current[link].target;
+    return 0;
+  endfunction
+
+  function automatic bit sb_settled(logic [3:0] mask);
+    for (int unsigned link = 0; link < LINKS; link++)
+      if (mask[link] && (sb_state[link] == SB_PENDING || sb_state[link] == SB_STOPPING))
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait until every link in the mask has opened or failed to
+  task automatic wait_settled(logic [3:0] mask, longint limit_edges);
+    longint limit;
+    limit = core_edge + limit_edges;
+    while (!sb_settled(mask) && core_edge < limit)
+      @(negedge core_clk);
+    if (!sb_settled(mask))
+      fail($sformatf("links %b not settled after %0d cycles", mask, limit_edges));
+  endtask
+
+  task automatic expect_running(logic [3:0] mask);
+    for (int unsigned link = 0; link < LINKS; link++)
+      if (mask[link] && sb_state[link] != SB_RUN)
+        fail($sformatf("link %0d is %s, expected running", link, state_name(sb_state[link])));
+  endtask
+
+  task automatic expect_quiet(logic [3:0] mask);
+    for (int unsigned link = 0; link < LINKS; link++)
+      if (mask[link] && sb_state[link] != SB_IDLE)
+        fail($sformatf("link %0d is %s, expected stopped", link, state_name(sb_state[link])));
+  endtask
+
+  // Throughput over whole 17-cycle groups since each link opened
+  function automatic real words_per_17(logic [3:0] mask);
+    real least;
+    real value;
+    least = 1.0e9;
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      if (!mask[link])
+        continue;
+      value = (sb_blocks[link] == 0) ? 0.0 : real'(sb_block_words[link]) / real'(sb_blocks[link]);
+      if (value < least)
+        least = value;
+    end
+    return least;
+  endfunction
+
+  // AHB-Lite master
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [2:0] HSIZE_WORD = 3'b010;
+
+  // Transfers are made by one driver process, which also checks the
+  // response; callers hand it a request. A request without alignment
+  // starts in the cycle that the caller stands in (just after a falling
+  // hclk edge). The driver returns at the falling edge of the last
+  // data-phase cycle, so a following request is pipelined behind it.
+  localparam int BUS_RAW = 0;
+  localparam int BUS_READ = 1;
+  localparam int BUS_WRITE = 2;
+  localparam int BUS_EXPECT = 3;
+  localparam int BUS_ERROR = 4;
+
+  bit bus_pending = 0;
+  int bus_kind;
+  bit bus_align;
+  bit bus_write;
+  logic [11:0] bus_address;
+  logic [31:0] bus_write_data;
+  logic [2:0] bus_size;
+  logic [31:0] bus_expected;
+  logic [31:0] bus_mask;
+  string bus_what;
+  logic [31:0] bus_read_data;
+  bit bus_error;
+  int bus_address_waits;
+  int bus_data_waits;
+
+  initial begin : bus_driver
+    forever begin
+      wait (bus_pending);
+      if (bus_align)
+        @(negedge hclk);
+      hsel = 1'b1;
+      haddr = bus_address;
+      htrans = HTRANS_NONSEQ;
+      hwrite = bus_write;
+      hsize = bus_size;
+      bus_address_waits = 0;
+      bus_data_waits = 0;
+      #10ps;
+      while (hready !== 1'b1 && bus_address_waits <= 200) begin
+        @(negedge hclk);
+        #10ps;
+        bus_address_waits++;
+      end
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = HTRANS_IDLE;
+      hwrite = 1'b0;
+      hwdata = bus_write ? bus_write_data : 32'h0;
+      #10ps;
+      while (hreadyout !== 1'b1 && bus_data_waits <= 200) begin
+        @(negedge hclk);
+        #10ps;
+        bus_data_waits++;
+      end
+      bus_read_data = hrdata;
+      bus_error = (hresp === 1'b1);
+      bus_check();
+      bus_pending = 1'b0;
+    end
+  end
+
+  task automatic bus_check();
+    string access;
+    access = $sformatf("%s %s of %h", bus_what, bus_write ? "write" : "read", bus_address);
+    if (bus_address_waits > 200 || bus_data_waits > 200)
+      fail($sformatf("%s never completed", access));
+    else if (bus_kind != BUS_RAW) begin
+      if (!bus_error && bus_data_waits != 0)
+        fail($sformatf("%s: OKAY after %0d wait states", access, bus_data_waits));
+      if (bus_error && bus_data_waits != 1)
+        fail($sformatf("%s: ERROR in %0d cycles, expected two", access, bus_data_waits + 1));
+      if (bus_kind == BUS_ERROR && !bus_error)
+        fail($sformatf("%s size %0d answered OKAY, expected ERROR", access, bus_size));
+      if (bus_kind != BUS_ERROR && bus_error)
+        fail($sformatf("%s answered ERROR", access));
+      if ((bus_kind == BUS_READ || bus_kind == BUS_EXPECT) && !bus_error && $isunknown(bus_read_data))
+        fail($sformatf("%s returned %h", access, bus_read_data));
+      if (bus_kind == BUS_EXPECT && !bus_error && (bus_read_data & bus_mask) !== (bus_expected & bus_mask))
+        fail($sformatf("%s reads %h, expected %h under mask %h", access, bus_read_data, bus_expected, bus_mask));
+    end
+  endtask
+
+  // Protocol monitor: hreadyout high in reset, low for two cycles after,
+  // zero-wait OKAY otherwise, and the two-cycle ERROR response
+  int reset_edges = 0;
+  bit monitor_on = 0;
+  logic previous_ready = 1'b1;
+  logic previous_response = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1)
+      reset_edges <= 0;
+    else if (reset_edges < 1000)
+      reset_edges <= reset_edges + 1;
+  end
+
+  always @(negedge hclk) begin
+    #5ps;
+    if (monitor_on && !finishing) begin
+      if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(irq))
+        fail("hreadyout, hresp or irq unknown");
+      else if (hresetn !== 1'b1 || reset_edges == 0) begin
+        if (hreadyout !== 1'b1)
+          fail("hreadyout low while hresetn is low");
+      end else if (reset_edges <= 2) begin
+        if (hreadyout !== 1'b0)
+          fail($sformatf("hreadyout high in cycle %0d after hresetn rose", reset_edges));
+      end else begin
+        if (hreadyout === 1'b0 && hresp !== 1'b1)
+          fail("wait state without an ERROR response");
+        if (hresp === 1'b1 && hreadyout === 1'b1 && !(previous_response === 1'b1 && previous_ready === 1'b0))
+          fail("ERROR response without its first cycle");
+        if (previous_response === 1'b1 && previous_ready === 1'b0 && !(hresp === 1'b1 && hreadyout === 1'b1))
+          fail("ERROR response not completed in its second cycle");
+      end
+      previous_ready = hreadyout;
+      previous_response = hresp;
+    end
+  end
+
+  // Cases
+  // Module tasks are inlined at every call site when the bench is
+  // verilated, so the sequencing lives in a class, whose methods are
+  // compiled once.
+
+  class dla_tb_cases;
+
+    // Configuration held by the registers
+    logic [31:0] cfg_ctrl;
+    logic [31:0] cfg_frame;
+    logic [31:0] cfg_latency;
+    logic [31:0] cfg_window;
+    logic [31:0] cfg_open;
+
+    function automatic int unsigned cfg_target();
+      return cfg_latency[8:0];
+    endfunction
+
+    function automatic int unsigned cfg_margin();
+      return cfg_latency[19:16];
+    endfunction
+
+    function automatic int unsigned cfg_syncs();
+      return cfg_open[7:0];
+    endfunction
+
+    function automatic bit cfg_half();
+      return cfg_ctrl[CTRL_RATE];
+    endfunction
+
+    function automatic logic [3:0] cfg_links();
+      return cfg_ctrl[CTRL_EN] ? cfg_ctrl[CTRL_LINK_EN +: 4] : 4'b0000;
+    endfunction
+
+    function automatic logic [31:0] latency_value(int unsigned target, int unsigned margin);
+      return {12'h0, margin[3:0], 7'h0, target[8:0]};
+    endfunction
+
+    function automatic logic [31:0] frame_value(int unsigned k, int unsigned bound);
+      return {16'h0, bound[7:0], k[7:0]};
+    endfunction
+
+    task automatic bus_request(int kind, bit align, bit write, logic [11:0] address, logic [31:0] data,
+                               logic [2:0] size, logic [31:0] expected, logic [31:0] mask, string what);
+      bus_kind = kind;
+      bus_align = align;
+      bus_write = write;
+      bus_address = address;
+      bus_write_data = data;
+      bus_size = size;
+      bus_expected = expected;
+      bus_mask = mask;
+      bus_what = what;
+      bus_pending = 1'b1;
+      wait (!bus_pending);
+    endtask
+
+    // Unchecked transfer, for the cycle-exact cases
+    task automatic ahb_transfer(bit align, bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size,
+                                output logic [31:0] read_data, output bit error,
+                                output int address_waits, output int data_waits);
+      bus_request(BUS_RAW, align, write, address, data, size, 32'h0, 32'h0, "");
+      read_data = bus_read_data;
+      error = bus_error;
+      address_waits = bus_address_waits;
+      data_waits = bus_data_waits;
+    endtask
+
+    task automatic reg_write(logic [11:0] address, logic [31:0] data);
+      bus_request(BUS_WRITE, 1'b1, 1'b1, address, data, HSIZE_WORD, 32'h0, 32'h0, "");
+    endtask
+
+    task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+      bus_request(BUS_READ, 1'b1, 1'b0, address, 32'h0, HSIZE_WORD, 32'h0, 32'h0, "");
+      data = bus_read_data;
+    endtask
+
+    task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+      bus_request(BUS_EXPECT, 1'b1, 1'b0, address, 32'h0, HSIZE_WORD, expected, mask, what);
+    endtask
+
+    task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size, string what);
+      bus_request(BUS_ERROR, 1'b1, write, address, 32'hFFFF_FFFF, size, 32'h0, 32'h0, what);
+    endtask
+
+    task automatic cfg_write(logic [11:0] address, logic [31:0] data);
+      case (address)
+        REG_CTRL: cfg_ctrl = data & CTRL_MASK;
+        REG_FRAME: cfg_frame = data & FRAME_MASK;
+        REG_LATENCY: cfg_latency = data & LATENCY_MASK;
+        REG_WINDOW: cfg_window = data & WINDOW_MASK;
+        REG_OPEN: cfg_open = data & OPEN_MASK;
+        default: ;
+      endcase
+      reg_write(address, data);
+    endtask
+
+    task automatic cfg_reset_values();
+      cfg_ctrl = CTRL_RESET;
+      cfg_frame = FRAME_RESET;
+      cfg_latency = LATENCY_RESET;
+      cfg_window = WINDOW_RESET;
+      cfg_open = OPEN_RESET;
+    endtask
+
+    // Wait until no transfer waits and the core domain is ready
+    task automatic wait_config_done();
+      logic [31:0] status;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        reg_read(REG_CFG_STATUS, status);
+        if (!status[CFG_PENDING] && status[CFG_CORE_READY])
+          return;
+      end
+      fail("configuration transfer never completed (CFG_STATUS)");
+    endtask
+
+    // Writes that start a training are made early in a sync period and must
+    // be confirmed before the next sync, so the start sync is known exactly.
+    longint window_index;
+    longint window_begin_edge;
+
+    task automatic window_begin();
+      longint index;
+      index = sync_after(core_edge);
+      if (index < sync_from)
+        fail("bench: window opened while syncs are off");
+      wait_edge(sync_edge(index) + WINDOW_LEAD);
+      window_index = index;
+      window_begin_edge = core_edge;
+    endtask
+
+    task automatic window_end(output longint start_index);
+      wait_config_done();
+      if (core_edge >= sync_edge(window_index + 1))
+        fail($sformatf("configuration transfer took %0d cycles, past the next sync; start sync unknown",
+                       core_edge - window_begin_edge));
+      start_index = window_index + 1;
+      note($sformatf("configuration confirmed %0d cycles after the window opened", core_edge - window_begin_edge));
+    endtask
+
+    task automatic wait_snapshot();
+      hclk_cycles(SNAPSHOT_HCLK);
+    endtask
+
+    // Trainings
+
+    int unsigned trained_arrival [LINKS];
+    int unsigned trained_release [LINKS];
+    int unsigned trained_pad [LINKS];
+    int unsigned trained_occupancy [LINKS];
+
+    task automatic expect_training(logic [3:0] mask, longint start_index);
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (mask[link])
+          sb_expect_open(link, start_index, cfg_syncs(), cfg_target(), cfg_half());
+      note($sformatf("training of links %b starts at sync %0d, open sync %0d, TARGET %0d, %s rate",
+                     mask, start_index, open_sync(start_index, cfg_syncs()), cfg_target(),
+                     cfg_half() ? "half" : "full"));
+    endtask
+
+    // Write a register that starts a training, inside a window
+    task automatic train_with(logic [11:0] address, logic [31:0] data, logic [3:0] mask, output longint start_index);
+      window_begin();
+      cfg_write(address, data);
+      window_end(start_index);
+      expect_training(mask, start_index);
+    endtask
+
+    task automatic wait_open(logic [3:0] mask);
+      wait_settled(mask, sync_edge(cfg_syncs() + 4));
+      expect_running(mask);
+    endtask
+
+    // Registers of a running link against the training rules
+    task automatic check_running(int unsigned link);
+      logic [31:0] status;
+      logic [31:0] train;
+      logic [31:0] track;
+      int arrival;
+      int release_cycles;
+      int pad;
+      reg_read(link_reg(link, REG_LINK_STATUS), status);
+      reg_read(link_reg(link, REG_LINK_TRAIN), train);
+      reg_read(link_reg(link, REG_LINK_TRACK), track);
+      arrival = train[7:0];
+      release_cycles = train[15:8];
+      pad = train[22:16];
+      if (status[3:0] != ST_RUN || !status[4] || !status[5] || status[15:8] != 0)
+        fail($sformatf("link %0d LINK_STATUS %h, expected RUN, locked, open, no flags", link, status));
+      if (release_cycles != release_offset(arrival, cfg_margin()))
+        fail($sformatf("link %0d RELEASE %0d is not ARRIVAL %0d + MARGIN %0d", link, release_cycles, arrival, cfg_margin()));
+      if (pad != pad_of(cfg_target(), release_cycles))
+        fail($sformatf("link %0d PAD %0d is not TARGET %0d - RELEASE %0d - 8", link, pad, cfg_target(), release_cycles));
+      if (!arrival_ok(arrival, cfg_frame[15:8]))
+        fail($sformatf("link %0d ARRIVAL %0d above ARRIVAL_BOUND %0d", link, arrival, cfg_frame[15:8]));
+      if (track[24:16] != cfg_target())
+        fail($sformatf("link %0d MESH_ARRIVAL %0d, expected TARGET %0d", link, track[24:16], cfg_target()));
+      if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
+        fail($sformatf("link %0d OCCUPANCY %0d outside the window", link, track[4:0]));
+      if (sb_mesh_offset[link] != longint'(cfg_target()))
+        fail($sformatf("link %0d start word seen at S + %0d, TARGET %0d", link, sb_mesh_offset[link], cfg_target()));
+      trained_arrival[link] = arrival;
+      trained_release[link] = release_cycles;
+      trained_pad[link] = pad;
+      trained_occupancy[link] = track[4:0];
+      note($sformatf("link %0d ARRIVAL %0d RELEASE %0d PAD %0d OCCUPANCY %0d MESH_ARRIVAL %0d",
+                     link, arrival, release_cycles, pad, track[4:0], track[24:16]));
+
+      // Zero-pad latency from the observed arrival at the mesh port
+      if (pad == 0 && sb_state[link] == SB_RUN) begin
+        int latency;
+        latency = buffer_to_mesh_cycles(int'(sb_mesh_offset[link]), release_cycles);
+        note($sformatf("link %0d at pad 0: %0d cycles from the elastic-buffer read to the mesh port", link, latency));
+        if (!zero_pad_set || latency > zero_pad_max)
+          zero_pad_max = latency;
+        zero_pad_set = 1;
+      end
+    endtask
+
+    task automatic check_all_running(logic [3:0] mask);
+      logic [31:0] value;
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (mask[link])
+          check_running(link);
+      if (mask == cfg_links())
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with every link at TARGET");
+      reg_read(REG_SYNC, value);
+      if (value[16])
+        fail("SYNC.OFF_PERIOD set without an off-period sync");
+    endtask
+
+    task automatic check_failed(int unsigned link, int unsigned flag, string what);
+      logic [31:0] status;
+      reg_read(link_reg(link, REG_LINK_STATUS), status);
+      if (status[3:0] != ST_FAIL || !status[flag])
+        fail($sformatf("%s: link %0d LINK_STATUS %h, expected FAIL with flag bit %0d", what, link, status, flag));
+      else
+        note($sformatf("%s: link %0d failed, LINK_STATUS %h", what, link, status));
+    endtask
+
+    // Stay in traffic for some syncs
+    task automatic traffic(int unsigned syncs);
+      wait_edge(sync_edge(sync_after(core_edge) + longint'(syncs)));
+    endtask
+
+    // Resets and bring-up
+
+    task automatic power_on(bit half, int unsigned spread);
+      core_rst_n = 1'b0;
+      rx_rst_n = 1'b0;
+      hresetn = 1'b0;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        phy_half[link] = half;
+        phy_draw(link, half, spread < DESKEW_DEPTH ? spread : int'(rand_below(DESKEW_DEPTH)));
+        phy_up_fs[link] = 0;
+        rx_period[link][0] = FULL_FS;
+        rx_period[link][1] = HALF_FS;
+        rx_phase[link][0] = rand_below(FULL_FS);
+        rx_phase[link][1] = rand_below(HALF_FS);
+        rx_run[link][0] = 1'b1;
+        rx_run[link][1] = 1'b1;
+        note($sformatf("PHY %s", phy_text(link)));
+      end
+      wait_fs(60 * NS);
+      checks_on = 1;
+      monitor_on = 1;
+      rx_rst_n = 1'b1;
+      wait_fs(10 * NS);
+      core_rst_n = 1'b1;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      hclk_cycles(4);
+      cfg_reset_values();
+    endtask
+
+    // Program every register with the link enables off, start the syncs,
+    // then enable and train
+    task automatic bring_up(logic [31:0] ctrl, logic [31:0] frame, logic [31:0] latency,
+                            logic [31:0] window, logic [31:0] open, logic [31:0] irq_enable);
+      longint start_index;
+      wait_config_done();
+      cfg_write(REG_FRAME, frame);
+      cfg_write(REG_LATENCY, latency);
+      cfg_write(REG_WINDOW, window);
+      cfg_write(REG_OPEN, open);
+      reg_write(REG_IRQ_ENABLE, irq_enable);
+      cfg_write(REG_CTRL, ctrl & ~32'h1);
+      wait_config_done();
+      if (sync_from > sync_after(core_edge) + 1)
+        sync_from = sync_after(core_edge) + 1;
+      wait_edge(sync_edge(sync_from) + 1);
+      train_with(REG_CTRL, ctrl, ctrl[CTRL_LINK_EN +: 4], start_index);
+      wait_open(cfg_links());
+      check_all_running(cfg_links());
+    endtask
+
+    function automatic logic [31:0] default_frame();
+      return frame_value(k_run, sync_period(k_run) - 16);
+    endfunction
+
+    function automatic logic [31:0] ctrl_value(bit half, bit auto_retrain, logic [3:0] links);
+      logic [31:0] value;
+      value = 32'h0;
+      value[CTRL_EN] = 1'b1;
+      value[CTRL_LINK_EN +: 4] = links;
+      value[CTRL_RATE] = half;
+      value[CTRL_AUTO_RETRAIN] = auto_retrain;
+      return value;
+    endfunction
+
+    // Retrain the given links by RETRAIN, inside a window
+    task automatic retrain(logic [3:0] mask);
+      longint start_index;
+      window_begin();
+      reg_write(REG_RETRAIN, {28'h0, mask});
+      window_end(start_index);
+      expect_training(mask, start_index);
+      wait_open(mask);
+    endtask
+
+    // Switch the rate under traffic; the PHY stops the old clock at a random
+    // time up to one and a half sync periods after the request
+    task automatic rate_switch(bit half, bit with_retrain);
+      longint start_index;
+      longint request_fs;
+      logic [31:0] ctrl;
+      ctrl = cfg_ctrl;
+      ctrl[CTRL_RATE] = half;
+      window_begin();
+      request_fs = now_fs();
+      cfg_write(REG_CTRL, ctrl);
+      if (with_retrain)
+        reg_write(REG_RETRAIN, {28'h0, cfg_links()});
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        fork
+          automatic int unsigned switched = link;
+          automatic longint delay = rand_below(period_cycles() * 3 / 2) * REF_FS / 17;
+          phy_switch(switched, half, delay);
+        join_none
+      end
+      window_end(start_index);
+      expect_training(cfg_links(), start_index);
+      note($sformatf("rate switch to %s requested at %0.3f ns", half ? "half" : "full", real'(request_fs) / 1.0e6));
+      wait_open(cfg_links());
+      check_all_running(cfg_links());
+    endtask
+
+    // Release core_rst_n early in a sync period, make the first-cycle access
+    // and find the start sync of the retraining that follows
+    task automatic core_reset_pulse(logic [3:0] running, bit write_during, output longint start_index);
+      logic [31:0] data;
+      bit error;
+      longint release_index;
+      longint release_edge;
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (running[link])
+          sb_expect_stop(link, core_edge + 20);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      note("core_rst_n asserted");
+      wait_fs(24 * NS);
+
+      // Core registers answer ERROR while the core domain is in reset
+      expect_error(1'b0, REG_SYNC, HSIZE_WORD, "core reset");
+      expect_error(1'b0, link_reg(1, REG_LINK_STATUS), HSIZE_WORD, "core reset");
+      reg_read(REG_CFG_STATUS, data);
+      if (data[CFG_CORE_READY])
+        fail("CFG_STATUS.CORE_READY set during core reset");
+      reg_expect(REG_CTRL, cfg_ctrl, CTRL_MASK, "CTRL during core reset");
+      if (write_during) begin
+        logic [31:0] open;
+        open = cfg_open;
+        open[7:0] = cfg_syncs() + 2;
+        cfg_write(REG_OPEN, open);
+        note($sformatf("OPEN.SYNCS set to %0d during core reset", cfg_syncs()));
+      end
+
+      // Release early in a sync period
+      release_index = sync_after(core_edge);
+      wait_edge(sync_edge(release_index) + WINDOW_LEAD);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_edge = core_edge;
+      note("core_rst_n released");
+      @(posedge hclk);
+      @(negedge hclk);
+      begin
+        int address_waits;
+        int data_waits;
+        ahb_transfer(1'b0, 1'b0, link_reg(0, REG_LINK_STATUS), 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+        if (!error)
+          fail("core register read in the first cycle after core_rst_n answered OKAY before CORE_READY");
+      end
+      wait_config_done();
+      if (core_edge >= sync_edge(release_index + 1))
+        fail($sformatf("core domain ready and configured %0d cycles after core_rst_n, past the next sync",
+                       core_edge - release_edge));
+      start_index = release_index + 1;
+      reg_read(link_reg(0, REG_LINK_STATUS), data);
+    endtask
+
+    // Pulse rx_rst_n early in a sync period, with the first-cycle access
+    task automatic rx_reset_pulse(logic [3:0] running, longint deadline_cycles);
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      window_begin();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (running[link])
+          sb_expect_stop(link, core_edge + deadline_cycles);
+      rx_rst_n = 1'b0;
+      note("rx_rst_n asserted");
+      wait_fs(9 * NS);
+      rx_rst_n = 1'b1;
+      note("rx_rst_n released");
+      @(posedge hclk);
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, link_reg(2, REG_LINK_STATUS), 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error)
+        fail("core register read in the first cycle after rx_rst_n answered ERROR");
+    endtask
+
+    // Pulse hresetn, and make a write in the first cycle after it that must
+    // be held for two cycles and then land
+    task automatic hclk_reset_pulse(logic [31:0] irq_enable);
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      hresetn = 1'b0;
+      note("hresetn asserted");
+      hclk_cycles(6);
+      if (irq !== 1'b0)
+        fail("irq high during hresetn");
+      hresetn = 1'b1;
+      note("hresetn released");
+      @(posedge hclk);
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b1, REG_IRQ_ENABLE, irq_enable, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || address_waits != 2 || data_waits != 0)
+        fail($sformatf("first access after hresetn: error %0d, %0d address waits (expected 2), %0d data waits",
+                       error, address_waits, data_waits));
+      cfg_reset_values();
+      core_ready_rule("after hresetn");
+      reg_expect(REG_IRQ_ENABLE, irq_enable, IRQ_MASK, "write in the first cycle after hresetn");
+      reg_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after hresetn");
+      reg_expect(REG_FRAME, FRAME_RESET, 32'hFFFF_FFFF, "FRAME after hresetn");
+      reg_expect(REG_LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY after hresetn");
+      reg_expect(REG_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, "WINDOW after hresetn");
+      reg_expect(REG_OPEN, OPEN_RESET, 32'hFFFF_FFFF, "OPEN after hresetn");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after hresetn");
+      reg_expect(REG_CFG_STATUS, 32'h0, 32'h1 << CFG_PENDING, "CFG_STATUS.PENDING after hresetn");
+    endtask
+
+    // A core register answers ERROR exactly while CORE_READY reads 0, so a
+    // read between two CFG_STATUS reads must agree with them
+    task automatic core_ready_rule(string what);
+      logic [31:0] before_status;
+      logic [31:0] after_status;
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      reg_read(REG_CFG_STATUS, before_status);
+      ahb_transfer(1'b1, 1'b0, REG_SYNC, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      reg_read(REG_CFG_STATUS, after_status);
+      if (before_status[CFG_CORE_READY] && error)
+        fail($sformatf("%s: SYNC answered ERROR with CORE_READY already set", what));
+      if (!after_status[CFG_CORE_READY] && !error)
+        fail($sformatf("%s: SYNC answered OKAY before CORE_READY", what));
+      note($sformatf("%s: CORE_READY %0d then %0d, SYNC read %s", what, before_status[CFG_CORE_READY],
+                     after_status[CFG_CORE_READY], error ? "ERROR" : "OKAY"));
+    endtask
+
+    // Rewrite the registers after hresetn, CTRL first with the running
+    // value, so that the core keeps running
+    task automatic restore_config(logic [31:0] ctrl, logic [31:0] frame, logic [31:0] latency,
+                                  logic [31:0] window, logic [31:0] open);
+      cfg_write(REG_CTRL, ctrl);
+      cfg_write(REG_FRAME, frame);
+      cfg_write(REG_LATENCY, latency);
+      cfg_write(REG_WINDOW, window);
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+    endtask
+
+    // Cases
+
+    task automatic case_begin(string name);
+      note($sformatf("CASE %s", name));
+    endtask
+
+    // Sustained traffic on all four links
+    task automatic run_workload(bit half);
+      case_begin(half ? "half-rate workload" : "full-rate workload");
+      power_on(half, 3);
+      bring_up(ctrl_value(half, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0F0);
+      if (irq !== 1'b1)
+        fail("irq low with LINK_UP set and enabled");
+      for (int unsigned round = 0; round < 4; round++) begin
+        traffic(8);
+        wait_snapshot();
+
+        // The occupancy at the release check stays put, sync after sync
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          logic [31:0] track;
+          track = 32'h0;
+          track[24:16] = cfg_target();
+          track[4:0] = trained_occupancy[link];
+          reg_expect(link_reg(link, REG_LINK_TRACK), track, 32'h01FF_001F, "LINK_TRACK in sustained traffic");
+        end
+      end
+      expect_running(4'hF);
+      if (half) begin
+        figure_half = words_per_17(4'hF);
+        figure_half_set = 1;
+      end else begin
+        figure_full = words_per_17(4'hF);
+        figure_full_set = 1;
+      end
+      note($sformatf("%0d whole 17-cycle groups on link 0, %0.3f words per group at the least",
+                     sb_blocks[0], words_per_17(4'hF)));
+      if (words_per_17(4'hF) < (half ? 8.0 : 16.0))
+        fail("throughput below the read pattern");
+    endtask
+
+    // Pads 0, 1, 126 and 127, and pads just outside the range
+    task automatic run_pads();
+      int unsigned release_min;
+      int unsigned release_max;
+      int unsigned wanted [4] = '{0, 1, 126, 127};
+      case_begin("training and release");
+      power_on(1'b0, 3);
+      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
+      traffic(4);
+      release_min = 255;
+      release_max = 0;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        if (trained_release[link] < release_min)
+          release_min = trained_release[link];
+        if (trained_release[link] > release_max)
+          release_max = trained_release[link];
+      end
+
+      foreach (wanted[index]) begin
+        int unsigned target;
+        logic [3:0] opens;
+        case_begin($sformatf("pad %0d", wanted[index]));
+        target = (wanted[index] < 64 ? release_max : release_min) + 8 + wanted[index];
+        cfg_write(REG_LATENCY, latency_value(target, cfg_margin()));
+        opens = 4'h0;
+        for (int unsigned link = 0; link < LINKS; link++)
+          opens[link] = pad_ok(pad_of(target, trained_release[link]));
+        retrain_expecting(opens, FLAG_PAD_ERR);
+        for (int unsigned link = 0; link < LINKS; link++)
+          if (opens[link] && trained_release[link] == (wanted[index] < 64 ? release_max : release_min)
+              && trained_pad[link] != wanted[index])
+            fail($sformatf("link %0d reached pad %0d, not %0d", link, trained_pad[link], wanted[index]));
+        traffic(4);
+      end
+
+      case_begin("pad -1 and 128 fail with PAD_ERR");
+      cfg_write(REG_LATENCY, latency_value(release_max + 7, cfg_margin()));
+      retrain_expecting(pads_in_range(release_max + 7), FLAG_PAD_ERR);
+      cfg_write(REG_LATENCY, latency_value(release_min + 8 + 128, cfg_margin()));
+      retrain_expecting(pads_in_range(release_min + 8 + 128), FLAG_PAD_ERR);
+      traffic(2);
+    endtask
+
+    function automatic logic [3:0] pads_in_range(int unsigned target);
+      logic [3:0] mask;
+      for (int unsigned link = 0; link < LINKS; link++)
+        mask[link] = pad_ok(pad_of(target, trained_release[link]));
+      return mask;
+    endfunction
+
+    // Retrain every link; those in opens must open, the rest must fail with
+    // the flag and stay quiet
+    task automatic retrain_expecting(logic [3:0] opens, int unsigned flag);
+      longint start_index;
+      window_begin();
+      reg_write(REG_RETRAIN, 32'hF);
+      window_end(start_index);
+      expect_training(opens, start_index);
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (!opens[link])
+          sb_expect_stop(link, sync_edge(start_index) + longint'(running_target(link)) + 40);
+      wait_open(opens);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 4);
+      expect_quiet(~opens);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_running(link);
+        else
+          check_failed(link, flag, "training outside its limits");
+    endtask
+
+    // First delivered frame against lock time, and the deskew limit
+    task automatic run_lockstep();
+      longint first_offset [LINKS];
+      longint start_index;
+      case_begin($sformatf("lane skew %0d words trains", DESKEW_DEPTH - 1));
+      power_on(1'b0, DESKEW_DEPTH - 1);
+      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
+      traffic(6);
+      for (int unsigned link = 0; link < LINKS; link++)
+        first_offset[link] = sb_first_frame[link] - sb_start_index[link];
+
+      case_begin("first delivered frame does not depend on lock time");
+      disable_links(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        phy_restart(link, 1'b0, link, 1'b1, 0);
+
+      // The PHY comes up four frames into the training, so lock comes late
+      window_begin();
+      for (int unsigned link = 0; link < LINKS; link++)
+        phy_up_fs[link] = core_rise_fs(sync_edge(window_index + 5));
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF));
+      window_end(start_index);
+      expect_training(4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        note($sformatf("link %0d first frame at start sync + %0d, before + %0d", link,
+                       sb_first_frame[link] - sb_start_index[link], first_offset[link]));
+        if (sb_first_frame[link] - sb_start_index[link] != first_offset[link])
+          fail($sformatf("link %0d first delivered frame moved with lock time", link));
+      end
+      traffic(4);
+
+      case_begin($sformatf("lane skew %0d words never locks", DESKEW_DEPTH));
+      disable_links(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        phy_restart(link, 1'b0, link == 2 ? DESKEW_DEPTH : DESKEW_DEPTH - 1, 1'b1, 0);
+      window_begin();
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF));
+      window_end(start_index);
+      expect_training(4'hB, start_index);
+      wait_open(4'hB);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 4);
+      expect_quiet(4'h4);
+      wait_snapshot();
+      check_failed(2, FLAG_LATE, "lane skew beyond the deskew depth");
+      reg_expect(link_reg(2, REG_LINK_STATUS), 32'h0, 32'h10, "LOCK of the over-skewed link");
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (link != 2)
+          check_running(link);
+      traffic(4);
+    endtask
+
+    // Clear CTRL.EN and wait for the links to stop
+    task automatic disable_links(logic [3:0] running);
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (running[link])
+          sb_expect_stop(link, core_edge + 400 + longint'(cfg_target()));
+      cfg_write(REG_CTRL, cfg_ctrl & ~32'h1);
+      wait_config_done();
+      wait_settled(running, 600);
+      expect_quiet(running);
+    endtask
+
+    // Full to half to full under traffic, ending at the same TARGET
+    task automatic run_rate_switch();
+      case_begin("rate switch full to half");
+      power_on(1'b0, 3);
+      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
+      traffic(4);
+      rate_switch(1'b1, 1'b0);
+      traffic(6);
+      case_begin("rate switch half to full, with a retrain request at the same sync");
+      rate_switch(1'b0, 1'b1);
+      traffic(6);
+    endtask
+
+    // Each reset alone in mid-traffic
+    task automatic run_resets(bit half);
+      longint start_index;
+      logic [31:0] ctrl;
+      logic [31:0] frame;
+      logic [31:0] latency;
+      logic [31:0] open;
+      int unsigned release_before [LINKS];
+
+      // Settings away from their reset values
+      ctrl = ctrl_value(half, 1'b0, 4'hF);
+      frame = default_frame();
+      latency = latency_value(110, 4);
+      open = 32'd20;
+
+      case_begin($sformatf("%s rate bring-up with programmed settings", half ? "half" : "full"));
+      power_on(half, 3);
+      bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
+      traffic(4);
+      for (int unsigned link = 0; link < LINKS; link++)
+        release_before[link] = trained_release[link];
+
+      case_begin("core_rst_n alone in mid-traffic");
+      core_reset_pulse(4'hF, 1'b1, start_index);
+      expect_training(4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (trained_release[link] != release_before[link])
+          note($sformatf("link %0d RELEASE %0d after the core reset, %0d before", link,
+                         trained_release[link], release_before[link]));
+      reg_expect(REG_SYNC, 32'h0, 32'h1_0000, "SYNC.OFF_PERIOD after core reset");
+      traffic(4);
+
+      case_begin("rx_rst_n alone in mid-traffic");
+      rx_reset_pulse(4'hF, longint'(cfg_target()) + 40);
+      wait_settled(4'hF, longint'(cfg_target()) + 60);
+      traffic(4);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_failed(link, FLAG_LOCK_LOSS, "rx reset");
+      retrain(4'hF);
+      check_all_running(4'hF);
+      traffic(4);
+
+      case_begin("rx_rst_n with AUTO_RETRAIN");
+      cfg_write(REG_CTRL, ctrl_value(half, 1'b1, 4'hF));
+      wait_config_done();
+      traffic(1);
+      rx_reset_pulse(4'hF, longint'(cfg_target()) + 40);
+      expect_training(4'hF, window_index + 1);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      traffic(4);
+
+      case_begin("hresetn alone in mid-traffic");
+      hclk_reset_pulse(32'h0F0);
+      traffic(2);
+      expect_running(4'hF);
+      restore_config(ctrl_value(half, 1'b1, 4'hF), frame, latency, WINDOW_RESET, open);
+      traffic(2);
+      expect_running(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+
+      for (int unsigned attempt = 0; attempt < 5; attempt++)
+        hclk_reset_during_transfer(half, frame, open, attempt);
+
+      case_begin("core_rst_n and hresetn together, core_rst_n released first");
+      both_resets(1'b1);
+      bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
+      traffic(2);
+
+      case_begin("core_rst_n and hresetn together, hresetn released first");
+      both_resets(1'b0);
+      cfg_write(REG_FRAME, frame);
+      cfg_write(REG_LATENCY, latency);
+      cfg_write(REG_OPEN, open);
+      cfg_write(REG_CTRL, ctrl);
+      core_release_and_train(4'hF);
+      traffic(2);
+    endtask
+
+    // Assert core_rst_n and hresetn together. The one released first is
+    // followed by three syncs with the other still low; nothing may train.
+    task automatic both_resets(bit core_first);
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, core_edge + 20);
+      @(negedge hclk);
+      core_rst_n = 1'b0;
+      hresetn = 1'b0;
+      note("core_rst_n and hresetn asserted");
+      wait_fs(30 * NS);
+      if (core_first) begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        note("core_rst_n released, hresetn held");
+      end else begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        note("hresetn released, core_rst_n held");
+        @(posedge hclk);
+        @(negedge hclk);
+        ahb_transfer(1'b0, 1'b0, REG_CFG_STATUS, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+        if (error || address_waits != 2 || data_waits != 0 || data[CFG_CORE_READY])
+          fail($sformatf("first access after hresetn with the core in reset: error %0d, %0d address waits, CFG_STATUS %h",
+                         error, address_waits, data));
+        cfg_reset_values();
+        expect_error(1'b0, REG_SYNC, HSIZE_WORD, "core reset held");
+      end
+      traffic(3);
+      expect_quiet(4'hF);
+      if (core_first) begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        note("hresetn released");
+        @(posedge hclk);
+        @(negedge hclk);
+        ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+        if (error || address_waits != 2 || data_waits != 0 || data != ID_VALUE)
+          fail($sformatf("first access after hresetn: error %0d, %0d address waits, ID %h", error, address_waits, data));
+        cfg_reset_values();
+      end
+    endtask
+
+    // Release core_rst_n early in a sync period with a configuration
+    // already written, and expect every enabled link to train at the first
+    // sync after it arrives
+    task automatic core_release_and_train(logic [3:0] mask);
+      longint release_index;
+      release_index = sync_after(core_edge);
+      wait_edge(sync_edge(release_index) + WINDOW_LEAD);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      note("core_rst_n released");
+      wait_config_done();
+      if (core_edge >= sync_edge(release_index + 1))
+        fail("configuration arrived after the next sync; start sync unknown");
+      expect_training(mask, release_index + 1);
+      wait_open(mask);
+      check_all_running(mask);
+    endtask
+
+    // hresetn while a configuration transfer is in flight: the core keeps
+    // either the old set or the new one, never a mix. An rx reset with
+    // AUTO_RETRAIN then retrains on what the core holds.
+    task automatic hclk_reset_during_transfer(bit half, logic [31:0] frame, logic [31:0] open, int unsigned delay);
+      int unsigned old_target;
+      int unsigned old_margin;
+      int unsigned new_target;
+      int unsigned new_margin;
+      int choice;
+      case_begin($sformatf("hresetn %0d hclk cycles into a configuration transfer", delay));
+      old_target = cfg_target();
+      old_margin = cfg_margin();
+      new_target = old_target == 110 ? 121 : 110;
+      new_margin = old_margin == 4 ? 6 : 4;
+      @(negedge hclk);
+      reg_write(REG_LATENCY, latency_value(new_target, new_margin));
+      hclk_cycles(delay);
+      hresetn = 1'b0;
+      hclk_cycles(5);
+      hresetn = 1'b1;
+      hclk_cycles(4);
+      cfg_reset_values();
+
+      // Retrain on the core's own copy, without a register write
+      rx_reset_pulse(4'hF, longint'(old_target) + 40);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_open(link, window_index + 1, open[7:0], old_target, half);
+        sb_expect_alternative(link, window_index + 1, open[7:0], new_target, half);
+      end
+      wait_open(4'hF);
+      choice = sb_choice[0];
+      for (int unsigned link = 1; link < LINKS; link++)
+        if (sb_choice[link] != choice)
+          fail("links opened on different configuration sets");
+      cfg_write(REG_CTRL, ctrl_value(half, 1'b1, 4'hF));
+      cfg_write(REG_FRAME, frame);
+      cfg_write(REG_LATENCY, choice == 0 ? latency_value(old_target, old_margin)
+                                         : latency_value(new_target, new_margin));
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+      note($sformatf("core kept the %s set: TARGET %0d", choice == 0 ? "old" : "new", cfg_target()));
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+      traffic(2);
+    endtask
+
+    // Flags that stop a running link, and the words before the stop
+    task automatic run_errors();
+      longint start_index;
+      logic [31:0] value;
+      logic [31:0] frame;
+      frame = default_frame();
+
+      case_begin("overflow");
+      power_on(1'b0, 3);
+      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), frame, LATENCY_RESET, 32'h0000_1F00, OPEN_RESET, 32'h00F);
+      traffic(2);
+      sb_expect_stop(1, core_edge + 6000);
+      rx_period[1][0] = 980_000;
+      note("link 1 PHY clock 2% fast");
+      wait_settled(4'h2, 6200);
+      wait_snapshot();
+      check_failed(1, FLAG_OVERFLOW, "overflow");
+      expect_running(4'hD);
+
+      case_begin("underflow");
+      sb_expect_stop(2, core_edge + 6000);
+      rx_period[2][0] = 1_020_000;
+      note("link 2 PHY clock 2% slow");
+      wait_settled(4'h4, 6200);
+      wait_snapshot();
+      check_failed(2, FLAG_UNDERFLOW, "underflow");
+      expect_running(4'h9);
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[3:0] != 4'h6 || irq !== 1'b1)
+        fail($sformatf("IRQ_STATUS %h irq %b, expected LINK_ERR of links 1 and 2", value, irq));
+      reg_write(REG_IRQ_STATUS, 32'h1FF);
+
+      case_begin("out of window");
+      phy_restart(1, 1'b0, 3, 1'b1, 0);
+      phy_restart(2, 1'b0, 3, 1'b1, 0);
+      // The occupancy reads about three words below the entries held, so
+      // a window up to 12 trips at about the slip that overflows. A window
+      // up to 8 trips first.
+      cfg_write(REG_WINDOW, 32'h0000_0801);
+      retrain(4'hF);
+      check_all_running(4'hF);
+      sb_expect_stop(3, core_edge + 6000);
+      rx_period[3][0] = 990_000;
+      note("link 3 PHY clock 1% fast");
+      wait_settled(4'h8, 6200);
+      wait_snapshot();
+      check_failed(3, FLAG_WINDOW, "out of window");
+      expect_running(4'h7);
+
+      case_begin("lost markers on one lane");
+      phy_restart(3, 1'b0, 3, 1'b1, 0);
+      cfg_write(REG_WINDOW, WINDOW_RESET);
+      retrain(4'hF);
+      check_all_running(4'hF);
+      phy_lost_lane[0] = 1;
+      phy_lost_count[0] = 4;
+      phy_lost_first[0] = sync_after(core_edge) + 1;
+      sb_expect_stop(0, sync_edge(phy_lost_first[0]) + longint'(cfg_target()) + 40);
+      note($sformatf("link 0 lane 1 loses its marker in frames %0d to %0d", phy_lost_first[0],
+                     phy_lost_first[0] + phy_lost_count[0] - 1));
+      wait_settled(4'h1, sync_edge(phy_lost_first[0] + 1) + longint'(cfg_target()) + 60 - core_edge);
+      traffic(5);
+      expect_quiet(4'h1);
+      expect_running(4'hE);
+      wait_snapshot();
+      check_failed(0, FLAG_LOCK_LOSS, "lost markers");
+      retrain(4'h1);
+      check_all_running(4'hF);
+
+      case_begin("arrival past ARRIVAL_BOUND");
+      cfg_write(REG_FRAME, frame_value(k_run, 4));
+      retrain_expecting(4'h0, FLAG_ALIAS);
+
+      case_begin("off-period sync");
+      cfg_write(REG_FRAME, frame);
+      retrain(4'hF);
+      check_all_running(4'hF);
+      reg_write(REG_IRQ_STATUS, 32'h1FF);
+      reg_write(REG_IRQ_ENABLE, 32'h100);
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 30;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(4'hF, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after an off-period sync");
+      reg_expect(REG_IRQ_STATUS, 32'h100, 32'h100, "IRQ_STATUS.SYNC_ERR");
+      if (irq !== 1'b1)
+        fail("irq low with SYNC_ERR set and enabled");
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_failed(link, FLAG_START_MISS, "off-period sync");
+
+      case_begin("core reset clears OFF_PERIOD and retrains");
+      core_reset_pulse(4'h0, 1'b0, start_index);
+      expect_training(4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      traffic(4);
+    endtask
+
+    // Register map, responses and irq
+    task automatic run_registers();
+      logic [31:0] value;
+      logic [31:0] data;
+      bit error;
+      longint start_index;
+      logic [11:0] unmapped [9] = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h04C, 12'h07C, 12'h080, 12'h100, 12'hFFC};
+      logic [11:0] read_only [8] = '{REG_ID, REG_CFG_STATUS, REG_SYNC, REG_SKEW, 12'h040, 12'h054, 12'h068, 12'h078};
+
+      case_begin("reset values");
+      power_on(1'b0, 3);
+      wait_config_done();
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      reg_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL reset");
+      reg_expect(REG_FRAME, FRAME_RESET, 32'hFFFF_FFFF, "FRAME reset");
+      reg_expect(REG_LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY reset");
+      reg_expect(REG_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, "WINDOW reset");
+      reg_expect(REG_OPEN, OPEN_RESET, 32'hFFFF_FFFF, "OPEN reset");
+      reg_expect(REG_RETRAIN, 32'h0, 32'hFFFF_FFFF, "RETRAIN reset");
+      reg_expect(REG_CFG_STATUS, 32'h2, 32'h3, "CFG_STATUS reset");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset");
+      reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
+      wait_snapshot();
+      reg_expect(REG_SYNC, 32'h0, 32'hFFFF_FFFF, "SYNC reset");
+      reg_expect(REG_SKEW, 32'h0, 32'hFFFF_FFFF, "SKEW reset");
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_expect(link_reg(link, REG_LINK_STATUS), 32'h0, 32'hFFFF_FFEF, "LINK_STATUS reset");
+        reg_expect(link_reg(link, REG_LINK_TRAIN), 32'h0, 32'hFFFF_FFFF, "LINK_TRAIN reset");
+        reg_expect(link_reg(link, REG_LINK_TRACK), 32'h0, 32'hFFFF_FFFF, "LINK_TRACK reset");
+      end
+      if (irq !== 1'b0)
+        fail("irq high after reset");
+
+      case_begin("read and write fields");
+      register_pattern(REG_CTRL, 32'hFFFF_FFFE, CTRL_MASK);
+      register_pattern(REG_CTRL, 32'h5A5A_A5A4, CTRL_MASK);
+      register_pattern(REG_CTRL, 32'hA5A5_5A5A, CTRL_MASK);
+      register_pattern(REG_CTRL, 32'h0000_0000, CTRL_MASK);
+      register_pattern(REG_FRAME, 32'hFFFF_FFFF, FRAME_MASK);
+      register_pattern(REG_FRAME, 32'hA5A5_5A5A, FRAME_MASK);
+      register_pattern(REG_FRAME, 32'h5A5A_A5A5, FRAME_MASK);
+      register_pattern(REG_FRAME, 32'h0000_0000, FRAME_MASK);
+      register_pattern(REG_LATENCY, 32'hFFFF_FFFF, LATENCY_MASK);
+      register_pattern(REG_LATENCY, 32'h5A5A_A5A5, LATENCY_MASK);
+      register_pattern(REG_LATENCY, 32'hA5A5_5A5A, LATENCY_MASK);
+      register_pattern(REG_LATENCY, 32'h0000_0000, LATENCY_MASK);
+      register_pattern(REG_WINDOW, 32'hFFFF_FFFF, WINDOW_MASK);
+      register_pattern(REG_WINDOW, 32'hA5A5_5A5A, WINDOW_MASK);
+      register_pattern(REG_WINDOW, 32'h5A5A_A5A5, WINDOW_MASK);
+      register_pattern(REG_WINDOW, 32'h0000_0000, WINDOW_MASK);
+      register_pattern(REG_OPEN, 32'hFFFF_FFFF, OPEN_MASK);
+      register_pattern(REG_OPEN, 32'h5A5A_A5A5, OPEN_MASK);
+      register_pattern(REG_OPEN, 32'hA5A5_5A5A, OPEN_MASK);
+      register_pattern(REG_OPEN, 32'h0000_0000, OPEN_MASK);
+      register_pattern(REG_IRQ_ENABLE, 32'hFFFF_FFFF, IRQ_MASK);
+      register_pattern(REG_IRQ_ENABLE, 32'hA5A5_5A5A, IRQ_MASK);
+      register_pattern(REG_IRQ_ENABLE, 32'h5A5A_A5A5, IRQ_MASK);
+      register_pattern(REG_IRQ_ENABLE, 32'h0000_0000, IRQ_MASK);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_write(REG_RETRAIN, 32'h0);
+      reg_expect(REG_RETRAIN, 32'h0, 32'hFFFF_FFFF, "RETRAIN reads 0");
+      cfg_write(REG_CTRL, CTRL_RESET);
+      cfg_write(REG_FRAME, default_frame());
+      cfg_write(REG_LATENCY, LATENCY_RESET);
+      cfg_write(REG_WINDOW, WINDOW_RESET);
+      cfg_write(REG_OPEN, OPEN_RESET);
+      reg_read(REG_CFG_STATUS, value);
+      if (!value[CFG_PENDING])
+        note("CFG_STATUS.PENDING already clear right after a write");
+      wait_config_done();
+
+      case_begin("writes to read-only registers");
+      foreach (read_only[index]) begin
+        logic [31:0] previous_value;
+        reg_read(read_only[index], previous_value);
+        reg_write(read_only[index], ~previous_value);
+        reg_expect(read_only[index], previous_value, read_only[index] == REG_CFG_STATUS ? 32'hFFFF_FFFE : 32'hFFFF_FFFF,
+                   "write to a read-only register");
+      end
+
+      case_begin("error responses");
+      foreach (unmapped[index]) begin
+        expect_error(1'b0, unmapped[index], HSIZE_WORD, "unmapped address");
+        expect_error(1'b1, unmapped[index], HSIZE_WORD, "unmapped address");
+      end
+      expect_error(1'b1, REG_OPEN, 3'b000, "byte access");
+      expect_error(1'b1, REG_OPEN, 3'b001, "halfword access");
+      expect_error(1'b0, REG_ID, 3'b001, "halfword access");
+      expect_error(1'b1, REG_OPEN, 3'b011, "doubleword access");
+      expect_error(1'b1, 12'h015, HSIZE_WORD, "unaligned access");
+      expect_error(1'b0, 12'h006, HSIZE_WORD, "unaligned access");
+      reg_expect(REG_OPEN, OPEN_RESET, 32'hFFFF_FFFF, "OPEN after refused writes");
+      idle_transfer(HTRANS_IDLE);
+      idle_transfer(HTRANS_BUSY);
+
+      case_begin("pipelined write and read of one register");
+      @(negedge hclk);
+      begin
+        int address_waits;
+        int data_waits;
+        logic [31:0] unused;
+        ahb_transfer(1'b0, 1'b1, REG_IRQ_ENABLE, 32'h0000_0155, HSIZE_WORD, unused, error, address_waits, data_waits);
+        ahb_transfer(1'b0, 1'b0, REG_IRQ_ENABLE, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+        if (error || data !== 32'h0000_0155)
+          fail($sformatf("read right behind a write returned %h, expected 155", data));
+        ahb_transfer(1'b0, 1'b1, REG_IRQ_ENABLE, 32'h0000_0000, HSIZE_WORD, unused, error, address_waits, data_waits);
+        ahb_transfer(1'b0, 1'b1, REG_IRQ_ENABLE, 32'h0000_00AA, HSIZE_WORD, unused, error, address_waits, data_waits);
+        ahb_transfer(1'b0, 1'b0, REG_IRQ_ENABLE, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+        if (error || data !== 32'h0000_00AA)
+          fail($sformatf("read behind two writes returned %h, expected AA", data));
+      end
+
+      case_begin("core registers during core reset");
+      core_reset_pulse(4'h0, 1'b0, start_index);
+
+      case_begin("training raises LINK_UP");
+      reg_write(REG_IRQ_ENABLE, 32'h1FF);
+      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h1FF);
+      reg_expect(REG_IRQ_STATUS, 32'h0F0, 32'h1FF, "LINK_UP after training");
+      if (irq !== 1'b1)
+        fail("irq low with LINK_UP set and enabled");
+      reg_write(REG_IRQ_STATUS, 32'h0F0);
+      hclk_cycles(2);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1FF, "IRQ_STATUS after write 1 to clear");
+      if (irq !== 1'b0)
+        fail("irq high after IRQ_STATUS cleared");
+      hclk_cycles(150);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1FF, "IRQ_STATUS with LINK_UP still true but not rising");
+      reg_expect(REG_CFG_STATUS, 32'h2, 32'h3, "CFG_STATUS while running");
+
+      case_begin("two writes in one transfer");
+      window_begin();
+      cfg_write(REG_LATENCY, latency_value(95, 5));
+      cfg_write(REG_OPEN, 32'd21);
+      reg_write(REG_RETRAIN, 32'hF);
+      window_end(start_index);
+      expect_training(4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      traffic(2);
+
+      case_begin("retrain request during a training");
+      window_begin();
+      reg_write(REG_RETRAIN, 32'hF);
+      window_end(start_index);
+      expect_training(4'hF, start_index);
+      wait_edge(sync_edge(start_index + 3));
+      window_begin();
+      reg_write(REG_RETRAIN, 32'hF);
+      window_end(start_index);
+      note("retrain requested again three syncs into the training");
+      expect_training(4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+
+      case_begin("LINK_EN cleared stops one link at once");
+      sb_expect_stop(2, core_edge + 300 + longint'(cfg_target()));
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hB));
+      wait_config_done();
+      wait_settled(4'h4, 500);
+      expect_quiet(4'h4);
+      traffic(3);
+      expect_running(4'hB);
+      wait_snapshot();
+      reg_expect(link_reg(2, REG_LINK_STATUS), ST_IDLE, 32'h2F, "LINK_STATUS of a disabled link");
+
+      case_begin("LINK_EN set again trains that link alone");
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'h4, start_index);
+      wait_open(4'h4);
+      expect_running(4'hF);
+      check_all_running(4'hF);
+
+      case_begin("LINK_ERR");
+      reg_write(REG_IRQ_STATUS, 32'h1FF);
+      cfg_write(REG_FRAME, frame_value(k_run, 0));
+      window_begin();
+      reg_write(REG_RETRAIN, 32'h1);
+      window_end(start_index);
+      sb_expect_stop(0, sync_edge(start_index) + longint'(cfg_target()) + 40);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 40);
+      wait_snapshot();
+      expect_quiet(4'h1);
+      expect_running(4'hE);
+      check_failed(0, FLAG_ALIAS, "ARRIVAL_BOUND of 0");
+      reg_expect(REG_IRQ_STATUS, 32'h001, 32'h1FF, "LINK_ERR of link 0");
+      if (irq !== 1'b1)
+        fail("irq low with LINK_ERR set and enabled");
+      reg_write(REG_IRQ_ENABLE, 32'h0F0);
+      hclk_cycles(2);
+      if (irq !== 1'b0)
+        fail("irq high with LINK_ERR set but not enabled");
+      reg_write(REG_IRQ_STATUS, 32'h001);
+
+      case_begin("OPEN.SYNCS of 0 fails with LATE");
+      cfg_write(REG_OPEN, 32'h0);
+      window_begin();
+      reg_write(REG_RETRAIN, 32'h8);
+      window_end(start_index);
+      sb_expect_stop(3, sync_edge(start_index) + longint'(running_target(3)) + 40);
+      wait_edge(sync_edge(start_index + 2) + longint'(cfg_target()) + 40);
+      wait_snapshot();
+      expect_quiet(4'h9);
+      expect_running(4'h6);
+      check_failed(3, FLAG_LATE, "OPEN.SYNCS of 0");
+
+      case_begin("CTRL.EN falling and rising brings failed links back");
+      cfg_write(REG_OPEN, OPEN_RESET);
+      cfg_write(REG_FRAME, default_frame());
+      disable_links(4'h6);
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      reg_read(REG_SYNC, value);
+      note($sformatf("SYNC.COUNT %0d", value[15:0]));
+      if (value[15:0] == 0 || value[16])
+        fail($sformatf("SYNC %h after steady syncs", value));
+    endtask
+
+    task automatic register_pattern(logic [11:0] address, logic [31:0] pattern, logic [31:0] mask);
+      reg_write(address, pattern);
+      reg_expect(address, pattern, mask, "written fields");
+    endtask
+
+    // IDLE and BUSY get a zero-wait OKAY
+    task automatic idle_transfer(logic [1:0] kind);
+      @(negedge hclk);
+      hsel = 1'b1;
+      haddr = REG_CTRL;
+      htrans = kind;
+      hwrite = 1'b1;
+      hsize = HSIZE_WORD;
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = HTRANS_IDLE;
+      hwrite = 1'b0;
+      #10ps;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("htrans %b not answered with a zero-wait OKAY", kind));
+      reg_expect(REG_CTRL, cfg_ctrl, 32'hFFFF_FFFF, "CTRL after an IDLE or BUSY transfer");
+    endtask
+
+    // Latency runs: random phase, skew and offsets; TARGET first at its
+    // reset value, then at pad 0 on the slowest link
+    task automatic run_latency(bit half);
+      int unsigned release_max;
+      int unsigned mesh_first [LINKS];
+      int unsigned release_first [LINKS];
+      int unsigned arrival_first [LINKS];
+      case_begin($sformatf("latency run, %s rate, seed %0d", half ? "half" : "full", seed));
+      power_on(half, DESKEW_DEPTH);
+      bring_up(ctrl_value(half, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
+      traffic(8);
+      release_max = 0;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        mesh_first[link] = sb_mesh_offset[link];
+        release_first[link] = trained_release[link];
+        arrival_first[link] = trained_arrival[link];
+        if (trained_release[link] > release_max)
+          release_max = trained_release[link];
+      end
+      cfg_write(REG_LATENCY, latency_value(release_max + 8, cfg_margin()));
+      retrain(4'hF);
+      check_all_running(4'hF);
+      traffic(8);
+      expect_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        $display("LATENCY rate=%s seed=%0d link=%0d phase_ps=%0d skew=%0d,%0d,%0d,%0d arrival=%0d release=%0d mesh=%0d target=%0d pad=%0d zero_pad_target=%0d mesh_zero_pad=%0d buffer_to_mesh=%0d words=%0d",
+                 half ? "half" : "full", seed, link, rx_phase[link][half] / 1000,
+                 phy_skew[link][0], phy_skew[link][1], phy_skew[link][2], phy_skew[link][3],
+                 arrival_first[link], release_first[link], mesh_first[link], LATENCY_RESET[8:0],
+                 trained_pad[link], cfg_target(), sb_mesh_offset[link],
+                 buffer_to_mesh_cycles(int'(sb_mesh_offset[link]), trained_release[link]),
+                 sb_checked[link]);
+    endtask
+
+    task automatic run();
+      case (test_name)
+        "workload": run_workload(1'b0);
+        "half_rate": run_workload(1'b1);
+        "pads": run_pads();
+        "lockstep": run_lockstep();
+        "rate_switch": run_rate_switch();
+        "resets": run_resets(rate_name == "half");
+        "errors": run_errors();
+        "registers": run_registers();
+        "latency": run_latency(rate_name == "half");
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+  dla_tb_cases cases;
+
+  // Run selection and watchdog
+
+  initial begin : main
+    longint timeout_us;
+    real reference_ns;
+
+    // Settings
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("rate=%s", rate_name))
+      rate_name = "full";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("timeout_us=%d", timeout_us))
+      timeout_us = 200;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 40;
+    prng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9)
+                 ^ (rate_name == "half" ? 64'h94D0_49BB_1331_11EB : 64'h0);
+    void'(rand_next());
+    reference_ns = real'(REF_FS) / 17.0e6;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns < reference_ns * 0.99 || period_ns > reference_ns * 1.01)
+        fail($sformatf("period_ns %f is not the core clock of the reference (%f ns)", period_ns, reference_ns));
+    end
+
+    // Quiet inputs
+    sync_in = 1'b0;
+    sync_from = 64'h7FFF_FFFF_FFFF;
+    extra_sync_edge = -1;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    hsize = HSIZE_WORD;
+    hwdata = '0;
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int unsigned link = 0; link < LINKS; link++) begin
+      phy_data[link] = '0;
+      sb_state[link] = SB_IDLE;
+      rx_run[link][0] = 1'b0;
+      rx_run[link][1] = 1'b0;
+    end
+    k_run = (rate_name == "half" || test_name == "half_rate" || test_name == "rate_switch") ? 6 : 4;
+    hclk_phase_fs = rand_below(HCLK_FS);
+    $display("dla_tb: test %s rate %s seed %0d K %0d", test_name, rate_name, seed, k_run);
+    bench_ready = 1'b1;
+
+    fork
+      begin
+        wait (stop_now);
+        finish_run();
+      end
+      begin
+        wait_fs(timeout_us * 1000 * NS);
+        fail($sformatf("watchdog: run still going after %0d us", timeout_us));
+        finish_run();
+      end
+    join_none
+
+    cases = new;
+    cases.run();
+    note($sformatf("%0d words checked on links 0 to 3: %0d %0d %0d %0d", sb_checked[0] + sb_checked[1]
+                   + sb_checked[2] + sb_checked[3], sb_checked[0], sb_checked[1], sb_checked[2], sb_checked[3]));
+    if (sb_checked[0] + sb_checked[1] + sb_checked[2] + sb_checked[3] == 0)
+      fail("no mesh word was checked");
+    finish_run();
+  end
+
+endmodule
