@@ -21,10 +21,34 @@ synth_command = DESIGN=$(1) RESULTS_DIR=build/$(1) \
 
 # Layout script $(2) of level $(1), logged as stage $(3)
 layout_command = LEVEL=$(1) RESULTS_DIR=build/$(1) \
-  MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
-  SDC_FILE=$(SDC_$(1)) \
+  MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_FAST_LIB_FILES="$(MACRO_FAST_LIBS_$(1))" \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
   flow/scripts/run_stage.sh $(3) build/$(1)/logs \
   $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/scripts/$(2).tcl
+
+# Open tools: the picture, the congestion map and the GDS merge
+OPENROAD_EXE ?= openroad
+PYTHON_EXE ?= python3
+
+# Picture of checkpoint $(2) of level $(1), from its DEF
+image_command = QT_QPA_PLATFORM=offscreen LEVEL=$(1) RESULTS_DIR=build/$(1) \
+  IMAGE_STAGE=$(2) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  flow/scripts/run_stage.sh image_$(2) build/$(1)/logs \
+  $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 flow/scripts/image.tcl
+
+# Congestion map of the global routes of level $(1)
+congestion_command = flow/scripts/run_stage.sh 8_grt_congestion build/$(1)/logs \
+  $(PYTHON_EXE) flow/scripts/congestion_map.py $(TECH_LEF) build/$(1)/8_grt.def \
+  build/$(1)/8_grt.segments build/$(1)/8_grt_congestion.png \
+  build/$(1)/reports/8_grt_congestion.txt
+
+# GDS of level $(1), with the kit's cells and the blocks' own layouts
+# The SRAM macro has no layout in the kit, so its cell stays empty.
+gds_command = flow/scripts/run_stage.sh 10_gds build/$(1)/logs \
+  $(PYTHON_EXE) flow/scripts/gds_merge.py --top $(1) --def build/$(1)/final.def \
+  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)) \
+  --gds $(CELL_GDS) $(if $(MACRO_GDS_$(1)),--block-gds $(MACRO_GDS_$(1))) \
+  --allow-empty '$(SRAM_NAME)' --out build/$(1)/final.gds
 
 # Equivalence of the placed link netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own
@@ -55,3 +79,9 @@ build/dla_link/stamps/eqcheck: build/dla_link/6_dpl.odb FORCE
 	  build/dla_link/6_dpl.v $(RTL_dla_link) tools/eqcheck_job.tcl tools/flow.mk
 
 .PHONY: equiv-dla_link
+
+# Placement gate of level $(1): the script's own checks, then the layout
+# tool's warnings on constraints that match nothing and on check_setup
+gate_command = $(call layout_command,$(1),placement_gate,gate) && \
+  if grep -E 'STA-0(363|366|367|368|369|471)|There (is|are) [0-9]+ ' build/$(1)/logs/gate.log; then \
+    echo "gate: FAIL constraints or endpoints (build/$(1)/logs/gate.log)"; exit 1; fi
