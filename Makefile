@@ -9,6 +9,7 @@ include tools/flow.mk
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF
 export LIB_FILES := $(SS_LIBS)
+export FAST_LIB_FILES := $(LIBS_ff)
 export CELL_LEFS
 export DONT_USE
 export LAYOUT_DONT_USE := $(filter-out SDF* ICG* DFFASRHQN*,$(DONT_USE)) DFFHQN* DFFLQN*
@@ -18,6 +19,10 @@ LINK_VIEWS := build/dla_link/7_views
 MACRO_LIBS_dla_link :=
 MACRO_LEFS_dla_link :=
 MACRO_LIBS_dla_top := $(SRAM_LIB) $(LINK_VIEWS)/dla_link_ss.lib
+MACRO_FAST_LIBS_dla_link :=
+MACRO_FAST_LIBS_dla_top := $(SRAM_LIB) $(LINK_VIEWS)/dla_link_ff.lib
+MACRO_GDS_dla_link :=
+MACRO_GDS_dla_top := build/dla_link/final.gds
 MACRO_LEFS_dla_top := $(SRAM_LEF) $(LINK_VIEWS)/dla_link.lef
 BLACKBOXES_dla_top := dla_link
 PARAMETERS_dla_link :=
@@ -25,12 +30,14 @@ PARAMETERS_dla_link :=
 # Scripts, settings and views that every layout stage of level $* reads
 LAYOUT_COMMON = flow/scripts/common.tcl flow/$*.tcl flow/config.mk tools/flow.mk \
   $(SDC_FILES_$*) $(MACRO_LEFS_$*) $(MACRO_LIBS_$*)
+# Stages from the clock tree on also read the fast corner
+ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
 
 .PHONY: all clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: place-dla_link equiv-dla_link views-dla_link place-dla_top
+all: final-dla_link equiv-dla_link views-dla_link final-dla_top
 
 # Stage targets
 # Each builds a level up to that stage. A stage runs again only when the
@@ -41,6 +48,11 @@ scan-%: build/%/3_scan.odb ;
 gpl-%: build/%/4_gpl.odb ;
 stitch-%: build/%/5_stitch.odb ;
 place-%: build/%/6_dpl.odb ;
+cts-%: build/%/7_cts.odb ;
+grt-%: build/%/8_grt.odb build/%/8_grt_congestion.png ;
+route-%: build/%/9_drt.odb build/%/8_grt_congestion.png ;
+eco-%: build/%/9_eco.odb ;
+final-%: build/%/final.gds build/%/final.png ;
 views-dla_link: $(foreach corner,ss tt ff,$(LINK_VIEWS)/dla_link_$(corner).lib) ;
 image-%: build/%/6_dpl.png ;
 
@@ -85,10 +97,54 @@ build/%/stamps/dpl: build/%/5_stitch.odb FORCE
 build/%/6_dpl.odb: build/%/stamps/dpl
 	@$(call layout_command,$*,detail_place,6_dpl)
 
+# Clock tree, global route, detailed route, timing ECO, fill and final files
+build/%/stamps/cts: build/%/6_dpl.odb FORCE
+	@flow/scripts/stamp.sh $@ $< flow/scripts/cts.tcl $(ROUTE_COMMON)
+
+build/%/7_cts.odb: build/%/stamps/cts
+	@$(call layout_command,$*,cts,7_cts)
+
+build/%/stamps/grt: build/%/7_cts.odb FORCE
+	@flow/scripts/stamp.sh $@ $< flow/scripts/global_route.tcl $(ROUTE_COMMON)
+
+build/%/8_grt.odb: build/%/stamps/grt
+	@$(call layout_command,$*,global_route,8_grt)
+
+build/%/8_grt_congestion.png: build/%/8_grt.odb flow/scripts/congestion_map.py
+	@$(call congestion_command,$*)
+
+build/%/stamps/drt: build/%/8_grt.odb FORCE
+	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl $(ROUTE_COMMON)
+
+build/%/9_drt.odb: build/%/stamps/drt
+	@$(call layout_command,$*,detail_route,9_drt)
+
+build/%/stamps/eco: build/%/9_drt.odb FORCE
+	@flow/scripts/stamp.sh $@ $< flow/scripts/eco.tcl $(ROUTE_COMMON)
+
+build/%/9_eco.odb: build/%/stamps/eco
+	@$(call layout_command,$*,eco,9_eco)
+
+build/%/stamps/final: build/%/9_eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $< flow/scripts/final.tcl $(ROUTE_COMMON)
+
+build/%/10_final.odb: build/%/stamps/final
+	@$(call layout_command,$*,final,10_final)
+
+build/%/final.def build/%/final.v: build/%/10_final.odb ;
+
+# Stream the routed design with the cells' and blocks' own layouts
+build/%/stamps/gds: build/%/10_final.odb FORCE
+	@flow/scripts/stamp.sh $@ build/$*/final.def flow/scripts/gds_merge.py $(MACRO_GDS_$*) \
+	  $(MACRO_LEFS_$*) flow/config.mk tools/flow.mk
+
+build/%/final.gds: build/%/stamps/gds
+	@$(call gds_command,$*)
+
 # Partition views for the top
 # Each corner's timing view comes from a session of its own, since with
 # several corners loaded the fast view takes the slow clock-to-output.
-build/dla_link/stamps/views_%: build/dla_link/6_dpl.odb FORCE
+build/dla_link/stamps/views_%: build/dla_link/10_final.odb FORCE
 	@STAMP_SETTINGS="$(LIBS_$*)" flow/scripts/stamp.sh $@ $< flow/scripts/views.tcl \
 	  flow/scripts/common.tcl flow/dla_link.tcl flow/config.mk tools/flow.mk $(SDC_FILES_dla_link)
 
@@ -98,13 +154,41 @@ $(LINK_VIEWS)/dla_link_%.lib: build/dla_link/stamps/views_%
 
 $(LINK_VIEWS)/dla_link.lef: $(LINK_VIEWS)/dla_link_ss.lib ;
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 build/%/stamps/image: build/%/6_dpl.odb FORCE
-	@flow/scripts/stamp.sh $@ build/$*/6_dpl.def flow/scripts/image.tcl
+	@flow/scripts/stamp.sh $@ build/$*/6_dpl.def flow/scripts/image.tcl tools/flow.mk
 
 build/%/6_dpl.png: build/%/stamps/image
-	QT_QPA_PLATFORM=offscreen LEVEL=$* RESULTS_DIR=build/$* MACRO_LEFS="$(MACRO_LEFS_$*)" \
-	  openroad -exit -no_init -no_splash -threads 2 flow/scripts/image.tcl > build/$*/logs/image.log 2>&1
+	@$(call image_command,$*,6_dpl)
+
+build/%/stamps/final_image: build/%/10_final.odb FORCE
+	@flow/scripts/stamp.sh $@ build/$*/final.def flow/scripts/image.tcl tools/flow.mk
+
+build/%/final.png: build/%/stamps/final_image
+	@$(call image_command,$*,final)
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# Testbench, latency runs, own checks and integration
+include tests/bench.mk
+include tools/sim.mk
+include tests/latency.mk
+include scripts/checks.mk
+include scripts/own_checks.mk
+include ci.mk
+
+# Sign-off of every level, then the project's own checks
+# One whole sign-off runs at a time, the partition first, since the top's
+# levels check reads the partition's verdict. Every step runs, and the
+# target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) --out build/signoff/dla_link || status=1; \
+	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/dla_top || status=1; \
+	$(MAKE) --no-print-directory -k check-own check-own-selftest \
+	  check-floorplan-dla_link check-floorplan-dla_top check-floorplan-selftest || status=1; \
+	exit $$status

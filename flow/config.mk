@@ -22,6 +22,8 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 SRAM_NAME := fakeregfile_128x64
 SRAM_LIB := $(LIB_DIR)/$(SRAM_NAME).lib
 SRAM_LEF := $(LEF_DIR)/$(SRAM_NAME).lef
@@ -46,5 +48,10 @@ RTL_dla_top := $(filter %_pkg.sv,$(RTL_COMMON) $(RTL_LINK) $(RTL_TOP)) \
 SDC_dla_link := constraints/dla_link.sdc
 SDC_dla_top := constraints/dla_top.sdc
 VIEW_SDC_dla_link := constraints/dla_link_view.sdc
+# Sign-off modes, timed together with the flow constraints from the clock
+# tree on
+MODES := func_full func_half scan_shift
+MODE_SDC_dla_link := $(foreach mode,$(MODES),constraints/dla_link_$(mode).sdc)
+MODE_SDC_dla_top := $(foreach mode,$(MODES),constraints/dla_top_$(mode).sdc)
 SDC_FILES_dla_link := $(sort $(wildcard constraints/dla_link*.sdc))
 SDC_FILES_dla_top := $(sort $(wildcard constraints/dla_top*.sdc))

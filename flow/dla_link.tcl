@@ -17,7 +17,7 @@ set north_pins {rx_full_clk rx_half_clk lane_data[0:127]}
 set north_anchor {}
 set south_pin_pitch 0.336
 set south_pins {
-  scan_clk scan_mode scan_en scan_in[0:4] scan_out[0:4]
+  scan_clk scan_mode scan_en scan_in[0:5] scan_out[0:5]
   core_rst_n rx_rst_n ctl_*
   eb_valid eb_start eb_data[0:63] core_clk eb_data[64:127]
   sts_*
@@ -42,12 +42,54 @@ set clock_layers M4-M6
 set place_density 0.68
 set clock_wire_layer M5
 
+# Clock tree
+# SLVT buffers keep the rx tree, which starts behind the two mux stages,
+# well inside its insertion budget. The slew aim at the slow corner leaves
+# the clock pins under the typical corner's limit.
+set cts_max_skew 40
+set cts_max_slew 80
+set cts_options {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}
+
+# The core tree waits at its root for the rx tree, which starts behind the
+# clock mux, so that both meet in scan shift, where scan_clk enters the
+# mux at its last stage. The delay takes SLVT buffers like the trees, so
+# that it scales across corners as the top's tree does.
+set root_delay {core_clk scan_clk core_clk}
+set root_delay_cell BUFx4_ASAP7_75t_SL
+set root_delay_tolerance 15
+set root_delay_before_tree 0
+
+# Timing repair
+# Hold keeps 10 ps in hand: sign-off's extraction reads about 3 ps less
+# than the global routes, and flat timing across the hierarchy loses 4 to
+# 6 ps more against the partition alone.
+set setup_margin 0
+set hold_margin 10
+set grt_hold_options {-hold_margin 10}
+
+# Detailed route
+# Routing starts only within this much of setup closure at global route.
+# Decap fills a tenth of the free sites, where the grid fed at the supply
+# pins sags most.
+set route_slack_floor 20
+set supply_source_options {-fed_at_ports}
+set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
+set decap_share 0.10
+
+# Timing ECO on the routed design
+# Hold keeps what flat timing across the hierarchy may still take.
+set eco_rounds 3
+set eco_hold_margin 6
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Scan chains
-# Chains 0 to 3 run on the rx tree, behind the clock mux, and chain 4 on
+# Chains 0 to 4 run on the rx tree, behind the clock mux, and chain 5 on
 # the core tree. A chain may not end on a synchronizer's first stage.
 set scan_trees {
-  u_rx_clock_mux.u_scan_mux {0 1 2 3}
-  core_clk {4}
+  u_rx_clock_mux.u_scan_mux {0 1 2 3 4}
+  core_clk {5}
 }
 set sync_first_stage_pattern {*.meta$*}
 set max_chain_length 1000

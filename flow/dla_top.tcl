@@ -9,6 +9,7 @@ set partition_count 4
 set partition_channel 10.0
 set end_space 5.0
 set north_gap 2.0
+set north_row_margin 0.2
 set strip_height 40.0
 set core_margin 1.08
 
@@ -35,7 +36,7 @@ set west_pins {
   hclk hresetn hsel haddr[0:11] htrans[0:1] hwrite hsize[0:2] hwdata[0:31] hready
   hrdata[0:31] hreadyout hresp irq
   sync_in core_rst_n rx_rst_n
-  scan_clk scan_mode scan_en scan_in[0:24] scan_out[0:24]
+  scan_clk scan_mode scan_en scan_in[0:29] scan_out[0:29]
 }
 set south_pin_layer M5
 set south_pins {core_clk}
@@ -63,12 +64,72 @@ set clock_layers M4-M7
 set place_density 0.60
 set clock_wire_layer M5
 
+# Clock tree
+# The tree builder balances the partitions' core_clk pins by the insertion
+# delay that their views state. The SRAMs' clock pins leave the tree while
+# it is built and join the leaf nets of their delay lines after.
+set cts_max_skew 40
+set cts_max_slew 80
+set cts_options {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}
+set sram_master fakeregfile_128x64
+set sram_clock_pins {wclk rclk}
+set sram_clock_lead_levels 3
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# The hclk tree waits behind its root mux for the core tree, which reaches
+# the partitions' own trees. Six buffers, what the first tree asked for,
+# go in before the trees are built, so that the scan tree is balanced
+# against them, and buffers ahead of the earlier root mux's scan input
+# then bring the two trees together in scan shift.
+set root_delay {u_hclk_mux.u_scan_mux/Y core_clk hclk}
+set root_delay_cell BUFx4_ASAP7_75t_SL
+set root_delay_tolerance 15
+set root_delay_before_tree 6
+set scan_balance {scan_clk {core_clk u_core_clock_mux.u_scan_mux/B1} {hclk u_hclk_mux.u_scan_mux/B1}}
+
+# Timing repair
+# On global routes the top's long clock nets read up to 30 ps later and
+# 12 ps more skewed than once extracted, so hold is repaired there only
+# where it fails, with nothing kept in hand, and the ECO on the routed
+# design pads it to its margin.
+set setup_margin 0
+set hold_margin 6
+set grt_hold_options {-hold_margin 0 -hold_missed_only}
+
+# Upper layers
+# The platform gives M8 and M9 no resistance, which the drop analysis
+# needs, so they take the extraction rules' values (per um).
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps
+# Each rail is fed at bump points on its M9 straps, 40 um apart in both
+# directions, with the VSS grid half a pitch off the VDD grid, and a VDD
+# and VSS pair over the middle of each SRAM pair. Each bump feeds its strap
+# at points over the pad's length, since M9 is thin.
+set bump_pitch 40.0
+set bump_length 8.0
+set bump_points 3
+set supply_source_options [list -vsrc $results/bumps_VDD.vsrc]
+
+# Detailed route
+set route_slack_floor 20
+set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
+set decap_share 0.10
+
+# Timing ECO on the routed design
+# Hold keeps 3 ps against the difference to sign-off's own extraction.
+set eco_rounds 3
+set eco_hold_margin 3
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Scan chains
-# Chains 20 to 23 run on the core tree and chain 24 on the hclk tree. The
+# Chains 24 to 28 run on the core tree and chain 29 on the hclk tree. The
 # partitions' own chains pass through them to the top's scan pins.
 set scan_trees {
-  u_core_clock_mux.u_scan_mux {20 21 22 23}
-  u_hclk_mux.u_scan_mux {24}
+  u_core_clock_mux.u_scan_mux {24 25 26 27 28}
+  u_hclk_mux.u_scan_mux {29}
 }
 set sync_first_stage_pattern {*.meta$*}
 set max_chain_length 1000

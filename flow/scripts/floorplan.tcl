@@ -96,8 +96,9 @@ if {[info exists core_utilization]} {
   set die_width [expr {$partition_x0 + ($partition_count - 1) * $partition_step + $partition_width + $end_space}]
   set die_width [expr {ceil($die_width / $site_width) * $site_width}]
   set die_height [expr {$partition_y + $partition_height + $north_gap}]
-  # Take whole rows up to the partitions' top edge, or they fall outside the core
-  set core_top [expr {$core_margin + ceil(($partition_y + $partition_height - $core_margin) / $row_height) * $row_height}]
+  # Take rows up into the gap above the partitions, where the buffers of the
+  # north ports stand next to their pins
+  set core_top [expr {$core_margin + floor(($die_height - $north_row_margin - $core_margin) / $row_height) * $row_height}]
   set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_top]
 }
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $core_box
@@ -122,9 +123,26 @@ if {[info exists partition_master]} {
     place_macro -macro_name $instance -location [list $x $partition_y] -orientation R0 -exact
     set middle [expr {$x + $partition_width / 2.0}]
     set sram_width [microns [[[$block findInst [format $sram_low $link]] getMaster] getWidth]]
+    # Lift the SRAMs onto the grid of their pin layer's tracks, or the
+    # router finds no way into their pins
     set sram_y [lindex $core_box 1]
+    set sram_master [[$block findInst [format $sram_low $link]] getMaster]
+    set pin_mterm [$sram_master findMTerm rdata_out\[0\]]
+    set pin_box [lindex [[lindex [$pin_mterm getMPins] 0] getGeometry] 0]
+    set pin_layer [$pin_box getTechLayer]
+    set track_y [[$block findTrackGrid $pin_layer] getGridY]
+    set track_offset [microns [lindex $track_y 0]]
+    set track_pitch [microns [expr {[lindex $track_y 1] - [lindex $track_y 0]}]]
+    set pin_middle [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set sram_y [expr {$track_offset - $pin_middle + ceil(($sram_y + $pin_middle - $track_offset) / $track_pitch) * $track_pitch}]
     set low_x [snap [expr {$middle - $sram_channel / 2.0 - $sram_width}] 0.048]
-    set high_x [snap [expr {$middle + $sram_channel / 2.0}] 0.048]
+    # Give the west-facing SRAM's pins the same phase on the M3 and M5
+    # track grids (0.144 um) as the mirrored SRAM's east-facing pins. A pin
+    # column right under an M5 track is entered by vias from above, whose
+    # landings come too close to the SRAM's own M4 supply rails, and the
+    # mirrored column routes clean.
+    set pin_phase [expr {$low_x + $sram_width - [microns [expr {[$pin_box xMax] - [$pin_box xMin]}]]}]
+    set high_x [expr {$pin_phase + round(($middle + $sram_channel / 2.0 - $pin_phase) / 0.144) * 0.144}]
     place_macro -macro_name [format $sram_low $link] -location [list $low_x $sram_y] -orientation MY -exact
     place_macro -macro_name [format $sram_high $link] -location [list $high_x $sram_y] -orientation R0 -exact
     dict set partition_names $link $instance

@@ -1,14 +1,16 @@
-# Picture of the placed layout
+# Picture of a layout
 
 set results $::env(RESULTS_DIR)
+set stage $::env(IMAGE_STAGE)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $results/6_dpl.def
+read_def $results/$stage.def
 
-# Draw cells and pins without the power grid
+# Draw cells, pins and signal wires without the power grid and fill
 save_image -width 1600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $results/6_dpl.png
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $results/$stage.png

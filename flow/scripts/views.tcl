@@ -2,14 +2,14 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 read_libraries
-read_db $results/6_dpl.odb
+read_db $results/10_final.odb
 
-# Time from the view constraints
+# Time the routed partition from the view constraints
 # They leave out the drivers and derates, which the top applies itself.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 # Write this corner's timing model, and the abstract with the slow one
 set corner $::env(VIEW_CORNER)
