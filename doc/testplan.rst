@@ -29,6 +29,12 @@ skew in words. A word changes 300 ps after the rising rx edge at full rate and
 at the request, and at a random time up to one and a half sync periods later
 it moves the lanes to the new clock and stops the old one.
 
+A case can change what the PHY sends on some lanes. It can lose the marker in
+a run of frames, or in the last frame of every period, and send a payload word
+in its place. It can also send the marker as payload, either as a whole word
+or across two words at another bit offset. The model makes the same changes to
+the words that it expects, because a locked lane passes on what it receives.
+
 The scoreboard samples the mesh ports of all four links in every core cycle
 and fails the run when any of these rules breaks:
 
@@ -43,15 +49,24 @@ and fails the run when any of these rules breaks:
 * all running links at one rate agree on ``mesh_valid`` and ``mesh_start`` in
   every cycle.
 
+Whenever the bench checks the trained registers, it also compares
+``SYNC.COUNT`` with the syncs that it has sent since the core reset. The
+snapshot may be up to 64 ``hclk`` cycles old, and its transfer is allowed as
+long again, so the count may lag by the syncs of 320 ns. The ``errors`` run
+sends more than 512 syncs before its core reset, so every bit up to bit 9 is
+checked.
+
 A training is started by register writes made early in a sync period. The
 bench confirms through ``CFG_STATUS`` that the transfer has reached the core
 before the next sync, so the start sync, and with it the open sync, is known
 exactly. A run fails if the transfer takes longer.
 
-An AHB-Lite master makes single and pipelined transfers. A monitor checks the
-slave's responses in every ``hclk`` cycle: ``hreadyout`` high while
-``hresetn`` is low, low for the two cycles after it rises, zero-wait OKAY
-otherwise, and the two-cycle ERROR response. A watchdog ends a run that
+An AHB-Lite master makes single and pipelined transfers. In each data phase it
+moves ``haddr`` to the complement of the transfer's address, so that a slave
+that uses the address after its address phase returns the wrong data. A
+monitor checks the slave's responses in every ``hclk`` cycle: ``hreadyout``
+high while ``hresetn`` is low, low for the two cycles after it rises,
+zero-wait OKAY otherwise, and the two-cycle ERROR response. A watchdog ends a run that
 outlasts its time limit (200 us of simulated time by default).
 
 A run passes when its last line is ``BENCH PASS``. Progress lines name each
@@ -137,13 +152,17 @@ second round, that the case covers.
      - ``workload``, ``half_rate``
      - R1, R11, R13
    * - pads 0, 1, 126, 127
-     - ``TARGET`` set from the trained ``RELEASE`` so the slowest (for 126 and 127 the fastest) link reaches the pad; retrain; every word on its cycle, ``PAD`` as wanted.
+     - ``TARGET`` set from the trained ``RELEASE`` so the slowest (for 126 and 127 the fastest) link reaches the pad; retrain; every word on its cycle, ``PAD`` as wanted. The SRAM model returns unknown data when one address is read and written on one edge, so a delay line that collides fails here through the data. A copy of the delay line whose read address was one entry off, with its latency kept at 5 + ``PAD``, failed at pad 127, and one off the other way failed at pad 1.
      - ``pads``
      - R2, R10
    * - pad -1 and 128
      - The link outside the range fails with ``PAD_ERR`` and stays quiet; the others open.
      - ``pads``
      - R2
+   * - ``TARGET`` past one sync period
+     - ``TARGET`` of ``17*K`` and ``17*K`` + 3, so that start words reach the mesh port as the next sync is seen: every word on its cycle, ``MESH_ARRIVAL`` equal to ``TARGET`` and ``SKEW.SPREAD`` 0.
+     - ``pads``
+     -
    * - lane skew ``DESKEW_DEPTH`` - 1
      - Lanes skewed by up to ``DESKEW_DEPTH`` - 1 words train and deliver every word.
      - ``lockstep``
@@ -156,12 +175,20 @@ second round, that the case covers.
      - The link never locks, fails with ``LATE`` and carries no valid word; the other links open.
      - ``lockstep``
      -
+   * - bit offsets
+     - Eight trainings with set bit offsets, in which each lane takes eight offsets and each lane position takes all 32 over the four links. Every word is checked after each training.
+     - ``lockstep``
+     -
+   * - false markers
+     - Running links receive the marker as a payload word at the lane's own offset, and across two words at another offset, in four frames in a row on every lane. They keep running with no flag and deliver those words as data.
+     - ``lockstep``
+     -
    * - rate switch
      - Full to half and back under traffic; the PHY stops the old clock; each switch retrains and opens at the same ``TARGET``. The switch back also carries a retrain request at the same sync, and one training runs.
      - ``rate_switch``
      - R3, R4
    * - core reset alone
-     - ``core_rst_n`` in mid-traffic: the links stop; core registers answer ERROR in reset and in the first ``hclk`` cycle after it; a write during the reset is sent afterwards; the links retrain at the first sync after the configuration arrives, with the programmed settings, at the same ``TARGET``.
+     - ``core_rst_n`` in mid-traffic: the links stop; core registers answer ERROR in reset and in the first ``hclk`` cycle after it; a write during the reset is sent afterwards; the links retrain at the first sync after the configuration arrives, with the programmed settings, at the same ``TARGET``. Two syncs into that training, ``LINK_TRAIN`` and ``LINK_TRACK`` still read 0.
      - ``resets`` (both rates)
      - S3, R12
    * - rx reset alone
@@ -177,7 +204,7 @@ second round, that the case covers.
      - ``resets`` (both rates)
      - S5, R12
    * - both resets
-     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured.
+     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured. With ``core_rst_n`` released first, a read of ``ID`` is presented in the cycle in which ``hresetn`` rises: its data phase is held for two cycles and returns the ID.
      - ``resets`` (both rates)
      - R12
    * - hresetn during a transfer
@@ -196,10 +223,22 @@ second round, that the case covers.
      - A PHY clock 1% fast with ``WIN_HI`` = 8: the link stops with ``WINDOW``.
      - ``errors``
      -
-   * - lost markers
-     - One lane of one link loses its marker in four frames in a row: the link must raise ``LOCK_LOSS`` and stop before the first frame whose start word lacks a marker; a retrain brings it back. The other links keep running.
+   * - two lost markers in a row
+     - Every lane of every link loses its marker in two frames, then in two more after one good frame. The links keep running with no flag, and those start words are delivered with ``mesh_start`` high and the received words in place of the markers. This holds the unlock count above 2.
+     - ``errors``
+     -
+   * - third lost marker in a row
+     - In four turns, one lane of each link loses four markers in a row, so that every lane takes a turn with the other three locked. Each link delivers the two earlier start words as above and stops with ``LOCK_LOSS`` alone. The first word that it does not deliver must be read after the PHY sent the third lost marker, and no later than the start word of that frame. The run prints the distance in core cycles. Nothing is delivered after the stop, and a retrain brings the links back. This holds the unlock count at 3.
      - ``errors``
      - R5
+   * - lock needs five markers
+     - In four turns, one lane of each link loses the last marker of every five frames. It never sees five in a row, so its link never reports ``LOCK`` and fails with ``LATE`` alone, with no valid word. With one lost in every six on every lane, all lanes lock, and the links open and run through two more losses with every word checked.
+     - ``errors``
+     -
+   * - two flags in one cycle
+     - ``ARRIVAL_BOUND`` of 4 and a ``TARGET`` that puts every pad below 0: each link fails with ``ALIAS`` and ``PAD_ERR`` both set, and ``IRQ_STATUS.LINK_ERR`` records all four links.
+     - ``errors``
+     - R9
    * - arrival past ``ARRIVAL_BOUND``
      - A bound of 4: every link fails with ``ALIAS`` and stays quiet.
      - ``errors``
@@ -218,14 +257,18 @@ second round, that the case covers.
      -
    * - two writes in one transfer
      - ``LATENCY`` and ``OPEN`` written back to back both take effect at the next training.
+     - ``registers``
+     -
    * - retrain during a training
      - A second retrain request three syncs into a training restarts it; the links open on the later start sync.
      - ``registers``
      -
-     - ``registers``
-     -
    * - link enables
      - Clearing ``LINK_EN[2]`` stops that link alone; setting it again trains it alone while the others keep running. ``OPEN.SYNCS`` = 0 fails a training with ``LATE``, and ``CTRL.EN`` falling and rising brings failed links back.
+     - ``registers``
+     -
+   * - flag at the open sync
+     - ``rx_rst_n`` is asserted at the core edge that samples the open sync, and at each edge up to two cycles before and after it, in five trainings. Asserted at or before that edge, the flag wins: no ``LINK_UP``, no valid word, ``FAIL`` with ``LOCK_LOSS`` alone. Asserted after it, the link opens and then fails, so ``LINK_UP`` is set, and still no word is delivered because the read side stops before the start word is read.
      - ``registers``
      -
    * - latency runs
@@ -235,6 +278,17 @@ second round, that the case covers.
 
 Findings R6, R7 and R8 concern timing and power and are covered by sign-off
 runs, not by the bench. R14 concerns the cell count.
+
+Gate-level runs
+---------------
+
+The sign-off check runs the bench on the netlists from three random start
+states and from all ones. The bench drives every reset low from time 0, starts
+the clocks 10 ns later and checks the ports only after 60 ns in reset, so no
+output is judged before the resets have acted. The design's own assertions
+are checked from the first edge, while the reset synchronizers may still hold
+their start values, so each assertion must be held off until its reset has
+been seen.
 
 Latency runs outside CI
 -----------------------

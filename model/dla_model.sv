@@ -126,6 +126,58 @@ package dla_model_pkg;
     return value;
   endfunction
 
+  // Word that the transmitter sends in place of a lost marker
+  function automatic logic [31:0] lost_marker_word(int unsigned seed, int unsigned link, bit half,
+                                                   longint frame, int unsigned lane);
+    logic [31:0] value;
+    value = mix({8'hA7, seed[11:0], link[1:0], half, lane[1:0], frame[38:0]});
+    if (value == MARKER)
+      value = ~value;
+    return value;
+  endfunction
+
+  // A change that the PHY makes to one lane's transmitted words in frames
+  // first to last. With word 0 the lane loses its marker, in every frame or
+  // with a period in the last frame of every period. With another word a
+  // false marker starts at bit shift of that word, and runs into the next
+  // word unless shift is 0.
+  class dla_stream_edit;
+    int unsigned lane;
+    longint first;
+    longint last;
+    longint period;
+    int unsigned word;
+    int unsigned shift;
+
+    function new(int unsigned lane, longint first, longint last, longint period, int unsigned word,
+                 int unsigned shift);
+      this.lane = lane;
+      this.first = first;
+      this.last = last;
+      this.period = period;
+      this.word = word;
+      this.shift = shift;
+    endfunction
+
+    function logic [31:0] apply(int unsigned seed, int unsigned link, bit half, longint frame,
+                                int unsigned j, logic [31:0] value);
+      logic [63:0] low_bits;
+      if (frame < first || frame > last)
+        return value;
+      if (word == 0) begin
+        if (j == 0 && (period <= 0 || (frame - first) % period == period - 1))
+          return lost_marker_word(seed, link, half, frame, lane);
+        return value;
+      end
+      low_bits = (64'h1 << shift) - 64'h1;
+      if (j == word)
+        return (value & low_bits[31:0]) | (MARKER << shift);
+      if (j == word + 1 && shift != 0)
+        return (value & ~low_bits[31:0]) | (MARKER >> (32 - shift));
+      return value;
+    endfunction
+  endclass
+
   // Transmitted link word, lanes 3 to 0
   function automatic logic [127:0] link_word(int unsigned seed, int unsigned link, bit half,
                                              longint frame, int unsigned word);
@@ -200,6 +252,7 @@ package dla_model_pkg;
     int unsigned target;
     longint grid0;
     longint open_index;
+    dla_stream_edit edits [$];
 
     function new(int unsigned seed, int unsigned link, bit half, int unsigned k,
                  int unsigned target, longint grid0, longint open_index);
@@ -243,6 +296,11 @@ package dla_model_pkg;
         return 0;
       data = link_word(seed, link, half, frame, j);
       start = (j == 0);
+
+      // Lanes pass on what the PHY sent, lost markers and false ones too
+      foreach (edits[index])
+        data[32*edits[index].lane +: 32] = edits[index].apply(seed, link, half, frame, j,
+                                                               data[32*edits[index].lane +: 32]);
       return 1;
     endfunction
   endclass

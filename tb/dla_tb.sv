@@ -275,6 +275,16 @@ module dla_tb;
               || next_edge == extra_sync_edge;
   end
 
+  // Count syncs since the core reset, as SYNC.COUNT does
+  int unsigned syncs_since_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      syncs_since_reset <= 0;
+    else if (sync_in === 1'b1)
+      syncs_since_reset <= syncs_since_reset + 1;
+  end
+
   // PHY: recovered clocks and lane words
 
   // Clock 0 is rx_full and clock 1 rx_half of each link
@@ -296,23 +306,27 @@ module dla_tb;
     assign rx_half_clk[n] = rx_clock[n][1];
   end
 
-  // Frames whose marker the PHY loses on one lane of a link
-  longint phy_lost_first [LINKS] = '{default: -1};
-  longint phy_lost_count [LINKS] = '{default: 0};
-  int unsigned phy_lost_lane [LINKS] = '{default: 0};
+  // Changes that the PHY makes to the transmitted words, and the time at
+  // which it first drives a bit of one watched marker position
+  dla_stream_edit phy_edits [LINKS][$];
+  longint phy_watch_frame [LINKS] = '{default: -1};
+  int unsigned phy_watch_lane [LINKS] = '{default: 0};
+  longint phy_watch_fs [LINKS] = '{default: -1};
 
   // Transmitted word w of a lane, counted from word 0 of frame 0
   function automatic logic [31:0] tx_word(int unsigned link, bit half, longint w, int unsigned lane);
     longint words;
     longint frame;
     int unsigned j;
+    logic [31:0] value;
     words = longint'(frame_words(half, k_run));
     frame = floor_div(w, words);
     j = int'(w - frame * words);
-    if (j == 0 && lane == phy_lost_lane[link] && frame >= phy_lost_first[link]
-        && frame < phy_lost_first[link] + phy_lost_count[link] && phy_lost_first[link] >= 0)
-      return ~MARKER;
-    return lane_word(seed, link, half, frame, j, lane);
+    value = lane_word(seed, link, half, frame, j, lane);
+    for (int index = 0; index < phy_edits[link].size(); index++)
+      if (phy_edits[link][index].lane == lane)
+        value = phy_edits[link][index].apply(seed, link, half, frame, j, value);
+    return value;
   endfunction
 
   // Word that the PHY delivers on a lane: the stream cut at the lane's bit
@@ -333,6 +347,9 @@ module dla_tb;
       w = rx_index[link][clock] - rx_grid[link][clock] - longint'(phy_latency[link])
           - longint'(phy_skew[link][lane]);
       offset = phy_offset[link][lane];
+      if (lane == phy_watch_lane[link] && phy_watch_fs[link] < 0
+          && w == phy_watch_frame[link] * longint'(frame_words(clock[0], k_run)))
+        phy_watch_fs[link] = now_fs();
       current = tx_word(link, clock[0], w, lane);
       previous = tx_word(link, clock[0], w - 1, lane);
       if (offset == 0)
@@ -457,7 +474,56 @@ module dla_tb;
   longint sb_block_words [LINKS] = '{default: 0};
   longint sb_checked [LINKS] = '{default: 0};
   longint sb_unexpected [LINKS] = '{default: 0};
+  longint sb_stop_edge [LINKS] = '{default: -1};
   int sb_quiet [LINKS] = '{default: 0};
+
+  // Change the transmitted words of some lanes. The link's schedules share
+  // the record, because the lanes pass on what they receive.
+  localparam longint NO_LAST_FRAME = 64'h7FFF_FFFF_FFFF;
+
+  task automatic phy_edit(int unsigned link, logic [3:0] lanes, longint first, longint last, longint period,
+                          int unsigned word, int unsigned shift);
+    dla_stream_edit edit;
+    for (int unsigned lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane])
+        continue;
+      edit = new(lane, first, last, period, word, shift);
+      phy_edits[link].push_back(edit);
+      if (sb_current[link] != null)
+        sb_current[link].edits.push_back(edit);
+      if (sb_has_next[link] && sb_next[link] != sb_current[link])
+        sb_next[link].edits.push_back(edit);
+      if (sb_has_alternative[link])
+        sb_alternative[link].edits.push_back(edit);
+    end
+  endtask
+
+  task automatic phy_lose_markers(int unsigned link, logic [3:0] lanes, longint first, longint last,
+                                  longint period);
+    phy_edit(link, lanes, first, last, period, 0, 0);
+    if (period > 0)
+      note($sformatf("link %0d lanes %b lose their marker in the last frame of every %0d from frame %0d",
+                     link, lanes, period, first));
+    else
+      note($sformatf("link %0d lanes %b lose their marker in frames %0d to %0d", link, lanes, first, last));
+  endtask
+
+  task automatic phy_false_markers(int unsigned link, logic [3:0] lanes, longint first, longint last,
+                                   int unsigned word, int unsigned shift);
+    phy_edit(link, lanes, first, last, 0, word, shift);
+    note($sformatf("link %0d lanes %b send a false marker at word %0d bit %0d of frames %0d to %0d",
+                   link, lanes, word, shift, first, last));
+  endtask
+
+  // End every change before the next frame that the PHY has not begun
+  task automatic phy_end_edits(int unsigned link);
+    longint last;
+    last = floor_div(core_edge, longint'(sync_period(k_run)));
+    for (int index = 0; index < phy_edits[link].size(); index++)
+      if (phy_edits[link][index].last > last)
+        phy_edits[link][index].last = last;
+    phy_edits[link].delete();
+  endtask
 
   function automatic string state_name(int state);
     case (state)
@@ -561,6 +627,7 @@ module dla_tb;
           end
         end else if (expected_valid && valid !== 1'b1) begin
           note($sformatf("link %0d stopped before frame %0d word %0d", link, frame, j));
+          sb_stop_edge[link] = edge_index;
           sb_after_stop(link);
         end else if (edge_index >= sb_deadline[link]) begin
           fail($sformatf("link %0d still delivering at edge %0d", link, edge_index));
@@ -610,6 +677,7 @@ module dla_tb;
     // given as a constructor argument is lost when the bench is verilated
     open_index = open_sync(start_index, syncs);
     sb_next[link] = new(seed, link, half, k_run, target, 0, open_index);
+    sb_next[link].edits = phy_edits[link];
     sb_has_next[link] = 1;
     sb_has_alternative[link] = 0;
     sb_start_index[link] = start_index;
@@ -631,11 +699,13 @@ module dla_tb;
     longint open_index;
     open_index = open_sync(start_index, syncs);
     sb_alternative[link] = new(seed, link, half, k_run, target, 0, open_index);
+    sb_alternative[link].edits = phy_edits[link];
     sb_has_alternative[link] = 1;
   endtask
 
   // Expect a link to stop by a deadline and then stay quiet
   task automatic sb_expect_stop(int unsigned link, longint deadline);
+    sb_stop_edge[link] = -1;
     sb_has_next[link] = 0;
     sb_has_alternative[link] = 0;
     case (sb_state[link])
@@ -754,8 +824,11 @@ module dla_tb;
         #10ps;
         bus_address_waits++;
       end
+      // Move the address away in the data phase, so that a slave that
+      // reads it there answers wrongly
       @(negedge hclk);
       hsel = 1'b0;
+      haddr = ~bus_address;
       htrans = HTRANS_IDLE;
       hwrite = 1'b0;
       hwdata = bus_write ? bus_write_data : 32'h0;
@@ -1061,6 +1134,19 @@ module dla_tb;
       reg_read(REG_SYNC, value);
       if (value[16])
         fail("SYNC.OFF_PERIOD set without an off-period sync");
+      check_sync_count(value);
+    endtask
+
+    // SYNC.COUNT against the syncs sent since the core reset. The snapshot
+    // may be up to 64 hclk cycles old, and its transfer is allowed as long
+    // again, so it may lag by the syncs of 320 ns.
+    task automatic check_sync_count(logic [31:0] value);
+      int unsigned sent;
+      int unsigned lag;
+      sent = syncs_since_reset;
+      lag = int'(ceil_div(320 * NS * 17, REF_FS * period_cycles()));
+      if (value[15:0] > sent[15:0] || int'(value[15:0]) + int'(lag) < int'(sent[15:0]))
+        fail($sformatf("SYNC.COUNT %0d, expected %0d less at most %0d", value[15:0], sent[15:0], lag));
     endtask
 
     task automatic check_failed(int unsigned link, int unsigned flag, string what);
@@ -1068,6 +1154,16 @@ module dla_tb;
       reg_read(link_reg(link, REG_LINK_STATUS), status);
       if (status[3:0] != ST_FAIL || !status[flag])
         fail($sformatf("%s: link %0d LINK_STATUS %h, expected FAIL with flag bit %0d", what, link, status, flag));
+      else
+        note($sformatf("%s: link %0d failed, LINK_STATUS %h", what, link, status));
+    endtask
+
+    // A failed link with exactly these flags, as bits of LINK_STATUS
+    task automatic check_flags(int unsigned link, logic [15:0] flags, string what);
+      logic [31:0] status;
+      reg_read(link_reg(link, REG_LINK_STATUS), status);
+      if (status[3:0] != ST_FAIL || status[15:8] != flags[15:8])
+        fail($sformatf("%s: link %0d LINK_STATUS %h, expected FAIL with flags %h", what, link, status, flags[15:8]));
       else
         note($sformatf("%s: link %0d failed, LINK_STATUS %h", what, link, status));
     endtask
@@ -1196,6 +1292,7 @@ module dla_tb;
 
       // Core registers answer ERROR while the core domain is in reset
       expect_error(1'b0, REG_SYNC, HSIZE_WORD, "core reset");
+      expect_error(1'b0, REG_SKEW, HSIZE_WORD, "core reset");
       expect_error(1'b0, link_reg(1, REG_LINK_STATUS), HSIZE_WORD, "core reset");
       reg_read(REG_CFG_STATUS, data);
       if (data[CFG_CORE_READY])
@@ -1365,6 +1462,7 @@ module dla_tb;
       int unsigned release_min;
       int unsigned release_max;
       int unsigned wanted [4] = '{0, 1, 126, 127};
+      int unsigned period_targets [2] = '{0, 3};
       case_begin("training and release");
       power_on(1'b0, 3);
       bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
@@ -1401,6 +1499,16 @@ module dla_tb;
       cfg_write(REG_LATENCY, latency_value(release_min + 8 + 128, cfg_margin()));
       retrain_expecting(pads_in_range(release_min + 8 + 128), FLAG_PAD_ERR);
       traffic(2);
+
+      // Start words reach the mesh port at or just after the next sync, so
+      // the skew tracker must pair each one with the sync before
+      foreach (period_targets[index]) begin
+        case_begin($sformatf("TARGET of one sync period and %0d cycles", period_targets[index]));
+        cfg_write(REG_LATENCY, latency_value(sync_period(k_run) + period_targets[index], cfg_margin()));
+        retrain(4'hF);
+        check_all_running(4'hF);
+        traffic(2);
+      end
     endtask
 
     function automatic logic [3:0] pads_in_range(int unsigned target);
@@ -1483,6 +1591,65 @@ module dla_tb;
         if (link != 2)
           check_running(link);
       traffic(4);
+
+      case_begin("every lane trains at eight bit offsets");
+      every_offset(4'hB);
+
+      case_begin("false markers are ignored once a lane is locked");
+      false_markers();
+    endtask
+
+    // Eight trainings, in which each lane takes eight bit offsets and each
+    // lane position takes all 32 over the four links. Every word is
+    // checked after each training.
+    task automatic every_offset(logic [3:0] running);
+      longint start_index;
+      logic [31:0] open;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      for (int unsigned round = 0; round < 8; round++) begin
+        disable_links(round == 0 ? running : 4'hF);
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          if (round == 0)
+            phy_draw(link, 1'b0, 3);
+          for (int unsigned lane = 0; lane < LANES; lane++)
+            phy_offset[link][lane] = (round + 8 * link + 9 * lane) % 32;
+        end
+        note($sformatf("PHY offsets, lane 0 to 3 of links 0 to 3: %s", offset_text()));
+        train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
+        wait_open(4'hF);
+        traffic(1);
+      end
+      cfg_write(REG_OPEN, open);
+    endtask
+
+    function automatic string offset_text();
+      string text;
+      text = "";
+      for (int unsigned link = 0; link < LINKS; link++)
+        text = {text, $sformatf(" %0d,%0d,%0d,%0d", phy_offset[link][0], phy_offset[link][1],
+                                phy_offset[link][2], phy_offset[link][3])};
+      return text;
+    endfunction
+
+    // Running links see the marker as a payload word at the lane's own
+    // offset and across two words at another offset, in four frames in a
+    // row. They keep running and deliver those words as data.
+    task automatic false_markers();
+      longint first;
+      first = sync_after(core_edge) + 1;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        phy_false_markers(link, 4'hF, first, first + 3, 5, 0);
+        for (int unsigned lane = 0; lane < LANES; lane++)
+          phy_false_markers(link, 4'h1 << lane, first, first + 3, 9 + lane, 1 + (7 * lane + 5 * link) % 31);
+      end
+      wait_edge(sync_edge(first + 4) + longint'(cfg_target()) + 17);
+      expect_running(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        check_running(link);
+        phy_end_edits(link);
+      end
     endtask
 
     // Clear CTRL.EN and wait for the links to stop
@@ -1534,6 +1701,15 @@ module dla_tb;
       case_begin("core_rst_n alone in mid-traffic");
       core_reset_pulse(4'hF, 1'b1, start_index);
       expect_training(4'hF, start_index);
+
+      // Nothing is measured or delivered early in the new training, so the
+      // link registers still read their reset values
+      wait_edge(sync_edge(start_index + 2));
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_expect(link_reg(link, REG_LINK_TRAIN), 32'h0, 32'hFFFF_FFFF, "LINK_TRAIN early after core reset");
+        reg_expect(link_reg(link, REG_LINK_TRACK), 32'h0, 32'hFFFF_FFFF, "LINK_TRACK early after core reset");
+      end
       wait_open(4'hF);
       check_all_running(4'hF);
       for (int unsigned link = 0; link < LINKS; link++)
@@ -1627,15 +1803,17 @@ module dla_tb;
       end
       traffic(3);
       expect_quiet(4'hF);
+      // Present a read in the cycle in which hresetn rises: its address
+      // phase ends at the first edge, and its data phase is held for the
+      // two cycles of hreadyout low
       if (core_first) begin
         @(negedge hclk);
         hresetn = 1'b1;
-        note("hresetn released");
-        @(posedge hclk);
-        @(negedge hclk);
+        note("hresetn released with a read of ID presented in the same cycle");
         ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
-        if (error || address_waits != 2 || data_waits != 0 || data != ID_VALUE)
-          fail($sformatf("first access after hresetn: error %0d, %0d address waits, ID %h", error, address_waits, data));
+        if (error || address_waits != 0 || data_waits != 2 || data != ID_VALUE)
+          fail($sformatf("read presented as hresetn rose: error %0d, %0d address waits, %0d data waits, ID %h",
+                         error, address_waits, data_waits, data));
         cfg_reset_values();
       end
     endtask
@@ -1754,31 +1932,31 @@ module dla_tb;
       check_failed(3, FLAG_WINDOW, "out of window");
       expect_running(4'h7);
 
-      case_begin("lost markers on one lane");
+      case_begin("two lost markers in a row keep every lane locked");
       phy_restart(3, 1'b0, 3, 1'b1, 0);
+      phy_restart(0, 1'b0, DESKEW_DEPTH - 1, 1'b1, 0);
       cfg_write(REG_WINDOW, WINDOW_RESET);
       retrain(4'hF);
       check_all_running(4'hF);
-      phy_lost_lane[0] = 1;
-      phy_lost_count[0] = 4;
-      phy_lost_first[0] = sync_after(core_edge) + 1;
-      sb_expect_stop(0, sync_edge(phy_lost_first[0]) + longint'(cfg_target()) + 40);
-      note($sformatf("link 0 lane 1 loses its marker in frames %0d to %0d", phy_lost_first[0],
-                     phy_lost_first[0] + phy_lost_count[0] - 1));
-      wait_settled(4'h1, sync_edge(phy_lost_first[0] + 1) + longint'(cfg_target()) + 60 - core_edge);
-      traffic(5);
-      expect_quiet(4'h1);
-      expect_running(4'hE);
-      wait_snapshot();
-      check_failed(0, FLAG_LOCK_LOSS, "lost markers");
-      retrain(4'h1);
-      check_all_running(4'hF);
+      two_lost_markers();
+
+      case_begin("third lost marker in a row stops the link with LOCK_LOSS");
+      third_lost_marker();
+
+      case_begin("lane lock needs five markers in a row");
+      lock_confirmations();
 
       case_begin("arrival past ARRIVAL_BOUND");
       cfg_write(REG_FRAME, frame_value(k_run, 4));
       retrain_expecting(4'h0, FLAG_ALIAS);
 
+      case_begin("ALIAS and PAD_ERR raised in one cycle");
+      alias_and_pad_error();
+
       case_begin("off-period sync");
+      if (syncs_since_reset < 530)
+        traffic(530 - syncs_since_reset);
+      cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_FRAME, frame);
       retrain(4'hF);
       check_all_running(4'hF);
@@ -1792,6 +1970,9 @@ module dla_tb;
       expect_quiet(4'hF);
       wait_snapshot();
       reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after an off-period sync");
+      reg_read(REG_SYNC, value);
+      note($sformatf("SYNC.COUNT %0d, %0d syncs sent since the core reset", value[15:0], syncs_since_reset));
+      check_sync_count(value);
       reg_expect(REG_IRQ_STATUS, 32'h100, 32'h100, "IRQ_STATUS.SYNC_ERR");
       if (irq !== 1'b1)
         fail("irq low with SYNC_ERR set and enabled");
@@ -1804,6 +1985,139 @@ module dla_tb;
       wait_open(4'hF);
       check_all_running(4'hF);
       traffic(4);
+    endtask
+
+    // One training finds both the arrival above its bound and the pad below
+    // 0, on every link at once: each link records both flags, and
+    // IRQ_STATUS records the error of every link
+    task automatic alias_and_pad_error();
+      longint start_index;
+      int unsigned release_min;
+      release_min = 255;
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (trained_release[link] < release_min)
+          release_min = trained_release[link];
+      reg_write(REG_IRQ_STATUS, 32'h1FF);
+      cfg_write(REG_LATENCY, latency_value(release_min + 7, cfg_margin()));
+      window_begin();
+      reg_write(REG_RETRAIN, 32'hF);
+      window_end(start_index);
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, sync_edge(start_index) + longint'(running_target(link)) + 40);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 2);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_flags(link, (16'h1 << FLAG_ALIAS) | (16'h1 << FLAG_PAD_ERR), "ALIAS and PAD_ERR together");
+      reg_expect(REG_IRQ_STATUS, 32'h00F, 32'h1FF, "LINK_ERR of four links in one cycle");
+      reg_write(REG_IRQ_STATUS, 32'h1FF);
+    endtask
+
+    // Two misses in a row, twice, on every lane of every link, cost no data
+    task automatic two_lost_markers();
+      longint first;
+      first = sync_after(core_edge) + 1;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        phy_lose_markers(link, 4'hF, first, first + 1, 0);
+        phy_lose_markers(link, 4'hF, first + 3, first + 4, 0);
+      end
+      wait_edge(sync_edge(first + 5) + longint'(cfg_target()) + 17);
+      expect_running(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        check_running(link);
+        phy_end_edits(link);
+      end
+    endtask
+
+    // The third miss in a row unlocks the lane, and the link stops with
+    // LOCK_LOSS before the start word of that frame and after the PHY sent
+    // it. Every lane takes a turn, one lane of each link at a time.
+    task automatic third_lost_marker();
+      longint first;
+      longint read_edge;
+      logic [31:0] open;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      for (int unsigned turn = 0; turn < LANES; turn++) begin
+        first = sync_after(core_edge) + 1;
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          phy_lose_markers(link, 4'h1 << ((link + turn) % LANES), first, first + 3, 0);
+          phy_watch_lane[link] = (link + turn) % LANES;
+          phy_watch_frame[link] = first + 2;
+          phy_watch_fs[link] = -1;
+          sb_expect_stop(link, sync_edge(first + 2) + longint'(cfg_target()));
+        end
+        wait_settled(4'hF, sync_edge(first + 2) + longint'(cfg_target()) + 20 - core_edge);
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          read_edge = sb_stop_edge[link] - longint'(cfg_target() - 4 - trained_release[link]);
+          if (sb_stop_edge[link] < 0)
+            fail($sformatf("link %0d: no stop seen", link));
+          else if (phy_watch_fs[link] < 0)
+            fail($sformatf("bench: the marker position of frame %0d was never sent", first + 2));
+          else if (core_rise_fs(read_edge) <= phy_watch_fs[link])
+            fail($sformatf("link %0d stopped reading at edge %0d, before the PHY sent the third lost marker",
+                           link, read_edge));
+          else
+            note($sformatf("link %0d stopped reading %0d core cycles after the PHY sent the third lost marker",
+                           link, (core_rise_fs(read_edge) - phy_watch_fs[link]) * 17 / REF_FS));
+        end
+        traffic(2);
+        expect_quiet(4'hF);
+        wait_snapshot();
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "third lost marker in a row");
+          phy_watch_frame[link] = -1;
+          phy_end_edits(link);
+        end
+        retrain(4'hF);
+        check_all_running(4'hF);
+      end
+      cfg_write(REG_OPEN, open);
+    endtask
+
+    // A lane that loses one marker in every five never sees five in a row
+    // and never locks, so the link fails with LATE. Every lane takes a
+    // turn, with the other three locked. One lost in every six on every
+    // lane lets them all lock, and the links then run through every loss.
+    task automatic lock_confirmations();
+      longint start_index;
+      logic [31:0] status;
+      logic [31:0] open;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      for (int unsigned turn = 0; turn < LANES; turn++) begin
+        for (int unsigned link = 0; link < LINKS; link++)
+          phy_lose_markers(link, 4'h1 << ((link + turn) % LANES), sync_after(core_edge), NO_LAST_FRAME, 5);
+        window_begin();
+        reg_write(REG_RETRAIN, 32'hF);
+        window_end(start_index);
+        for (int unsigned link = 0; link < LINKS; link++)
+          sb_expect_stop(link, sync_edge(start_index) + longint'(running_target(link)) + 40);
+        wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 2);
+        expect_quiet(4'hF);
+        wait_snapshot();
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          check_flags(link, 16'h1 << FLAG_LATE, "four markers in every five");
+          reg_read(link_reg(link, REG_LINK_STATUS), status);
+          if (status[4])
+            fail($sformatf("link %0d LOCK set with four markers in every five", link));
+          phy_end_edits(link);
+        end
+      end
+      cfg_write(REG_OPEN, open);
+
+      case_begin("five markers in a row lock every lane");
+      for (int unsigned link = 0; link < LINKS; link++)
+        phy_lose_markers(link, 4'hF, sync_after(core_edge), NO_LAST_FRAME, 6);
+      retrain(4'hF);
+      check_all_running(4'hF);
+      traffic(13);
+      expect_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        phy_end_edits(link);
+      retrain(4'hF);
+      check_all_running(4'hF);
     endtask
 
     // Register map, responses and irq
@@ -2022,6 +2336,58 @@ module dla_tb;
       note($sformatf("SYNC.COUNT %0d", value[15:0]));
       if (value[15:0] == 0 || value[16])
         fail($sformatf("SYNC %h after steady syncs", value));
+
+      case_begin("flag and open sync in one cycle");
+      flag_at_open_sync();
+    endtask
+
+    // LOCK_LOSS raised at the open sync: rx_rst_n is asserted at the core
+    // edge that samples the open sync, and up to two cycles before or
+    // after it. Raised at or before that edge, the flag wins and the link
+    // never opens; raised after it, the link opens and then fails. The
+    // read side stops before the start word is read, so no word is
+    // delivered either way.
+    task automatic flag_at_open_sync();
+      longint start_index;
+      longint open_edge;
+      logic [31:0] irq_status;
+      logic [31:0] status;
+      logic [31:0] open;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      for (int offset = -2; offset <= 2; offset++) begin
+        reg_write(REG_IRQ_STATUS, 32'h1FF);
+        window_begin();
+        reg_write(REG_RETRAIN, 32'hF);
+        window_end(start_index);
+        for (int unsigned link = 0; link < LINKS; link++)
+          sb_expect_stop(link, sync_edge(start_index) + longint'(running_target(link)) + 40);
+        open_edge = sync_edge(open_sync(start_index, cfg_syncs()));
+        note($sformatf("rx_rst_n low at the open sync's edge %s %0d", offset < 0 ? "-" : "+",
+                       offset < 0 ? -offset : offset));
+        wait_edge(open_edge + offset - 1);
+        @(negedge core_clk);
+        rx_rst_n = 1'b0;
+        wait_fs(9 * NS);
+        rx_rst_n = 1'b1;
+        wait_edge(open_edge + longint'(cfg_target()) + 17 * 2);
+        expect_quiet(4'hF);
+        wait_snapshot();
+        reg_read(REG_IRQ_STATUS, irq_status);
+        if (offset <= 0 && irq_status[7:0] != 8'h0F)
+          fail($sformatf("IRQ_STATUS %h, expected LINK_ERR of every link and no LINK_UP", irq_status));
+        if (offset > 0 && irq_status[7:0] != 8'hFF)
+          fail($sformatf("IRQ_STATUS %h, expected LINK_ERR and LINK_UP of every link", irq_status));
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          reg_read(link_reg(link, REG_LINK_STATUS), status);
+          if (status[3:0] != ST_FAIL || status[5] || status[15:8] != 8'h10)
+            fail($sformatf("link %0d LINK_STATUS %h, expected FAIL, not open, with LOCK_LOSS alone", link, status));
+        end
+      end
+      reg_write(REG_IRQ_STATUS, 32'h1FF);
+      cfg_write(REG_OPEN, open);
+      retrain(4'hF);
+      check_all_running(4'hF);
     endtask
 
     task automatic register_pattern(logic [11:0] address, logic [31:0] pattern, logic [31:0] mask);
