@@ -13,12 +13,13 @@ CI_JOBS ?= 8
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: PASS"
 
-# Bench and design checks
+# Bench and design checks, and mutants
+# The top's mutants are drawn over every module, the partition's RTL
+# included, so the partition's own draw is left to make signoff, which
+# keeps this target near 20 minutes.
 ci-function:
-	signoff run signoff/dla_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function_dla_top
-	signoff run signoff/dla_link.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function_dla_link
-
-CI_FUNCTION_CHECKS ?= lock,design,bench
+	signoff run signoff/dla_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_dla_top
+	signoff run signoff/dla_link.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_dla_link
 
 # Partition flow through placement, and its gate
 ci-flow: gate-dla_link gate-selftest
