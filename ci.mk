@@ -40,7 +40,7 @@ gate-selftest: build/dla_link/6_dpl.odb
 ci-equiv: equiv-dla_link
 
 # Early sign-off: the partition's placed DEF, the top's synthesized netlist
-ci-early: build/dla_link/6_dpl.odb build/dla_top/1_synth.v
+ci-early: build/dla_link/6_dpl.odb views-dla_link build/dla_top/1_synth.v
 	signoff run signoff/dla_link.toml --early build/dla_link/6_dpl.def -j $(CI_JOBS) --out $(CI_OUT)/early_dla_link
 	signoff run signoff/dla_top.toml --early build/dla_top/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/early_dla_top
 

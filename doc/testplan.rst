@@ -160,7 +160,7 @@ second round, that the case covers.
      - ``pads``
      - R2
    * - ``TARGET`` past one sync period
-     - ``TARGET`` of ``17*K`` and ``17*K`` + 3, so that start words reach the mesh port as the next sync is seen: every word on its cycle, ``MESH_ARRIVAL`` equal to ``TARGET`` and ``SKEW.SPREAD`` 0.
+     - ``TARGET`` of ``17*K`` and ``17*K`` + 2, so that start words reach the mesh port as the next sync is seen: every word on its cycle, ``MESH_ARRIVAL`` equal to ``TARGET`` and ``SKEW.SPREAD`` 0.
      - ``pads``
      -
    * - lane skew ``DESKEW_DEPTH`` - 1

@@ -1462,7 +1462,7 @@ module dla_tb;
       int unsigned release_min;
       int unsigned release_max;
       int unsigned wanted [4] = '{0, 1, 126, 127};
-      int unsigned period_targets [2] = '{0, 3};
+      int unsigned period_targets [2] = '{0, 2};
       case_begin("training and release");
       power_on(1'b0, 3);
       bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
