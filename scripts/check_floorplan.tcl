@@ -98,7 +98,9 @@ set core [$block getCoreArea]
 puts "floorplan check $level: $def_file, die [um [$die dx]] x [um [$die dy]] um"
 
 # Read the flow's settings without running the flow
+# The settings name the level's results folder, as the flow's scripts set it
 set settings [interp create]
+$settings eval [list set results build/$level]
 if {[catch {$settings eval [list source $settings_file]} message]} {
   give_up "$settings_file: $message"
 }
