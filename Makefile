@@ -192,3 +192,8 @@ signoff: all
 	$(MAKE) --no-print-directory -k check-own check-own-selftest \
 	  check-floorplan-dla_link check-floorplan-dla_top check-floorplan-selftest || status=1; \
 	exit $$status
+
+# Picture of the routed top for the README (a generated file, committed)
+.PHONY: layout-picture
+layout-picture: build/dla_top/final.png
+	@IMAGE_WIDTH=800 IMAGE_FILE=doc/layout.png $(call image_command,dla_top,final)
