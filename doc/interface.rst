@@ -56,7 +56,8 @@ the word that it received there, so the start word of that frame carries
 that word in place of the lane's marker and is delivered with
 ``mesh_start_<n>`` high. A single corrupted marker therefore costs no data.
 The lane unlocks at its third miss in a row, and the link then raises
-``LOCK_LOSS`` and stops.
+``LOCK_LOSS`` and stops. The start word of the frame whose marker was the
+third miss is never delivered.
 
 Lane deskew
 ^^^^^^^^^^^
@@ -408,7 +409,8 @@ Where requests meet
   the new rate.
 * A retrain request during a training: the training restarts at the next sync.
 * An error flag and the open sync in the same cycle: the flag wins, the link
-  does not open.
+  does not open. The flag counts when its cause is present at the ports at
+  the edge that samples the open sync.
 * ``rx_rst_n`` against traffic: the read side stops before any word written
   after the reset could be read.
 * Two status flags raised in the same cycle: both are recorded.

@@ -38,3 +38,18 @@ The scan chains also came out longer than planned: 1,260 flops on each of the
 partition's four rx chains and 1,125 on each of the top's four core chains.
 The chain counts were raised to five rx chains a partition and five core
 chains at the top.
+
+After the RTL changes the top placed with every clock met.
+
+=========== ========== ================ ================
+level       clock      WNS before (ps)  WNS after (ps)
+=========== ========== ================ ================
+dla_top     core_clk   -504.3           +10.5
+dla_top     hclk       -92.7            +76.2
+dla_link    core_clk   +26.5            +39.5
+=========== ========== ================ ================
+
+The worst top path left is the sequencer's own next-state logic
+(``u_retrain_seq3.state_q`` to ``step_q``). Placement results moved by 50 to
+100 ps from run to run while the flow itself changed, so the figures are
+indicative rather than a controlled comparison.

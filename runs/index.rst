@@ -31,6 +31,16 @@ reached.
      -
      -
      - 10,559 cells
+   * - `2026-12-20 testbench <2026-12-20-bench.rst>`_
+     - 841de75
+     - RTL simulation
+     - both
+     -
+     -
+     -
+     -
+     -
+     -
    * - `2026-12-20 first placement <2026-12-20-first-placement.rst>`_
      - 5a6f8ea
      - detailed placement
@@ -51,3 +61,43 @@ reached.
      -
      -
      - 2,762 and 21,384 of macros
+   * - `2026-12-20 top pipelining <2026-12-20-first-placement.rst>`_
+     - 9f5758a
+     - detailed placement
+     - dla_top
+     - +10.5 (core_clk)
+     - 0
+     -
+     -
+     -
+     -
+   * - `2026-12-20 link clock tree and route <2026-12-20-link-tree-and-route.rst>`_
+     - 8a92ced
+     - GDS, sign-off
+     - dla_link
+     - +77.9 (sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 2,804
+   * - `2026-12-20 top clock tree and route <2026-12-20-top-tree-and-route.rst>`_
+     - 8a92ced
+     - GDS
+     - dla_top
+     - +25.6 (core_clk, flow)
+     - 0
+     - +7.6 (FF, flow)
+     -
+     - 0 (router)
+     - 25,354 with macros
+   * - `2026-12-20 link sign-off <2026-12-20-link-signoff.rst>`_
+     - 8a92ced
+     - sign-off
+     - dla_link
+     - +77.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,804
