@@ -195,3 +195,20 @@ Fix: the floorplan takes rows up into the 2 um gap above the partitions
 buffer stands next to its pin; buffer_ports moved from detailed to global
 placement, so that the placer sees the buffers; the take-off of T2 is
 gone. Placed timing (flow constraints, SS): core_clk +14.1 ps (was -8.7).
+
+Follow-ups found on the way:
+
+- The rows above the partitions were cut by the tap cells' macro halo
+  (1.08 um in y), so the lane buffers still stood in the channels and end
+  spaces (input88 at x = 3.3 um) and the lanes failed by up to 74 ps at
+  global route. The halo now applies in x only (``macro_halo_y 0``), for
+  the taps and for the SRAMs' grid, whose pins face sideways. Placed
+  timing then: core_clk +13.4 ps, rx_full +183 ps, scan_clk +62 ps.
+- With buffer_ports before global placement, the scan inputs (stitched
+  after it) had no buffer, and the link's sign-off failed port_buffers on
+  scan_in[0..4]. Detailed placement now buffers each scan input that meets
+  logic directly.
+
+The fix of T7 is in commit ``8a92ced``; its two follow-ups are not committed
+yet. The routed top in the README's figures was built before T7, and no
+whole sign-off run has checked the top since.
