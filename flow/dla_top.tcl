@@ -136,4 +136,5 @@ set max_chain_length 1000
 set scan_enable_fanout 24
 set scan_band_height 2.16
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_in_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R

@@ -60,9 +60,10 @@ if {[info exists root_delay] && $root_delay_before_tree > 0} {
 # Build the trees
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 
-# Hang each SRAM on the tree of the nearest register of its own delay
-# line, some levels above that register's leaf, through a buffer of its
-# own that keeps the SRAM's clock load off the tree. The SRAM then clocks
+# Hang the SRAMs on the register tree
+# Each SRAM joins the tree of the nearest register of its own delay line,
+# some levels above that register's leaf, through a buffer of its own
+# that keeps the SRAM's clock load off the tree. The SRAM then clocks
 # early: its inputs meet their long hold time with fewer buffers, and its
 # read data gains what its write data loses.
 set sram_count 0
@@ -138,7 +139,6 @@ if {[info exists root_delay]} {
   }
 }
 
-
 # Even out the scan clock between two trees
 # Buffers ahead of the early tree's scan input bring both trees' registers
 # together under the scan clock.
@@ -148,7 +148,8 @@ if {[info exists scan_balance]} {
   lassign $second second_clock second_pin
   while {1} {
     estimate_parasitics -placement
-    set gap [expr {[mean_latency $scan_clock slow $first_clock] - [mean_latency $scan_clock slow $second_clock]}]
+    set first_mean [mean_latency $scan_clock slow $first_clock]
+    set gap [expr {$first_mean - [mean_latency $scan_clock slow $second_clock]}]
     puts [format "scan balance: %s registers %.1f ps after %s registers" $first_clock $gap $second_clock]
     if {abs($gap) <= $root_delay_tolerance} {
       break

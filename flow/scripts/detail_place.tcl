@@ -4,6 +4,27 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 open_checkpoint 5_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer the scan inputs
+# The chains reached these ports only after global placement, where the
+# other ports got their buffers.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  set first_load [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first_load getName]]} {
+    continue
+  }
+  set port_name [regsub -all {\W} [$bterm getName] _]
+  insert_buffer -buffer_cell $scan_in_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name ${port_name}_buffer -net_name ${port_name}_buffered
+}
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -42,6 +42,12 @@ check_placement
 detailed_route -output_drc $reports/9_drt_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
+
+# Mend what the route left
+if {$violations > 0} {
+  set violations [finish_route]
+  puts "after mending: $violations violations"
+}
 set report [open $reports/9_drt_summary.txt w]
 puts $report "violations $violations"
 close $report

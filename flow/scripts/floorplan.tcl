@@ -225,6 +225,47 @@ set halo [expr {[info exists macro_halo] ? $macro_halo : 0}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
+# Put back the rows in the gap above the partitions
+# The taps' halo cuts the rows next to every macro, which keeps the
+# partitions' south pins clear, but the gap above them holds the buffers
+# of the north ports. One row is left free above each partition, or the
+# supply vias on its rail leave the lane wires no room to reach the pins.
+# Each row gets taps at its ends and at the taps' pitch.
+set tap_master [$db findMaster $tap_cell]
+set tap_count 0
+dict for {link name} $partition_names {
+  set box [[$block findInst $name] getBBox]
+  set x_low [expr {int(ceil(double([$box xMin]) / [$site getWidth])) * [$site getWidth]}]
+  set x_high [expr {int(floor(double([$box xMax]) / [$site getWidth])) * [$site getWidth]}]
+  set sites [expr {($x_high - $x_low) / [$site getWidth]}]
+  set row_base [expr {round([lindex $core_box 1] * $dbu)}]
+  set row_step [$site getHeight]
+  set index [expr {int(ceil(double([$box yMax] - $row_base) / $row_step)) + 1}]
+  while {$row_base + ($index + 1) * $row_step <= round($core_top * $dbu)} {
+    set y [expr {$row_base + $index * $row_step}]
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block ROW_${name}_$index $site $x_low $y $orient HORIZONTAL $sites [$site getWidth]
+    set tap_width [$tap_master getWidth]
+    set tap_step [expr {int($tap_distance * $dbu / [$site getWidth]) * [$site getWidth]}]
+    set tap_places {}
+    for {set x $x_low} {$x < $x_high - $tap_width} {incr x $tap_step} {
+      lappend tap_places $x
+    }
+    lappend tap_places [expr {$x_high - $tap_width}]
+    foreach x $tap_places {
+      set tap [odb::dbInst_create $block $tap_master TAP_${name}_${index}_$tap_count]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+      incr tap_count
+    }
+    incr index
+  }
+}
+if {$tap_count} {
+  puts "rows above the partitions: $tap_count taps"
+}
+
 # Build the power grid
 source $::env(FLOW_DIR)/scripts/power_grid_$level.tcl
 check_power_grid -net VDD
