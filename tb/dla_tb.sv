@@ -1176,6 +1176,13 @@ module dla_tb;
     // Resets and bring-up
 
     task automatic power_on(bit half, int unsigned spread);
+      // Assert each reset with a falling edge. Asynchronous set and reset
+      // models act on edges, so a reset that is low from time zero would
+      // leave the synchronizers in their random start state.
+      core_rst_n = 1'b1;
+      rx_rst_n = 1'b1;
+      hresetn = 1'b1;
+      wait_fs(NS);
       core_rst_n = 1'b0;
       rx_rst_n = 1'b0;
       hresetn = 1'b0;

@@ -214,17 +214,39 @@ module dla_elastic_buffer (
     eb_data <= rd_en ? head[127:0] : '0;
   end
 
+  // Enable the checks once each reset has been seen
+  // A synchronized reset holds its start value until the first clock edges,
+  // so in a random start it can read inactive over state that no reset has
+  // set yet. Synthesis drops this register, which only assertions read.
+  logic wr_checks_on;
+  initial wr_checks_on = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      wr_checks_on <= 1'b1;
+    end
+  end
+
+  logic rd_checks_on;
+  initial rd_checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rd_checks_on <= 1'b1;
+    end
+  end
+
   // Check counts and reads
   // Each count moves by at most one, so a Gray copy that matches its count
   // changes one bit at a time.
   always_ff @(posedge rx_clk) begin
-    if (rx_rst_n) begin
+    if (rx_rst_n && wr_checks_on) begin
       wr_gray_code: assert (wr_gray == (wr_count ^ (wr_count >> 1)));
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && rd_checks_on) begin
       rd_gray_code: assert (rd_gray == (rd_count ^ (rd_count >> 1)));
       read_written: assert (!rd_en || rd_available);
       empty_zero: assert (eb_valid || eb_data == '0);

@@ -86,11 +86,16 @@ module dla_link #(
   );
 
   // Register control pins
+  // wr_run_q resets to 1, so that the write side's reset falls again when
+  // the sequencer holds it after a core reset. Asynchronous set and reset
+  // models act only on that edge, and a simulation from a random start
+  // state would otherwise leave the rx synchronizer and clock-mux enables
+  // unreset. The rx side stays in reset throughout.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       sync_q <= 1'b0;
       rate_half_q <= 1'b0;
-      wr_run_q <= 1'b0;
+      wr_run_q <= 1'b1;
       arm_q <= 1'b0;
       release_en_q <= 1'b0;
     end else begin

@@ -205,9 +205,22 @@ module dla_link_ctrl (
     end
   end
 
+  // Enable the checks once reset has been seen
+  // A synchronized reset holds its start value until the first clock edges,
+  // so in a random start it can read inactive over state that no reset has
+  // set yet. Synthesis drops this register, which only assertions read.
+  logic checks_on;
+  initial checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the read side
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       read_armed: assert (!rd_en || (armed && lock_ok));
       slot_range: assert (slot <= LAST_SLOT);
     end

@@ -255,8 +255,21 @@ module dla_delay_line (
 
   assign track_start = track_start_q;
 
+  // Enable the checks once reset has been seen
+  // A synchronized reset holds its start value until the first clock edges,
+  // so in a random start it can read inactive over state that no reset has
+  // set yet. Synthesis drops this register, which only assertions read.
+  logic checks_on;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Never read the entry being written
-  read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !read_enable_q || (read_ptr_q != write_ptr_q));
 
 endmodule

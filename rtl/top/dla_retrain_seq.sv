@@ -423,15 +423,28 @@ module dla_retrain_seq
   assign flags = {late_q, alias_q, pad_err_q, link_flags_q};
   assign arrival = arrival_q;
 
+  // Enable the checks once reset has been seen
+  // A synchronized reset holds its start value until the first clock edges,
+  // so in a random start it can read inactive over state that no reset has
+  // set yet. Synthesis drops this register, which only assertions read.
+  logic checks_on;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Release only an armed buffer, and open only a released one
-  release_needs_arm: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_needs_arm: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !release_en_q || arm_q);
 
-  open_needs_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  open_needs_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !link_open_q || release_en_q);
 
   // Enter RUN only from OPEN_WAIT
-  run_from_open_wait: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  run_from_open_wait: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !((state_next == STATE_RUN) && (state_q != STATE_RUN)) || (state_q == STATE_OPEN_WAIT));
 
 endmodule
