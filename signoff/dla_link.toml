@@ -108,3 +108,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan, and the chains are stitched after global placement"
+
+# Coverage exclusions
+# Branches that the testbench's runs do not reach, each with its reason
+[[coverage.exclude]]
+module = "dla_lane_deskew"
+text = "end else if ((|read_marker) && !(&read_marker)) begin"
+reason = "each lane's marker comes from its aligner's frame counter, which keeps its phase while the lane is locked, so the markers read in lockstep cannot part; a lane that slips loses its own lock first, which clears the deskew lock"

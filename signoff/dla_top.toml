@@ -90,3 +90,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan, and the chains are stitched after global placement"
+
+# Coverage exclusions
+# Branches that the testbench's runs do not reach, each with its reason
+[[coverage.exclude]]
+module = "dla_lane_deskew"
+text = "end else if ((|read_marker) && !(&read_marker)) begin"
+reason = "each lane's marker comes from its aligner's frame counter, which keeps its phase while the lane is locked, so the markers read in lockstep cannot part; a lane that slips loses its own lock first, which clears the deskew lock"
+
+[[coverage.exclude]]
+module = "dla_skew_tracker"
+text = "if (age_q[link] != 10'h3ff) begin"
+reason = "reached only if a running link delivers no start word for 1023 core cycles after a sync; the delay line delivers one within TARGET (at most 390) cycles, a start word missing at the read side raises START_MISS and stops the link, and no run holds a running link without start words that long"
+
+[[coverage.exclude]]
+module = "dla_skew_tracker"
+text = "arrival_q[link] <= (age_q[link][9] == 1'b0) ? age_q[link][8:0] : 9'h1ff;"
+reason = "an arrival of 512 core cycles or more after its sync needs a TARGET above 390 (RELEASE at most 255, PAD at most 127, plus 8), which training refuses with PAD_ERR"
+
+[[coverage.exclude]]
+module = "dla_sync_dist"
+text = "end else if (period_count_q != '1) begin"
+reason = "the period counter saturates after 8191 core cycles (7.7 us) without a sync; the runs stop sync_in for shorter gaps, since all runs together must stay within the testbench's time budget, and OFF_PERIOD is raised at the first missing sync"

@@ -1937,6 +1937,11 @@ module dla_tb;
       wait_settled(4'h8, 6200);
       wait_snapshot();
       check_failed(3, FLAG_WINDOW, "out of window");
+      // The occupancy moves by at most a word between checks, so the check
+      // that stops the link sees exactly WIN_HI + 1
+      reg_read(link_reg(3, REG_LINK_TRACK), value);
+      if (value[4:0] != 5'd9)
+        fail($sformatf("out of window: link 3 OCCUPANCY %0d at the failing check, expected WIN_HI + 1 = 9", value[4:0]));
       expect_running(4'h7);
 
       case_begin("two lost markers in a row keep every lane locked");
