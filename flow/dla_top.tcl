@@ -50,7 +50,10 @@ set tap_distance 25
 # pins. The M8/M9 mesh above carries the supply from bump points at
 # 40 um per rail, which lie on its M9 straps (20 um apart per rail).
 set rail_pitch 0.54
+# Over the SRAMs, where M6 is the only layer left for signals that cross
+# them east to west, its straps take every second M5 strap's pitch.
 set sram_strap_pitch 2.7
+set sram_cross_strap_pitch 5.4
 set landing_pitch 5.4
 set mesh_pitch 20.0
 set mesh_width 1.6

@@ -149,6 +149,23 @@ if {[info exists partition_master]} {
   }
 }
 
+# Take the rows out of the channels beside the partitions
+# Below M7 a wire there has no way out sideways, so logic that the placer
+# spills into them stops global routing.
+if {[info exists partition_master]} {
+  set band_low [expr {round($partition_y * $dbu)}]
+  set band_high [expr {round(($partition_y + $partition_height) * $dbu)}]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "rows: $removed removed beside the partitions"
+}
+
 # Record the outline
 set core_width [expr {[lindex $core_box 2] - [lindex $core_box 0]}]
 set core_height [expr {[lindex $core_box 3] - [lindex $core_box 1]}]

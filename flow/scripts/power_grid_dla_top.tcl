@@ -33,7 +33,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # SRAM supply pins on M4, joined by M5 and M6 straps over each SRAM
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo $macro_halo
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 0.3
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_strap_pitch -offset 0.513
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch $sram_cross_strap_pitch -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
