@@ -187,11 +187,34 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) --out build/signoff/dla_link || status=1; \
-	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/dla_top || status=1; \
+	$(MAKE) --no-print-directory check-power-sources || status=1; \
+	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dla_link || status=1; \
+	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dla_top || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-own-selftest \
 	  check-floorplan-dla_link check-floorplan-dla_top check-floorplan-selftest || status=1; \
 	exit $$status
+
+# Bump points of the top for sign-off's drop analysis (a generated file,
+# committed). Detailed routing writes them from the M9 straps; sign-off
+# reads the committed copy, which check-power-sources holds to the layout.
+POWER_SOURCES := signoff/dla_top_power.toml
+POWER_SOURCES_BUILT := build/dla_top/reports/power_sources.toml
+
+.PHONY: power-sources check-power-sources
+build/power_sources.toml: build/dla_top/9_drt.odb
+	@{ echo "# Bump points on the top's M9 straps, written by flow/scripts/bumps.tcl"; \
+	  echo "# at detailed routing and copied here by make power-sources"; \
+	  cat $(POWER_SOURCES_BUILT); } > $@
+
+power-sources: build/power_sources.toml
+	cp $< $(POWER_SOURCES)
+
+check-power-sources: build/power_sources.toml
+	@if cmp -s $< $(POWER_SOURCES); then \
+	  echo "power sources: $(POWER_SOURCES) matches the routed top"; \
+	else \
+	  echo "power sources: FAIL $(POWER_SOURCES) differs from the routed top; run make power-sources"; exit 1; \
+	fi
 
 # Picture of the routed top for the README (a generated file, committed)
 .PHONY: layout-picture

@@ -1,4 +1,4 @@
-include = "signoff/dla_top.limits.toml"
+include = ["signoff/dla_top.limits.toml", "signoff/dla_top_power.toml"]
 design = "design.json"
 
 [files]
