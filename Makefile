@@ -37,7 +37,7 @@ ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: final-dla_link equiv-dla_link views-dla_link final-dla_top
+all: final-dla_link equiv-dla_link views-dla_link final-dla_top handoff
 
 # Stage targets
 # Each builds a level up to that stage. A stage runs again only when the
@@ -53,7 +53,8 @@ grt-%: build/%/8_grt.odb build/%/8_grt_congestion.png ;
 route-%: build/%/9_drt.odb build/%/8_grt_congestion.png ;
 eco-%: build/%/9_eco.odb ;
 final-%: build/%/final.gds build/%/final.png ;
-views-dla_link: $(foreach corner,ss tt ff,$(LINK_VIEWS)/dla_link_$(corner).lib) ;
+views-dla_link: $(foreach corner,ss tt ff,build/dla_link/7_views/dla_link_$(corner).lib) ;
+views-dla_top: $(foreach corner,ss tt ff,build/dla_top/7_views/dla_top_$(corner).lib) ;
 image-%: build/%/6_dpl.png ;
 
 # Synthesis
@@ -141,18 +142,51 @@ build/%/stamps/gds: build/%/10_final.odb FORCE
 build/%/final.gds: build/%/stamps/gds
 	@$(call gds_command,$*)
 
-# Partition views for the top
+# Views of each level: the partition's for the top, both for hand-off
 # Each corner's timing view comes from a session of its own, since with
-# several corners loaded the fast view takes the slow clock-to-output.
-build/dla_link/stamps/views_%: build/dla_link/10_final.odb FORCE
-	@STAMP_SETTINGS="$(LIBS_$*)" flow/scripts/stamp.sh $@ $< flow/scripts/views.tcl \
-	  flow/scripts/common.tcl flow/dla_link.tcl flow/config.mk tools/flow.mk $(SDC_FILES_dla_link)
+# several corners loaded the fast view takes the slow clock-to-output. The
+# slow corner's session also writes the abstract and the parasitics.
+VIEW_SDC_dla_top := constraints/dla_top_view.sdc
+VIEW_MACRO_LIBS_dla_link_ss :=
+VIEW_MACRO_LIBS_dla_link_tt :=
+VIEW_MACRO_LIBS_dla_link_ff :=
+VIEW_MACRO_LIBS_dla_top_ss := $(SRAM_LIB) $(LINK_VIEWS)/dla_link_ss.lib
+VIEW_MACRO_LIBS_dla_top_tt := $(SRAM_LIB) $(LINK_VIEWS)/dla_link_tt.lib
+VIEW_MACRO_LIBS_dla_top_ff := $(SRAM_LIB) $(LINK_VIEWS)/dla_link_ff.lib
 
-$(LINK_VIEWS)/dla_link_%.lib: build/dla_link/stamps/views_%
-	@VIEW_SDC_FILE=$(VIEW_SDC_dla_link) VIEW_CORNER=$* LIB_FILES="$(LIBS_$*)" \
-	  $(call layout_command,dla_link,views,7_views_$*)
+define view_rules
+build/$(1)/stamps/views_%: build/$(1)/10_final.odb FORCE
+	@STAMP_SETTINGS="$$(LIBS_$$*)" flow/scripts/stamp.sh $$@ $$< $$(VIEW_MACRO_LIBS_$(1)_$$*) \
+	  flow/scripts/views.tcl flow/scripts/common.tcl flow/$(1).tcl flow/config.mk tools/flow.mk $$(SDC_FILES_$(1))
 
-$(LINK_VIEWS)/dla_link.lef: $(LINK_VIEWS)/dla_link_ss.lib ;
+build/$(1)/7_views/$(1)_%.lib: build/$(1)/stamps/views_%
+	@VIEW_SDC_FILE=$$(VIEW_SDC_$(1)) VIEW_CORNER=$$* LIB_FILES="$$(LIBS_$$*)" \
+	  VIEW_MACRO_LIB_FILES="$$(VIEW_MACRO_LIBS_$(1)_$$*)" \
+	  $$(call layout_command,$(1),views,7_views_$$*)
+
+build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef: build/$(1)/7_views/$(1)_ss.lib ;
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+build/dla_top/stamps/views_%: $(LINK_VIEWS)/dla_link_%.lib
+
+# Hand-off of each level: GDS, LEF, Liberty at SS, TT and FF, netlist,
+# parasitics and the constraints of every mode
+HANDOFF_DIR := build/handoff
+
+define handoff_rules
+handoff-$(1): build/$(1)/final.gds $(foreach corner,ss tt ff,build/$(1)/7_views/$(1)_$(corner).lib) \
+  build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def $(HANDOFF_DIR)/$(1)/
+	cp build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef build/$(1)/7_views/$(1)_*.lib $(HANDOFF_DIR)/$(1)/
+	cp $(SDC_FILES_$(1)) $(HANDOFF_DIR)/$(1)/
+	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1)"
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
 
 # Pictures of the placed and the routed layout
 build/%/stamps/image: build/%/6_dpl.odb FORCE

@@ -1,9 +1,10 @@
 # Integration checks run on every landing
 #
 # make ci: the sign-off command's lock, design and bench checks on both
-# levels, the partition's flow through detailed placement with its gate,
-# equivalence of that netlist with the RTL, early sign-off on both levels,
-# and the floorplan and scan target check with its self-test.
+# levels, coverage and mutants on the top, the partition's flow through
+# detailed placement with its gate, equivalence of that netlist with the
+# RTL, early sign-off on both levels, and the floorplan and scan target
+# check with its self-test.
 
 CI_OUT := build/ci
 CI_JOBS ?= 8
@@ -13,12 +14,12 @@ CI_JOBS ?= 8
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: PASS"
 
-# Bench and design checks, and mutants
-# The top's mutants are drawn over every module, the partition's RTL
+# Bench and design checks, coverage and mutants
+# The top's mutants and coverage take in every module, the partition's RTL
 # included, so the partition's own draw is left to make signoff, which
 # keeps this target near 20 minutes.
 ci-function:
-	signoff run signoff/dla_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_dla_top
+	signoff run signoff/dla_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_dla_top
 	signoff run signoff/dla_link.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_dla_link
 
 # Partition flow through placement, and its gate

@@ -9,20 +9,28 @@ processor. The ports, registers and reset behaviour are specified in
 Hand-off views
 --------------
 
-``make all`` builds both levels to GDS. The hand-off files are written under
-``build/``.
+``make handoff`` builds both levels to GDS, writes each level's views, and
+collects them under ``build/handoff/dla_top/`` and ``build/handoff/dla_link/``.
 
-===================== ============================================ ========================
-view                  file                                         written by
-===================== ============================================ ========================
-GDS                   ``build/dla_top/final.gds``                  ``make final-dla_top``
-DEF                   ``build/dla_top/final.def``                  ``make final-dla_top``
-netlist               ``build/dla_top/final.v``                    ``make final-dla_top``
-partition LEF         ``build/dla_link/7_views/dla_link.lef``      ``make views-dla_link``
-partition Liberty     ``build/dla_link/7_views/dla_link_{ss,tt,ff}.lib`` ``make views-dla_link``
-constraints           ``constraints/dla_top_{func_full,func_half,scan_shift}.sdc`` committed
-SPEF                  ``build/signoff/dla_top/parasitics/``        ``make signoff``
-===================== ============================================ ========================
+============== ========================================= ===================================
+view           file in ``build/handoff/<level>/``        source
+============== ========================================= ===================================
+GDS            ``final.gds``                             the routed level, partitions merged
+DEF            ``final.def``                             the routed level
+netlist        ``final.v``                               the routed level, without fill,
+                                                         taps and decap
+LEF            ``<level>.lef``                           abstract of the routed level
+Liberty        ``<level>_ss.lib``, ``_tt.lib``,          one timing model per corner, each
+               ``_ff.lib``                               written in a session of its own
+SPEF           ``<level>.spef``                          extraction of the routed level
+constraints    ``<level>*.sdc``                          the flow constraints, the view
+                                                         constraints and the three modes
+============== ========================================= ===================================
+
+The timing models are written from ``<level>_view.sdc``, which has every
+clock and the interface budgets but no drivers or derates, so that the level
+above applies its own. One set of extraction rules serves every corner, so
+one SPEF serves them all.
 
 The SRAM macro ``fakeregfile_128x64`` has no layout in the kit, so its cell in
 the GDS is empty, and its timing view is typical only. Timing through it is

@@ -197,8 +197,13 @@ is derived again from the measured cell count after the first synthesis.
 * The strip holds, below each partition, the link's two SRAMs with their pin
   edges facing a shared channel (one mirrored), the delay-line logic in that
   channel, and the mesh output registers at the strip's top edge under the
-  mesh pins. The AHB slave, the registers, the sequencers and the sync capture
-  sit at the west end of the strip, next to their pins.
+  mesh pins. The AHB slave, the registers, the sequencers, the skew tracker
+  and the sync distribution are left to the placer, which puts them near the
+  middle of the strip because they talk to all four links. Their wires
+  cross the SRAM pairs on M6, the only horizontal layer above the SRAMs'
+  obstruction, so the SRAM grid's M6 straps stand 5.4 um apart.
+* The channels between and beside the partitions hold no rows, because a
+  wire there has no way out sideways below M7.
 * A partition routes signals and power on M1 to M6, with its supply pins on
   M6. The top routes signals on M2 to M7 and keeps M7 over the partitions for
   the mesh buses. M8 and M9 carry only power.
