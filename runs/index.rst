@@ -101,3 +101,43 @@ reached.
      - 0
      - 0
      - 2,804
+   * - `2026-12-20 random start states <2026-12-20-random-start.rst>`_
+     - 1e4eefc
+     - RTL and gate simulation
+     - both
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `2026-12-20 partition rebuild <2026-12-20-top-sram-crossing.rst>`_
+     - 1e4eefc
+     - GDS
+     - dla_link
+     - +55.2 (core_clk, flow)
+     - 0
+     - +4.9 (FF, flow)
+     - 0
+     - 0 (router)
+     - 2,957
+   * - `2026-12-20 top SRAM crossing <2026-12-20-top-sram-crossing.rst>`_
+     - e22f1eb
+     - detailed route
+     - dla_top
+     - +115.3 (core_clk, grt)
+     - 0
+     - +2.3 (FF, grt)
+     - 0
+     - 154 (router)
+     -
+   * - `2026-12-20 top SRAM crossing <2026-12-20-top-sram-crossing.rst>`_
+     - 238cb93
+     - GDS
+     - dla_top
+     - +100.9 (core_clk, flow)
+     - 0
+     - +4.0 (FF, flow)
+     - 0
+     - 0 (router)
+     -
