@@ -33,9 +33,25 @@ def lefdef_options(lyt, lef_files):
     return options
 
 
-def copy_block(layout, block_layout, name):
+def same_drawing(layout, cell, block_layout, source):
+    # Compare two cells' shapes on every layer, their subcells flattened
+    if cell.bbox() != source.bbox():
+        return False
+    for layer_index in block_layout.layer_indexes():
+        target_index = layout.find_layer(block_layout.get_info(layer_index))
+        drawn = db.Region(source.begin_shapes_rec(layer_index))
+        held = db.Region() if target_index is None else db.Region(cell.begin_shapes_rec(target_index))
+        if not (drawn ^ held).is_empty():
+            return False
+    return True
+
+
+def copy_block(layout, block_layout, name, suffix):
     # Copy a block's top cell into the layout, reusing the cells that the
-    # layout already holds under the same name
+    # layout already holds under the same name and drawing. A cell of the
+    # same name but another drawing, such as a via that each level's router
+    # made on its own, keeps its name in the block, and the layout's own
+    # cell takes a suffix.
     mapping = {}
 
     def target_of(source_index):
@@ -44,8 +60,12 @@ def copy_block(layout, block_layout, name):
         source = block_layout.cell(source_index)
         existing = layout.cell(source.name)
         if existing is not None and source.name != name and not existing.is_empty():
-            mapping[source_index] = existing.cell_index()
-            return mapping[source_index]
+            if same_drawing(layout, existing, block_layout, source):
+                mapping[source_index] = existing.cell_index()
+                return mapping[source_index]
+            print(f"gds merge: {source.name} differs in block {name}; the layout's own is now {source.name}_{suffix}")
+            existing.name = f"{source.name}_{suffix}"
+            existing = None
         if existing is None:
             existing = layout.create_cell(source.name)
         mapping[source_index] = existing.cell_index()
@@ -93,7 +113,7 @@ def main():
         for cell in block_layout.top_cells():
             if layout.cell(cell.name) is not None:
                 print(f"gds merge: block {cell.name} from {path}")
-                copy_block(layout, block_layout, cell.name)
+                copy_block(layout, block_layout, cell.name, arguments.top)
 
     # Fail on a used cell that is still empty, unless it may be
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
