@@ -35,3 +35,37 @@ is not yet in the RTL, because it restarts both layouts.
 
 ``record`` fails because ``runs/signoff.csv`` has no row yet. The next whole
 run is made with ``--record``.
+
+Second whole run
+----------------
+
+After the random-start fix (``2026-12-20-random-start.rst``) the partition
+was rebuilt from a clean build folder at commit ``1e4eefc`` and
+``signoff run signoff/dla_link.toml -j 6 --record`` gave SIGNOFF PASS with
+26 checks passed. A rebuild from a clean clone of commit ``2ef4b06`` gave
+the same final DEF and netlist. The verdict lines are in
+``excerpts/2026-12-20-dla_link-signoff.txt``.
+
+=================== =============================== ===============================
+figure              first run (``8a92ced``)         second run (``1e4eefc``)
+=================== =============================== ===============================
+verdict             FAIL (gatesim, record)          PASS
+setup slack         +77.9 ps                        +66.2 ps (func_full, SS)
+hold slack          +9.8 ps                         +5.3 ps (scan_shift, FF)
+rx clock latency    221 ps, skew 48.6 ps            235 ps (SS), skew 46.2 ps
+static IR drop      0.41%                           0.498% (limit 0.5%)
+power               6.77 mW                         6.77 mW at TT on the workload
+gatesim             0 of 22 from random starts      22 of 22
+coverage            lines and branches 99%          100% with 1 exclusion (2 points)
+mutants             30 of 30, 18 of 20              30 of 30, 18 of 20
+cells               11,945 synthesized              11,953 synthesized, 15,510 placed
+=================== =============================== ===============================
+
+Two figures are close to their limits and are watched at the top: the IR
+drop leaves 0.002 percentage points, and hold in scan shift at FF leaves
+5.3 ps, where flat timing across the hierarchy reads a block's hold 4 to
+6 ps worse than the block alone.
+
+The two mutant survivors are those listed in ``2026-12-20-bench.rst``: a
+release path used only when ``RELEASE`` is 0, and a frame start not cleared
+on restart.
