@@ -64,12 +64,17 @@ build/%/stamps/synth: FORCE
 
 build/dla_top/stamps/synth: $(LINK_VIEWS)/dla_link_ss.lib
 
+# The top's layout stages read the partition's abstract and its slow view,
+# and from the clock tree on its fast view too
+$(addprefix build/dla_top/stamps/,floorplan scan gpl stitch dpl): $(LINK_VIEWS)/dla_link.lef $(LINK_VIEWS)/dla_link_ss.lib
+$(addprefix build/dla_top/stamps/,cts grt drt eco final): $(LINK_VIEWS)/dla_link_ff.lib
+
 build/%/1_synth.v: build/%/stamps/synth
 	@$(call synth_command,$*)
 
 # Floorplan, scan swap, global placement, scan stitch, detailed placement
 build/%/stamps/floorplan: build/%/1_synth.v FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/floorplan.tcl $(LAYOUT_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/floorplan.tcl flow/scripts/power_grid_$*.tcl $(LAYOUT_COMMON)
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan
 	@$(call layout_command,$*,floorplan,2_floorplan)
@@ -115,7 +120,7 @@ build/%/8_grt_congestion.png: build/%/8_grt.odb flow/scripts/congestion_map.py
 	@$(call congestion_command,$*)
 
 build/%/stamps/drt: build/%/8_grt.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl flow/scripts/bumps.tcl $(ROUTE_COMMON)
 
 build/%/9_drt.odb: build/%/stamps/drt
 	@$(call layout_command,$*,detail_route,9_drt)
@@ -250,7 +255,8 @@ check-power-sources: build/power_sources.toml
 	  echo "power sources: FAIL $(POWER_SOURCES) differs from the routed top; run make power-sources"; exit 1; \
 	fi
 
-# Picture of the routed top for the README (a generated file, committed)
+# Pictures of the routed levels for the documents (generated files, committed)
 .PHONY: layout-picture
-layout-picture: build/dla_top/final.png
+layout-picture: build/dla_top/final.png build/dla_link/final.png
 	@IMAGE_WIDTH=800 IMAGE_FILE=doc/layout.png $(call image_command,dla_top,final)
+	@IMAGE_WIDTH=600 IMAGE_FILE=doc/layout_dla_link.png $(call image_command,dla_link,final)

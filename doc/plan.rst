@@ -195,7 +195,7 @@ is derived again from the measured cell count after the first synthesis.
 * Each link's PHY pins sit on M5 above the middle of its partition, and its
   mesh pins on M7 over the same span.
 * The strip holds, below each partition, the link's two SRAMs with their pin
-  edges facing a shared channel (one mirrored), the delay-line logic in that
+  edges facing a shared 20 um channel (one mirrored), the delay-line logic in that
   channel, and the mesh output registers at the strip's top edge under the
   mesh pins. The AHB slave, the registers, the sequencers, the skew tracker
   and the sync distribution are left to the placer, which puts them near the
@@ -204,6 +204,10 @@ is derived again from the measured cell count after the first synthesis.
   obstruction, so the SRAM grid's M6 straps stand 5.4 um apart.
 * The channels between and beside the partitions hold no rows, because a
   wire there has no way out sideways below M7.
+* Rows stop 3 um east and west of every macro, so that cells and the
+  grid's stacked vias stay clear of the SRAMs' pin columns, and no via may
+  stand between a pin column and the SRAM's M4 obstruction. The pins are
+  then entered along M4 from the channel.
 * A partition routes signals and power on M1 to M6, with its supply pins on
   M6. The top routes signals on M2 to M7 and keeps M7 over the partitions for
   the mesh buses. M8 and M9 carry only power.
@@ -218,14 +222,18 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared as 0.5% in each partition
-and 2.5% at the top, since the drops add. Each SRAM is counted at 4 mW. The
-die draws about 3 to 4 W/mm², so the grid is a mesh on M8 and M9 over the
-whole die, fed at bump points on M9 at a pitch of 40 um per rail, with a VDD
-and VSS bump pair over each link's SRAM pair. The pitch follows from the
-measurement in the kit notes, where one feed point every 50 um at 1.6 W/mm²
-gave 2.7% of drop: at twice the density, a 40 um pitch (0.64 of the area per
-point) and points spread over the strap width are needed to come under 2.5%.
-The mesh drops to each partition's M6 supply pins through M7 landing pads.
+and 2.5% at the top, since the drops add. Sign-off counts each SRAM at its
+Liberty power plus the specification's 4 mW, about 9.9 mW each on the
+workload, and the SRAMs set the top's drop. The grid is a mesh on M8 and M9
+over the whole die, 10 um apart per rail, fed at bump points on M9 40 um
+apart per rail, with a VDD and VSS bump pair over each link's SRAM pair.
+Each bump feeds its strap at three points over 8 um, since M9 is thin. Each
+SRAM's M4 supply pins take M5 straps 2.7 um apart and M6 straps 5.4 um
+apart, which land on the M7 straps. The mesh drops to each partition's M6
+supply pins through M7 landing pads. The first sign-off of the top, with
+the mesh 20 um apart and the SRAMs' M5 straps 2.7 um apart, read 3.1% (VDD)
+and 3.9% (VSS) at the SRAMs. The comparison of grids that set the present
+one is in ``runs/2026-12-20-top-signoff.rst``.
 
 Scan
 ----

@@ -18,8 +18,13 @@ set core_margin 1.08
 # partition, the low half mirrored so that its pins face east.
 set sram_low {u_delay_line%d.u_sram_low.u_macro}
 set sram_high {u_delay_line%d.u_sram_high.u_macro}
-set sram_channel 16.0
+set sram_channel 20.0
 set macro_halo 1.08
+# Rows, and so cells and the grid's stacked vias, keep this far east and
+# west of every macro, so that the SRAMs' pins escape along M4
+set macro_halo_x 3.0
+# No V4 over the SRAMs' pin columns, from the edge to their M4 obstruction
+set sram_pin_via_keepout {V4 0.1}
 
 # Pins
 # Each link's PHY pins line up with its partition's lane pins on M5, 2 um
@@ -48,14 +53,15 @@ set tap_distance 25
 # Power grid
 # M7 straps take the strip's rails and land on the partitions' M6 supply
 # pins. The M8/M9 mesh above carries the supply from bump points at
-# 40 um per rail, which lie on its M9 straps (20 um apart per rail).
+# 40 um per rail, which lie on its M9 straps (10 um apart per rail). The
+# SRAMs set the drop.
 set rail_pitch 0.54
 # Over the SRAMs, where M6 is the only layer left for signals that cross
-# them east to west, its straps take every second M5 strap's pitch.
+# them east to west, its straps stand 5.4 um apart.
 set sram_strap_pitch 2.7
 set sram_cross_strap_pitch 5.4
 set landing_pitch 5.4
-set mesh_pitch 20.0
+set mesh_pitch 10.0
 set mesh_width 1.6
 set supply_pin_layer M9
 
@@ -89,6 +95,7 @@ set root_delay_cell BUFx4_ASAP7_75t_SL
 set root_delay_tolerance 15
 set root_delay_before_tree 6
 set scan_balance {scan_clk {core_clk u_core_clock_mux.u_scan_mux/B1} {hclk u_hclk_mux.u_scan_mux/B1}}
+set partition_scan_pins {scan_clk scan_clk core_clk}
 
 # Timing repair
 # On global routes the top's long clock nets read up to 30 ps later and

@@ -2,108 +2,117 @@
 # at detailed routing and copied here by make power-sources
 [power]
 sources.VDD = [
-  ["M9", 13.080, 11.821],
-  ["M9", 13.080, 15.821],
-  ["M9", 13.080, 19.821],
-  ["M9", 53.080, 11.821],
-  ["M9", 53.080, 15.821],
-  ["M9", 53.080, 19.821],
-  ["M9", 93.080, 11.821],
-  ["M9", 93.080, 15.821],
-  ["M9", 93.080, 19.821],
-  ["M9", 133.080, 11.821],
-  ["M9", 133.080, 15.821],
-  ["M9", 133.080, 19.821],
-  ["M9", 173.080, 11.821],
-  ["M9", 173.080, 15.821],
-  ["M9", 173.080, 19.821],
-  ["M9", 213.080, 11.821],
-  ["M9", 213.080, 15.821],
-  ["M9", 213.080, 19.821],
-  ["M9", 253.080, 11.821],
-  ["M9", 253.080, 15.821],
-  ["M9", 253.080, 19.821],
-  ["M9", 293.080, 11.821],
-  ["M9", 293.080, 15.821],
-  ["M9", 293.080, 19.821],
-  ["M9", 333.080, 11.821],
-  ["M9", 333.080, 15.821],
-  ["M9", 333.080, 19.821],
-  ["M9", 373.080, 11.821],
-  ["M9", 373.080, 15.821],
-  ["M9", 373.080, 19.821],
-  ["M9", 13.080, 43.464],
-  ["M9", 13.080, 47.464],
-  ["M9", 13.080, 51.464],
-  ["M9", 53.080, 43.464],
-  ["M9", 53.080, 47.464],
-  ["M9", 53.080, 51.464],
-  ["M9", 93.080, 43.464],
-  ["M9", 93.080, 47.464],
-  ["M9", 93.080, 51.464],
-  ["M9", 133.080, 43.464],
-  ["M9", 133.080, 47.464],
-  ["M9", 133.080, 51.464],
-  ["M9", 173.080, 43.464],
-  ["M9", 173.080, 47.464],
-  ["M9", 173.080, 51.464],
-  ["M9", 213.080, 43.464],
-  ["M9", 213.080, 47.464],
-  ["M9", 213.080, 51.464],
-  ["M9", 253.080, 43.464],
-  ["M9", 253.080, 47.464],
-  ["M9", 253.080, 51.464],
-  ["M9", 293.080, 43.464],
-  ["M9", 293.080, 47.464],
-  ["M9", 293.080, 51.464],
-  ["M9", 333.080, 43.464],
-  ["M9", 333.080, 47.464],
-  ["M9", 333.080, 51.464],
-  ["M9", 373.080, 43.464],
-  ["M9", 373.080, 47.464],
-  ["M9", 373.080, 51.464],
-  ["M9", 13.080, 75.107],
-  ["M9", 13.080, 79.107],
-  ["M9", 13.080, 83.107],
-  ["M9", 53.080, 75.107],
-  ["M9", 53.080, 79.107],
-  ["M9", 53.080, 83.107],
-  ["M9", 93.080, 75.107],
-  ["M9", 93.080, 79.107],
-  ["M9", 93.080, 83.107],
-  ["M9", 133.080, 75.107],
-  ["M9", 133.080, 79.107],
-  ["M9", 133.080, 83.107],
-  ["M9", 173.080, 75.107],
-  ["M9", 173.080, 79.107],
-  ["M9", 173.080, 83.107],
-  ["M9", 213.080, 75.107],
-  ["M9", 213.080, 79.107],
-  ["M9", 213.080, 83.107],
-  ["M9", 253.080, 75.107],
-  ["M9", 253.080, 79.107],
-  ["M9", 253.080, 83.107],
-  ["M9", 293.080, 75.107],
-  ["M9", 293.080, 79.107],
-  ["M9", 293.080, 83.107],
-  ["M9", 333.080, 75.107],
-  ["M9", 333.080, 79.107],
-  ["M9", 333.080, 83.107],
-  ["M9", 373.080, 75.107],
-  ["M9", 373.080, 79.107],
-  ["M9", 373.080, 83.107],
-  ["M9", 53.080, 13.904],
-  ["M9", 53.080, 17.904],
-  ["M9", 53.080, 21.904],
-  ["M9", 153.080, 13.904],
-  ["M9", 153.080, 17.904],
-  ["M9", 153.080, 21.904],
-  ["M9", 253.080, 13.904],
-  ["M9", 253.080, 17.904],
-  ["M9", 253.080, 21.904],
-  ["M9", 353.080, 13.904],
-  ["M9", 353.080, 17.904],
-  ["M9", 353.080, 21.904]
+  ["M9", 8.080, 11.821],
+  ["M9", 8.080, 15.821],
+  ["M9", 8.080, 19.821],
+  ["M9", 48.080, 11.821],
+  ["M9", 48.080, 15.821],
+  ["M9", 48.080, 19.821],
+  ["M9", 88.080, 11.821],
+  ["M9", 88.080, 15.821],
+  ["M9", 88.080, 19.821],
+  ["M9", 128.080, 11.821],
+  ["M9", 128.080, 15.821],
+  ["M9", 128.080, 19.821],
+  ["M9", 168.080, 11.821],
+  ["M9", 168.080, 15.821],
+  ["M9", 168.080, 19.821],
+  ["M9", 208.080, 11.821],
+  ["M9", 208.080, 15.821],
+  ["M9", 208.080, 19.821],
+  ["M9", 248.080, 11.821],
+  ["M9", 248.080, 15.821],
+  ["M9", 248.080, 19.821],
+  ["M9", 288.080, 11.821],
+  ["M9", 288.080, 15.821],
+  ["M9", 288.080, 19.821],
+  ["M9", 328.080, 11.821],
+  ["M9", 328.080, 15.821],
+  ["M9", 328.080, 19.821],
+  ["M9", 368.080, 11.821],
+  ["M9", 368.080, 15.821],
+  ["M9", 368.080, 19.821],
+  ["M9", 408.080, 11.821],
+  ["M9", 408.080, 15.821],
+  ["M9", 408.080, 19.821],
+  ["M9", 8.080, 43.464],
+  ["M9", 8.080, 47.464],
+  ["M9", 8.080, 51.464],
+  ["M9", 48.080, 43.464],
+  ["M9", 48.080, 47.464],
+  ["M9", 48.080, 51.464],
+  ["M9", 88.080, 43.464],
+  ["M9", 88.080, 47.464],
+  ["M9", 88.080, 51.464],
+  ["M9", 128.080, 43.464],
+  ["M9", 128.080, 47.464],
+  ["M9", 128.080, 51.464],
+  ["M9", 168.080, 43.464],
+  ["M9", 168.080, 47.464],
+  ["M9", 168.080, 51.464],
+  ["M9", 208.080, 43.464],
+  ["M9", 208.080, 47.464],
+  ["M9", 208.080, 51.464],
+  ["M9", 248.080, 43.464],
+  ["M9", 248.080, 47.464],
+  ["M9", 248.080, 51.464],
+  ["M9", 288.080, 43.464],
+  ["M9", 288.080, 47.464],
+  ["M9", 288.080, 51.464],
+  ["M9", 328.080, 43.464],
+  ["M9", 328.080, 47.464],
+  ["M9", 328.080, 51.464],
+  ["M9", 368.080, 43.464],
+  ["M9", 368.080, 47.464],
+  ["M9", 368.080, 51.464],
+  ["M9", 408.080, 43.464],
+  ["M9", 408.080, 47.464],
+  ["M9", 408.080, 51.464],
+  ["M9", 8.080, 75.107],
+  ["M9", 8.080, 79.107],
+  ["M9", 8.080, 83.107],
+  ["M9", 48.080, 75.107],
+  ["M9", 48.080, 79.107],
+  ["M9", 48.080, 83.107],
+  ["M9", 88.080, 75.107],
+  ["M9", 88.080, 79.107],
+  ["M9", 88.080, 83.107],
+  ["M9", 128.080, 75.107],
+  ["M9", 128.080, 79.107],
+  ["M9", 128.080, 83.107],
+  ["M9", 168.080, 75.107],
+  ["M9", 168.080, 79.107],
+  ["M9", 168.080, 83.107],
+  ["M9", 208.080, 75.107],
+  ["M9", 208.080, 79.107],
+  ["M9", 208.080, 83.107],
+  ["M9", 248.080, 75.107],
+  ["M9", 248.080, 79.107],
+  ["M9", 248.080, 83.107],
+  ["M9", 288.080, 75.107],
+  ["M9", 288.080, 79.107],
+  ["M9", 288.080, 83.107],
+  ["M9", 328.080, 75.107],
+  ["M9", 328.080, 79.107],
+  ["M9", 328.080, 83.107],
+  ["M9", 368.080, 75.107],
+  ["M9", 368.080, 79.107],
+  ["M9", 368.080, 83.107],
+  ["M9", 408.080, 75.107],
+  ["M9", 408.080, 79.107],
+  ["M9", 408.080, 83.107],
+  ["M9", 48.080, 13.904],
+  ["M9", 48.080, 17.904],
+  ["M9", 48.080, 21.904],
+  ["M9", 158.080, 13.904],
+  ["M9", 158.080, 17.904],
+  ["M9", 158.080, 21.904],
+  ["M9", 258.080, 13.904],
+  ["M9", 258.080, 17.904],
+  ["M9", 258.080, 21.904],
+  ["M9", 358.080, 13.904],
+  ["M9", 358.080, 17.904],
+  ["M9", 358.080, 21.904]
 ]
 sources.VSS = [
   ["M9", 23.080, 11.821],
@@ -196,15 +205,15 @@ sources.VSS = [
   ["M9", 383.080, 75.107],
   ["M9", 383.080, 79.107],
   ["M9", 383.080, 83.107],
-  ["M9", 43.080, 13.904],
-  ["M9", 43.080, 17.904],
-  ["M9", 43.080, 21.904],
-  ["M9", 163.080, 13.904],
-  ["M9", 163.080, 17.904],
-  ["M9", 163.080, 21.904],
-  ["M9", 263.080, 13.904],
-  ["M9", 263.080, 17.904],
-  ["M9", 263.080, 21.904],
+  ["M9", 53.080, 13.904],
+  ["M9", 53.080, 17.904],
+  ["M9", 53.080, 21.904],
+  ["M9", 153.080, 13.904],
+  ["M9", 153.080, 17.904],
+  ["M9", 153.080, 21.904],
+  ["M9", 253.080, 13.904],
+  ["M9", 253.080, 17.904],
+  ["M9", 253.080, 21.904],
   ["M9", 363.080, 13.904],
   ["M9", 363.080, 17.904],
   ["M9", 363.080, 21.904]

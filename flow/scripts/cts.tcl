@@ -162,6 +162,42 @@ if {[info exists scan_balance]} {
   }
 }
 
+# Bring each partition's scan clock pin level with its core clock pin
+# A partition's views take scan_clk at its scan_clk and core_clk pins at
+# once, but in scan shift the top's core tree reaches core_clk later than
+# the scan tree reaches scan_clk. That costs the hold margin of the
+# partition's paths from its rx tree into its core tree, which no view
+# shows, so buffers ahead of each scan_clk pin delay it until it arrives
+# no earlier than core_clk at the slow corner.
+proc pin_arrival {clock corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+if {[info exists partition_scan_pins]} {
+  lassign $partition_scan_pins scan_clock scan_pin core_pin
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set name [$inst getName]
+    while {1} {
+      estimate_parasitics -placement
+      set gap [expr {[pin_arrival $scan_clock slow $name/$core_pin] - [pin_arrival $scan_clock slow $name/$scan_pin]}]
+      puts [format "partition scan: %s/%s %.1f ps after %s" $name $core_pin $gap $scan_pin]
+      if {$gap <= 0} {
+        break
+      }
+      set buffer [insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins $name/$scan_pin] \
+        -buffer_name ${name}_scan_delay -net_name ${name}_scan_delay]
+      set_dont_touch $buffer
+    }
+  }
+}
+
 # Time the built tree in every mode
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again.

@@ -145,6 +145,25 @@ if {[info exists partition_master]} {
     set high_x [expr {$pin_phase + round(($middle + $sram_channel / 2.0 - $pin_phase) / 0.144) * 0.144}]
     place_macro -macro_name [format $sram_low $link] -location [list $low_x $sram_y] -orientation MY -exact
     place_macro -macro_name [format $sram_high $link] -location [list $high_x $sram_y] -orientation R0 -exact
+    # Keep vias off each pin column, between the pin edge and the SRAM's
+    # M4 obstruction, so that every pin is entered along M4 from the
+    # channel. A via there lands within end-of-line spacing of the
+    # obstruction or of the SRAM's own supply rails.
+    if {[info exists sram_pin_via_keepout]} {
+      lassign $sram_pin_via_keepout via_layer depth
+      set depth_dbu [expr {round($depth * $dbu)}]
+      foreach name [list [format $sram_low $link] [format $sram_high $link]] {
+        set box [[$block findInst $name] getBBox]
+        if {[[$block findInst $name] getOrient] eq "MY"} {
+          set x_low [expr {[$box xMax] - $depth_dbu}]
+          set x_high [$box xMax]
+        } else {
+          set x_low [$box xMin]
+          set x_high [expr {[$box xMin] + $depth_dbu}]
+        }
+        odb::dbObstruction_create $block [$tech findLayer $via_layer] $x_low [$box yMin] $x_high [$box yMax]
+      }
+    }
     dict set partition_names $link $instance
   }
 }
@@ -239,8 +258,9 @@ if {[llength [lsort -unique $placed_ports]] != [llength $placed_ports]
 
 # Insert tap cells
 set halo [expr {[info exists macro_halo] ? $macro_halo : 0}]
+set halo_x [expr {[info exists macro_halo_x] ? $macro_halo_x : $halo}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo_x -halo_width_y $halo
 
 # Put back the rows in the gap above the partitions
 # The taps' halo cuts the rows next to every macro, which keeps the

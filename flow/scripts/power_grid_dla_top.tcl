@@ -20,7 +20,8 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Space the stack's cuts as the kit's V6 rule asks, wider than pdngen's own
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts as the kit's rules ask, wider than pdngen's own
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
