@@ -59,6 +59,9 @@ set root_delay_cell BUFx4_ASAP7_75t_SL
 set root_delay_tolerance 15
 set root_delay_before_tree 0
 
+# In scan shift the crossings' first stages get one buffer each, for hold
+set crossing_pad {{*sync*.meta*/D} BUFx2_ASAP7_75t_R}
+
 # Timing repair
 # Hold keeps 10 ps in hand: sign-off's extraction reads about 3 ps less
 # than the global routes, and flat timing across the hierarchy loses 4 to

@@ -198,6 +198,24 @@ if {[info exists partition_scan_pins]} {
   }
 }
 
+# Pad the first stages of the clock-domain crossings
+# The crossings are asynchronous in function, but in scan shift one clock
+# runs both trees, and the level above can bring the trees' roots a few ps
+# apart, which no view shows. A buffer ahead of each first stage gives its
+# hold that room; the crossings' maximum delays leave plenty for it.
+if {[info exists crossing_pad]} {
+  lassign $crossing_pad pattern pad_cell
+  set padded 0
+  foreach pin [get_pins $pattern] {
+    set name [regsub -all {\W+} [get_full_name [get_cells -of_objects $pin]] _]
+    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins $pin \
+      -buffer_name ${name}_pad -net_name ${name}_pad]
+    set_dont_touch $buffer
+    incr padded
+  }
+  puts "crossing pad: $padded first stages"
+}
+
 # Time the built tree in every mode
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again.

@@ -1,0 +1,114 @@
+Whole sign-off of the top
+=========================
+
+First run
+---------
+
+``signoff run signoff/dla_top.toml -j 6 --record`` ran on the top routed by
+commit ``b7abc98`` (the layout of ``238cb93``, rebuilt after the constraint
+split) and gave SIGNOFF FAIL: 26 checks pass, and ``ir``, ``drc`` and ``lvs``
+fail. Slack passes in every mode at SS, TT and FF (setup +112.3 ps, hold
++2.9 ps at FF), and so do gatesim (22 of 22), coverage, mutants (27 of 30
+and 20 of 20), crossings, clocks, electrical, equivalence and rtl.
+::
+
+    FAIL  lvs    fail gds/cells: 1 cells differ between the GDS and the database: dla_link is not drawn as in its library
+    FAIL  ir     fail drop/VDD: 3.1426 % (at most 2.5), 22 mV at u_delay_line2.u_sram_high.u_macro (269.316, 18.048)
+                 fail drop/VSS: 3.8589 % (at most 2.5), 27 mV at u_delay_line2.u_sram_low.u_macro (244.996, 17.664)
+    FAIL  drc    fail rule/M4.AUX.3: 238 of 'M4 may not bend' at (233.74, 43.30) in dla_top ...
+                 fail rule/M4.S.1: 276 ...   fail rule/M4.W.3: 1090 ...
+                 fail rule/V6.S.1-2-3: 25452 of 'Min. spacing between V6 : 45nm' at (131.88, 23.76) in dla_top ...
+
+Causes and fixes:
+
+- ``lvs`` and the M4 rules: the GDS merge reused the top's via cell
+  ``VIA_VIA45_1_2_58_58`` for the partition's cell of the same name, which
+  is drawn differently, so every such via inside the partitions took the
+  top's shape (0.384 instead of 0.184 um of M4). The merge now keeps a
+  partition's own cells (commit ``7216547``).
+- V6 spacing: the core grid's stacked vias from the M2 rails to the M7
+  straps used pdngen's own cut pitch. They now take the 0.078 um cut pitch
+  that the partition and SRAM grids already had.
+- IR drop: the worst points are the SRAMs, which sign-off counts at about
+  9.9 mW each (105.9 mW of macro power, of which 27.1 mW are the four
+  partitions' own). The flow's own drop analysis on the routed top, with
+  the grid rebuilt for each trial, compared the changes below. It read
+  3.56% and 4.09% on this grid at 9.85 mW per SRAM, a little above
+  sign-off's 3.14% and 3.86%.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - grid (flow analysis)
+       - VDD, 4 mW per SRAM
+       - VSS, 4 mW per SRAM
+       - VDD, 9.85 mW
+       - VSS, 9.85 mW
+     * - as routed (M8/M9 mesh 20 um, M5 over SRAMs 2.7 um, M6 5.4 um)
+       - 1.47%
+       - 1.72%
+       - 3.56%
+       - 4.09%
+     * - M6 over SRAMs at 2.7 um
+       - 1.37%
+       - 1.56%
+       -
+       -
+     * - M5 over SRAMs at 1.35 um
+       - 1.25%
+       - 1.46%
+       -
+       -
+     * - M7 landing straps at 2.7 um
+       - 1.12%
+       - 1.16%
+       -
+       -
+     * - M8/M9 mesh at 10 um
+       - 0.90%
+       - 0.86%
+       -
+       -
+     * - mesh at 10 um, M5 over SRAMs at 1.35 um (taken)
+       - 0.73%
+       - 0.68%
+       - 1.74%
+       - 1.65%
+
+  The last is taken: M8 and M9 carry only power, and few signals cross the
+  SRAMs on M5, so neither change costs routing, where denser M7 straps
+  would take tracks from the mesh buses.
+
+The Makefile also failed to rebuild the floorplan when only the power
+grid script changed, and detailed routing when only the bump script
+changed; both are now among the stamped inputs of their stages.
+
+Second run
+----------
+
+The top of commit ``f7f0ad9`` (mesh at 10 um, the core stack's cut pitch,
+rows 3 um clear of the macros, a 20 um SRAM channel, V4 kept off the SRAM
+pin columns, the partitions' scan_clk pins delayed to their core_clk pins)
+gave 28 passed checks and one failure, ``levels``:
+::
+
+    PASS  lvs    7 of 7 items passed
+    PASS  drc    3 of 3 items passed
+    PASS  ir     2 of 2 items passed            (2.01% at most, 14.1 mV)
+    PASS  slack  63 of 63 items passed          (setup +159.7 ps SS, hold +2.0 ps FF)
+    FAIL  levels fail dla_link: no run of its own has judged this GDS
+
+``levels`` failed because the partition had been streamed again (same DEF
+and netlist, new GDS header) after its passing run. Own flat timing on this
+layout passes every item but one: scan_shift hold at FF, -0.2 ps on two
+``rd_gray`` first stages in ``u_link0`` (core tree into rx tree), while the
+``arm_echo`` first stages (rx tree into core tree) hold +5.3 ps. Delaying
+the partitions' scan_clk pins had moved the miss from one direction to the
+other: the two directions share a window of about 5 ps, set by the skew
+between the partition's own rx and core sinks.
+
+Fix: the partition puts one buffer ahead of each of its 14 crossing first
+stages (``crossing_pad``), which widens that window by about 10 ps in both
+directions. The crossings are asynchronous in function and bounded by a
+maximum delay of 800 ps, so the buffer costs nothing there. The
+partition's flow hold in scan shift went from +4.9 to +9.7 ps.
