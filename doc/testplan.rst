@@ -283,12 +283,15 @@ Gate-level runs
 ---------------
 
 The sign-off check runs the bench on the netlists from three random start
-states and from all ones. The bench drives every reset low from time 0, starts
-the clocks 10 ns later and checks the ports only after 60 ns in reset, so no
-output is judged before the resets have acted. The design's own assertions
-are checked from the first edge, while the reset synchronizers may still hold
-their start values, so each assertion must be held off until its reset has
-been seen.
+states and from all ones. The bench drives every reset high for 1 ns and
+then low, because the asynchronous set and reset models act on the falling
+edge, starts the clocks 10 ns later and checks the ports only after 60 ns
+in reset, so no output is judged before the resets have acted. The design's
+own assertions are held off until their reset has been seen low, since a
+reset synchronizer holds its start value until its first edges. The same
+runs pass in Verilator with ``--x-initial unique`` and
+``+verilator+rand+reset+2`` from random starts
+(``runs/2026-12-20-random-start.rst``).
 
 Latency runs outside CI
 -----------------------

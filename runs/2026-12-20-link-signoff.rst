@@ -69,3 +69,14 @@ drop leaves 0.002 percentage points, and hold in scan shift at FF leaves
 The two mutant survivors are those listed in ``2026-12-20-bench.rst``: a
 release path used only when ``RELEASE`` is 0, and a frame start not cleared
 on restart.
+
+Third whole run
+---------------
+
+With one buffer ahead of each crossing first stage (commit ``15d2663``,
+``2026-12-20-top-signoff.rst``), the rebuilt partition again gave SIGNOFF
+PASS with 26 checks passed: setup +69.4 ps (func_full, SS), hold +8.7 ps
+(scan_shift, FF, was +5.3), IR drop 0.498%, 6.77 mW, rx clock latency
+234 ps with 46.3 ps of skew, 15,542 placed cells. This is the run whose
+excerpt is in ``excerpts/2026-12-20-dla_link-signoff.txt`` and whose
+figures are in ``signoff.csv``.
