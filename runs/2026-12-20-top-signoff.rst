@@ -112,3 +112,41 @@ stages (``crossing_pad``), which widens that window by about 10 ps in both
 directions. The crossings are asynchronous in function and bounded by a
 maximum delay of 800 ps, so the buffer costs nothing there. The
 partition's flow hold in scan shift went from +4.9 to +9.7 ps.
+
+Third run
+---------
+
+On the partition with its crossing pads (commit ``15d2663``) and the top
+rebuilt on its views, the partition's own run gave SIGNOFF PASS first, and
+then the top's gave SIGNOFF PASS with 29 checks passed, ``levels``
+included. The verdict lines are in ``excerpts/2026-12-20-dla_top-signoff.txt``.
+
+=================== ======================= ======================= =======================
+figure              first run               second run              third run
+=================== ======================= ======================= =======================
+verdict             FAIL (ir, drc, lvs)     FAIL (levels)           PASS
+setup slack (SS)    +112.3 ps               +159.7 ps               +46.8 ps (func_half)
+hold slack (FF)     +2.9 ps                 +2.0 ps                 +4.1 ps
+IR drop             3.86%                   2.01%                   2.03%
+DRC                 27,056 markers          0                       0
+power               120.0 mW                93.0 mW                 120.2 mW
+placed cells        23,877                  23,781                  23,795
+=================== ======================= ======================= =======================
+
+The power figure follows the workload's activity at the SRAMs, which only
+their typical view and the specification's 4 mW describe, so it is an
+estimate; the drop was computed at the same power.
+
+Own flat timing on this layout passes every item but one, scan-shift hold
+at FF: -2.9 ps on the five ``rd_gray`` first stages of ``u_link0``. The
+worst path shows the cause:
+::
+
+    capture: scan_clk ... clkbuf_leaf_4_scan_clk (132.4 ps) -> u_link0 scan mux -> rx tree -> meta CLK 260.4 ps
+    launch:  scan_clk ... core mux -> clkbuf_leaf_0__06449_ (110.5 ps) -> u_link0 core tree -> rd_gray CLK 213.7 ps
+    data:    rd_gray QN 253.3 ps, pad buffer 271.5 ps; required 274.5 ps; slack -2.9 ps
+
+The top's scan tree reaches the partitions' scan_clk pins about 22 ps after
+its core tree reaches their core_clk pins, which only the core-to-rx
+direction pays for; the rx-to-core first stages hold +18.3 ps. This stays
+in ``signoff/pending``.

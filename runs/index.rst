@@ -141,3 +141,53 @@ reached.
      - 0
      - 0 (router)
      -
+   * - `2026-12-20 link sign-off, second run <2026-12-20-link-signoff.rst>`_
+     - 1e4eefc
+     - sign-off, PASS
+     - dla_link
+     - +66.2 (sign-off)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 2,957
+   * - `2026-12-20 top sign-off, first run <2026-12-20-top-signoff.rst>`_
+     - b7abc98
+     - sign-off, FAIL (ir, drc, lvs)
+     - dla_top
+     - +112.3 (sign-off)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 27,056
+     - 3,660
+   * - `2026-12-20 top sign-off, second run <2026-12-20-top-signoff.rst>`_
+     - f7f0ad9
+     - sign-off, FAIL (levels)
+     - dla_top
+     - +159.7 (sign-off)
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 3,637
+   * - `2026-12-20 link sign-off, third run <2026-12-20-link-signoff.rst>`_
+     - 15d2663
+     - sign-off, PASS
+     - dla_link
+     - +69.4 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 2,960
+   * - `2026-12-20 top sign-off, third run <2026-12-20-top-signoff.rst>`_
+     - 15d2663
+     - sign-off, PASS; flat hold -2.9 (scan shift, FF)
+     - dla_top
+     - +46.8 (sign-off)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 3,650

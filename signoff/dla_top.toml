@@ -1,6 +1,9 @@
 include = ["signoff/dla_top.limits.toml", "signoff/dla_top_power.toml"]
 design = "design.json"
 
+# The top is the largest run: give every tool three times its time-out
+patience = 3
+
 [files]
 synth = "build/dla_top/1_synth.v"
 def = "build/dla_top/final.def"
