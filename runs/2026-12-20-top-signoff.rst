@@ -150,3 +150,23 @@ The top's scan tree reaches the partitions' scan_clk pins about 22 ps after
 its core tree reaches their core_clk pins, which only the core-to-rx
 direction pays for; the rx-to-core first stages hold +18.3 ps. This stays
 in ``signoff/pending``.
+
+Trial: a second pad on the core-to-rx first stages
+--------------------------------------------------
+
+A second buffer ahead of the six core-to-rx first stages of the partition
+(``rd_gray`` and ``arm``), with both levels rebuilt from it and timed flat
+on the parasitics of ``signoff run ... --only parasitics``, moved the miss
+instead of removing it:
+::
+
+    FAIL scan_shift_FF hold scan_clk: WNS -3.8 ps, TNS -3.8 ps, 1 violating endpoints
+    u_link1/u_elastic_buffer.u_arm_echo_sync.meta$_DFF_P_/D   -3.8 (rx tree into core tree)
+
+In that rebuild the top's clock tree step placed the partitions' scan_clk
+pins differently against their core_clk pins (its slow-corner estimates
+read between -24 and +6 ps per partition), so a one-sided pad cannot hold
+the window. The trial was not committed. The next change is a pad of two
+buffers in both directions, which widens the window to about 50 ps, and a
+balance at the top that aims at the middle of it at the fast corner,
+where flat timing fails, rather than at the slow corner.
