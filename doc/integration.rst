@@ -109,3 +109,8 @@ Chains 6n to 6n+5 belong to link n, 24 to 28 to the top's core clock and 29
 to its ``hclk``. ASAP7's scan flops have only an inverted output, so a chain
 inverts its data when it holds an odd number of flops; the chain lengths are
 in ``build/<level>/5_scan_chains.txt``.
+
+Flat timing across the levels still misses hold in scan shift at the fast
+corner by 2.9 ps, on five synchronizer first stages of link 0
+(``signoff/pending``). Shift at the slow corner, and every functional mode
+at both corners, hold.
