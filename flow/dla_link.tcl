@@ -59,8 +59,11 @@ set root_delay_cell BUFx4_ASAP7_75t_SL
 set root_delay_tolerance 15
 set root_delay_before_tree 0
 
-# In scan shift the crossings' first stages get one buffer each, for hold
-set crossing_pad {{*sync*.meta*/D} BUFx2_ASAP7_75t_R}
+# In scan shift the crossings' first stages get two buffers each, for hold
+# in both directions: the top's scan tree reaches the scan_clk pin up to
+# about 25 ps before or after its core tree reaches core_clk (FF), which
+# no view shows.
+set crossing_pad {{*sync*.meta*/D} BUFx2_ASAP7_75t_R 2}
 
 # Timing repair
 # Hold keeps 10 ps in hand: sign-off's extraction reads about 3 ps less

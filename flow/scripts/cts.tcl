@@ -204,16 +204,18 @@ if {[info exists partition_scan_pins]} {
 # apart, which no view shows. A buffer ahead of each first stage gives its
 # hold that room; the crossings' maximum delays leave plenty for it.
 if {[info exists crossing_pad]} {
-  lassign $crossing_pad pattern pad_cell
+  lassign $crossing_pad pattern pad_cell pad_count
   set padded 0
   foreach pin [get_pins $pattern] {
     set name [regsub -all {\W+} [get_full_name [get_cells -of_objects $pin]] _]
-    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins $pin \
-      -buffer_name ${name}_pad -net_name ${name}_pad]
-    set_dont_touch $buffer
+    for {set pad 1} {$pad <= $pad_count} {incr pad} {
+      set buffer [insert_buffer -buffer_cell $pad_cell -load_pins $pin \
+        -buffer_name ${name}_pad$pad -net_name ${name}_pad$pad]
+      set_dont_touch $buffer
+    }
     incr padded
   }
-  puts "crossing pad: $padded first stages"
+  puts "crossing pad: $padded first stages, $pad_count buffers each"
 }
 
 # Time the built tree in every mode
