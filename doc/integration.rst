@@ -43,7 +43,7 @@ Clocks
 17 times the 62.5 MHz board reference, and the tester relies on that ratio:
 the sync period is 17*K core cycles, and the link frames are 16*K (full rate)
 or 8*K (half rate) words of the same reference. The block's own tree reaches
-its registers, and those of the four partitions, about 290 ps after the pin
+its registers, and those of the four partitions, about 320 ps after the pin
 at the slow corner. Balance the chip's core tree to the pin, not to the
 registers.
 
@@ -109,8 +109,3 @@ Chains 6n to 6n+5 belong to link n, 24 to 28 to the top's core clock and 29
 to its ``hclk``. ASAP7's scan flops have only an inverted output, so a chain
 inverts its data when it holds an odd number of flops; the chain lengths are
 in ``build/<level>/5_scan_chains.txt``.
-
-Flat timing across the levels still misses hold in scan shift at the fast
-corner by 2.9 ps, on five synchronizer first stages of link 0
-(``signoff/pending``). Shift at the slow corner, and every functional mode
-at both corners, hold.

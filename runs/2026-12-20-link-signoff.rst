@@ -77,6 +77,14 @@ With one buffer ahead of each crossing first stage (commit ``15d2663``,
 ``2026-12-20-top-signoff.rst``), the rebuilt partition again gave SIGNOFF
 PASS with 26 checks passed: setup +69.4 ps (func_full, SS), hold +8.7 ps
 (scan_shift, FF, was +5.3), IR drop 0.498%, 6.77 mW, rx clock latency
-234 ps with 46.3 ps of skew, 15,542 placed cells. This is the run whose
-excerpt is in ``excerpts/2026-12-20-dla_link-signoff.txt`` and whose
-figures are in ``signoff.csv``.
+234 ps with 46.3 ps of skew, 15,542 placed cells.
+
+Fourth whole run
+----------------
+
+With two buffers ahead of each crossing first stage (commit ``0c83fd7``)
+the rebuilt partition gave SIGNOFF PASS with 26 checks passed: setup
++50.7 ps (SS), hold +6.9 ps (FF), IR drop 0.497%, 6.78 mW, rx clock latency
+232 ps with 46.6 ps of skew, 15,662 placed cells. This run's excerpt
+replaces the third's in ``excerpts/2026-12-20-dla_link-signoff.txt``, and
+its figures are in ``signoff.csv``.

@@ -170,3 +170,17 @@ the window. The trial was not committed. The next change is a pad of two
 buffers in both directions, which widens the window to about 50 ps, and a
 balance at the top that aims at the middle of it at the fast corner,
 where flat timing fails, rather than at the slow corner.
+
+Fourth run
+----------
+
+With two buffers ahead of every crossing first stage in the partition
+(commit ``0c83fd7``), both levels were rebuilt. The partition's own run gave
+SIGNOFF PASS (26 checks), then the top's gave SIGNOFF PASS with 29 checks:
+setup +145.2 ps (SS), hold +4.1 ps (FF), IR drop 2.03%, DRC and LVS clean,
+120.8 mW, 65,682 cells over all levels. Own flat timing on these two runs'
+netlists and parasitics passes all 146 items; scan-shift hold at FF is
++4.1 ps on the top's own scan flops, and the partitions' crossing first
+stages are no longer among the worst. This run's excerpt replaces the
+third's in ``excerpts/2026-12-20-dla_top-signoff.txt``, and its figures are
+in ``signoff.csv``. ``signoff/pending`` is empty.

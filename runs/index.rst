@@ -191,3 +191,23 @@ reached.
      - 0
      - 0
      - 3,650
+   * - `2026-12-20 link sign-off, fourth run <2026-12-20-link-signoff.rst>`_
+     - 0c83fd7
+     - sign-off, PASS
+     - dla_link
+     - +50.7 (sign-off)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 2,970
+   * - `2026-12-20 top sign-off, fourth run <2026-12-20-top-signoff.rst>`_
+     - 0c83fd7
+     - sign-off, PASS; own checks PASS
+     - dla_top
+     - +145.2 (sign-off)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 3,789
