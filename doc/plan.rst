@@ -93,12 +93,15 @@ Sizing
 ``DESKEW_DEPTH`` words of 32 bits, so one more word of depth costs 128 flops and
 their read multiplexers in each partition. The depth sets the tolerated lane
 skew at ``DESKEW_DEPTH - 1`` word times.
-The depth is set at the first synthesis, within 4 to 12, to bring the
-partition nearest 23,000 cells. The first synthesis gave 9,726 cells at a
-depth of 4 and 11,465 at 12, so the partition is built with a depth of 12
-and tolerates 11 word times of lane skew. It is about half the estimate,
-because the lane logic is smaller than planned, and the outline is sized
-from the measured cells. The counts are recorded in ``runs/``.
+The depth is set at the first synthesis, within 4 to 12. The plan first
+estimated the partition at 23,000 cells. The first synthesis gave 9,726
+cells at a depth of 4 and 11,465 at 12, because the lane logic is smaller
+than that estimate, so the partition is built with a depth of 12 and
+tolerates 11 word times of lane skew. The planned size is corrected to
+about 12,000 cells a partition, and about 66,000 placed cells over the
+die against the first estimate of 109,000. The outline is sized from the
+measured cells, and the cell limit of the partition is twice its planned
+size (24,000). The counts are recorded in ``runs/``.
 
 The elastic buffer holds 16 words. In normal operation it holds about
 ``MARGIN`` plus the three cycles of the Gray count's crossing. The occupancy
@@ -182,12 +185,15 @@ chains in shift. Each corner's view is written in a session of its own.
 Floorplan
 ---------
 
-A partition of 23,000 cells is about 3,200 um² of cells, and 58% utilization
-gives a core of about 100 x 55 um. The SRAM is 8.36 x 33.6 um with every pin on
-its left edge (M4) and may not be turned, so the strip under the partitions is
-about 40 um tall. With 10 um channels between the partitions and 5 um at each
-end, the die is about 440 x 97 um, 4.5 times as wide as it is tall. The outline
-is derived again from the measured cell count after the first synthesis.
+The placed cells of a partition take about 2,670 um² once the flops are
+swapped for scan flops, and 58% utilization gives a core of about 4,600 um²,
+0.55 as tall as wide. With the 1.08 um ring the partition's die is about
+93.6 x 52.5 um. The SRAM is 8.36 x 33.6 um with every pin on its left edge
+(M4) and may not be turned, so the strip under the partitions is about 41 um
+tall. With channels of at most 12 um between the partitions and 5 um at each
+end, the die is about 420 x 96 um, 4.4 times as wide as it is tall. The
+die-area goals of 4,950 um² for the partition and 40,250 um² for the top
+follow from these sizes.
 
 * The four partitions sit side by side in link order, 2 um below the north
   edge, with 10 um channels. The 2 um strip holds only the top's short M5 stubs

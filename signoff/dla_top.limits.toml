@@ -89,6 +89,14 @@ min = 8.0
 figure = "bench_max_zero_pad_latency_cycles"
 max = 7
 
+# Outline: four partitions of 93.6 x 52.5 um at 58% utilization in link
+# order 2 um below the north edge, channels of at most 12 um and 5 um at
+# each end, over a 41.2 um strip that the SRAMs' 33.6 um height sets:
+# about 420.4 x 95.6 um, 4.4 times as wide as it is tall.
+[[goal]]
+figure = "die_area_um2"
+max = 40250
+
 [limits]
 ir_drop_pct = 2.5
 
