@@ -19,8 +19,12 @@ synth_command = DESIGN=$(1) RESULTS_DIR=build/$(1) \
     grep 'SDC-002' build/$(1)/logs/1_synth.log; \
     echo "synthesis: constraint lines failed"; exit 1; fi
 
+# The layout tool's own commands, which the routing, ECO and final stages
+# call through these procedures
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Layout script $(2) of level $(1), logged as stage $(3)
-layout_command = LEVEL=$(1) RESULTS_DIR=build/$(1) \
+layout_command = LEVEL=$(1) RESULTS_DIR=build/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   MACRO_LIB_FILES="$(MACRO_LIBS_$(1))" MACRO_FAST_LIB_FILES="$(MACRO_FAST_LIBS_$(1))" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
   flow/scripts/run_stage.sh $(3) build/$(1)/logs \
