@@ -120,19 +120,19 @@ build/%/8_grt_congestion.png: build/%/8_grt.odb flow/scripts/congestion_map.py
 	@$(call congestion_command,$*)
 
 build/%/stamps/drt: build/%/8_grt.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl flow/scripts/bumps.tcl $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl flow/scripts/bumps.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON)
 
 build/%/9_drt.odb: build/%/stamps/drt
 	@$(call layout_command,$*,detail_route,9_drt)
 
 build/%/stamps/eco: build/%/9_drt.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/eco.tcl $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/eco.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON)
 
 build/%/9_eco.odb: build/%/stamps/eco
 	@$(call layout_command,$*,eco,9_eco)
 
 build/%/stamps/final: build/%/9_eco.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/final.tcl $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/final.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON)
 
 build/%/10_final.odb: build/%/stamps/final
 	@$(call layout_command,$*,final,10_final)

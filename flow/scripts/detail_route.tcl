@@ -1,6 +1,7 @@
 # Detailed route
 
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(LAYOUT_HOOKS)
 open_built_checkpoint 8_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -global_routing
@@ -45,7 +46,7 @@ puts "detailed route: $violations violations"
 
 # Mend what the route left
 if {$violations > 0} {
-  set violations [finish_route]
+  set violations [mend_route]
   puts "after mending: $violations violations"
 }
 set report [open $reports/9_drt_summary.txt w]

@@ -1,13 +1,14 @@
 # Fill, extraction and final files
 
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(LAYOUT_HOOKS)
 open_built_checkpoint 9_eco
 
 # Fill the rows and join every supply pin
 filler_placement $filler_masters
 global_connect
 check_placement
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$faults > 0} {
   error "wiring check found $faults faults"
 }
