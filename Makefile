@@ -175,18 +175,55 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 build/dla_top/stamps/views_%: $(LINK_VIEWS)/dla_link_%.lib
 
-# Hand-off of each level: GDS, LEF, Liberty at SS, TT and FF, netlist,
-# parasitics and the constraints of every mode
+# Hand-off of each level
+# The GDS, DEF, netlist, abstract, timing views and parasitics are copied
+# from the build. The constraints of each mode, and those that the views
+# were written from, are written by the timer on the routed netlist, so
+# that they read without the sign-off helper that the source files use.
 HANDOFF_DIR := build/handoff
+HANDOFF_SDCS := $(MODES) view
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+handoff_files = final.gds final.def final.v $(1).lef $(1).spef \
+  $(foreach corner,ss tt ff,$(1)_$(corner).lib) $(foreach sdc,$(HANDOFF_SDCS),$(1)_$(sdc).sdc)
+
+# Manifest of folder $(1): every file with its size, SHA-256 and commit
+write_manifest = (cd $(1) && { \
+  echo "\# Hand-off files: name, bytes, SHA-256 and the commit of the checkout that wrote them"; \
+  for file in $$(ls | grep -vx manifest.txt); do \
+    echo "$$file $$(stat -L -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $(HANDOFF_COMMIT)"; \
+  done; } > manifest.txt)
+
+# Stand-alone SDC of source constraints $(2) at level $(1) into $(3)
+# One session for each file, with the slow and fast corners loaded.
+handoff_sdc_command = LEVEL=$(1) HANDOFF_SOURCE_SDC=$(2) HANDOFF_OUTPUT=$(3) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+  HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=build/$(1)/7_views/$(1).spef \
+  LIB_FILES="$(LIBS_ss)" FAST_LIB_FILES="$(LIBS_ff)" \
+  MACRO_LIB_FILES="$(VIEW_MACRO_LIBS_$(1)_ss)" MACRO_FAST_LIB_FILES="$(VIEW_MACRO_LIBS_$(1)_ff)" \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  flow/scripts/run_stage.sh handoff_$(notdir $(basename $(3))) build/$(1)/logs \
+  $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 flow/scripts/handoff_sdc.tcl
 
 define handoff_rules
+build/$(1)/stamps/handoff_sdc: build/$(1)/10_final.odb build/$(1)/7_views/$(1)_ss.lib \
+  $(VIEW_MACRO_LIBS_$(1)_ss) $(VIEW_MACRO_LIBS_$(1)_ff) FORCE
+	@STAMP_SETTINGS="$(HANDOFF_COMMIT) $(LIBS_ss) $(LIBS_ff)" flow/scripts/stamp.sh $$@ \
+	  build/$(1)/final.v build/$(1)/7_views/$(1).spef $(VIEW_MACRO_LIBS_$(1)_ss) $(VIEW_MACRO_LIBS_$(1)_ff) \
+	  $(MACRO_LEFS_$(1)) $(SDC_FILES_$(1)) flow/scripts/handoff_sdc.tcl
+
+build/$(1)/handoff_sdc/$(1)_%.sdc: build/$(1)/stamps/handoff_sdc
+	@mkdir -p build/$(1)/handoff_sdc
+	@$$(call handoff_sdc_command,$(1),constraints/$(1)_$$*.sdc,$$@)
+
 handoff-$(1): build/$(1)/final.gds $(foreach corner,ss tt ff,build/$(1)/7_views/$(1)_$(corner).lib) \
-  build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef
+  build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef $(foreach sdc,$(HANDOFF_SDCS),build/$(1)/handoff_sdc/$(1)_$(sdc).sdc)
+	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def $(HANDOFF_DIR)/$(1)/
-	cp build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef build/$(1)/7_views/$(1)_*.lib $(HANDOFF_DIR)/$(1)/
-	cp $(SDC_FILES_$(1)) $(HANDOFF_DIR)/$(1)/
-	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1)"
+	cp build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef $(foreach corner,ss tt ff,build/$(1)/7_views/$(1)_$(corner).lib) \
+	  $(HANDOFF_DIR)/$(1)/
+	cp $(foreach sdc,$(HANDOFF_SDCS),build/$(1)/handoff_sdc/$(1)_$(sdc).sdc) $(HANDOFF_DIR)/$(1)/
+	@$$(call write_manifest,$(HANDOFF_DIR)/$(1))
+	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), $$$$(grep -vc '^#' $(HANDOFF_DIR)/$(1)/manifest.txt) files at $(HANDOFF_COMMIT)"
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
