@@ -11,13 +11,14 @@ OWN_SRAM_MODEL := sim/fakeregfile_128x64.v
 # Final netlist of a level once it exists, else its placed netlist
 own_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/6_dpl.v)
 
-.PHONY: check-own check-own-selftest check-flat-timing check-flat-timing-selftest \
+.PHONY: check-own check-own-selftest check-flat-timing check-flat-timing-selftest check-handoff check-handoff-selftest \
   check-scan-flush check-scan-flush-dla_link check-scan-flush-dla_top check-scan-flush-selftest \
   check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-selftest check-vt-share check-vt-share-selftest
 
-check-own: check-flat-timing check-scan-flush check-reset-x check-vt-share
+check-own: check-flat-timing check-scan-flush check-reset-x check-vt-share check-handoff
 
-check-own-selftest: check-flat-timing-selftest check-scan-flush-selftest check-reset-x-selftest check-vt-share-selftest
+check-own-selftest: check-flat-timing-selftest check-scan-flush-selftest check-reset-x-selftest check-vt-share-selftest \
+  check-handoff-selftest
 
 # Run case $(1) of a self-test: command $(2) must fail and print $(3)
 # Each self-test runs its check on faulty inputs under build/own/selftest.
@@ -174,3 +175,95 @@ check-vt-share-selftest:
 	@tclsh scripts/own_faults.tcl rename-cells $(call own_netlist,dla_link) R SL $(VT_FAULT_DIR)/all_slvt.v
 	@$(call expect_failure,vt_share_all_slvt,tclsh scripts/vt_share.tcl dla_link $(VT_FAULT_DIR)/all_slvt.v dla_top $(call own_netlist,dla_top),FAIL slvt share dla_link)
 	@$(call expect_failure,vt_share_missing,tclsh scripts/vt_share.tcl dla_link $(VT_FAULT_DIR)/missing.v dla_top $(call own_netlist,dla_top),FAIL slvt share dla_link: cannot read $(VT_FAULT_DIR)/missing.v)
+
+# Hand-off set
+# Each level's delivered files are held to their manifest, then timed in
+# fresh sessions, each mode and corner once with its hand-off SDC and once
+# with the source constraints, on the delivered netlist, parasitics and
+# partition views. Three sessions run at a time.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_OUT ?= $(OWN_DIR)/handoff
+HANDOFF_CHECK_LEVELS ?= dla_link dla_top
+HANDOFF_CHECK_MODES ?= $(HANDOFF_SDCS)
+HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_CHECK_JOBS ?= 3
+HANDOFF_CHECK_TIMEOUT ?= 1800
+HANDOFF_TOLERANCE := 1.0
+HANDOFF_CHECK_LIBS_SS = $(LIBS_ss)
+HANDOFF_CHECK_LIBS_FF = $(LIBS_ff)
+HANDOFF_CHECK_MACRO_LIBS_dla_link_SS :=
+HANDOFF_CHECK_MACRO_LIBS_dla_link_FF :=
+HANDOFF_CHECK_MACRO_LIBS_dla_top_SS = $(SRAM_LIB) $(HANDOFF_CHECK_DIR)/dla_link/dla_link_ss.lib
+HANDOFF_CHECK_MACRO_LIBS_dla_top_FF = $(SRAM_LIB) $(HANDOFF_CHECK_DIR)/dla_link/dla_link_ff.lib
+HANDOFF_CHECK_LEFS_dla_link = $(TECH_LEF) $(CELL_LEFS)
+HANDOFF_CHECK_LEFS_dla_top = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_CHECK_DIR)/dla_link/dla_link.lef
+HANDOFF_CHECK_TABLES = $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES), \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach kind,source handoff, \
+  $(HANDOFF_CHECK_OUT)/$(level).$(mode).$(corner).$(kind).tsv))))
+
+# Session of one table, named LEVEL.MODE.CORNER.KIND.tsv
+# The source session reads the level's constraints from constraints/, the
+# hand-off session the delivered file of the same mode.
+handoff_part = $(word $(1),$(subst ., ,$(2)))
+
+$(HANDOFF_CHECK_OUT)/%.tsv: FORCE
+	@level=$(call handoff_part,1,$*); mode=$(call handoff_part,2,$*); kind=$(call handoff_part,4,$*); \
+	  sdc=$(HANDOFF_CHECK_DIR)/$$level/$${level}_$$mode.sdc; \
+	  if [ $$kind = source ]; then sdc=constraints/$${level}_$$mode.sdc; fi; \
+	  CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$(call handoff_part,3,$*) CHECK_KIND=$$kind CHECK_SDC=$$sdc \
+	  CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/$$level/final.v CHECK_SPEF=$(HANDOFF_CHECK_DIR)/$$level/$$level.spef \
+	  CHECK_LIBS="$(HANDOFF_CHECK_LIBS_$(call handoff_part,3,$*))" \
+	  CHECK_MACRO_LIBS="$(HANDOFF_CHECK_MACRO_LIBS_$(call handoff_part,1,$*)_$(call handoff_part,3,$*))" \
+	  CHECK_LEFS="$(HANDOFF_CHECK_LEFS_$(call handoff_part,1,$*))" CHECK_TABLE=$@ \
+	  timeout $(HANDOFF_CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 scripts/handoff_timing.tcl \
+	  > $(basename $@).log 2>&1; \
+	  grep -E '^(handoff check|FAIL) ' $(basename $@).log || echo "FAIL $* ended without output ($(basename $@).log)"
+
+check-handoff:
+	@rm -rf $(HANDOFF_CHECK_OUT)
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@echo "handoff check: $(HANDOFF_CHECK_DIR), levels $(HANDOFF_CHECK_LEVELS)"
+	@status=0; \
+	  $(foreach level,$(HANDOFF_CHECK_LEVELS),tclsh scripts/handoff_files.tcl $(HANDOFF_CHECK_DIR)/$(level) $(level) \
+	    $(call handoff_files,$(level)) || status=1;) \
+	  exit $$status
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(HANDOFF_CHECK_JOBS) \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_OUT) $(HANDOFF_CHECK_TABLES) || true
+	@tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK_OUT) "$(HANDOFF_CHECK_LEVELS)" "$(HANDOFF_CHECK_MODES)" \
+	  "$(HANDOFF_CHECK_CORNERS)" $(HANDOFF_TOLERANCE)
+
+# Faults: a missing timing view, a netlist changed after the manifest, and
+# a func_full SDC that names a port that does not exist, that sources the
+# sign-off helper, or whose port budgets lost their reference registers
+# Each fault folder links to the partition's hand-off set and holds its
+# own copy of every file that it changes.
+HANDOFF_FAULT_DIR := $(OWN_SELFTEST_DIR)/handoff
+HANDOFF_FAULT_SDC := dla_link/dla_link_func_full.sdc
+
+handoff_fault_copy = rm -rf $(HANDOFF_FAULT_DIR)/$(1) && mkdir -p $(HANDOFF_FAULT_DIR)/$(1) && \
+  cp -rs $(abspath $(HANDOFF_DIR))/dla_link $(HANDOFF_FAULT_DIR)/$(1)/ && \
+  rm $(HANDOFF_FAULT_DIR)/$(1)/dla_link/manifest.txt && \
+  cp $(HANDOFF_DIR)/dla_link/manifest.txt $(HANDOFF_FAULT_DIR)/$(1)/dla_link/
+
+handoff_fault_sdc = $(call handoff_fault_copy,$(1)) && rm $(HANDOFF_FAULT_DIR)/$(1)/$(HANDOFF_FAULT_SDC) && \
+  sed -e $(2) $(HANDOFF_DIR)/$(HANDOFF_FAULT_SDC) > $(HANDOFF_FAULT_DIR)/$(1)/$(HANDOFF_FAULT_SDC) && \
+  $(call write_manifest,$(HANDOFF_FAULT_DIR)/$(1)/dla_link)
+
+handoff_fault_check = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-handoff \
+  HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/$(1) HANDOFF_CHECK_OUT=$(HANDOFF_FAULT_DIR)/$(1)/out \
+  HANDOFF_CHECK_LEVELS=dla_link HANDOFF_CHECK_MODES=func_full HANDOFF_CHECK_CORNERS=SS
+
+check-handoff-selftest:
+	@rm -rf $(HANDOFF_FAULT_DIR)
+	@$(call handoff_fault_copy,missing_view) && rm $(HANDOFF_FAULT_DIR)/missing_view/dla_link/dla_link_ss.lib && \
+	  $(call write_manifest,$(HANDOFF_FAULT_DIR)/missing_view/dla_link)
+	@$(call expect_failure,handoff_missing_view,$(call handoff_fault_check,missing_view),FAIL dla_link files: dla_link_ss.lib missing)
+	@$(call handoff_fault_copy,changed_netlist) && rm $(HANDOFF_FAULT_DIR)/changed_netlist/dla_link/final.v && \
+	  { cat $(HANDOFF_DIR)/dla_link/final.v; echo "// changed"; } > $(HANDOFF_FAULT_DIR)/changed_netlist/dla_link/final.v
+	@$(call expect_failure,handoff_changed_netlist,$(call handoff_fault_check,changed_netlist),FAIL dla_link files: final.v differs from the manifest)
+	@$(call handoff_fault_sdc,unknown_port,'s/{ctl_arm}/{ctl_armed}/')
+	@$(call expect_failure,handoff_unknown_port,$(call handoff_fault_check,unknown_port),FAIL dla_link func_full SS hand-off: read_sdc)
+	@$(call handoff_fault_sdc,helper,'1i source /opt/signoff/sdc.tcl')
+	@$(call expect_failure,handoff_helper,$(call handoff_fault_check,helper),sources /opt/signoff/sdc.tcl)
+	@$(call handoff_fault_sdc,unresolved,'s/ -reference_pin \[get_pins {[^}]*}\]//')
+	@$(call expect_failure,handoff_unresolved,$(call handoff_fault_check,unresolved),FAIL dla_link func_full SS hold)
