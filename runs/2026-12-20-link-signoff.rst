@@ -40,14 +40,14 @@ Second whole run
 ----------------
 
 After the random-start fix (``2026-12-20-random-start.rst``) the partition
-was rebuilt from a clean build folder at commit ``1e4eefc`` and
+was rebuilt from a clean build folder at commit ``f070eaf`` and
 ``signoff run signoff/dla_link.toml -j 6 --record`` gave SIGNOFF PASS with
 26 checks passed. A rebuild from a clean clone of commit ``2ef4b06`` gave
 the same final DEF and netlist. The verdict lines are in
 ``excerpts/2026-12-20-dla_link-signoff.txt``.
 
 =================== =============================== ===============================
-figure              first run (``8a92ced``)         second run (``1e4eefc``)
+figure              first run (``8a92ced``)         second run (``f070eaf``)
 =================== =============================== ===============================
 verdict             FAIL (gatesim, record)          PASS
 setup slack         +77.9 ps                        +66.2 ps (func_full, SS)

@@ -71,7 +71,7 @@ Result
    * - commit ``8a92ced``
      - assertion failures in every random start
      - 0 of 22 random-start runs
-   * - commit ``1e4eefc``
+   * - commit ``f070eaf``
      - 55 of 55 pass
      - 22 of 22 (whole run on the routed partition)
 

@@ -5,7 +5,7 @@ First run
 ---------
 
 ``signoff run signoff/dla_top.toml -j 6 --record`` ran on the top routed by
-commit ``b7abc98`` (the layout of ``238cb93``, rebuilt after the constraint
+commit ``a6df412`` (the layout of ``238cb93``, rebuilt after the constraint
 split) and gave SIGNOFF FAIL: 26 checks pass, and ``ir``, ``drc`` and ``lvs``
 fail. Slack passes in every mode at SS, TT and FF (setup +112.3 ps, hold
 +2.9 ps at FF), and so do gatesim (22 of 22), coverage, mutants (27 of 30

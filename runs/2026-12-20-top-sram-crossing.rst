@@ -1,7 +1,7 @@
 Top: signals across the SRAM pairs
 ==================================
 
-After the reset change of commit ``1e4eefc`` both levels were rebuilt from
+After the reset change of commit ``f070eaf`` both levels were rebuilt from
 a clean build folder. The partition routed with 0 violations and the ECO
 left core_clk at +55.2 ps and hold at +4.9 ps (scan_clk, FF). The top's
 detailed routing, however, stopped with 154 violations:

@@ -102,7 +102,7 @@ reached.
      - 0
      - 2,804
    * - `2026-12-20 random start states <2026-12-20-random-start.rst>`_
-     - 1e4eefc
+     - f070eaf
      - RTL and gate simulation
      - both
      -
@@ -112,7 +112,7 @@ reached.
      -
      -
    * - `2026-12-20 partition rebuild <2026-12-20-top-sram-crossing.rst>`_
-     - 1e4eefc
+     - f070eaf
      - GDS
      - dla_link
      - +55.2 (core_clk, flow)
@@ -142,7 +142,7 @@ reached.
      - 0 (router)
      -
    * - `2026-12-20 link sign-off, second run <2026-12-20-link-signoff.rst>`_
-     - 1e4eefc
+     - f070eaf
      - sign-off, PASS
      - dla_link
      - +66.2 (sign-off)
@@ -152,7 +152,7 @@ reached.
      - 0
      - 2,957
    * - `2026-12-20 top sign-off, first run <2026-12-20-top-signoff.rst>`_
-     - b7abc98
+     - a6df412
      - sign-off, FAIL (ir, drc, lvs)
      - dla_top
      - +112.3 (sign-off)
