@@ -4,126 +4,182 @@ Design review
 The plan was reviewed before design work, against the requirements and the
 specification's limits alone. Each finding was shown with a concrete failing
 case. The tables give the case, its severity, the fix now in the plan and in
-the interface specification (``doc/interface.rst``), and the test or run that
-covers it. Bench runs are named by their plusargs (``doc/testplan.rst``).
+the interface specification (``doc/interface.rst``), the test or run that
+covers it, and its result. Bench runs are named by their plusargs, and their
+cases are described in ``doc/testplan.rst``.
+
+The last column holds the result on the release commit. Until the release
+runs are made it gives today's result and the run that gave it, by the
+names below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - name
+     - run
+   * - bench
+     - The sign-off command's ``bench`` check in the top's fourth whole run
+       (commit ``0c83fd7``): the 11 runs of ``design.json`` in Verilator,
+       each ending in ``BENCH PASS`` with no failed assertion of the RTL.
+       The testbench and the RTL are unchanged since.
+   * - gatesim
+     - The ``gatesim`` check of the same run: the same 11 runs on the
+       synthesized and the final netlist, from three random start states
+       and from all ones, 22 of 22 passing.
+   * - top run 4, link run 4
+     - The fourth whole sign-off of each level, SIGNOFF PASS
+       (``runs/2026-12-20-top-signoff.rst``,
+       ``runs/2026-12-20-link-signoff.rst``).
+   * - flat timing
+     - The project's flat timing on the netlists and parasitics of those two
+       runs, every mode at SS and FF, 146 items passing.
+   * - CI at ``0c83fd7``
+     - ``make ci`` on a clean clone of commit ``0c83fd7``, passing, which
+       includes ``signoff run --early`` on both levels.
+
+Every bench run checks each valid word at the mesh ports against the
+reference model, in data, start flag and cycle, and fails on a valid word
+while a link is not open. That general check is not repeated in each row.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 4 19 6 19 32 20
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result on the release commit
    * - R1
      - The read pattern was anchored to the sync while the release offset is measured, so word j arrived one cycle later for release offset 21 than for 20.
      - serious
      - The 17-slot pattern starts at the release, so the start word is read in slot 0 and word j's cycle depends only on ``TARGET``.
-     - every bench run: each word is checked on its predicted cycle on all four links
+     - Every bench run checks every word on its predicted cycle on all four links, and fails when two running links at one rate disagree on ``mesh_valid`` or ``mesh_start`` in any cycle. ``+test=latency`` at both rates draws phase, skew and bit offsets and trains at ``TARGET`` = 100 and at pad 0. The 16 latency runs of ``doc/latency_table.rst`` do the same over eight seeds at each rate.
+     - passed, bench. The latency table passed 16 of 16 at commit ``2f04547``, before the last RTL change (``f070eaf``), and has not been made again since.
    * - R2
      - Delay-line read one entry off: pad 127 read and wrote one address on one edge, and pads 0 and 1 gave the same latency.
      - serious
      - The read address is the write address minus ``PAD`` for 1 to 127, a bypass register serves ``PAD`` = 0, and the latency is exactly 5 + ``PAD``.
-     - ``+test=pads``; the SRAM model returns unknown data for a read and a write of one address on one edge, which the scoreboard catches
+     - ``+test=pads`` trains the slowest link at pads 0 and 1 and the fastest at 126 and 127, and checks every word and ``PAD``. The SRAM model returns unknown read data for a read and a write of one address on one edge, which the scoreboard catches. The delay line's assertion ``read_write_apart`` fails on the same collision.
+     - passed, bench and gatesim
    * - R3
      - The sequencer waited for lock and then switched the rate, which reset the lanes and unlocked them.
      - serious
      - The rate is set while the write side is held in reset, and lock is awaited at the new rate.
-     - ``+test=rate_switch``
+     - ``+test=rate_switch`` switches full to half and back under traffic, and every link must retrain and open at the same ``TARGET`` at the new rate.
+     - passed, bench and gatesim
    * - R4
      - The glitch-free mux hung when the PHY stopped the old clock during a switch.
      - serious
      - The mux's enable flops clear asynchronously with the write side's reset.
-     - ``+test=rate_switch``, with the old clock stopped
+     - ``+test=rate_switch``, in which the PHY stops the old clock at a random time up to one and a half sync periods after the request. In the run's seed the old clock stopped before the training began on two links of the first switch and on all four of the second.
+     - passed, bench (the order of the stops was read from that run's log)
    * - R5
      - After an rx reset or a loss of lock the read side kept reading and delivered ring entries 16 words old as valid.
      - serious
      - A slot reads only an entry shown as written, and the read side stops on a synchronized rx reset, lock loss or any flag.
-     - ``+test=resets``; the scoreboard fails on any unexpected valid word
+     - ``+test=resets`` at both rates asserts ``rx_rst_n`` in mid-traffic: every link must stop with no stale word, raise ``LOCK_LOSS`` and stay quiet. ``+test=errors`` covers underflow (a PHY clock 2% slow) and lock loss at the third lost marker. The elastic buffer's assertion ``read_written`` fails on a read of an unwritten entry.
+     - passed, bench and gatesim
    * - R6
      - The modes could not meet the locked clock entries: the other rate's enable flops had no clock, and a view written from ``func_full`` alone left the half-rate lane budget untimed.
      - serious
      - Case analysis holds the other rate's clock at 0 in each mode, and the partition views come from one view SDC with every clock.
-     - ``signoff run --early`` in all three modes at both levels
+     - ``signoff run --early`` of both levels in every mode and corner. The whole runs' ``constrained`` check, which finds no unclocked register and no unconstrained endpoint in any of the three modes, and their ``slack`` check, in which ``phy_data_0[94]`` to ``u_link0/lane_data[94]`` is the top's worst setup path in ``func_half`` at TT and FF.
+     - passed, CI at ``0c83fd7``, top run 4 and link run 4
    * - R7
      - Lane inputs captured on the rising edge missed hold at SS by about 190 ps behind a 350 ps tree.
      - serious
      - Capture on the falling edge, mid-eye at both rates; the partition's ``lane_data`` carries the top's budget against its own clock pins.
-     - routed timing of the lane inputs at SS and FF in both rate modes (not yet run)
+     - The flat timing of the ``phy_data`` inputs in both rate modes at SS and FF. The partition's own run times ``lane_data`` against its clock pins at SS, TT and FF.
+     - passed, flat timing: hold +452.8 ps at full rate and +960.7 ps at half rate (SS), +540.4 ps and +1044.7 ps (FF). Link run 4 ``slack`` passed.
    * - R8
      - A 2% top share of IR drop lay below what a bump-fed M9 mesh reached in the kit notes.
      - serious
      - 0.5% in each partition and 2.5% at the top, bumps on M9 at 40 um per rail, a pair over each SRAM pair.
-     - the ``ir`` check at both levels (not yet run)
+     - The ``ir`` check of each level, the top's fed at the committed bump points.
+     - passed: 0.497% of 0.5% (link run 4), 2.03% of 2.5% (top run 4)
    * - R9
      - With K = 1 a lane skew of 7 words moved the arrival into the next sync period.
      - minor
      - ``17*K`` must exceed the largest release offset by 16 cycles, and ``ALIAS`` flags an arrival above ``ARRIVAL_BOUND``.
-     - ``+test=errors`` (alias case)
+     - ``+test=errors`` sets ``ARRIVAL_BOUND`` to 4, and every link must fail with ``ALIAS`` and stay quiet, also with ``PAD_ERR`` raised in the same training. ``+test=registers`` trips ``ALIAS`` on one link with a bound of 0. No run builds the aliasing case itself, since every run uses K of 4 or 6.
+     - passed, bench
    * - R10
      - The zero-pad goal was judged on one run.
      - minor
      - The goal is on the largest zero-pad latency over all runs.
-     - every run with a link at pad 0 prints the figure
+     - The top's ``goals`` check holds ``bench_max_zero_pad_latency_cycles``, the largest figure that any bench run prints, to 7. ``+test=pads`` and both ``+test=latency`` runs print it.
+     - passed, 5 cycles (top run 4)
    * - R11
      - 941 ps against 1000 ps is not 17:16 and slips a word about every 5,700 cycles.
      - minor
      - Every bench clock comes from one 62.5 MHz reference in exact ratios.
-     - every run; the occupancy is checked at every sync
+     - Every run places its clock edges on that reference at a precision of 1 fs. ``+test=workload`` and ``+test=half_rate`` check every word over 32 syncs and read ``LINK_TRACK.OCCUPANCY`` every 8 syncs, which must not move.
+     - passed, bench
    * - R12
      - With a toggle handshake, ``hresetn`` alone looked like a new request, and ``core_rst_n`` alone lost one in flight.
      - minor
      - A four-phase handshake, and the hclk side waits for the acknowledge to be low after either reset.
-     - ``+test=resets``
+     - ``+test=resets`` at both rates: ``core_rst_n`` alone with an ``OPEN`` write made during the reset, which the following training must use, ``hresetn`` alone with the links running, both resets released in either order, and an access in the first cycle after each reset.
+     - passed, bench and gatesim
    * - R13
      - 941 words per 1,000 cycles passed with a lost word, and nothing held half rate.
      - minor
      - Goals of at least 16 and at least 8 valid words per 17 cycles.
-     - ``+test=workload`` and ``+test=half_rate``
+     - ``+test=workload`` and ``+test=half_rate`` print the least throughput over the four links, and the top's ``goals`` check holds them to 16 and 8.
+     - passed, 16 and 8 (top run 4)
    * - R14
      - The locked cell counts are twice each estimate.
      - minor
      - No change: the estimates are the planned size and the lock is a ceiling against a runaway netlist.
-     - the cell count at the first synthesis, in ``runs/``
+     - The cell count at the first synthesis (``runs/2026-12-20-first-synthesis.rst``) and the sign-off ``size`` check of each level.
+     - passed: 11,945 and 17,902 cells (link run 4, top run 4), under the ceilings of that run. No whole run has yet applied the ceilings of 24,000 and 34,000 that commit ``7735bb7`` sets.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 4 19 6 19 32 20
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result on the release commit
    * - S1
      - With K = 8, a marker seen one word after the search starts locks a frame earlier than one seen just before it, so two runs deliver different first frames.
      - serious
      - Each link opens its mesh valid only at its open sync, ``OPEN.SYNCS`` syncs after the training started, and a link not ready by then raises ``LATE``.
-     - ``+test=lockstep``: two phases and skews deliver the same first frame
+     - ``+test=lockstep`` trains again with new phases and skews and with a PHY that comes up four frames into the training, and every link's first delivered frame must stand at the same distance from its start sync as before.
+     - passed, bench and gatesim
    * - S2
      - A start word 38 cycles before the release wraps the 5-bit occupancy to 4, and the link delivers words 32 places early.
      - serious
      - Overflow stops the read side, the start tag is checked at the first release too, and every flag is a retrain cause with ``AUTO_RETRAIN``.
-     - ``+test=errors`` (overflow case)
+     - ``+test=errors``, overflow case: a PHY clock 2% fast with the window open wide, and the link must stop with ``OVERFLOW`` and no wrong word. No run places a start word that early at the first release, so the wrap itself is not produced.
+     - passed, bench
    * - S3
      - A core-only reset returns the core's copy of the settings to defaults while the registers still show the programmed ones.
      - serious
      - After a core reset the whole register set is sent again, and the sequencers stay idle until it has arrived.
-     - ``+test=resets`` (core reset case)
+     - ``+test=resets`` at both rates, core reset case: the links run at ``TARGET`` = 110, ``MARGIN`` = 4 and ``OPEN.SYNCS`` = 20, not the reset values, and after the reset they must retrain at the first sync after the set arrives and open on those settings, with the ``OPEN.SYNCS`` written during the reset.
+     - passed, bench and gatesim
    * - S4
      - ``hresetn`` during a transfer can load cleared or mixed values into the running core.
      - serious
      - The transfer's holding registers have no reset and change only while request and acknowledge are both low.
-     - ``+test=resets`` (hresetn during a transfer)
+     - ``+test=resets`` at both rates asserts ``hresetn`` 0 to 4 ``hclk`` cycles after a ``LATENCY`` write. An rx reset with ``AUTO_RETRAIN`` then retrains on the core's copy, and all links must open on the whole old set or the whole new one, with ``TARGET`` and ``MARGIN`` from one set.
+     - passed, bench and gatesim
    * - S5
      - An access in the first cycle after ``hresetn`` is accepted while the slave is still in reset, and lost.
      - serious
      - ``hreadyout`` is high while ``hresetn`` is low and low for two cycles after it rises, so the first access is held.
-     - ``+test=resets`` (an access in the first cycle after the reset)
+     - ``+test=resets`` at both rates: a write presented in the first cycle after ``hresetn`` must wait exactly two cycles and land, and a read of ``ID`` presented as ``hresetn`` rises must be held two cycles and return the ID. The bus monitor checks ``hreadyout`` in every ``hclk`` cycle.
+     - passed, bench and gatesim
