@@ -220,15 +220,17 @@ include ci.mk
 # Sign-off of every level, then the project's own checks
 # One whole sign-off runs at a time, the partition first, since the top's
 # levels check reads the partition's verdict. Every step runs, and the
-# target fails at the end if any did.
+# target fails at the end if any did. The release bars apply by default;
+# give SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
-	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dla_link || status=1; \
-	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dla_top || status=1; \
+	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link || status=1; \
+	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-own-selftest \
 	  check-floorplan-dla_link check-floorplan-dla_top check-floorplan-selftest || status=1; \
 	exit $$status
