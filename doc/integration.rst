@@ -80,7 +80,78 @@ run has read it. The files themselves are listed under `Hand-off files`_.
 Hand-off files
 --------------
 
-The hand-off file list and its check are kept in this section.
+``make handoff`` fills ``build/handoff/dla_link/`` and
+``build/handoff/dla_top/``. Give it ``-j 3`` to write the constraint files
+three at a time. Every file below is in both folders, with ``<level>``
+standing for the folder's level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - file
+     - how it is built
+     - read by
+   * - ``final.gds``, ``final.def``, ``final.v``
+     - Copied from the routed level (see `Views`_).
+     - ``make check-handoff`` reads the netlist.
+   * - ``<level>.lef``
+     - Copied from the slow-corner view session.
+     - ``make check-handoff`` reads the partition's abstract at the top.
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - Copied from the three view sessions.
+     - ``make check-handoff`` reads the partition's SS and FF models at
+       the top.
+   * - ``<level>.spef``
+     - Extracted by the layout tool in the slow-corner view session with
+       the kit's only set of rules, so the same file serves SS and FF.
+     - ``make check-handoff``, at SS and FF.
+   * - ``<level>_func_full.sdc``, ``<level>_func_half.sdc``,
+       ``<level>_scan_shift.sdc``
+     - Written by the timer (``flow/scripts/handoff_sdc.tcl``) from the
+       mode file of the same name in ``constraints/``, on ``final.v`` and
+       ``<level>.spef`` with the slow and fast corners loaded.
+     - ``make check-handoff``, at SS and FF.
+   * - ``<level>_view.sdc``
+     - Written in the same way from ``constraints/<level>_view.sdc``, the
+       constraints that the Liberty models were written from.
+     - ``make check-handoff``, at SS and FF.
+   * - ``manifest.txt``
+     - Written by make: the name, size in bytes, SHA-256 and commit of every
+       other file. The commit is ``git describe --always --dirty`` of the
+       checkout that ran ``make handoff``, whose stages rebuild every file
+       whose inputs changed.
+     - ``make check-handoff`` holds the folder to it.
+
+The source constraints count the port budgets from the mean clock arrival
+at the registers, through a helper of the sign-off tool that you do not
+have. The hand-off files need nothing but the files in their folder. Each
+budget names the register whose clock arrival is nearest the mean at both
+corners as its ``-reference_pin``, so read a file after the libraries, the
+level's ``final.v`` and its SPEF. The files set every clock propagated and
+begin with ``set_units -time ps -capacitance fF``, which warns in a session
+whose libraries use other units. Their header names the source files and
+commit, and repeats the reason that the source files give for every
+exception and case analysis, because the timer writes no comments. At the
+level above, time the partition through its Liberty models, as the top's
+sign-off does, and leave its SDC files out.
+
+Note that the SPEF is the layout tool's extraction, not the one that
+sign-off makes for itself. On the same layouts it gives 6.6 ps less setup
+slack at SS than sign-off's parasitics at the top, and 8.1 ps less in the
+partition (func_full).
+
+``make check-handoff`` checks each folder against its manifest, then times
+every mode and the view constraints at SS and FF in fresh sessions on the
+delivered netlist, SPEF and partition models, once with the hand-off file
+and once with the source constraints. It fails on a missing or changed
+file, any warning or error while the SDC is read, a hand-off SDC that
+sources another file, and any worst slack (overall, by capturing clock,
+from the inputs and to the outputs) that differs by more than 1 ps. The
+endpoint counts and ``check_setup`` findings must match exactly.
+``make check-handoff-selftest`` runs it on five damaged copies of the
+partition's folder, and both run in ``make signoff``. The results on the
+current layouts are in ``runs/2026-12-20-handoff-check.rst``.
 
 Clocks
 ------
