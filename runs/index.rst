@@ -211,3 +211,13 @@ reached.
      - 0
      - 0
      - 3,789
+   * - `2026-12-20 hand-off check <2026-12-20-handoff-check.rst>`_
+     - cd036d9
+     - hand-off, own check PASS
+     - both
+     - +42.6 (dla_link, hand-off SPEF)
+     - 0
+     - +3.4 (dla_top FF, hand-off SPEF)
+     -
+     -
+     -
