@@ -53,8 +53,8 @@ foreach file [concat $libraries $lefs $netlist $spef $sdc_file] {
 puts "handoff check $session: $sdc_file on $netlist"
 
 # Read the libraries, the netlist and its parasitics
-# Cells of the kit's other corners differ in a few arcs (STA-1212), which
-# no timing here depends on.
+# The kit's libraries put timing groups on some output ports, which the
+# timer skips with a warning (STA-1212), so that warning alone is let pass.
 suppress_message STA 1212
 read_step liberty {
   foreach library $::libraries {
