@@ -129,8 +129,8 @@ have. The hand-off files need nothing but the files in their folder. Each
 budget names the register whose clock arrival is nearest the mean at both
 corners as its ``-reference_pin``, so read a file after the libraries, the
 level's ``final.v`` and its SPEF. The files set every clock propagated and
-begin with ``set_units -time ps -capacitance fF``, which warns in a session
-whose libraries use other units. Their header names the source files and
+put ``set_units -time ps -capacitance fF`` ahead of the constraints, which
+warns in a session whose libraries use other units. Their header names the source files and
 commit, and repeats the reason that the source files give for every
 exception and case analysis, because the timer writes no comments. At the
 level above, time the partition through its Liberty models, as the top's
@@ -139,7 +139,7 @@ sign-off does, and leave its SDC files out.
 Note that the SPEF is the layout tool's extraction, not the one that
 sign-off makes for itself. On the same layouts it gives 6.6 ps less setup
 slack at SS than sign-off's parasitics at the top, and 8.1 ps less in the
-partition (func_full).
+partition (func_full, ``runs/2026-12-20-handoff-check.rst``).
 
 ``make check-handoff`` checks each folder against its manifest, then times
 every mode and the view constraints at SS and FF in fresh sessions on the
