@@ -63,7 +63,9 @@ Lane deskew
 ^^^^^^^^^^^
 
 When all four lanes are locked, their words are read in lockstep so that the
-four markers of one frame form one start word. Deskew tolerates a lane skew of
+four markers of one frame form one start word. Deskew locks on the frame after
+the one whose marker locked the last lane, the first frame whose four markers
+all come from locked lanes. Deskew tolerates a lane skew of
 up to ``DESKEW_DEPTH - 1`` word times (11 with the implemented ``DESKEW_DEPTH``
 of 12). With a
 larger skew, deskew never locks and the link cannot train, provided that the
@@ -101,7 +103,8 @@ arrival close to a whole frame may alias into the next sync period. Choose
 ``MARGIN`` must be at least 1. With ``MARGIN`` = 0 the read side starts at the
 first cycle in which the start word can be read, and 16 reads in 17 cycles then
 overtake the writer. A margin of 2 or more also covers the uncertainty of the
-write count's synchronizer.
+write count's synchronizer. ``RELEASE`` is therefore never 0, and what the
+partition's read side does with a ``ctl_release_offset`` of 0 is not specified.
 
 Read pattern
 ^^^^^^^^^^^^
@@ -168,7 +171,9 @@ start sync, when any of these holds at that sync:
 A training runs these steps: stop the read side, hold the write side in reset
 and set the rate, release the write side, wait for link lock, arm and measure
 ``ARRIVAL``, compute ``RELEASE`` and ``PAD``, re-arm, release at the first sync
-whose start word is written, and wait for the open sync. The open sync is the
+whose start word is written, and wait for the open sync. How many cycles each
+step takes is left to the implementation, and it shows at the ports only in
+whether the link is ready at its open sync. The open sync is the
 ``OPEN.SYNCS``-th sync after the start sync. At the open sync a ready link
 opens: ``mesh_valid_<n>`` rises with the start word of the frame sent at the
 open sync, at ``S_open + TARGET``, and stays on for every later word. A link
@@ -294,7 +299,7 @@ ctl_rate_half        in    1      core      rate, changed only with the write si
 ctl_wr_reset         in    1      core      hold the write side in reset
 ctl_arm              in    1      core      arm the elastic buffer
 ctl_release_en       in    1      core      allow the read side to release
-ctl_release_offset   in    8      core      ``RELEASE``
+ctl_release_offset   in    8      core      ``RELEASE``, 1 to 255
 ctl_frame_k          in    8      core      ``K``, changed only with the write side held
 ctl_win_lo           in    5      core      ``WIN_LO``, held while ``ctl_release_en`` is 1
 ctl_win_hi           in    5      core      ``WIN_HI``, held while ``ctl_release_en`` is 1
