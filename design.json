@@ -116,7 +116,8 @@
       "+test=errors",
       "+test=registers",
       "+test=latency",
-      "+test=latency +rate=half"
+      "+test=latency +rate=half",
+      "+test=relock"
     ]
   },
   "spec": "doc/interface.rst",

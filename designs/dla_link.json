@@ -76,7 +76,8 @@
       "+test=errors",
       "+test=registers",
       "+test=latency",
-      "+test=latency +rate=half"
+      "+test=latency +rate=half",
+      "+test=relock"
     ],
     "instance": "dut.u_link0"
   },

@@ -23,6 +23,13 @@ module dla_tb;
   localparam int unsigned WINDOW_LEAD = 8;
   localparam int unsigned SNAPSHOT_HCLK = 80;
 
+  // Relock run: frames of 640 ns, longer than a core register's snapshot
+  // can lag (320 ns) plus the lock path, so LINK_STATUS.LOCK shows the frame
+  // on which a link locked
+  localparam int unsigned RELOCK_K = 40;
+  localparam longint LOCK_PATH_FS = 64'd100_000_000;
+  localparam longint SNAPSHOT_LAG_FS = 64'd320_000_000;
+
   // Run settings
   string test_name;
   string rate_name;
@@ -449,6 +456,17 @@ module dla_tb;
     rx_run[link][!half] = 1'b0;
     note($sformatf("PHY switched, old clock stopped: %s", phy_text(link)));
   endtask
+
+  // Time of the rx edge that launches a lane's marker of frame m, at the
+  // link's present rate
+  function automatic longint marker_fs(int unsigned link, longint frame, int unsigned lane);
+    int unsigned clock;
+    longint index;
+    clock = phy_half[link];
+    index = frame * longint'(frame_words(clock[0], k_run)) + rx_grid[link][clock]
+            + longint'(phy_latency[link]) + longint'(phy_skew[link][lane]);
+    return rx_phase[link][clock] + index * rx_period[link][clock];
+  endfunction
 
   // Scoreboard
 
@@ -1231,8 +1249,9 @@ module dla_tb;
       check_all_running(cfg_links());
     endtask
 
+    // ARRIVAL_BOUND is an 8-bit field, so long frames take its largest value
     function automatic logic [31:0] default_frame();
-      return frame_value(k_run, sync_period(k_run) - 16);
+      return frame_value(k_run, sync_period(k_run) - 16 > 255 ? 255 : sync_period(k_run) - 16);
     endfunction
 
     function automatic logic [31:0] ctrl_value(bit half, bit auto_retrain, logic [3:0] links);
@@ -2425,6 +2444,99 @@ module dla_tb;
       reg_expect(REG_CTRL, cfg_ctrl, 32'hFFFF_FFFF, "CTRL after an IDLE or BUSY transfer");
     endtask
 
+    // Lane lock after rx_rst_n, timed through LINK_STATUS.LOCK
+    task automatic run_relock();
+      int relock_positions [3] = '{1, 5, 9};
+      case_begin($sformatf("bring-up with K = %0d", k_run));
+      power_on(1'b0, 3);
+      phy_stagger();
+      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, 32'd12, 32'h0);
+      traffic(1);
+      foreach (relock_positions[index])
+        relock(relock_positions[index]);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "rx_rst_n in traffic");
+    endtask
+
+    // Give all links the clock phases and lane skews of link 0, and link n
+    // a PHY latency n words longer. One rx_rst_n edge then stops lane 1 of
+    // the four links at four word positions in a row.
+    task automatic phy_stagger();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        rx_run[link][0] = 1'b0;
+        rx_run[link][1] = 1'b0;
+      end
+      wait_fs(3 * HALF_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        phy_latency[link] = phy_latency[0] + link;
+        rx_phase[link][0] = rx_phase[0][0];
+        rx_phase[link][1] = rx_phase[0][1];
+        for (int unsigned lane = 0; lane < LANES; lane++)
+          phy_skew[link][lane] = phy_skew[0][lane];
+        rx_run[link][0] = 1'b1;
+        rx_run[link][1] = 1'b1;
+        note($sformatf("PHY %s", phy_text(link)));
+      end
+    endtask
+
+    // Stop the write sides with rx_rst_n three quarters into the rx cycle
+    // that follows the edge position words after lane 1's marker of link 0,
+    // which is position - n words after it on link n. rx_rst_n stays low
+    // for half a frame, so every lane sees its first marker in the next
+    // frame, locks on the fifth and deskews on the sixth. LOCK must read 0
+    // just before the sixth frame's markers, and 1 once the lock path and
+    // the snapshot's lag have passed after them: a lane that took one
+    // marker more or less moves LOCK by a whole frame.
+    task automatic relock(int position);
+      longint frame;
+      longint stop_fs;
+      longint first_fs;
+      longint last_fs;
+      longint marker_time;
+      logic [31:0] status;
+      case_begin($sformatf("relock after rx_rst_n, lane 1 stopped %0d to %0d words past its marker",
+                           position - 3, position));
+      frame = sync_after(core_edge) + 1;
+      stop_fs = marker_fs(0, frame, 1) + longint'(position) * rx_period[0][0] + 3 * rx_period[0][0] / 4;
+      wait_until_fs(stop_fs);
+      rx_rst_n = 1'b0;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, core_edge + longint'(cfg_target()) + 40);
+      note("rx_rst_n asserted");
+      wait_fs(longint'(frame_words(1'b0, k_run)) * rx_period[0][0] / 2);
+      rx_rst_n = 1'b1;
+      note("rx_rst_n released");
+
+      // Markers of the sixth frame after the stop
+      first_fs = 64'h7FFF_FFFF_FFFF_FFFF;
+      last_fs = 0;
+      for (int unsigned link = 0; link < LINKS; link++)
+        for (int unsigned lane = 0; lane < LANES; lane++) begin
+          marker_time = marker_fs(link, frame + 6, lane);
+          if (marker_time < first_fs)
+            first_fs = marker_time;
+          if (marker_time > last_fs)
+            last_fs = marker_time;
+        end
+
+      wait_until_fs(first_fs - 60 * NS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (status[4])
+          fail($sformatf("link %0d LOCK before the markers of the sixth frame after rx_rst_n", link));
+      end
+      wait_until_fs(last_fs + LOCK_PATH_FS + SNAPSHOT_LAG_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (!status[4])
+          fail($sformatf("link %0d no LOCK %0d ns after the markers of the sixth frame after rx_rst_n", link,
+                         (LOCK_PATH_FS + SNAPSHOT_LAG_FS) / NS));
+        else
+          note($sformatf("link %0d locked on the sixth frame after rx_rst_n", link));
+      end
+    endtask
+
     // Latency runs: random phase, skew and offsets; TARGET first at its
     // reset value, then at pad 0 on the slowest link
     task automatic run_latency(bit half);
@@ -2470,6 +2582,7 @@ module dla_tb;
         "errors": run_errors();
         "registers": run_registers();
         "latency": run_latency(rate_name == "half");
+        "relock": run_relock();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2527,7 +2640,12 @@ module dla_tb;
       rx_run[link][0] = 1'b0;
       rx_run[link][1] = 1'b0;
     end
-    k_run = (rate_name == "half" || test_name == "half_rate" || test_name == "rate_switch") ? 6 : 4;
+    if (test_name == "relock")
+      k_run = RELOCK_K;
+    else if (rate_name == "half" || test_name == "half_rate" || test_name == "rate_switch")
+      k_run = 6;
+    else
+      k_run = 4;
     hclk_phase_fs = rand_below(HCLK_FS);
     $display("dla_tb: test %s rate %s seed %0d K %0d", test_name, rate_name, seed, k_run);
     bench_ready = 1'b1;
