@@ -416,6 +416,20 @@ module dla_tb;
     phy_skew[link][high_lane] = spread;
   endtask
 
+  function automatic int unsigned skew_spread(int unsigned link);
+    int unsigned low;
+    int unsigned high;
+    low = phy_skew[link][0];
+    high = phy_skew[link][0];
+    for (int unsigned lane = 1; lane < LANES; lane++) begin
+      if (phy_skew[link][lane] < low)
+        low = phy_skew[link][lane];
+      if (phy_skew[link][lane] > high)
+        high = phy_skew[link][lane];
+    end
+    return high - low;
+  endfunction
+
   function automatic string phy_text(int unsigned link);
     return $sformatf("link %0d %s phase %0d ps latency %0d skew %0d,%0d,%0d,%0d offset %0d,%0d,%0d,%0d",
                      link, phy_half[link] ? "half" : "full",
@@ -444,14 +458,14 @@ module dla_tb;
 
   // Rate switch as the PHY does it: the new clock runs from the request,
   // and after a delay the lanes move to it and the old clock stops
-  task automatic phy_switch(int unsigned link, bit half, longint delay_fs);
+  task automatic phy_switch(int unsigned link, bit half, longint delay_fs, int unsigned spread);
     if (!rx_run[link][half]) begin
       rx_period[link][half] = half ? HALF_FS : FULL_FS;
       rx_phase[link][half] = rand_below(half ? HALF_FS : FULL_FS);
       rx_run[link][half] = 1'b1;
     end
     wait_fs(delay_fs);
-    phy_draw(link, half, 2);
+    phy_draw(link, half, spread);
     phy_half[link] = half;
     rx_run[link][!half] = 1'b0;
     note($sformatf("PHY switched, old clock stopped: %s", phy_text(link)));
@@ -575,6 +589,7 @@ module dla_tb;
     sb_block_words[link] = 0;
     sb_first_frame[link] = sb_current[link].open_index;
     sb_mesh_offset[link] = edge_index - sb_current[link].sync_edge(sb_current[link].open_index);
+    flit_clear(link);
     note($sformatf("link %0d open: frame of sync %0d (start sync %0d + %0d) at S + %0d",
                    link, sb_first_frame[link], sb_start_index[link],
                    sb_first_frame[link] - sb_start_index[link], sb_mesh_offset[link]));
@@ -656,10 +671,106 @@ module dla_tb;
     endcase
   endtask
 
+  // Flit latency
+  // Every payload word at the mesh port is looked up by its content among
+  // the words that the PHY sent, and its latency is counted from the sync
+  // of its own frame, less its word's offset in the read pattern. A start
+  // word, which is the same in every frame, takes the frame of the word 1
+  // that follows it. Counts restart when a link opens.
+  bit flit_on = 0;
+  longint flit_table [longint];
+  longint flit_count [LINKS] = '{default: 0};
+  longint flit_min [LINKS] = '{default: 0};
+  longint flit_max [LINKS] = '{default: 0};
+  longint flit_unknown [LINKS] = '{default: 0};
+  longint flit_start_edge [LINKS] = '{default: -1};
+
+  function automatic longint flit_key(int unsigned link, logic [127:0] data);
+    return longint'({data[61:0], link[1:0]});
+  endfunction
+
+  // Enter or drop the payload words of one frame of every link, at both rates
+  task automatic flit_frame(longint frame, bit enter);
+    longint key;
+    for (int unsigned link = 0; link < LINKS; link++)
+      for (int unsigned rate = 0; rate < 2; rate++)
+        for (int unsigned j = 1; j < frame_words(rate[0], k_run); j++) begin
+          key = flit_key(link, link_word(seed, link, rate[0], frame, j));
+          if (enter)
+            flit_table[key] = (frame << 16) | longint'(rate << 15) | longint'(j);
+          else
+            flit_table.delete(key);
+        end
+  endtask
+
+  task automatic flit_clear(int unsigned link);
+    flit_count[link] = 0;
+    flit_min[link] = 0;
+    flit_max[link] = 0;
+    flit_unknown[link] = 0;
+    flit_start_edge[link] = -1;
+  endtask
+
+  task automatic flit_add(int unsigned link, longint latency);
+    if (flit_count[link] == 0 || latency < flit_min[link])
+      flit_min[link] = latency;
+    if (flit_count[link] == 0 || latency > flit_max[link])
+      flit_max[link] = latency;
+    flit_count[link]++;
+  endtask
+
+  // Start timing flits, with the frames already sent in the table
+  task automatic flit_start();
+    for (longint frame = 0; frame <= sync_after(core_edge); frame++)
+      flit_frame(frame, 1'b1);
+    flit_on = 1'b1;
+  endtask
+
+  // Time one valid word of a running link
+  task automatic flit_watch(int unsigned link, longint edge_index);
+    longint key;
+    longint id;
+    longint frame;
+    int unsigned j;
+    if (mesh_valid[link] !== 1'b1 || sb_state[link] != SB_RUN)
+      return;
+    if (mesh_start[link] === 1'b1) begin
+      if (flit_start_edge[link] >= 0)
+        flit_unknown[link]++;
+      flit_start_edge[link] = edge_index;
+      return;
+    end
+    key = flit_key(link, mesh_data[link]);
+    if (!flit_table.exists(key)) begin
+      flit_unknown[link]++;
+      flit_start_edge[link] = -1;
+      return;
+    end
+    id = flit_table[key];
+    frame = id >>> 16;
+    j = int'(id & 64'h7FFF);
+    flit_add(link, edge_index - sync_edge(frame) - longint'(word_offset(id[15], j)));
+    if (flit_start_edge[link] >= 0) begin
+      if (j == 1)
+        flit_add(link, flit_start_edge[link] - sync_edge(frame));
+      else
+        flit_unknown[link]++;
+      flit_start_edge[link] = -1;
+    end
+  endtask
+
   always @(negedge core_clk) begin
     logic reference_valid;
     logic reference_start;
     int reference_link;
+
+    // Keep the flit table ten frames deep
+    if (flit_on && core_edge % period_cycles() == 0) begin
+      flit_frame(core_edge / period_cycles() + 1, 1'b1);
+      if (core_edge / period_cycles() >= 10)
+        flit_frame(core_edge / period_cycles() - 10, 1'b0);
+    end
+
     if (checks_on && !finishing) begin
       reference_link = -1;
       for (int unsigned link = 0; link < LINKS; link++) begin
@@ -670,6 +781,8 @@ module dla_tb;
         if (mesh_valid[link] !== 1'b1 && mesh_start[link] === 1'b1)
           fail($sformatf("link %0d edge %0d: mesh_start without mesh_valid", link, core_edge));
         sb_link(link, core_edge, mesh_valid[link], mesh_start[link], mesh_data[link]);
+        if (flit_on)
+          flit_watch(link, core_edge);
 
         // Compare every running link with the first one at the same rate
         if (sb_state[link] == SB_RUN) begin
@@ -1275,8 +1388,9 @@ module dla_tb;
     endtask
 
     // Switch the rate under traffic; the PHY stops the old clock at a random
-    // time up to one and a half sync periods after the request
-    task automatic rate_switch(bit half, bit with_retrain);
+    // time up to one and a half sync periods after the request. A spread of
+    // DESKEW_DEPTH draws each link's lane skew below it.
+    task automatic rate_switch(bit half, bit with_retrain, int unsigned spread);
       longint start_index;
       longint request_fs;
       logic [31:0] ctrl;
@@ -1291,7 +1405,8 @@ module dla_tb;
         fork
           automatic int unsigned switched = link;
           automatic longint delay = rand_below(period_cycles() * 3 / 2) * REF_FS / 17;
-          phy_switch(switched, half, delay);
+          automatic int unsigned link_spread = spread < DESKEW_DEPTH ? spread : int'(rand_below(DESKEW_DEPTH));
+          phy_switch(switched, half, delay, link_spread);
         join_none
       end
       window_end(start_index);
@@ -1695,10 +1810,10 @@ module dla_tb;
       power_on(1'b0, 3);
       bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
       traffic(4);
-      rate_switch(1'b1, 1'b0);
+      rate_switch(1'b1, 1'b0, 2);
       traffic(6);
       case_begin("rate switch half to full, with a retrain request at the same sync");
-      rate_switch(1'b0, 1'b1);
+      rate_switch(1'b0, 1'b1, 2);
       traffic(6);
     endtask
 
@@ -2544,31 +2659,106 @@ module dla_tb;
       int unsigned mesh_first [LINKS];
       int unsigned release_first [LINKS];
       int unsigned arrival_first [LINKS];
+      longint flits_first [LINKS];
+      longint flit_min_first [LINKS];
+      longint flit_max_first [LINKS];
+      longint unknown_first [LINKS];
       case_begin($sformatf("latency run, %s rate, seed %0d", half ? "half" : "full", seed));
+      flit_start();
       power_on(half, DESKEW_DEPTH);
       bring_up(ctrl_value(half, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
       traffic(8);
+      check_flits(4'hF);
       release_max = 0;
       for (int unsigned link = 0; link < LINKS; link++) begin
         mesh_first[link] = sb_mesh_offset[link];
         release_first[link] = trained_release[link];
         arrival_first[link] = trained_arrival[link];
+        flits_first[link] = flit_count[link];
+        flit_min_first[link] = flit_min[link];
+        flit_max_first[link] = flit_max[link];
+        unknown_first[link] = flit_unknown[link];
         if (trained_release[link] > release_max)
           release_max = trained_release[link];
       end
+
+      case_begin("latency run at pad 0 on the slowest link");
       cfg_write(REG_LATENCY, latency_value(release_max + 8, cfg_margin()));
       retrain(4'hF);
       check_all_running(4'hF);
       traffic(8);
       expect_running(4'hF);
+      check_flits(4'hF);
       for (int unsigned link = 0; link < LINKS; link++)
-        $display("LATENCY rate=%s seed=%0d link=%0d phase_ps=%0d skew=%0d,%0d,%0d,%0d arrival=%0d release=%0d mesh=%0d target=%0d pad=%0d zero_pad_target=%0d mesh_zero_pad=%0d buffer_to_mesh=%0d words=%0d",
-                 half ? "half" : "full", seed, link, rx_phase[link][half] / 1000,
+        $display("LATENCY rate=%s seed=%0d k=%0d link=%0d phase_ps=%0d skew=%0d,%0d,%0d,%0d arrival=%0d release=%0d target=%0d mesh=%0d flits=%0d flit_min=%0d flit_max=%0d zero_target=%0d pad=%0d zero_mesh=%0d zero_flits=%0d zero_flit_min=%0d zero_flit_max=%0d read_to_mesh=%0d unknown=%0d checked=%0d",
+                 half ? "half" : "full", seed, k_run, link, rx_phase[link][half] / 1000,
                  phy_skew[link][0], phy_skew[link][1], phy_skew[link][2], phy_skew[link][3],
-                 arrival_first[link], release_first[link], mesh_first[link], LATENCY_RESET[8:0],
-                 trained_pad[link], cfg_target(), sb_mesh_offset[link],
+                 arrival_first[link], release_first[link], LATENCY_RESET[8:0], mesh_first[link],
+                 flits_first[link], flit_min_first[link], flit_max_first[link],
+                 cfg_target(), trained_pad[link], sb_mesh_offset[link],
+                 flit_count[link], flit_min[link], flit_max[link],
                  buffer_to_mesh_cycles(int'(sb_mesh_offset[link]), trained_release[link]),
-                 sb_checked[link]);
+                 unknown_first[link] + flit_unknown[link], sb_checked[link]);
+    endtask
+
+    // Rate switch under traffic, there and back, ending at the same TARGET.
+    // Each switch draws a new phase and lane skew.
+    task automatic run_latency_switch(bit half);
+      string rates;
+      string phases [LINKS];
+      string skews [LINKS];
+      string meshes [LINKS];
+      string flits [LINKS];
+      longint flit_low [LINKS];
+      longint flit_high [LINKS];
+      longint unknown [LINKS];
+      rates = half ? "half,full,half" : "full,half,full";
+      case_begin($sformatf("rate switch latency run, %s, seed %0d", rates, seed));
+      flit_start();
+      power_on(half, DESKEW_DEPTH);
+      bring_up(ctrl_value(half, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
+      for (int unsigned step = 0; step < 3; step++) begin
+        if (step > 0) begin
+          case_begin($sformatf("rate switch to %s rate under traffic", half ^ step[0] ? "half" : "full"));
+          rate_switch(half ^ step[0], step == 2, DESKEW_DEPTH);
+        end
+        traffic(6);
+        expect_running(4'hF);
+        check_flits(4'hF);
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          phases[link] = {phases[link], step > 0 ? "," : "", $sformatf("%0d", rx_phase[link][phy_half[link]] / 1000)};
+          skews[link] = {skews[link], step > 0 ? "," : "", $sformatf("%0d", skew_spread(link))};
+          meshes[link] = {meshes[link], step > 0 ? "," : "", $sformatf("%0d", sb_mesh_offset[link])};
+          flits[link] = {flits[link], step > 0 ? "," : "", $sformatf("%0d", flit_count[link])};
+          if (step == 0 || flit_min[link] < flit_low[link])
+            flit_low[link] = flit_min[link];
+          if (step == 0 || flit_max[link] > flit_high[link])
+            flit_high[link] = flit_max[link];
+          unknown[link] = (step == 0 ? 0 : unknown[link]) + flit_unknown[link];
+        end
+      end
+      for (int unsigned link = 0; link < LINKS; link++)
+        $display("SWITCH rates=%s seed=%0d k=%0d link=%0d phase_ps=%s skew=%s target=%0d mesh=%s flits=%s flit_min=%0d flit_max=%0d unknown=%0d checked=%0d",
+                 rates, seed, k_run, link, phases[link], skews[link], cfg_target(), meshes[link], flits[link],
+                 flit_low[link], flit_high[link], unknown[link], sb_checked[link]);
+    endtask
+
+    // Every flit of a running link on TARGET, and every word identified
+    task automatic check_flits(logic [3:0] mask);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        if (!mask[link])
+          continue;
+        if (flit_count[link] == 0)
+          fail($sformatf("link %0d: no flit timed", link));
+        else if (flit_min[link] != longint'(cfg_target()) || flit_max[link] != longint'(cfg_target()))
+          fail($sformatf("link %0d: flit latency %0d to %0d cycles, TARGET %0d", link, flit_min[link],
+                         flit_max[link], cfg_target()));
+        if (flit_unknown[link] != 0)
+          fail($sformatf("link %0d: %0d words at the mesh port not found among the words sent", link,
+                         flit_unknown[link]));
+        note($sformatf("link %0d: %0d flits, each %0d cycles after its frame's sync less its read slot", link,
+                       flit_count[link], flit_max[link]));
+      end
     endtask
 
     task automatic run();
@@ -2583,6 +2773,7 @@ module dla_tb;
         "registers": run_registers();
         "latency": run_latency(rate_name == "half");
         "relock": run_relock();
+        "latency_switch": run_latency_switch(rate_name == "half");
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2642,7 +2833,8 @@ module dla_tb;
     end
     if (test_name == "relock")
       k_run = RELOCK_K;
-    else if (rate_name == "half" || test_name == "half_rate" || test_name == "rate_switch")
+    else if (rate_name == "half" || test_name == "half_rate" || test_name == "rate_switch"
+             || test_name == "latency_switch")
       k_run = 6;
     else
       k_run = 4;
