@@ -121,6 +121,9 @@ outside CI and writes ``doc/latency_table.rst``.
    * - ``+test=latency +rate=half``
      - 6
      - ``zero_pad_latency_cycles``
+   * - ``+test=relock``
+     - 40
+     -
 
 The throughput figure is the least, over the four links, of the valid words
 per 17 core cycles, counted over whole 17-cycle groups after the link opened.
@@ -271,10 +274,18 @@ second round, that the case covers.
      - ``rx_rst_n`` is asserted at the core edge that samples the open sync, and at each edge up to two cycles before and after it, in five trainings. Asserted at or before that edge, the flag wins: no ``LINK_UP``, no valid word, ``FAIL`` with ``LOCK_LOSS`` alone. Asserted after it, the link opens and then fails, so ``LINK_UP`` is set, and still no word is delivered because the read side stops before the start word is read.
      - ``registers``
      -
+   * - lane lock after an rx reset
+     - ``K`` = 40, so that a frame (640 ns) outlasts the lag of a core register's snapshot (320 ns) and the lock path (100 ns allowed). All links take the clock phases and lane skews of link 0, and link n a PHY latency n words longer. In three rx resets, ``rx_rst_n`` falls three quarters into an rx cycle at a set word position of lane 1, which over the twelve pairs of link and reset runs from 2 words before its marker to 9 after, and stays low for half a frame. Every lane must see its first marker in the next frame, lock on the fifth and deskew on the sixth, so ``LINK_STATUS.LOCK`` must read 0 just before the sixth frame's markers and 1 from 420 ns after them. A lane that needs one marker more or less after the reset moves ``LOCK`` by a whole frame.
+     - ``relock``
+     -
    * - latency runs
-     - Random phase, skew and offsets; training at ``TARGET`` = 100 and again with the slowest link at pad 0; every word on its cycle on every link.
+     - Random phase, skew and offsets; training at ``TARGET`` = 100 and again with the slowest link at pad 0; every word on its cycle on every link. Each payload word is also found by its content among the words sent and timed from its own frame's sync less its read slot, and a start word by the word after it. Every flit must arrive exactly ``TARGET`` cycles after its sync.
      - ``latency`` (both rates)
      - R1, R10
+   * - rate switch latency runs
+     - Training at ``TARGET`` = 100, then a rate switch under traffic and a switch back with a retrain request at the same sync. Each switch draws a new phase and a lane skew of up to ``DESKEW_DEPTH`` - 1 words for every link. After each training the start word must reach the mesh port at ``S + TARGET`` and every flit must be timed at ``TARGET``, as in the latency runs.
+     - ``latency_switch`` (``make latency`` only)
+     - R3, R4
 
 Findings R6, R7 and R8 concern timing and power and are covered by sign-off
 runs, not by the bench. R14 concerns the cell count.
@@ -296,7 +307,22 @@ runs pass in Verilator with ``--x-initial unique`` and
 Latency runs outside CI
 -----------------------
 
-``make latency`` runs ``+test=latency`` with seeds 1 to 8 at each rate in the
-simulator. Each run prints one ``LATENCY`` line per link, and
-``tests/latency_table.tcl`` collects them into ``doc/latency_table.rst``. The
-target fails when a run fails or prints no measurement.
+``make latency`` runs ``+test=latency`` with seeds 1 to 8 at each rate, and
+``+test=latency_switch`` with seeds 1 and 2 from each rate, in the simulator,
+four at a time (``LATENCY_JOBS``). Logs go to ``build/tb/latency/``, each
+with the simulator's exit status beside it. Each run prints one ``LATENCY``
+or ``SWITCH`` line per link, and ``tests/latency_table.tcl`` collects them
+into ``doc/latency_table.rst``, one row per run. The generator fails on a
+run that exited with an error, printed an error or did not end with
+``BENCH PASS``, on a line that it cannot read or that lacks a link, on a
+flit that was not timed at ``TARGET``, and when a rate has fewer than eight
+passing latency runs or no passing switch. It still writes the table, with
+the failed runs marked.
+
+``make latency`` first runs ``make latency-selftest``, which gives the
+generator good runs and, one at a time, faulty ones from
+``tests/cases/latency_table/``: a failed run, a passing log whose simulator
+exited with 1, a missing exit status, an unreadable field, an unknown field,
+a missing link, a flit one cycle late, a switch that came back one cycle off
+and a log that names no run. Each faulty run must fail the generator by
+name.

@@ -211,3 +211,13 @@ reached.
      - 0
      - 0
      - 3,789
+   * - `2026-12-20 testbench, mutant survivors <2026-12-20-bench.rst>`_
+     - e8d90ba
+     - RTL simulation, mutants
+     - both
+     -
+     -
+     -
+     -
+     -
+     -
