@@ -1,12 +1,7 @@
 #!/usr/bin/env tclsh
 # Latency table from the latency runs
-#
-# Usage: tclsh tests/latency_table.tcl [-per-rate N] OUTPUT.rst LOG...
-# A log is latency_RATE_SEED.log or switch_RATE_SEED.log, with the run's
-# exit status in the .status file beside it. Exits 1 when a run failed, a
-# line could not be read, a measurement breaks its rule, or a rate has
-# fewer than N latency runs (8 by default).
 
+# Read the options
 set per_rate 8
 if {[lindex $argv 0] eq "-per-rate"} {
     set per_rate [lindex $argv 1]
@@ -40,7 +35,7 @@ foreach log $logs {
     set problems {}
     set lines {}
 
-    # Name of the run
+    # Name of the run, and its exit status in the file beside the log
     if {![regexp {^(latency|switch)_(full|half)_([0-9]+)$} $run -> kind rate seed]} {
         puts stderr "latency: $log is not named latency_RATE_SEED or switch_RATE_SEED"
         set failed 1
@@ -48,7 +43,6 @@ foreach log $logs {
     }
     set line_kind [expr {$kind eq "latency" ? "LATENCY" : "SWITCH"}]
 
-    # Exit status and log
     set status_file "[file rootname $log].status"
     if {![file readable $status_file]} {
         lappend problems "no exit status"
@@ -265,7 +259,7 @@ foreach log $logs {
     }
 }
 
-# Enough passing runs of each kind
+# Require enough passing runs of each kind
 foreach rate {full half} {
     if {$runs_of($rate) < $per_rate} {
         puts stderr "latency: $runs_of($rate) passing latency runs at $rate rate, $per_rate needed"
