@@ -40,14 +40,14 @@ LATENCY_SELFTEST_DIR := build/tests/latency_table
 
 latency-selftest:
 	@rm -rf $(LATENCY_SELFTEST_DIR) && mkdir -p $(LATENCY_SELFTEST_DIR)
-	@tclsh tests/latency_table.tcl -per-rate 1 $(LATENCY_SELFTEST_DIR)/good.rst $(wildcard $(LATENCY_CASES)/good/*.log) \
+	@tclsh tests/latency_table.tcl -per-rate 1 $(LATENCY_SELFTEST_DIR)/good.rst $(wildcard $(LATENCY_CASES)/good/*.txt) \
 	  > $(LATENCY_SELFTEST_DIR)/good.log 2>&1 \
 	  || { echo "latency self-test: good runs rejected ($(LATENCY_SELFTEST_DIR)/good.log)"; exit 1; }
 	@echo "latency self-test: good runs accepted"
-	@for case in $(LATENCY_CASES)/bad/*.log; do \
-	  run=$$(basename $$case .log); log=$(LATENCY_SELFTEST_DIR)/$$run.log; \
+	@for case in $(LATENCY_CASES)/bad/*.txt; do \
+	  run=$$(basename $$case .txt); log=$(LATENCY_SELFTEST_DIR)/$$run.log; \
 	  if tclsh tests/latency_table.tcl -per-rate 1 $(LATENCY_SELFTEST_DIR)/bad.rst $$case \
-	      $(wildcard $(LATENCY_CASES)/good/*.log) > $$log 2>&1; then \
+	      $(wildcard $(LATENCY_CASES)/good/*.txt) > $$log 2>&1; then \
 	    echo "latency self-test: $$case passed the table generator"; exit 1; \
 	  fi; \
 	  if ! grep -q "^latency: .*$$run" $$log; then \
