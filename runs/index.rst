@@ -221,3 +221,13 @@ reached.
      -
      -
      -
+   * - `2026-12-20 testbench, mutant survivors <2026-12-20-bench.rst>`_
+     - e8d90ba
+     - RTL simulation, mutants
+     - both
+     -
+     -
+     -
+     -
+     -
+     -
