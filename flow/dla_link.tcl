@@ -32,7 +32,13 @@ set tap_distance 25
 # Supply pins on M6 for the top's M7 landing pads
 set supply_pin_layer M6
 set rail_pitch 0.54
-set strap_pitch 5.4
+set pin_strap_pitch 5.4
+
+# The M5 straps stand at half the pitch of the M6 pins. The drop gathered
+# in the rails and M2-M5 via stacks between the big clock buffers and the
+# nearest M5 strap, and a closer strap shortens that run and doubles the
+# stacks, while the pins that the top lands on stay as they are.
+set strap_pitch 2.7
 
 # Routing layers
 set signal_layers M2-M6
