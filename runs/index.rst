@@ -211,3 +211,23 @@ reached.
      - 0
      - 0
      - 3,789
+   * - `2026-12-20 partition IR drop <2026-12-20-partition-drop.rst>`_
+     - 7b4f490
+     - GDS; sign-off ir, slack, grid, routing, power, lvs
+     - dla_link
+     - +70.0 (sign-off)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2,974 (flow)
+   * - `2026-12-20 partition IR drop <2026-12-20-partition-drop.rst>`_
+     - 7b4f490
+     - GDS; sign-off ir, slack
+     - dla_top
+     - +165.8 (sign-off)
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 25,348 (flow, with the partitions)
