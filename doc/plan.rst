@@ -241,6 +241,13 @@ the mesh 20 um apart and the SRAMs' M5 straps 2.7 um apart, read 3.1% (VDD)
 and 3.9% (VSS) at the SRAMs. The comparison of grids that set the present
 one is in ``runs/2026-12-20-top-signoff.rst``.
 
+Each partition's grid has rails on M1 and M2, M5 straps 2.7 um apart and
+M6 straps 5.4 um apart, and the M6 straps are its supply pins. The M5
+straps are twice as dense as the M6 straps because the partition's drop
+gathers in the rails and via stacks beside its largest clock buffers, not
+on M5 or M6. With M5 at 5.4 um the partition read 0.497% at sign-off, and
+with M5 at 2.7 um it reads 0.304% (``runs/2026-12-20-partition-drop.rst``).
+
 Scan
 ----
 
