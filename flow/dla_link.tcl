@@ -66,9 +66,8 @@ set root_delay_before_tree 0
 set crossing_pad {{*sync*.meta*/D} BUFx2_ASAP7_75t_R 2}
 
 # Timing repair
-# Hold keeps 10 ps in hand: sign-off's extraction reads about 3 ps less
-# than the global routes, and flat timing across the hierarchy loses 4 to
-# 6 ps more against the partition alone.
+# Hold keeps 10 ps in hand, since sign-off's extraction reads about 3 ps
+# less than the global routes.
 set setup_margin 0
 set hold_margin 10
 set grt_hold_options {-hold_margin 10}
@@ -83,9 +82,13 @@ set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R 
 set decap_share 0.10
 
 # Timing ECO on the routed design
-# Hold keeps what flat timing across the hierarchy may still take.
+# Hold aims at 12 ps, the flow's 10 ps and the 1.6 ps by which the ECO's
+# extraction reads the paths that it repairs above sign-off's, because flat
+# timing takes nothing from a path within one of the partition's trees and
+# its loss of 2 to 23 ps falls on the scan-shift paths between the two
+# trees, which hold 31 ps or more alone.
 set eco_rounds 3
-set eco_hold_margin 6
+set eco_hold_margin 12
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -5,6 +5,39 @@ source $::env(LAYOUT_HOOKS)
 open_built_checkpoint 9_drt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Count logic cells and signal wire
+proc logic_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(TAPCELL|DECAP|FILLER)} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc signal_wire_um {} {
+  set length 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  return [expr {$length / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+set cells_before [logic_cells]
+set wire_before [signal_wire_um]
+
+# Fill the rows before the repair
+# A repair round re-lays fill around the cells that it adds, with the
+# masters of the filler cells already in the rows. After routing those are
+# only the decap cells, 6 to 22 sites wide, so the odd or narrow remainder
+# beside a new buffer cannot be filled (DPL-0002) and the round is undone.
+# With the 1- and 2-site fillers in place every remainder can be filled.
+filler_placement $filler_masters
+
 # Time the routed wires as sign-off extracts them
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
@@ -26,6 +59,18 @@ if {$violations > 0} {
 extract_parasitics -ext_model_file $rules -for_timing
 report_slack_by_clock $reports/9_eco_slack.txt
 report_slack_by_clock $reports/9_eco_hold.txt min
+
+# Report what the ECO changed
+set summary [open $reports/9_eco_summary.txt w]
+foreach line [list \
+    "hold aim $eco_hold_margin ps" \
+    "logic cells [logic_cells] (from $cells_before)" \
+    [format "signal wire %.1f um (from %.1f um)" [signal_wire_um] $wire_before] \
+    "router violations $violations"] {
+  puts $summary $line
+  puts "eco: $line"
+}
+close $summary
 
 # Save the repaired design
 save_checkpoint 9_eco
