@@ -89,6 +89,7 @@ set decap_share 0.10
 # trees, which hold 31 ps or more alone.
 set eco_rounds 3
 set eco_hold_margin 12
+set eco_raise_setup 0
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

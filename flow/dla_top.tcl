@@ -127,9 +127,14 @@ set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R 
 set decap_share 0.10
 
 # Timing ECO on the routed design
-# Hold keeps 3 ps against the difference to sign-off's own extraction.
+# Hold aims at 13 ps, the flow's 10 ps and the 2.1 ps by which the ECO's
+# extraction reads the paths that it repairs above sign-off's, rounded up.
+# The rounds left after hold ask the worst setup paths for 2% of the period
+# more, because the top's setup swings by tens of ps from one build to the
+# next, and the partition's views change it.
 set eco_rounds 3
-set eco_hold_margin 3
+set eco_hold_margin 13
+set eco_raise_setup 1
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -45,11 +45,11 @@ report_slack_by_clock $reports/9_eco_slack_before.txt
 report_slack_by_clock $reports/9_eco_hold_before.txt min
 
 # Repair what still fails, routing and extracting each round again
-# Rounds that end worse are taken back, so a clean design comes through
-# unchanged.
+# Rounds that end worse are taken back, so a design that needs no repair
+# keeps its cells and wires.
 repair_routed -rounds $eco_rounds -setup_margin $setup_margin \
   -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_end_iter 64]
+  -route_args [list -droute_end_iter 64] -raise_setup $eco_raise_setup
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "the ECO route left $violations violations"
