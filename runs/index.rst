@@ -211,3 +211,23 @@ reached.
      - 0
      - 0
      - 3,789
+   * - `2026-12-20 ECO stage <2026-12-20-eco-stage.rst>`_
+     - 5888044
+     - ECO, GDS; slack and electrical PASS
+     - dla_link
+     - +50.7 (sign-off)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - `2026-12-20 ECO stage <2026-12-20-eco-stage.rst>`_
+     - 5888044
+     - ECO, GDS; slack and electrical PASS
+     - dla_top
+     - +161.2 (sign-off)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (router)
+     -
