@@ -19,8 +19,8 @@ synth_command = DESIGN=$(1) RESULTS_DIR=build/$(1) \
     grep 'SDC-002' build/$(1)/logs/1_synth.log; \
     echo "synthesis: constraint lines failed"; exit 1; fi
 
-# The layout tool's own commands, which the routing, ECO and final stages
-# call through these procedures
+# The layout tool's own commands and options, which every layout stage
+# calls through these procedures
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Layout script $(2) of level $(1), logged as stage $(3)
