@@ -28,7 +28,7 @@ BLACKBOXES_dla_top := dla_link
 PARAMETERS_dla_link :=
 
 # Scripts, settings and views that every layout stage of level $* reads
-LAYOUT_COMMON = flow/scripts/common.tcl flow/$*.tcl flow/config.mk tools/flow.mk \
+LAYOUT_COMMON = flow/scripts/common.tcl $(LAYOUT_HOOKS) flow/$*.tcl flow/config.mk tools/flow.mk \
   $(SDC_FILES_$*) $(MACRO_LEFS_$*) $(MACRO_LIBS_$*)
 # Stages from the clock tree on also read the fast corner
 ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
@@ -120,19 +120,19 @@ build/%/8_grt_congestion.png: build/%/8_grt.odb flow/scripts/congestion_map.py
 	@$(call congestion_command,$*)
 
 build/%/stamps/drt: build/%/8_grt.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl flow/scripts/bumps.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/detail_route.tcl flow/scripts/bumps.tcl $(ROUTE_COMMON)
 
 build/%/9_drt.odb: build/%/stamps/drt
 	@$(call layout_command,$*,detail_route,9_drt)
 
 build/%/stamps/eco: build/%/9_drt.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/eco.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/eco.tcl $(ROUTE_COMMON)
 
 build/%/9_eco.odb: build/%/stamps/eco
 	@$(call layout_command,$*,eco,9_eco)
 
 build/%/stamps/final: build/%/9_eco.odb FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/final.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON)
+	@flow/scripts/stamp.sh $@ $< flow/scripts/final.tcl $(ROUTE_COMMON)
 
 build/%/10_final.odb: build/%/stamps/final
 	@$(call layout_command,$*,final,10_final)
@@ -162,7 +162,7 @@ VIEW_MACRO_LIBS_dla_top_ff := $(SRAM_LIB) $(LINK_VIEWS)/dla_link_ff.lib
 define view_rules
 build/$(1)/stamps/views_%: build/$(1)/10_final.odb FORCE
 	@STAMP_SETTINGS="$$(LIBS_$$*)" flow/scripts/stamp.sh $$@ $$< $$(VIEW_MACRO_LIBS_$(1)_$$*) \
-	  flow/scripts/views.tcl flow/scripts/common.tcl flow/$(1).tcl flow/config.mk tools/flow.mk $$(SDC_FILES_$(1))
+	  flow/scripts/views.tcl flow/scripts/common.tcl $$(LAYOUT_HOOKS) flow/$(1).tcl flow/config.mk tools/flow.mk $$(SDC_FILES_$(1))
 
 build/$(1)/7_views/$(1)_%.lib: build/$(1)/stamps/views_%
 	@VIEW_SDC_FILE=$$(VIEW_SDC_$(1)) VIEW_CORNER=$$* LIB_FILES="$$(LIBS_$$*)" \

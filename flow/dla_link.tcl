@@ -83,7 +83,6 @@ set grt_hold_options {-hold_margin 10}
 # Decap fills a tenth of the free sites, where the grid fed at the supply
 # pins sags most.
 set route_slack_floor 20
-set supply_source_options {-fed_at_ports}
 set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
 set decap_share 0.10
 

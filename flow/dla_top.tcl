@@ -119,7 +119,6 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 40.0
 set bump_length 8.0
 set bump_points 3
-set supply_source_options [list -vsrc $results/bumps_VDD.vsrc]
 
 # Detailed route
 set route_slack_floor 20

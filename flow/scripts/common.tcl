@@ -5,6 +5,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 source $::env(FLOW_DIR)/$level.tcl
+source $::env(LAYOUT_HOOKS)
 
 proc read_libraries {} {
   foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {

@@ -58,7 +58,7 @@ if {[info exists root_delay] && $root_delay_before_tree > 0} {
 }
 
 # Build the trees
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
+build_clock_trees $cts_max_skew $cts_max_slew {*}$cts_options
 
 # Hang the SRAMs on the register tree
 # Each SRAM joins the tree of the nearest register of its own delay line,

@@ -1,7 +1,6 @@
 # Detailed route
 
 source $::env(FLOW_DIR)/scripts/common.tcl
-source $::env(LAYOUT_HOOKS)
 open_built_checkpoint 8_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -global_routing
@@ -15,10 +14,14 @@ if {$worst < -$route_slack_floor} {
 # Insert decap where the grid sags most
 # The kit gives its decap cells no capacitance, so each counts by its
 # width in sites, and the target is a share of the free sites.
+# A top is fed at its bump points, a partition at its supply pins.
 if {[info exists bump_pitch]} {
   source $::env(FLOW_DIR)/scripts/bumps.tcl
+  set source_options [list -vsrc $results/bumps_VDD.vsrc]
+} else {
+  set source_options [supply_pin_sources]
 }
-analyze_power_grid -net VDD {*}$supply_source_options
+analyze_power_grid -net VDD {*}$source_options
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set free_sites 0

@@ -1,7 +1,6 @@
 # Timing ECO on the routed design
 
 source $::env(FLOW_DIR)/scripts/common.tcl
-source $::env(LAYOUT_HOOKS)
 open_built_checkpoint 9_drt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -34,29 +33,27 @@ set wire_before [signal_wire_um]
 # A repair round re-lays fill around the cells that it adds, with the
 # masters of the filler cells already in the rows. After routing those are
 # only the decap cells, 6 to 22 sites wide, so the odd or narrow remainder
-# beside a new buffer cannot be filled (DPL-0002) and the round is undone.
+# beside a new buffer cannot be filled, and the round is undone.
 # With the 1- and 2-site fillers in place every remainder can be filled.
 filler_placement $filler_masters
 
 # Time the routed wires as sign-off extracts them
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 report_slack_by_clock $reports/9_eco_slack_before.txt
 report_slack_by_clock $reports/9_eco_hold_before.txt min
 
 # Repair what still fails, routing and extracting each round again
 # Rounds that end worse are taken back, so a design that needs no repair
 # keeps its cells and wires.
-repair_routed -rounds $eco_rounds -setup_margin $setup_margin \
-  -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_end_iter 64] -raise_setup $eco_raise_setup
+repair_routed $eco_rounds $setup_margin $eco_hold_margin $rules $eco_raise_setup
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "the ECO route left $violations violations"
 }
 
 # Report the slack after the ECO
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 report_slack_by_clock $reports/9_eco_slack.txt
 report_slack_by_clock $reports/9_eco_hold.txt min
 

@@ -1,7 +1,6 @@
 # Fill, extraction and final files
 
 source $::env(FLOW_DIR)/scripts/common.tcl
-source $::env(LAYOUT_HOOKS)
 open_built_checkpoint 9_eco
 
 # Fill the rows and join every supply pin
@@ -14,7 +13,7 @@ if {$faults > 0} {
 }
 
 # Time on extracted wires at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_tree $reports/10_final_tree.txt
 report_slack_by_clock $reports/10_final_slack.txt
 report_slack_by_clock $reports/10_final_hold.txt min

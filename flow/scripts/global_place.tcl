@@ -6,7 +6,7 @@ open_checkpoint 3_scan
 # Buffer the ports
 # Sign-off wants a buffer between every switching port and the logic, also
 # where the logic is a partition's pin, and later repairs keep these.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports
 
 # Place for timing, with the pins fixed

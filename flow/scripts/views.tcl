@@ -11,7 +11,7 @@ read_db $results/10_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Write this corner's timing model, and the abstract with the slow one
 set corner $::env(VIEW_CORNER)
