@@ -69,13 +69,15 @@ run has read it. The files themselves are listed under `Hand-off files`_.
    * - SPEF
      - Extracted in the slow-corner session. The kit has one set of
        extraction rules, so this one file serves every corner.
-     - No run reads it. Sign-off extracts its own parasitics from the DEF.
+     - ``make check-handoff`` times every mode on it at SS and FF.
+       Sign-off extracts its own parasitics from the DEF.
    * - constraints
-     - The flow, driver, interface and view constraints and the three mode
-       files of each level, as they stand in ``constraints/``.
-     - The mode files are the ones that every sign-off run reads, and CI
-       holds them to the limits with ``signoff run --early`` on every
-       landing.
+     - One SDC for each mode and one for the views, written by the timer
+       on the routed level from the mode files in ``constraints/``, with
+       every port budget resolved (see `Hand-off files`_).
+     - ``make check-handoff`` times each one against the source mode file
+       at SS and FF. The source mode files are the ones that every
+       sign-off run reads.
 
 Hand-off files
 --------------
