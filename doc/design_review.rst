@@ -8,9 +8,8 @@ the interface specification (``doc/interface.rst``), the test or run that
 covers it, and its result. Bench runs are named by their plusargs, and their
 cases are described in ``doc/testplan.rst``.
 
-The last column holds the result on the release commit. Until the release
-runs are made it gives today's result and the run that gave it, by the
-names below.
+The last column holds the result on the release commit, by the names of
+the runs below, all on the layouts of release 1.0 (``runs/2026-12-20-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -19,24 +18,23 @@ names below.
    * - name
      - run
    * - bench
-     - The sign-off command's ``bench`` check in the top's fourth whole run
-       (commit ``0c83fd7``): the 11 runs of ``design.json`` in Verilator,
-       each ending in ``BENCH PASS`` with no failed assertion of the RTL.
-       The testbench and the RTL are unchanged since.
+     - The sign-off command's ``bench`` check in the top's recording run:
+       the 12 runs of ``design.json`` in Verilator, each ending in
+       ``BENCH PASS`` with no failed assertion of the RTL.
    * - gatesim
-     - The ``gatesim`` check of the same run: the same 11 runs on the
-       synthesized and the final netlist, from three random start states
-       and from all ones, 22 of 22 passing.
-   * - top run 4, link run 4
-     - The fourth whole sign-off of each level, SIGNOFF PASS
-       (``runs/2026-12-20-top-signoff.rst``,
-       ``runs/2026-12-20-link-signoff.rst``).
+     - The ``gatesim`` check of the same run: the same runs on the
+       synthesized and the final netlist from random start states and from
+       all ones, 24 of 24 passing.
+   * - top run, link run
+     - The recording sign-off of each level on the layouts rebuilt at
+       commit ``fe264d6``, SIGNOFF PASS, and the release runs of
+       ``make signoff`` on a fresh clone of the release commit, SIGNOFF PASS.
    * - flat timing
-     - The project's flat timing on the netlists and parasitics of those two
-       runs, every mode at SS and FF, 146 items passing.
-   * - CI at ``0c83fd7``
-     - ``make ci`` on a clean clone of commit ``0c83fd7``, passing, which
-       includes ``signoff run --early`` on both levels.
+     - The project's flat timing on the netlists and parasitics of the two
+       recording runs, every mode at SS and FF, 146 items passing.
+   * - CI
+     - ``make ci`` on a clean clone, passing, which includes
+       ``signoff run --early`` on both levels.
 
 Every bench run checks each valid word at the mesh ports against the
 reference model, in data, start flag and cycle, and fails on a valid word
@@ -90,7 +88,7 @@ First review
      - serious
      - Case analysis holds the other rate's clock at 0 in each mode, and the partition views come from one view SDC with every clock.
      - ``signoff run --early`` of both levels in every mode and corner. The whole runs' ``constrained`` check, which finds no unclocked register and no unconstrained endpoint in any of the three modes, and their ``slack`` check, in which ``phy_data_0[94]`` to ``u_link0/lane_data[94]`` is the top's worst setup path in ``func_half`` at TT and FF.
-     - passed, CI at ``0c83fd7``, top run 4 and link run 4
+     - passed, CI, top run and link run
    * - R7
      - Lane inputs captured on the rising edge missed hold at SS by about 190 ps behind a 350 ps tree.
      - serious
@@ -102,7 +100,7 @@ First review
      - serious
      - 0.5% in each partition and 2.5% at the top, bumps on M9 at 40 um per rail, a pair over each SRAM pair.
      - The ``ir`` check of each level, the top's fed at the committed bump points.
-     - passed: 0.497% of 0.5% (link run 4), 2.03% of 2.5% (top run 4)
+     - passed: 0.304% of 0.5% (link run), 2.03% of 2.5% (top run)
    * - R9
      - With K = 1 a lane skew of 7 words moved the arrival into the next sync period.
      - minor
@@ -114,7 +112,7 @@ First review
      - minor
      - The goal is on the largest zero-pad latency over all runs.
      - The top's ``goals`` check holds ``bench_max_zero_pad_latency_cycles``, the largest figure that any bench run prints, to 7. ``+test=pads`` and both ``+test=latency`` runs print it.
-     - passed, 5 cycles (top run 4)
+     - passed, 5 cycles (top run)
    * - R11
      - 941 ps against 1000 ps is not 17:16 and slips a word about every 5,700 cycles.
      - minor
@@ -132,13 +130,13 @@ First review
      - minor
      - Goals of at least 16 and at least 8 valid words per 17 cycles.
      - ``+test=workload`` and ``+test=half_rate`` print the least throughput over the four links, and the top's ``goals`` check holds them to 16 and 8.
-     - passed, 16 and 8 (top run 4)
+     - passed, 16 and 8 (top run)
    * - R14
      - The locked cell counts are twice each estimate.
      - minor
      - No change: the estimates are the planned size and the lock is a ceiling against a runaway netlist.
      - The cell count at the first synthesis (``runs/2026-12-20-first-synthesis.rst``) and the sign-off ``size`` check of each level.
-     - passed: 11,945 and 17,902 cells (link run 4, top run 4), under the ceilings of that run. No whole run has yet applied the ceilings of 24,000 and 34,000 that commit ``7735bb7`` sets.
+     - passed: 11,945 and 17,902 cells (link run, top run), under the ceilings of that run. No whole run has yet applied the ceilings of 24,000 and 34,000 that commit ``7735bb7`` sets.
 
 Second review
 -------------

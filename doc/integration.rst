@@ -14,10 +14,9 @@ database.
 The ports, registers and reset behaviour are specified in the interface
 specification (``interface.rst``), and the floorplan and clocking are
 derived in the design plan (``plan.rst``). Unless a figure names another
-run, it comes from the fourth whole sign-off of its level on the layouts of
-commit ``0c83fd7`` (``runs/2026-12-20-link-signoff.rst`` and
-``runs/2026-12-20-top-signoff.rst``), or from the project's flat timing on
-those runs' netlists and parasitics.
+run, it comes from the recording sign-off of its level on the layouts of
+release 1.0, rebuilt at commit ``fe264d6`` (``runs/2026-12-20-release.rst``),
+or from the project's flat timing on those runs' netlists and parasitics.
 
 Views
 -----
@@ -181,20 +180,20 @@ top's sign-off ``clocks`` check.
        registers, each SRAM through a clock buffer of its own, and the
        ``core_clk`` pins of the four partitions, whose core trees start
        behind delay buffers that match them to the rx tree in scan shift.
-     - 319.9 ps and 34.5 ps (225.6 ps and 40.6 ps), limits 595 ps and
+     - 301.1 ps and 28.7 ps (205.3 ps and 24.0 ps), limits 595 ps and
        100 ps
    * - ``rx_full_<n>``
      - ``rx_full_clk_<n>``, north edge above partition n, M5
      - 1000 ps
      - Glitch-free mux of partition n, then its static scan mux and one rx
        tree for both rates and scan shift.
-     - 262.9 ps and 20.0 ps (163.4 ps and 17.3 ps), limits 350 ps and
+     - 264.9 ps and 21.5 ps (164.7 ps and 18.9 ps), limits 350 ps and
        80 ps
    * - ``rx_half_<n>``
      - ``rx_half_clk_<n>``, beside it
      - 2000 ps
      - The same mux and tree.
-     - 254.5 ps and 20.0 ps (158.7 ps and 17.3 ps)
+     - 257.1 ps and 21.5 ps (160.1 ps and 18.9 ps)
    * - ``hclk``
      - ``hclk``, northmost pin of the west edge, M4
      - 2500 ps
@@ -494,8 +493,8 @@ partition and 2.5% at the top, since the drops add.
      - ``VSS``
    * - ``dla_link``
      - 0.5%
-     - 0.497% (3.48 mV)
-     - 0.468%
+     - 0.241% (1.69 mV)
+     - 0.304% (2.12 mV)
    * - ``dla_top``
      - 2.5%
      - 2.01% (14.1 mV, at ``u_delay_line0``'s high SRAM)
@@ -609,24 +608,22 @@ remain, each with its figure.
    * - item
      - figure
      - run
-   * - The flow's ECO stage changes nothing at either level, because the
-       layout tool undoes its rounds (``tools/README.rst``).
-     - The hold margin comes from the clock-tree and global-route stages.
-     - ``tools/README.rst``, builds of the fourth runs
-   * - Hold at the fast corner is small.
-     - +4.1 ps at the top and in flat timing, +6.9 ps in the partition,
-       against 0 ps
-     - fourth runs, flat timing
-   * - The partition's IR drop is close to its share.
-     - 0.497% of 0.5%
-     - fourth partition run
+   * - Hold in scan shift at the fast corner, in flat timing, stays under
+       the flow's 10 ps margin on the crossings from rx to core inside
+       ``u_link1``, because the top's tree levels the partitions' scan_clk
+       and core_clk pins only on placement estimates.
+     - +8.8 ps against 0 ps. Every other hold item is +11.4 ps or more
+       (+11.4 ps in the partition, +13.9 ps at the top).
+     - flat timing, ``runs/2026-12-20-release.rst``
    * - SRAM timing, power and drop are estimates.
      - 10% derate, about 9.9 mW each, top drop 2.03%
-     - fourth top run
+     - top run
    * - The die holds fewer cells than the requirements' size.
-     - 65,682 placed cells over all levels against about 109,000. The
-       partition synthesizes to 11,953 cells against the 23,000 planned.
-     - fourth top run, ``runs/2026-12-20-first-synthesis.rst``
+     - 65,517 placed cells over all levels against the first estimate of
+       about 109,000. The partition synthesizes to 11,953 cells against the
+       23,000 first planned, and the plan's size is corrected to about
+       12,000.
+     - top run, ``runs/2026-12-20-first-synthesis.rst``
    * - The per-link blocks of ``rtl/top/dla_top.sv`` are written out by
        hand.
      - four copies of about 100 lines each (lines 180 to 587), one per link
