@@ -5,11 +5,8 @@ Release 1.0 of Oronoco-DLA is the deterministic-latency receive alignment
 block of the lockstep server processor, built in ASAP7 as four hardened link
 partitions (``dla_link``) under the top level ``dla_top`` with eight 128x64
 register-file macros, at a core clock period of 941 ps. Both levels give
-SIGNOFF PASS in all three modes on one routed database.
-
-This is a draft. Its figures are today's, each with the run that made it.
-The release runs on the release commit replace them, and the fields marked
-*release run* are filled from those runs.
+SIGNOFF PASS under the release bars in all three modes on one routed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +15,12 @@ The release runs on the release commit replace them, and the fields marked
    * - field
      - value
    * - release commit
-     - *release run*
-   * - ``make signoff`` verdict on that commit
-     - *release run*
-   * - run time of ``make signoff`` from a clean checkout
-     - *release run*
+     - ``6acd3a2``, tagged ``v1.0``
+   * - ``make signoff`` on a fresh clone of it, build folder empty
+     - SIGNOFF PASS on ``dla_link`` and on ``dla_top`` under
+       ``--release``, and every own check passed
+   * - run time of that ``make signoff``
+     - 95 minutes with 8 layout threads and 8 sign-off jobs
 
 Contents
 --------
@@ -39,7 +37,7 @@ Contents
        and synchronizers behind wrappers
      - frozen, last changed in commit ``f070eaf``
    * - reference model and testbench
-     - ``model/dla_model.sv``, ``tb/dla_tb.sv``, the 11 runs of
+     - ``model/dla_model.sv``, ``tb/dla_tb.sv``, the 12 runs of
        ``design.json``, the latency runs (``make latency``)
      - every run passes
    * - constraints
@@ -56,18 +54,22 @@ Contents
        points (``dla_top_power.toml``) and ``pending``
      - ``pending`` is empty
    * - own checks
-     - ``scripts/``: flat timing, scan flush, unknown control outputs after
-       reset, SLVT share, floorplan and scan targets, each with a self-test
+     - ``scripts/``: flat timing, the hand-off check, scan flush, unknown
+       control outputs after reset, SLVT share, floorplan and scan targets,
+       each with a self-test
      - every check and self-test passes
-   * - documents and records
-     - ``doc/`` and ``runs/``
-     -
    * - hand-off files
-     - ``make handoff`` writes them to ``build/handoff/<level>/``
+     - ``make handoff`` writes them to ``build/handoff/<level>/`` with a
+       manifest
      - listed in ``doc/integration.rst``, section Hand-off files
 
 Sign-off
 --------
+
+The figures come from the recording runs on the layouts rebuilt from an
+empty build folder at commit ``fe264d6`` (``runs/2026-12-20-release.rst``,
+``runs/signoff.csv``). The release runs of the fresh clone rebuilt the same
+layouts and gave them again within the record's 2%.
 
 .. list-table::
    :header-rows: 1
@@ -77,39 +79,35 @@ Sign-off
      - ``dla_link``
      - ``dla_top``
    * - verdict
-     - SIGNOFF PASS, 26 checks
-     - SIGNOFF PASS, 29 checks
-   * - setup slack at SS, 5% OCV
-     - +50.7 ps
-     - +145.2 ps
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst of all modes and corners
+     - +70.0 ps (SS)
+     - +165.8 ps (FF), +172.9 ps at SS
    * - hold slack at FF
-     - +6.9 ps
-     - +4.1 ps
+     - +11.4 ps
+     - +13.9 ps
    * - static IR drop (share)
-     - 0.497% (0.5%)
+     - 0.304% (0.5%)
      - 2.03% (2.5%), estimate
    * - DRC, LVS
      - no violation
-     - no violation
+     - no violation, DRC in three draws of windows
    * - power at TT on the workload
-     - 6.78 mW
-     - 120.8 mW, estimate
+     - 6.79 mW
+     - 120.7 mW, estimate
    * - cells
      - 11,953 synthesized
-     - 17,910 synthesized, 65,682 placed over all levels
-   * - die area
-     - 4,806.5 um²
-     - 39,050.7 um²
-   * - run
-     - fourth whole run, layout of commit ``0c83fd7``
-     - fourth whole run, layout of commit ``0c83fd7``
+     - 17,745 synthesized, 65,517 placed over all levels
+   * - die area (goal)
+     - 4,806.5 um² (4,950)
+     - 39,050.7 um² (40,250)
 
-The project's own checks passed on the netlists and parasitics of those two
-runs: flat timing across the hierarchy (146 items, every mode at SS and FF,
-hold +4.1 ps at FF), the scan flush through all 30 chains, no unknown
-control output after reset, an SLVT share of 2.2% over the die, and the
-floorplan and scan targets of both levels. ``make ci`` passed on a clean
-clone of commit ``0c83fd7`` in 17 minutes.
+The project's own checks passed on the netlists and parasitics of those
+runs: flat timing across the hierarchy (146 items, every mode at SS and FF),
+the hand-off check (276 figures within 1 ps), the scan flush through all 30
+chains, no unknown control output after reset, an SLVT share of 2.2% over
+the die, and the floorplan and scan targets of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +117,16 @@ clone of commit ``0c83fd7`` in 17 minutes.
      - ``dla_link``
      - ``dla_top``
    * - bench runs (Verilator), on RTL
-     - 11 of 11
-     - 11 of 11
-   * - gate-level runs, synthesized and final netlists, three random starts
-       and all ones
-     - 22 of 22
-     - 22 of 22
+     - 12 of 12
+     - 12 of 12
+   * - gate-level runs, synthesized and final netlists
+     - 24 of 24
+     - 24 of 24
    * - lines and branches covered
      - 100% and 100%, one exclusion
      - 100% and 100%, four exclusions
    * - mutants caught, all and control
-     - 30 of 30 and 18 of 20
+     - 30 of 30 and 19 of 20
      - 27 of 30 and 20 of 20
    * - throughput at full and half rate
      - 16 and 8 words per 17 cycles
@@ -138,54 +135,58 @@ clone of commit ``0c83fd7`` in 17 minutes.
      - 5 cycles
      - 5 cycles
 
-The commits after ``0c83fd7`` change documents, the sign-off limits and the
-way the flow calls the layout tool's own commands. Commit ``7735bb7`` sets
-cell ceilings of 24,000 (partition) and 34,000 (top) and die-area goals of
-4,950 um² and 40,250 um². No whole run has applied them yet. By the
-recorded figures above they hold.
+Changes since the first signed-off layouts
+------------------------------------------
 
-Hand-off files
---------------
-
-``make handoff`` writes the GDS, DEF, netlist, LEF, Liberty at SS, TT and
-FF, SPEF and constraints of each level. ``doc/integration.rst`` lists them
-under Hand-off files and tells the integrator how each view was made and
-checked, with the clocks, modes, resets, pin order, power connection and
-layers.
+* The ECO stage lays the fillers before its hold repair, so that its rounds
+  are kept (``runs/2026-12-20-eco-stage.rst``). Hold at FF rose from +6.9
+  to +11.4 ps in the partition and from +4.1 to +13.9 ps at the top.
+* The partition's M5 straps stand 2.7 um apart, which took its drop from
+  0.497% to 0.304% (``runs/2026-12-20-partition-drop.rst``).
+* The hand-off SDC of each mode is written by the timer with every port
+  budget resolved, so it reads without the sign-off installation, and
+  ``make check-handoff`` times it against the source constraints
+  (``runs/2026-12-20-handoff-check.rst``).
+* The bench gained the relock run, the latency runs time every flit by its
+  content, and ``make latency`` adds four rate switches under traffic
+  (``runs/2026-12-20-bench.rst``).
+* The specification's limits set the partition's cell ceiling at 24,000
+  and die-area goals of 4,950 and 40,250 um², which both levels meet.
 
 Open items and known weaknesses
 -------------------------------
 
-* The flow's ECO stage changes nothing at either level, because the layout
-  tool undoes its rounds (``tools/README.rst``). The hold margin comes from
-  the clock-tree and global-route stages, and hold at FF is +4.1 ps at the
-  top and in flat timing.
-* The partition's IR drop uses 0.497% of its 0.5%.
+* In scan shift at FF, flat timing gives +8.8 ps of hold on the crossings
+  from rx to core inside ``u_link1``, under the flow's 10 ps margin. The
+  top's tree stage levels the partitions' scan_clk and core_clk pins on
+  placement estimates, and nothing levels them on the routed top
+  (``runs/2026-12-20-release.rst``). A trial with a third buffer ahead of
+  each crossing's first stage gave 11.6 ps
+  (``runs/2026-12-20-third-crossing-pad.rst``) and is not in release 1.0.
 * The SRAM has a typical timing view only and no layout in the kit. Its
   timing is derated by 10%, its power is counted as its Liberty power plus
   the specification's 4 mW (about 9.9 mW each), and its GDS cell is empty,
   so the top's timing through it, its power and its IR drop are estimates.
-* The die holds about 66,000 placed cells, not the 109,000 of the
-  requirements, because the partition synthesizes to about 12,000 cells
-  against the 23,000 planned (``runs/2026-12-20-first-synthesis.rst``).
+* The die holds about 66,000 placed cells, not the 109,000 of the first
+  estimate, because the partition synthesizes to about 12,000 cells against
+  the 23,000 planned (``runs/2026-12-20-first-synthesis.rst``). The plan
+  gives the corrected size.
 * The four per-link blocks of ``rtl/top/dla_top.sv`` are written out by
   hand, about 100 lines each.
-* Mutants that survive, each listed in the excerpts in ``runs/excerpts/``
-  and explained in ``runs/2026-12-20-bench.rst``: three of 30 at the top
-  and two of 20 control mutants in the partition.
-* ``doc/latency_table.rst`` was made from the latency runs at commit
-  ``2f04547``, before the last RTL change. The two latency runs of the bench
-  pass on the present RTL.
+* Surviving mutants, each with its reason against the specification in
+  ``runs/2026-12-20-bench.rst``: three of 30 at the top and one of 20
+  control mutants in the partition.
 * No run builds the aliasing case of review finding R9 or the early start
   word of S2. Each is covered through its flag (``doc/design_review.rst``).
-* No run reads the top's own LEF, Liberty or SPEF.
+* The hand-off SPEF is the layout tool's extraction. Its setup slack reads
+  6.6 ps (top) and 8.1 ps (partition) below sign-off's own parasitics.
+  No run reads the top's own LEF or Liberty.
 * What the sign-off command leaves out, as its notes state: its DRC deck
-  runs on a sample of windows (36 of 60 in the partition, 84 of 420 at the
-  top), ASAP7 has no LVS deck, so the metal is traced to the cells' pins
-  without device extraction, the crossing check is structural, equivalence
-  is proved with ``scan_en`` at 0, glitch power is left out, and one set of
-  extraction rules serves the slow and the fast corner. No bench run
-  toggles ``scan_clk``, which the project's scan flush covers.
+  runs on a sample of windows (the top's three draws covered 134 of 420),
+  ASAP7 has no LVS deck, so the metal is traced to the cells' pins without
+  device extraction, the crossing check is structural, equivalence is
+  proved with ``scan_en`` at 0, glitch power is left out, and one set of
+  extraction rules serves the slow and the fast corner.
 
 Rebuilding
 ----------
@@ -193,17 +194,15 @@ Rebuilding
 From a clean checkout, with the ASAP7 platform of the OpenROAD flow scripts
 under ``FLOW_HOME``, run ``make signoff``. It builds both levels to GDS with
 their views and hand-off files, checks the committed bump points against
-the routed top, runs the sign-off command on the partition and then on the
-top, and runs the project's own checks with their self-tests. It runs every
-step and fails at the end if any failed. Layout runs take ``THREADS``
-threads (8 by default), and a rebuild repeats the layout only with the same
-count. Sign-off runs take ``SIGNOFF_JOBS`` jobs (8 by default).
+the routed top, runs the sign-off command under the release bars on the
+partition and then on the top, and runs the project's own checks with
+their self-tests. It runs every step and fails at the end if any failed.
+Layout runs take ``THREADS`` threads (8 by default), and a rebuild repeats
+the layout exactly only with the same count. Sign-off runs take
+``SIGNOFF_JOBS`` jobs (8 by default). ``SIGNOFF_FLAGS=--record`` writes the
+figures to ``runs/signoff.csv`` in place of the release bars.
 
 The tools needed are the sign-off command ``signoff``, OpenROAD, OpenSTA,
 Yosys, Verilator, KLayout's Python module (``PYTHON_EXE``), Python 3 and
 Tcl, and the four implementation tools that ``tools/README.rst`` names with
 their versions.
-
-In the fourth runs the partition's whole sign-off took about 27 minutes
-with 6 jobs and the top's about 29 minutes with 7 jobs. The time of the
-whole ``make signoff`` is a *release run* field above.

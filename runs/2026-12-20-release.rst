@@ -130,6 +130,29 @@ corner (``partition scan`` lines of its log: ``u_link1/core_clk -1.9 ps
 after scan_clk``), and nothing levels them again once the top is routed.
 This item is open.
 
+Release runs on a fresh clone
+-----------------------------
+
+Commit ``6acd3a2`` (tag ``v1.0``) was cloned afresh, its build folder
+linked to an empty folder, and ``make signoff`` run with an empty HOME. It
+exited 0 after 5,712 s (95 minutes) with 8 layout threads and 8 sign-off
+jobs, for the layout and hand-off files, both release runs and the own
+checks with their self-tests. Both final DEFs were equal to those of the
+recording runs.
+
+* ``signoff run signoff/dla_link.toml -j 8 --release``: SIGNOFF PASS, 28
+  checks, ``record`` passing on all 18 figures.
+* ``signoff run signoff/dla_top.toml -j 8 --release``: SIGNOFF PASS, 30
+  checks, ``record`` passing on all 18 figures and ``levels`` on the
+  partition's release run.
+* The own checks gave the figures above again, among them flat timing (146
+  items, scan-shift hold +8.8 ps at FF) and the hand-off check (276
+  figures).
+
+Their verdict lines are in ``runs/excerpts/2026-12-20-dla_link-release.txt``
+and ``runs/excerpts/2026-12-20-dla_top-release.txt``. ``make latency``
+on the release commit rewrote ``doc/latency_table.rst`` unchanged.
+
 Not run
 -------
 

@@ -271,3 +271,33 @@ reached.
      - 0
      - 0 (router)
      -
+   * - `2026-12-20 release, recording runs <2026-12-20-release.rst>`_
+     - fe264d6
+     - sign-off, PASS; own checks PASS
+     - dla_link
+     - +70.0 (sign-off)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 2,975.8
+   * - `2026-12-20 release, recording runs <2026-12-20-release.rst>`_
+     - fe264d6
+     - sign-off, PASS; own checks PASS
+     - dla_top
+     - +165.8 (sign-off)
+     - 0
+     - +13.9 (FF); +8.8 flat
+     - 0
+     - 0
+     - 3,814.4
+   * - `2026-12-20 third crossing pad, trial <2026-12-20-third-crossing-pad.rst>`_
+     - a38d77e + trial
+     - sign-off slack; flat timing PASS
+     - both
+     - +69.1, +167.1 (sign-off)
+     - 0
+     - +11.5, +11.9 (FF); +11.6 flat
+     - 0
+     - 0 (router)
+     -
