@@ -65,11 +65,11 @@ set root_delay_cell BUFx4_ASAP7_75t_SL
 set root_delay_tolerance 15
 set root_delay_before_tree 0
 
-# In scan shift the crossings' first stages get two buffers each, for hold
-# in both directions: the top's scan tree reaches the scan_clk pin up to
-# about 25 ps before or after its core tree reaches core_clk (FF), which
-# no view shows.
-set crossing_pad {{*sync*.meta*/D} BUFx2_ASAP7_75t_R 2}
+# In scan shift the crossings' first stages get three buffers each, for
+# hold in both directions: the top's scan tree reaches the scan_clk pin up
+# to about 25 ps before or after its core tree reaches core_clk (FF), which
+# no view shows, and the flow keeps 10 ps of hold beyond that.
+set crossing_pad {{*sync*.meta*/D} BUFx2_ASAP7_75t_R 3}
 
 # Timing repair
 # Hold keeps 10 ps in hand, since sign-off's extraction reads about 3 ps
