@@ -59,3 +59,7 @@ rebuilt on the trial's partition views came out of routing with a
 different hold profile, so its ECO added 121 cells where the release's
 added 1,801. The change is not in the flow yet. It needs the whole
 sign-off of both levels at ``THREADS=8`` and the release bars again.
+
+The flow took the change at commit ``4bbeb24``. The rebuild at
+``THREADS=8`` and its whole sign-off runs gave the trial's slack figures
+again (``runs/2026-12-21-release.rst``).

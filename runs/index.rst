@@ -301,3 +301,23 @@ reached.
      - 0
      - 0 (router)
      -
+   * - `2026-12-21 release 1.1, recording runs <2026-12-21-release.rst>`_
+     - 4bbeb24
+     - sign-off, PASS; own checks PASS
+     - dla_link
+     - +69.1 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 2,976.4
+   * - `2026-12-21 release 1.1, recording runs <2026-12-21-release.rst>`_
+     - 4bbeb24
+     - sign-off, PASS; own checks PASS
+     - dla_top
+     - +167.1 (sign-off)
+     - 0
+     - +11.9 (FF); +11.5 flat (+11.6 scan shift)
+     - 0
+     - 0
+     - 3,675.3
