@@ -9,7 +9,7 @@ covers it, and its result. Bench runs are named by their plusargs, and their
 cases are described in ``doc/testplan.rst``.
 
 The last column holds the result on the release commit, by the names of
-the runs below, all on the layouts of release 1.0 (``runs/2026-12-20-release.rst``).
+the runs below, all on the layouts of release 1.1 (``runs/2026-12-21-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ the runs below, all on the layouts of release 1.0 (``runs/2026-12-20-release.rst
        all ones, 24 of 24 passing.
    * - top run, link run
      - The recording sign-off of each level on the layouts rebuilt at
-       commit ``fe264d6``, SIGNOFF PASS, and the release runs of
+       commit ``4bbeb24``, SIGNOFF PASS, and the release runs of
        ``make signoff`` on a fresh clone of the release commit, SIGNOFF PASS.
    * - flat timing
      - The project's flat timing on the netlists and parasitics of the two
@@ -87,20 +87,20 @@ First review
      - The modes could not meet the locked clock entries: the other rate's enable flops had no clock, and a view written from ``func_full`` alone left the half-rate lane budget untimed.
      - serious
      - Case analysis holds the other rate's clock at 0 in each mode, and the partition views come from one view SDC with every clock.
-     - ``signoff run --early`` of both levels in every mode and corner. The whole runs' ``constrained`` check, which finds no unclocked register and no unconstrained endpoint in any of the three modes, and their ``slack`` check, in which ``phy_data_0[94]`` to ``u_link0/lane_data[94]`` is the top's worst setup path in ``func_half`` at TT and FF.
+     - ``signoff run --early`` of both levels in every mode and corner. The whole runs' ``constrained`` check, which finds no unclocked register and no unconstrained endpoint in any of the three modes, and their ``slack`` check, in which the lane inputs to the partitions' ``lane_data`` pins are the top's worst setup paths at TT and FF in both rate modes (``phy_data_0[94]`` to ``u_link0/lane_data[94]`` at FF).
      - passed, CI, top run and link run
    * - R7
      - Lane inputs captured on the rising edge missed hold at SS by about 190 ps behind a 350 ps tree.
      - serious
      - Capture on the falling edge, mid-eye at both rates; the partition's ``lane_data`` carries the top's budget against its own clock pins.
      - The flat timing of the ``phy_data`` inputs in both rate modes at SS and FF. The partition's own run times ``lane_data`` against its clock pins at SS, TT and FF.
-     - passed, flat timing: hold +452.8 ps at full rate and +960.7 ps at half rate (SS), +540.4 ps and +1044.7 ps (FF). Link run 4 ``slack`` passed.
+     - passed, flat timing: hold +447.4 ps at full rate and +954.2 ps at half rate (SS), +540.5 ps and +1044.4 ps (FF). Link run 4 ``slack`` passed.
    * - R8
      - A 2% top share of IR drop lay below what a bump-fed M9 mesh reached in the kit notes.
      - serious
      - 0.5% in each partition and 2.5% at the top, bumps on M9 at 40 um per rail, a pair over each SRAM pair.
      - The ``ir`` check of each level, the top's fed at the committed bump points.
-     - passed: 0.304% of 0.5% (link run), 2.03% of 2.5% (top run)
+     - passed: 0.307% of 0.5% (link run), 2.03% of 2.5% (top run)
    * - R9
      - With K = 1 a lane skew of 7 words moved the arrival into the next sync period.
      - minor
@@ -136,7 +136,7 @@ First review
      - minor
      - No change: the estimates are the planned size and the lock is a ceiling against a runaway netlist.
      - The cell count at the first synthesis (``runs/2026-12-20-first-synthesis.rst``) and the sign-off ``size`` check of each level.
-     - passed: 11,945 and 17,902 cells (link run, top run), under the ceilings of that run. No whole run has yet applied the ceilings of 24,000 and 34,000 that commit ``7735bb7`` sets.
+     - passed: 11,945 and 17,903 cells, buffers and ties aside (link run, top run), against the limits' 24,000 and 34,000, which the ``size`` check holds to at most 36,000 and 51,000.
 
 Second review
 -------------

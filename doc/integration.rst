@@ -15,7 +15,7 @@ The ports, registers and reset behaviour are specified in the interface
 specification (``interface.rst``), and the floorplan and clocking are
 derived in the design plan (``plan.rst``). Unless a figure names another
 run, it comes from the recording sign-off of its level on the layouts of
-release 1.0, rebuilt at commit ``fe264d6`` (``runs/2026-12-20-release.rst``),
+release 1.1, rebuilt at commit ``4bbeb24`` (``runs/2026-12-21-release.rst``),
 or from the project's flat timing on those runs' netlists and parasitics.
 
 Views
@@ -138,9 +138,10 @@ level above, time the partition through its Liberty models, as the top's
 sign-off does, and leave its SDC files out.
 
 Note that the SPEF is the layout tool's extraction, not the one that
-sign-off makes for itself. On the same layouts it gives 6.6 ps less setup
-slack at SS than sign-off's parasitics at the top, and 8.1 ps less in the
-partition (func_full, ``runs/2026-12-20-handoff-check.rst``).
+sign-off makes for itself. On the layouts of release 1.1, the hand-off
+check's timing of the source constraints with it gives 7.7 ps less setup
+slack at SS than sign-off's parasitics at the top, and 3.1 ps less in the
+partition (``func_full``, ``runs/2026-12-21-release.rst``).
 
 ``make check-handoff`` checks each folder against its manifest, then times
 every mode and the view constraints at SS and FF in fresh sessions on the
@@ -180,32 +181,32 @@ top's sign-off ``clocks`` check.
        registers, each SRAM through a clock buffer of its own, and the
        ``core_clk`` pins of the four partitions, whose core trees start
        behind delay buffers that match them to the rx tree in scan shift.
-     - 301.1 ps and 28.7 ps (205.3 ps and 24.0 ps), limits 595 ps and
+     - 289.1 ps and 23.4 ps (189.3 ps and 19.0 ps), limits 595 ps and
        100 ps
    * - ``rx_full_<n>``
      - ``rx_full_clk_<n>``, north edge above partition n, M5
      - 1000 ps
      - Glitch-free mux of partition n, then its static scan mux and one rx
        tree for both rates and scan shift.
-     - 264.9 ps and 21.5 ps (164.7 ps and 18.9 ps), limits 350 ps and
+     - 264.5 ps and 22.1 ps (165.2 ps and 20.1 ps), limits 350 ps and
        80 ps
    * - ``rx_half_<n>``
      - ``rx_half_clk_<n>``, beside it
      - 2000 ps
      - The same mux and tree.
-     - 257.1 ps and 21.5 ps (160.1 ps and 18.9 ps)
+     - 257.1 ps and 22.1 ps (160.6 ps and 20.1 ps)
    * - ``hclk``
      - ``hclk``, northmost pin of the west edge, M4
      - 2500 ps
      - Static scan mux ``u_hclk_mux``, then delay buffers that match the
        hclk tree to the core tree in scan shift.
-     - mean 291 ps (194 ps)
+     - mean 265 ps (175 ps)
    * - ``scan_clk``
      - ``scan_clk``, west edge, M4
      - 10 ns
      - Scan inputs of both root muxes, and the ``scan_clk`` pin of each
        partition, where it enters the rx mux.
-     - mean 375 ps (263 ps)
+     - mean 356 ps (238 ps)
 
 The rx figures are the worst of the four links. ``core_clk`` is 17 times
 the 62.5 MHz board reference, and the tester relies on that ratio. The sync
@@ -493,8 +494,8 @@ partition and 2.5% at the top, since the drops add.
      - ``VSS``
    * - ``dla_link``
      - 0.5%
-     - 0.241% (1.69 mV)
-     - 0.304% (2.12 mV)
+     - 0.307% (2.15 mV)
+     - 0.303% (2.12 mV)
    * - ``dla_top``
      - 2.5%
      - 2.01% (14.1 mV, at ``u_delay_line0``'s high SRAM)
@@ -551,8 +552,8 @@ layout, so every figure that passes through them is an estimate:
   LEF pins in DRC and LVS.
 * Sign-off counts each SRAM at its Liberty power plus the specification's
   4 mW, about 9.9 mW each on the workload. The top's power report gives
-  106.0 mW of macro power, of which 27.1 mW are the four partitions' own,
-  and 120.8 mW in all at TT.
+  106.0 mW of macro power, of which 27.2 mW are the four partitions' own,
+  and 120.4 mW in all at TT.
 * The top's IR drop is worst at the SRAMs (see `Power`_).
 
 Each SRAM's clock pins take a clock buffer of their own, fed three levels
@@ -608,18 +609,20 @@ remain, each with its figure.
    * - item
      - figure
      - run
-   * - Hold in scan shift at the fast corner, in flat timing, stays under
-       the flow's 10 ps margin on the crossings from rx to core inside
-       ``u_link1``, because the top's tree levels the partitions' scan_clk
-       and core_clk pins only on placement estimates.
-     - +8.8 ps against 0 ps. Every other hold item is +11.4 ps or more
-       (+11.4 ps in the partition, +13.9 ps at the top).
-     - flat timing, ``runs/2026-12-20-release.rst``
+   * - The top's tree levels the partitions' scan_clk and core_clk pins
+       only on placement estimates; the partitions' crossings hold the
+       spread that remains after routing with three buffers ahead of each
+       first stage. A top whose trees spread the two pins further would
+       need them levelled after routing.
+     - scan-shift hold at FF in flat timing +11.6 ps against 0 ps, above
+       the flow's 10 ps margin (+8.8 ps in release 1.0, with two buffers)
+     - flat timing, ``runs/2026-12-21-release.rst``
    * - SRAM timing, power and drop are estimates.
      - 10% derate, about 9.9 mW each, top drop 2.03%
      - top run
    * - The die holds fewer cells than the requirements' size.
-     - 65,517 placed cells over all levels against the first estimate of
+     - 65,683 cells over all levels (sign-off's count, buffers and ties
+       aside) against the first estimate of
        about 109,000. The partition synthesizes to 11,953 cells against the
        23,000 first planned, and the plan's size is corrected to about
        12,000.

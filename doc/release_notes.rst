@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Release 1.0 of Oronoco-DLA is the deterministic-latency receive alignment
+Release 1.1 of Oronoco-DLA is the deterministic-latency receive alignment
 block of the lockstep server processor, built in ASAP7 as four hardened link
 partitions (``dla_link``) under the top level ``dla_top`` with eight 128x64
 register-file macros, at a core clock period of 941 ps. Both levels give
@@ -15,12 +15,13 @@ database.
    * - field
      - value
    * - release commit
-     - ``6acd3a2``, tagged ``v1.0``
+     - ``aee17d3``, tagged ``v1.1`` (release 1.0 was ``6acd3a2``, tagged
+       ``v1.0``)
    * - ``make signoff`` on a fresh clone of it, build folder empty
      - SIGNOFF PASS on ``dla_link`` and on ``dla_top`` under
        ``--release``, and every own check passed
    * - run time of that ``make signoff``
-     - 95 minutes with 8 layout threads and 8 sign-off jobs
+     - 88 minutes with 8 layout threads and 8 sign-off jobs
 
 Contents
 --------
@@ -67,7 +68,7 @@ Sign-off
 --------
 
 The figures come from the recording runs on the layouts rebuilt from an
-empty build folder at commit ``fe264d6`` (``runs/2026-12-20-release.rst``,
+empty build folder at commit ``4bbeb24`` (``runs/2026-12-21-release.rst``,
 ``runs/signoff.csv``). The release runs of the fresh clone rebuilt the same
 layouts and gave them again within the record's 2%.
 
@@ -82,31 +83,33 @@ layouts and gave them again within the record's 2%.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, worst of all modes and corners
-     - +70.0 ps (SS)
-     - +165.8 ps (FF), +172.9 ps at SS
+     - +69.1 ps (SS)
+     - +167.1 ps (FF), +192.8 ps at SS
    * - hold slack at FF
-     - +11.4 ps
-     - +13.9 ps
+     - +11.5 ps
+     - +11.9 ps
    * - static IR drop (share)
-     - 0.304% (0.5%)
+     - 0.307% (0.5%)
      - 2.03% (2.5%), estimate
    * - DRC, LVS
      - no violation
      - no violation, DRC in three draws of windows
    * - power at TT on the workload
      - 6.79 mW
-     - 120.7 mW, estimate
+     - 120.4 mW, estimate
    * - cells
      - 11,953 synthesized
-     - 17,745 synthesized, 65,517 placed over all levels
+     - 17,911 synthesized, 65,683 over all levels (buffers and ties
+       aside)
    * - die area (goal)
      - 4,806.5 um² (4,950)
      - 39,050.7 um² (40,250)
 
 The project's own checks passed on the netlists and parasitics of those
-runs: flat timing across the hierarchy (146 items, every mode at SS and FF),
+runs: flat timing across the hierarchy (146 items, every mode at SS and FF,
+every hold item at +11.5 ps or more),
 the hand-off check (276 figures within 1 ps), the scan flush through all 30
-chains, no unknown control output after reset, an SLVT share of 2.2% over
+chains, no unknown control output after reset, an SLVT share of 2.6% over
 the die, and the floorplan and scan targets of both levels.
 
 .. list-table::
@@ -135,8 +138,22 @@ the die, and the floorplan and scan targets of both levels.
      - 5 cycles
      - 5 cycles
 
-Changes since the first signed-off layouts
-------------------------------------------
+Changes in release 1.1
+----------------------
+
+* Each crossing's first stage in the partition has a third buffer ahead
+  of it (``crossing_pad`` in ``flow/dla_link.tcl``, commit ``4bbeb24``).
+  In scan shift at FF, flat timing across the hierarchy read +8.8 ps of
+  hold on the crossings from rx to core inside ``u_link1`` in release
+  1.0, under the flow's 10 ps margin; it now reads +11.6 ps
+  (``runs/2026-12-21-release.rst``). The change adds 14 cells to each
+  partition and 24 ps to each Gray pointer bit (199.4 ps of the 800 ps
+  limit). The partition's setup at SS is 0.9 ps lower (+69.1 ps), and the
+  top's hold at FF is +11.9 ps against +13.9 ps in release 1.0, both above
+  the flow's margins. Nothing else in the RTL, constraints or flow changed.
+
+Changes in release 1.0 since the first signed-off layouts
+----------------------------------------------------------
 
 * The ECO stage lays the fillers before its hold repair, so that its rounds
   are kept (``runs/2026-12-20-eco-stage.rst``). Hold at FF rose from +6.9
@@ -156,18 +173,16 @@ Changes since the first signed-off layouts
 Open items and known weaknesses
 -------------------------------
 
-* In scan shift at FF, flat timing gives +8.8 ps of hold on the crossings
-  from rx to core inside ``u_link1``, under the flow's 10 ps margin. The
-  top's tree stage levels the partitions' scan_clk and core_clk pins on
-  placement estimates, and nothing levels them on the routed top
-  (``runs/2026-12-20-release.rst``). A trial with a third buffer ahead of
-  each crossing's first stage gave 11.6 ps
-  (``runs/2026-12-20-third-crossing-pad.rst``) and is not in release 1.0.
+* The top's tree stage levels the partitions' scan_clk and core_clk pins
+  on placement estimates, and nothing levels them on the routed top. The
+  crossings inside the partitions hold that spread with the third buffer
+  (flat scan-shift hold at FF +11.6 ps); a later top whose trees spread
+  the two pins further would need them levelled after routing.
 * The SRAM has a typical timing view only and no layout in the kit. Its
   timing is derated by 10%, its power is counted as its Liberty power plus
   the specification's 4 mW (about 9.9 mW each), and its GDS cell is empty,
   so the top's timing through it, its power and its IR drop are estimates.
-* The die holds about 66,000 placed cells, not the 109,000 of the first
+* The die holds about 66,000 cells, not the 109,000 of the first
   estimate, because the partition synthesizes to about 12,000 cells against
   the 23,000 planned (``runs/2026-12-20-first-synthesis.rst``). The plan
   gives the corrected size.
@@ -178,11 +193,14 @@ Open items and known weaknesses
   control mutants in the partition.
 * No run builds the aliasing case of review finding R9 or the early start
   word of S2. Each is covered through its flag (``doc/design_review.rst``).
-* The hand-off SPEF is the layout tool's extraction. Its setup slack reads
-  6.6 ps (top) and 8.1 ps (partition) below sign-off's own parasitics.
+* The hand-off SPEF is the layout tool's extraction. With it, the
+  hand-off check's timing of the source constraints reads setup at SS in
+  ``func_full`` 7.7 ps (top, +185.1 against +192.8 ps) and 3.1 ps
+  (partition, +66.0 against +69.1 ps) below sign-off's own parasitics
+  (``runs/2026-12-21-release.rst``).
   No run reads the top's own LEF or Liberty.
 * What the sign-off command leaves out, as its notes state: its DRC deck
-  runs on a sample of windows (the top's three draws covered 134 of 420),
+  runs on a sample of windows (the top's three draws covered 138 of 420),
   ASAP7 has no LVS deck, so the metal is traced to the cells' pins without
   device extraction, the crossing check is structural, equivalence is
   proved with ``scan_en`` at 0, glitch power is left out, and one set of
