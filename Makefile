@@ -247,6 +247,7 @@ clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 
 # Testbench, latency runs, own checks and integration
+include flow/eco.mk
 include tests/bench.mk
 include tools/sim.mk
 include tests/latency.mk

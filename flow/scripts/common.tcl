@@ -5,6 +5,9 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 source $::env(FLOW_DIR)/$level.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
 source $::env(LAYOUT_HOOKS)
 
 proc read_libraries {} {

@@ -1,0 +1,123 @@
+# Functional change and spare cells on the released layout
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/eco_edits.tcl
+source $::env(FLOW_DIR)/scripts/eco_spares.tcl
+read_libraries
+read_db $results/0_start.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Lock every start cell
+# Only the cells that this stage adds may move. Fill comes out, since it
+# holds every free site, and is laid again once the new cells are placed.
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set start_cells [llength [$block getInsts]]
+
+# Bring in the changed registers' cones and sweep the old ones
+set edits $::env(ECO_EDITS)
+set removed {}
+if {$edits ne ""} {
+  source $edits
+  set removed [eco_sweep]
+  set empty [eco_remove_empty_nets]
+  puts "eco: [llength $::eco_new_insts] cells added, [llength $removed] swept, $empty empty nets removed"
+  eco_seed_all $::eco_new_insts
+  detailed_placement
+  foreach inst $::eco_new_insts {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Add the spare clusters in the free sites
+set centres [spare_centres {*}$spare_pitch $spare_reach]
+set spares {}
+set index 0
+foreach centre $centres {
+  lappend spares {*}[add_spare_cluster $spare_prefix $index $centre $spare_mix]
+  incr index
+}
+detailed_placement
+set reach [spare_reach $centres $spare_prefix]
+puts [format "spares: %d clusters, %d cells, every logic cell within %.1f um of a cluster" \
+  [llength $centres] [llength $spares] $reach]
+
+# Give the start cells their status back
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Route the changed nets again
+# The wires of a net whose pins changed or moved are taken off, so that
+# the global router gives it new guides and the detailed router wires it.
+foreach inst [concat $::eco_new_insts $spares] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      eco_touch [$iterm getNet]
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $::eco_touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $reports/9_drt_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  set violations [mend_route]
+}
+
+# Report what the change did
+set summary [open $reports/9_drt_summary.txt w]
+foreach line [list \
+    "start cells $start_cells" \
+    "cells added [llength $::eco_new_insts]" \
+    "cells swept [llength $removed]" \
+    "spare clusters [llength $centres]" \
+    "spare cells [llength $spares]" \
+    [format "spare reach %.1f um" $reach] \
+    "nets rerouted $rerouted" \
+    "violations $violations"] {
+  puts $summary $line
+  puts "eco: $line"
+}
+close $summary
+set out [open $reports/eco_swept.txt w]
+puts $out [join $removed \n]
+close $out
+set out [open $reports/eco_rerouted.txt w]
+puts $out [join [lsort [dict keys $::eco_touched_nets]] \n]
+close $out
+write_spare_list $results/spares.txt $spare_prefix
+
+# Save the routed design for the timing ECO
+save_checkpoint 9_drt
+if {$violations > 0} {
+  error "the ECO route left $violations violations"
+}
