@@ -11,3 +11,7 @@ set spare_mix {
   AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
   SDFHx1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1
 }
+
+# Timing ECO
+# Every cell of the release stays where it is.
+set eco_hold_cells 1

@@ -14,6 +14,8 @@ set spare_mix {
 }
 
 # Timing ECO
-# Rounds mend hold and limits only. Asking the worst setup paths for more,
-# as the full build does, resized 780 cells of the release in a trial.
+# Rounds mend hold and limits only, and every cell of the release stays
+# where it is. Asking the worst setup paths for more, as the full build
+# does, resized 780 cells of the release in a trial.
 set eco_raise_setup 0
+set eco_hold_cells 1

@@ -29,6 +29,19 @@ proc signal_wire_um {} {
 set cells_before [logic_cells]
 set wire_before [signal_wire_um]
 
+# Hold every cell in place where a level asks for it
+# An ECO of a released layout keeps its cells where they are, so that only
+# the cells that the rounds add may move.
+set held_status {}
+if {[info exists eco_hold_cells] && $eco_hold_cells} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+      dict set held_status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 # Fill the rows before the repair
 # A repair round re-lays fill around the cells that it adds, with the
 # masters of the filler cells already in the rows. After routing those are
@@ -50,6 +63,14 @@ repair_routed $eco_rounds $setup_margin $eco_hold_margin $rules $eco_raise_setup
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "the ECO route left $violations violations"
+}
+
+# Give the held cells their status back
+foreach {name status} $held_status {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
 }
 
 # Report the slack after the ECO

@@ -9,14 +9,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Lock every start cell
-# Only the cells that this stage adds may move. Fill comes out, since it
-# holds every free site, and is laid again once the new cells are placed.
+# Only the cells that this stage adds may move. Filler cells come out,
+# since they hold every free site, and are laid again once the new cells
+# are placed. Decap cells stay.
 set start_status {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 global_route -start_incremental
-remove_fillers
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
