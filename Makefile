@@ -5,6 +5,7 @@ LEVELS := dla_link dla_top
 
 include flow/config.mk
 include tools/flow.mk
+include flow/eco.mk
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF
@@ -37,7 +38,10 @@ ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: final-dla_link equiv-dla_link views-dla_link final-dla_top handoff
+# Release 1.2, the ECO of release 1.1 (flow/eco.mk), and its hand-off.
+# The frozen flow's own stages (synth-L to final-L) still build release
+# 1.1 from this checkout.
+all: eco-dla_link eco-dla_top handoff
 
 # Stage targets
 # Each builds a level up to that stage. A stage runs again only when the
@@ -175,15 +179,15 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 build/dla_top/stamps/views_%: $(LINK_VIEWS)/dla_link_%.lib
 
-# Hand-off of each level
-# The GDS, DEF, netlist, abstract, timing views and parasitics are copied
-# from the build. The constraints of each mode, and those that the views
+# Hand-off of each level of release 1.2
+# The GDS, DEF, netlist, abstract, timing views, parasitics and the list of
+# spare cells are copied from the ECO's build. The constraints of each mode, and those that the views
 # were written from, are written by the timer on the routed netlist, so
 # that they read without the sign-off helper that the source files use.
 HANDOFF_DIR := build/handoff
 HANDOFF_SDCS := $(MODES) view
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-handoff_files = final.gds final.def final.v $(1).lef $(1).spef \
+handoff_files = final.gds final.def final.v spares.txt $(1).lef $(1).spef \
   $(foreach corner,ss tt ff,$(1)_$(corner).lib) $(foreach sdc,$(HANDOFF_SDCS),$(1)_$(sdc).sdc)
 
 # Manifest of folder $(1): every file with its size, SHA-256 and commit
@@ -196,32 +200,34 @@ write_manifest = (cd $(1) && { \
 # Stand-alone SDC of source constraints $(2) at level $(1) into $(3)
 # One session for each file, with the slow and fast corners loaded.
 handoff_sdc_command = LEVEL=$(1) HANDOFF_SOURCE_SDC=$(2) HANDOFF_OUTPUT=$(3) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
-  HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=build/$(1)/7_views/$(1).spef \
+  HANDOFF_NETLIST=$(ECO_DIR)/$(1)/final.v HANDOFF_SPEF=$(ECO_DIR)/$(1)/7_views/$(1).spef \
   LIB_FILES="$(LIBS_ss)" FAST_LIB_FILES="$(LIBS_ff)" \
-  MACRO_LIB_FILES="$(VIEW_MACRO_LIBS_$(1)_ss)" MACRO_FAST_LIB_FILES="$(VIEW_MACRO_LIBS_$(1)_ff)" \
-  MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  MACRO_LIB_FILES="$(ECO_VIEW_MACRO_LIBS_$(1)_ss)" MACRO_FAST_LIB_FILES="$(ECO_VIEW_MACRO_LIBS_$(1)_ff)" \
+  MACRO_LEFS="$(ECO_MACRO_LEFS_$(1))" \
   flow/scripts/run_stage.sh handoff_$(notdir $(basename $(3))) build/$(1)/logs \
   $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 flow/scripts/handoff_sdc.tcl
 
 define handoff_rules
-build/$(1)/stamps/handoff_sdc: build/$(1)/10_final.odb build/$(1)/7_views/$(1)_ss.lib \
-  $(VIEW_MACRO_LIBS_$(1)_ss) $(VIEW_MACRO_LIBS_$(1)_ff) FORCE
+$(ECO_DIR)/$(1)/stamps/handoff_sdc: $(ECO_DIR)/$(1)/10_final.odb $(ECO_DIR)/$(1)/7_views/$(1)_ss.lib \
+  $(ECO_VIEW_MACRO_LIBS_$(1)_ss) $(ECO_VIEW_MACRO_LIBS_$(1)_ff) FORCE
 	@STAMP_SETTINGS="$(HANDOFF_COMMIT) $(LIBS_ss) $(LIBS_ff)" flow/scripts/stamp.sh $$@ \
-	  build/$(1)/final.v build/$(1)/7_views/$(1).spef $(VIEW_MACRO_LIBS_$(1)_ss) $(VIEW_MACRO_LIBS_$(1)_ff) \
-	  $(MACRO_LEFS_$(1)) $(SDC_FILES_$(1)) flow/scripts/handoff_sdc.tcl
+	  $(ECO_DIR)/$(1)/final.v $(ECO_DIR)/$(1)/7_views/$(1).spef $(ECO_VIEW_MACRO_LIBS_$(1)_ss) \
+	  $(ECO_VIEW_MACRO_LIBS_$(1)_ff) $(ECO_MACRO_LEFS_$(1)) $(SDC_FILES_$(1)) flow/scripts/handoff_sdc.tcl
 
-build/$(1)/handoff_sdc/$(1)_%.sdc: build/$(1)/stamps/handoff_sdc
-	@mkdir -p build/$(1)/handoff_sdc
+$(ECO_DIR)/$(1)/handoff_sdc/$(1)_%.sdc: $(ECO_DIR)/$(1)/stamps/handoff_sdc
+	@mkdir -p $(ECO_DIR)/$(1)/handoff_sdc
 	@$$(call handoff_sdc_command,$(1),constraints/$(1)_$$*.sdc,$$@)
 
-handoff-$(1): build/$(1)/final.gds $(foreach corner,ss tt ff,build/$(1)/7_views/$(1)_$(corner).lib) \
-  build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef $(foreach sdc,$(HANDOFF_SDCS),build/$(1)/handoff_sdc/$(1)_$(sdc).sdc)
+handoff-$(1): $(ECO_DIR)/$(1)/final.gds $(foreach corner,ss tt ff,$(ECO_DIR)/$(1)/7_views/$(1)_$(corner).lib) \
+  $(ECO_DIR)/$(1)/7_views/$(1).lef $(ECO_DIR)/$(1)/7_views/$(1).spef \
+  $(foreach sdc,$(HANDOFF_SDCS),$(ECO_DIR)/$(1)/handoff_sdc/$(1)_$(sdc).sdc)
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.def $(HANDOFF_DIR)/$(1)/
-	cp build/$(1)/7_views/$(1).lef build/$(1)/7_views/$(1).spef $(foreach corner,ss tt ff,build/$(1)/7_views/$(1)_$(corner).lib) \
+	cp $(ECO_DIR)/$(1)/final.gds $(ECO_DIR)/$(1)/final.v $(ECO_DIR)/$(1)/final.def $(ECO_DIR)/$(1)/spares.txt \
 	  $(HANDOFF_DIR)/$(1)/
-	cp $(foreach sdc,$(HANDOFF_SDCS),build/$(1)/handoff_sdc/$(1)_$(sdc).sdc) $(HANDOFF_DIR)/$(1)/
+	cp $(ECO_DIR)/$(1)/7_views/$(1).lef $(ECO_DIR)/$(1)/7_views/$(1).spef \
+	  $(foreach corner,ss tt ff,$(ECO_DIR)/$(1)/7_views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach sdc,$(HANDOFF_SDCS),$(ECO_DIR)/$(1)/handoff_sdc/$(1)_$(sdc).sdc) $(HANDOFF_DIR)/$(1)/
 	@$$(call write_manifest,$(HANDOFF_DIR)/$(1))
 	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), $$$$(grep -vc '^#' $(HANDOFF_DIR)/$(1)/manifest.txt) files at $(HANDOFF_COMMIT)"
 endef
@@ -247,7 +253,6 @@ clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 
 # Testbench, latency runs, own checks and integration
-include flow/eco.mk
 include tests/bench.mk
 include tools/sim.mk
 include tests/latency.mk
@@ -267,8 +272,8 @@ SIGNOFF_FLAGS ?= --release
 signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
-	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link || status=1; \
-	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top || status=1; \
+	signoff run signoff/dla_link_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link_eco || status=1; \
+	signoff run signoff/dla_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top_eco || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-own-selftest \
 	  check-floorplan-dla_link check-floorplan-dla_top check-floorplan-selftest || status=1; \
 	exit $$status
@@ -276,11 +281,12 @@ signoff: all
 # Bump points of the top for sign-off's drop analysis (a generated file,
 # committed). Detailed routing writes them from the M9 straps; sign-off
 # reads the committed copy, which check-power-sources holds to the layout.
+# The ECO keeps the grid of release 1.1, whose routing wrote them.
 POWER_SOURCES := signoff/dla_top_power.toml
-POWER_SOURCES_BUILT := build/dla_top/reports/power_sources.toml
+POWER_SOURCES_BUILT := $(START_BUILD)/dla_top/reports/power_sources.toml
 
 .PHONY: power-sources check-power-sources
-build/power_sources.toml: build/dla_top/9_drt.odb
+build/power_sources.toml: $(START_BUILD)/dla_top/10_final.odb
 	@{ echo "# Bump points on the top's M9 straps, written by flow/scripts/bumps.tcl"; \
 	  echo "# at detailed routing and copied here by make power-sources"; \
 	  cat $(POWER_SOURCES_BUILT); } > $@

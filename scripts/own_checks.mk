@@ -9,7 +9,11 @@ OWN_KIT_MODELS := $(OWN_DIR)/cells/kit_cells.v
 OWN_SRAM_MODEL := sim/fakeregfile_128x64.v
 
 # Final netlist of a level once it exists, else its placed netlist
-own_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/6_dpl.v)
+# The checks judge release 1.2, the ECO of release 1.1. Its scan chains are
+# the release's, which the ECO keeps.
+OWN_BUILD ?= $(ECO_DIR)
+OWN_CHAINS ?= $(START_BUILD)
+own_netlist = $(firstword $(wildcard $(OWN_BUILD)/$(1)/final.v) $(OWN_BUILD)/$(1)/6_dpl.v)
 
 .PHONY: check-own check-own-selftest check-flat-timing check-flat-timing-selftest check-handoff check-handoff-selftest \
   check-scan-flush check-scan-flush-dla_link check-scan-flush-dla_top check-scan-flush-selftest \
@@ -47,8 +51,8 @@ FLAT_JOBS ?= 3
 FLAT_MODES := func_full func_half scan_shift
 FLAT_CORNERS := SS FF
 FLAT_DIR ?= $(OWN_DIR)/flat_timing
-FLAT_LINK_SIGNOFF ?= build/signoff/dla_link
-FLAT_TOP_SIGNOFF ?= build/signoff/dla_top
+FLAT_LINK_SIGNOFF ?= build/signoff/dla_link_eco
+FLAT_TOP_SIGNOFF ?= build/signoff/dla_top_eco
 FLAT_LINK_NETLIST ?= $(FLAT_LINK_SIGNOFF)/layout/final.v
 FLAT_LINK_SPEF_DIR ?= $(FLAT_LINK_SIGNOFF)/parasitics
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
@@ -92,8 +96,8 @@ SCAN_DIR_dla_link ?= $(OWN_DIR)/scan_flush/dla_link
 SCAN_DIR_dla_top ?= $(OWN_DIR)/scan_flush/dla_top
 SCAN_NETLISTS_dla_link ?= $(call own_netlist,dla_link)
 SCAN_NETLISTS_dla_top ?= $(call own_netlist,dla_link) $(call own_netlist,dla_top)
-SCAN_LISTINGS_dla_link ?= build/dla_link/5_scan_chains.txt
-SCAN_LISTINGS_dla_top ?= build/dla_link/5_scan_chains.txt build/dla_top/5_scan_chains.txt
+SCAN_LISTINGS_dla_link ?= $(OWN_CHAINS)/dla_link/5_scan_chains.txt
+SCAN_LISTINGS_dla_top ?= $(OWN_CHAINS)/dla_link/5_scan_chains.txt $(OWN_CHAINS)/dla_top/5_scan_chains.txt
 SCAN_OPTIONS_dla_link :=
 SCAN_OPTIONS_dla_top := $(OWN_SIM_SCAN_TOP)
 
@@ -117,11 +121,11 @@ scan_fault_run = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory c
 check-scan-flush-selftest: $(OWN_KIT_MODELS)
 	@rm -rf $(SCAN_FAULT_DIR)
 	@mkdir -p $(SCAN_FAULT_DIR)
-	@tclsh scripts/own_faults.tcl tie-scan-input $(call own_netlist,dla_link) build/dla_link/5_scan_chains.txt 2 100 $(SCAN_FAULT_DIR)/cut_chain.v
-	@$(call expect_failure,scan_flush_cut_chain,$(call scan_fault_run,cut_chain,$(SCAN_FAULT_DIR)/cut_chain.v,build/dla_link/5_scan_chains.txt),FAIL scan flush dla_link chain 2: output never repeats the input)
+	@tclsh scripts/own_faults.tcl tie-scan-input $(call own_netlist,dla_link) $(OWN_CHAINS)/dla_link/5_scan_chains.txt 2 100 $(SCAN_FAULT_DIR)/cut_chain.v
+	@$(call expect_failure,scan_flush_cut_chain,$(call scan_fault_run,cut_chain,$(SCAN_FAULT_DIR)/cut_chain.v,$(OWN_CHAINS)/dla_link/5_scan_chains.txt),FAIL scan flush dla_link chain 2: output never repeats the input)
 	@tclsh scripts/own_faults.tcl invert-scan-output $(call own_netlist,dla_link) 4 $(SCAN_FAULT_DIR)/inverted_output.v
-	@$(call expect_failure,scan_flush_inverted_output,$(call scan_fault_run,inverted_output,$(SCAN_FAULT_DIR)/inverted_output.v,build/dla_link/5_scan_chains.txt),FAIL scan flush dla_link chain 4: shift)
-	@tclsh scripts/own_faults.tcl drop-listed-flop build/dla_link/5_scan_chains.txt 5 $(SCAN_FAULT_DIR)/short_listing.txt
+	@$(call expect_failure,scan_flush_inverted_output,$(call scan_fault_run,inverted_output,$(SCAN_FAULT_DIR)/inverted_output.v,$(OWN_CHAINS)/dla_link/5_scan_chains.txt),FAIL scan flush dla_link chain 4: shift)
+	@tclsh scripts/own_faults.tcl drop-listed-flop $(OWN_CHAINS)/dla_link/5_scan_chains.txt 5 $(SCAN_FAULT_DIR)/short_listing.txt
 	@$(call expect_failure,scan_flush_short_listing,$(call scan_fault_run,short_listing,$(call own_netlist,dla_link),$(SCAN_FAULT_DIR)/short_listing.txt),FAIL scan flush dla_link chain 5: shift)
 
 # Control outputs after reset
@@ -130,7 +134,7 @@ check-scan-flush-selftest: $(OWN_KIT_MODELS)
 # output from four hclk cycles before the release to the end.
 RESET_X_DIR ?= $(OWN_DIR)/reset_x
 RESET_X_RTL_FILES ?= sim/kit_cells.sv $(OWN_SRAM_MODEL) \
-  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+  $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dla_top_eco.json'))['files']))")
 RESET_X_NETLISTS ?= $(call own_netlist,dla_link) $(call own_netlist,dla_top)
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
@@ -145,7 +149,7 @@ reset_x_run = mkdir -p $(RESET_X_DIR) && \
   if [ $$status -ne 0 ]; then echo "reset x check $(1): FAIL ($(RESET_X_DIR)/$(1).log)"; fi; \
   exit $$status
 
-check-reset-x-rtl:
+check-reset-x-rtl: $(ECO_SRC)/.applied
 	@$(call reset_x_run,rtl,$(RESET_X_RTL_FILES),)
 
 check-reset-x-netlist: $(OWN_KIT_MODELS)
@@ -154,15 +158,15 @@ check-reset-x-netlist: $(OWN_KIT_MODELS)
 # Fault: the mesh valid register loses its reset
 RESET_X_FAULT_DIR := $(OWN_SELFTEST_DIR)/reset_x
 
-check-reset-x-selftest:
+check-reset-x-selftest: $(ECO_SRC)/.applied
 	@rm -rf $(RESET_X_FAULT_DIR)
-	@tclsh scripts/own_faults.tcl drop-line rtl/top/dla_delay_line.sv "mesh_valid_q <= 1'b0;" $(RESET_X_FAULT_DIR)/dla_delay_line.sv
+	@tclsh scripts/own_faults.tcl drop-line $(ECO_SRC)/rtl/top/dla_delay_line.sv "mesh_valid_q <= 1'b0;" $(RESET_X_FAULT_DIR)/dla_delay_line.sv
 	@$(call expect_failure,reset_x_valid_without_reset,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(RESET_X_FAULT_DIR) \
-	  RESET_X_RTL_FILES="$(subst rtl/top/dla_delay_line.sv,$(RESET_X_FAULT_DIR)/dla_delay_line.sv,$(RESET_X_RTL_FILES))",FAIL reset x mesh_valid_0: unknown)
+	  RESET_X_RTL_FILES="$(subst $(ECO_SRC)/rtl/top/dla_delay_line.sv,$(RESET_X_FAULT_DIR)/dla_delay_line.sv,$(RESET_X_RTL_FILES))",FAIL reset x mesh_valid_0: unknown)
 
 # SLVT share of each level's final netlist
-VT_NETLIST_dla_link ?= build/dla_link/final.v
-VT_NETLIST_dla_top ?= build/dla_top/final.v
+VT_NETLIST_dla_link ?= $(OWN_BUILD)/dla_link/final.v
+VT_NETLIST_dla_top ?= $(OWN_BUILD)/dla_top/final.v
 
 check-vt-share:
 	@tclsh scripts/vt_share.tcl dla_link $(VT_NETLIST_dla_link) dla_top $(VT_NETLIST_dla_top)

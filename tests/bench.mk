@@ -1,9 +1,11 @@
 # Top-level testbench builds and runs
 
-# Sources and runs come from design.json, which the sign-off check reads too
+# Sources and runs come from the design file that the sign-off check reads
+# too: release 1.2's, whose RTL and bench are the patched copies
+BENCH_DESIGN ?= designs/dla_top_eco.json
 BENCH_FILES := sim/kit_cells.sv sim/fakeregfile_128x64.v \
-  $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+  $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 
 # The first clock of design.json, added last as the sign-off check does
 BENCH_PERIOD := +period_ns=0.941
@@ -12,7 +14,9 @@ BENCH_DIR := build/tb
 
 .PHONY: bench bench-verilator
 
-$(BENCH_DIR)/bench.f: design.json
+$(ECO_SRC)/%: $(ECO_SRC)/.applied ;
+
+$(BENCH_DIR)/bench.f: $(BENCH_DESIGN) $(ECO_SRC)/.applied
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $@
 
