@@ -301,8 +301,68 @@ check-power-sources: build/power_sources.toml
 	  echo "power sources: FAIL $(POWER_SOURCES) differs from the routed top; run make power-sources"; exit 1; \
 	fi
 
-# Pictures of the routed levels for the documents (generated files, committed)
+# Pictures of the routed levels for the documents (generated files,
+# committed): make layout-picture writes doc/layout.png,
+# doc/layout_column.png and doc/layout_dla_link.png from the final DEFs in
+# PICTURE_BUILD. The top's pictures leave out the wires, so that its
+# blocks and cells show.
+PICTURE_BUILD ?= build
+PICTURE_WITHOUT_WIRES := {Nets/* false}
+
+# Label the partitions and SRAM pairs at their centres, and the channels
+TOP_PICTURE_LABELS := {{^u_link[0-9]+$$} & {} 44} \
+  {{^u_delay_line([0-9]+)[.]u_sram_[a-z]+[.]u_macro$$} {delay line \1 SRAMs}}
+TOP_PICTURE_CHANNELS := {^u_link[0-9]+$$} channel yellow
+
+# Label the second partition's column where its modules' cells sit
+COLUMN_PICTURE_LABELS := {{^u_link1$$} & {} 28} \
+  {{^u_delay_line1[.]u_sram_[a-z]+[.]u_macro$$} {delay line 1 SRAMs}} \
+  {{^u_regs(_core)?[.]} registers} \
+  {{^u_skew_tracker[.]} {skew tracker}} \
+  {{^u_retrain_seq1[.]} {retrain sequencer 1}}
+
+# Stop on a missing input among files $(1)
+check_picture_inputs = for file in $(1); do \
+  test -f $$file || { echo "picture: $$file is missing"; exit 1; }; done
+
+# Build the layouts when drawing from build; another folder's must exist
+PICTURE_INPUTS := $(PICTURE_BUILD)/dla_top/final.def $(PICTURE_BUILD)/dla_link/final.def \
+  $(PICTURE_BUILD)/dla_link/7_views/dla_link.lef
+
 .PHONY: layout-picture
-layout-picture: build/dla_top/final.png build/dla_link/final.png
-	@IMAGE_WIDTH=800 IMAGE_FILE=doc/layout.png $(call image_command,dla_top,final)
-	@IMAGE_WIDTH=600 IMAGE_FILE=doc/layout_dla_link.png $(call image_command,dla_link,final)
+layout-picture: MACRO_LEFS_dla_top = $(SRAM_LEF) $(PICTURE_BUILD)/dla_link/7_views/dla_link.lef
+layout-picture: $(if $(filter build,$(PICTURE_BUILD)),$(PICTURE_INPUTS))
+	@$(call check_picture_inputs,$(PICTURE_INPUTS))
+	@IMAGE_DEF=$(PICTURE_BUILD)/dla_top/final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=2400 \
+	  IMAGE_LABEL_SIZE=34 IMAGE_LABEL_GROUPS='$(TOP_PICTURE_LABELS)' IMAGE_CHANNELS='$(TOP_PICTURE_CHANNELS)' \
+	  IMAGE_DISPLAY='$(PICTURE_WITHOUT_WIRES)' $(call image_command,dla_top,final)
+	@IMAGE_DEF=$(PICTURE_BUILD)/dla_top/final.def IMAGE_FILE=doc/layout_column.png IMAGE_WIDTH=1200 \
+	  IMAGE_COLUMN=u_link1 IMAGE_LABEL_SIZE=20 IMAGE_LABEL_GROUPS='$(COLUMN_PICTURE_LABELS)' \
+	  IMAGE_DISPLAY='$(PICTURE_WITHOUT_WIRES)' $(call image_command,dla_top,final)
+	@IMAGE_DEF=$(PICTURE_BUILD)/dla_link/final.def IMAGE_FILE=doc/layout_dla_link.png IMAGE_WIDTH=600 \
+	  $(call image_command,dla_link,final)
+
+# ECO region of the top from the released and from the changed layout
+# Both are drawn in one window, ECO_PICTURE_AREA (x0 y0 x1 y1 in um, the
+# whole die when empty), into build/pictures, with the changed cells in
+# yellow and the spare cells in cyan. The changed layout's log, the last
+# one written, gives the box around each set, to choose the window from.
+ECO_PICTURE_AREA ?=
+ECO_PICTURE_CELLS ?= eco_cell_* u_regs.irq_status_q*
+ECO_PICTURE_SPARES ?= spare_*
+ECO_PICTURE_RELEASED ?= build/release-1.1/build/dla_top/final.def
+ECO_PICTURE_CHANGED ?= build/eco/dla_top/final.def
+ECO_PICTURE_LINK_LEF ?= build/release-1.1/build/dla_link/7_views/dla_link.lef
+
+# Picture of DEF $(1) in the ECO window as build/pictures/eco_$(2).png
+eco_picture_command = IMAGE_DEF=$(1) IMAGE_FILE=build/pictures/eco_$(2).png IMAGE_WIDTH=1600 \
+  IMAGE_AREA='$(ECO_PICTURE_AREA)' IMAGE_HIGHLIGHT='$(ECO_PICTURE_CELLS)' \
+  IMAGE_SPARES='$(ECO_PICTURE_SPARES)' IMAGE_DISPLAY='$(PICTURE_WITHOUT_WIRES)' \
+  $(call image_command,dla_top,final)
+
+.PHONY: eco-picture
+eco-picture: MACRO_LEFS_dla_top = $(SRAM_LEF) $(ECO_PICTURE_LINK_LEF)
+eco-picture:
+	@$(call check_picture_inputs,$(ECO_PICTURE_RELEASED) $(ECO_PICTURE_CHANGED) $(ECO_PICTURE_LINK_LEF))
+	@$(call eco_picture_command,$(ECO_PICTURE_RELEASED),released)
+	@$(call eco_picture_command,$(ECO_PICTURE_CHANGED),changed)
