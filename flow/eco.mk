@@ -13,7 +13,7 @@ START_THREADS := 8
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/link_down_rtl.patch
+ECO_PATCHES := eco/link_down_rtl.patch eco/link_down_bench.patch
 ECO_SOURCE_DIRS := rtl tb model sim
 
 ECO_LINK_VIEWS := $(ECO_DIR)/dla_link/7_views
