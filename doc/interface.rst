@@ -205,15 +205,18 @@ core_rst_n  Every core-domain register returns to its reset value: read sides, d
             The links' write sides are held in reset with them. The core domain's copy of
             the configuration is cleared, and after the reset the configuration is sent
             again from the AHB registers. The sequencers stay idle until it has arrived,
-            then train every enabled link at the first sync.
+            then train every enabled link at the first sync. Every link that was open
+            sets ``LINK_DOWN`` at the first snapshot after the reset.
 rx_rst_n    Every link's write side resets and its lanes unlock. PHY data is ignored while
             it is low. Every read side stops before the write counts can move, so the mesh
             outputs carry no valid word until the links retrain. Each running link raises
             ``LOCK_LOSS``. With ``AUTO_RETRAIN`` the links retrain after the reset ends.
 hresetn     Every AHB register, including ``IRQ_STATUS``, returns to its reset value, and
-            ``irq`` falls. The core domain keeps running on the configuration it last
-            received. A configuration transfer in flight either completes with the values
-            that were written or does not take place, never with mixed values.
+            ``irq`` falls. The last status snapshot is forgotten, so a link must be seen
+            open again before its ``LINK_DOWN`` can be set. The core domain keeps running
+            on the configuration it last received. A configuration transfer in flight
+            either completes with the values that were written or does not take place,
+            never with mixed values.
 =========== ===============================================================================
 
 While ``hresetn`` is low, ``hreadyout`` is high. From the first ``hclk`` edge
@@ -366,7 +369,8 @@ offset register      access domain reset        fields
 0x018  RETRAIN       WO     hclk   0            [3:0] write 1 to retrain link n; reads 0
 0x01C  CFG_STATUS    RO     hclk   0            [0] PENDING (a transfer waits or is in
                                                 flight), [1] CORE_READY
-0x020  IRQ_STATUS    W1C    hclk   0            [3:0] LINK_ERR, [7:4] LINK_UP, [8] SYNC_ERR
+0x020  IRQ_STATUS    W1C    hclk   0            [3:0] LINK_ERR, [7:4] LINK_UP, [8] SYNC_ERR,
+                                                [12:9] LINK_DOWN
 0x024  IRQ_ENABLE    RW     hclk   0            same bits as IRQ_STATUS
 0x028  SYNC          RO     core   0            [15:0] COUNT (syncs since core reset),
                                                 [16] OFF_PERIOD (sticky until core reset)
@@ -386,7 +390,32 @@ least every 64 ``hclk`` cycles. ``irq`` is high while ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` share a set bit. ``LINK_ERR[n]`` is set when link n's flags
 become non-zero, ``LINK_UP[n]`` when link n opens, ``SYNC_ERR`` when an
 off-period sync is seen. A write of 1 clears a bit; a cause still present in
-a later snapshot sets it again only if it rises again.
+a later snapshot sets it again only if it rises again. A snapshot that sets a
+bit in the ``hclk`` cycle in which a write of 1 clears it leaves the bit set.
+
+``LINK_DOWN[n]`` is set when a snapshot shows ``LINK_STATUS.OPEN`` of link n
+at 0 and the snapshot before it showed 1. Every way out of RUN sets it: a flag,
+a retrain request, a rate switch, ``CTRL.LINK_EN[n]`` or ``CTRL.EN`` cleared,
+``rx_rst_n`` and a core reset. A link that never opened does not set it, and
+neither does a link that stays down.
+
+A core reset alone closes every link, so the first snapshot after it sets
+``LINK_DOWN[n]`` for every link that the last snapshot before it showed open.
+``hresetn`` clears ``LINK_DOWN`` with the rest of ``IRQ_STATUS`` and also
+forgets the last snapshot. After ``hresetn`` a snapshot that arrives after the
+reset must show link n open before ``LINK_DOWN[n]`` can be set.
+
+A link cannot leave RUN and come back between two snapshots, because every way
+back to RUN runs a whole training. Its steps take at least 238 core cycles
+(224 ns, about 90 ``hclk`` cycles), against the 64 ``hclk`` cycles (160 ns)
+within which the snapshot is refreshed. RESET holds the write side for 32
+cycles, which unlocks every lane. A lane then needs its marker at five frame
+starts in a row, and deskew needs one frame more, so lock comes at least five
+frames of ``17*K`` core cycles after the write side is released. That is 170
+cycles at the smallest ``K`` of 2. MEASURE takes at least 4 cycles and REARM
+32. If a snapshot could still miss an excursion, ``LINK_DOWN[n]`` would stay
+clear, but ``LINK_UP[n]`` would be set when the link opened again, because the
+core domain keeps every rise of ``OPEN`` until a snapshot carries it.
 
 ``STATE`` takes these values.
 
@@ -423,3 +452,8 @@ Where requests meet
 * ``rx_rst_n`` against traffic: the read side stops before any word written
   after the reset could be read.
 * Two status flags raised in the same cycle: both are recorded.
+* A write of 1 to ``IRQ_STATUS`` and a snapshot that sets the same bit, in one
+  ``hclk`` cycle: the bit stays set.
+* A link that stops while ``hresetn`` is low: the first snapshot after the
+  reset may have been taken before the stop or after it. ``LINK_DOWN[n]`` is
+  set in the first case by the next snapshot, and stays clear in the second.
