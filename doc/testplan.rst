@@ -258,6 +258,26 @@ second round, that the case covers.
      - ``LINK_UP`` on open, write 1 to clear, no new set while the cause stays, ``LINK_ERR`` on ``ALIAS``, ``irq`` following ``IRQ_ENABLE``.
      - ``registers``
      -
+   * - ``LINK_DOWN`` on every way out of RUN
+     - ``LINK_DOWN`` must hold exactly the links that were open and closed: after ``RETRAIN`` of one link and of every link, ``LINK_EN[2]`` cleared, ``CTRL.EN`` cleared with links 0 and 3 already failed (so only 1 and 2 are set), and ``START_MISS``. At half rate the same holds after ``RETRAIN`` of link 3, ``LINK_EN[1]`` and ``CTRL.EN``, and for both rate switches. A link that opens sets none. After each check ``irq`` must agree with ``IRQ_ENABLE``, and a write of 1 to ``LINK_DOWN`` must clear it and nothing else.
+     - ``registers``, ``rate_switch``, ``errors``
+     -
+   * - ``LINK_DOWN`` of a link that never opened
+     - Link 2, whose lane skew keeps it from locking, fails with ``LATE``. Clearing ``CTRL.EN`` then sets ``LINK_DOWN`` for the other three links only. A core reset before any training, and one with every link failed, set nothing.
+     - ``lockstep``, ``registers``, ``errors``
+     -
+   * - ``LINK_DOWN`` and resets
+     - A core reset alone in mid-traffic sets ``LINK_DOWN`` for all four links, and so does ``rx_rst_n``. Links that run through ``hresetn`` set nothing, and an rx reset after ``hresetn`` sets all four. After ``core_rst_n`` and ``hresetn`` together, released in either order, the snapshot from before the resets is forgotten, so nothing is set when the links come back.
+     - ``resets`` (both rates)
+     -
+   * - ``LINK_DOWN`` and ``IRQ_ENABLE``
+     - With ``LINK_DOWN[2]`` alone set, ``irq`` must be high with every bit enabled and with bit 11 alone, and low with no bit, with bit 12 alone and with bits 8 to 0.
+     - ``registers``
+     -
+   * - ``LINK_DOWN`` against a write of 1
+     - Link 1 is retrained with only ``LINK_DOWN`` enabled, while the bench writes 1 to ``LINK_DOWN`` in every ``hclk`` cycle for 250 cycles, from before the start sync until well after the snapshot that shows the link closed. The snapshot's cause must win in its cycle, so ``irq`` is high for exactly one cycle.
+     - ``registers``
+     -
    * - two writes in one transfer
      - ``LATENCY`` and ``OPEN`` written back to back both take effect at the next training.
      - ``registers``
@@ -289,6 +309,45 @@ second round, that the case covers.
 
 Findings R6, R7 and R8 concern timing and power and are covered by sign-off
 runs, not by the bench. R14 concerns the cell count.
+
+Deliberate bugs
+---------------
+
+The sign-off configuration of the top plants each of these bugs in a copy
+of ``dla_regs`` and expects the bench to fail. The patches are in
+``tests/cases/faults/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - bug
+     - change
+     - runs that fail
+   * - ``link_down_inverted``
+     - set when the open bit rises instead of when it falls
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
+   * - ``link_down_clear_ignored``
+     - a write of 1 leaves ``LINK_DOWN`` set
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
+   * - ``link_down_clear_wins``
+     - a write of 1 in the cycle of a new cause clears it
+     - ``registers``
+   * - ``link_down_enable_ignored``
+     - ``irq`` rises for ``LINK_DOWN`` whatever ``IRQ_ENABLE`` holds
+     - ``registers``, ``resets`` (both rates), ``lockstep``
+   * - ``link_down_enable_dropped``
+     - ``IRQ_ENABLE`` keeps no ``LINK_DOWN`` bits
+     - ``registers``
+   * - ``link_down_wrong_link``
+     - ``LINK_DOWN[n]`` reports link n XOR 1
+     - ``registers``, ``rate_switch``, ``lockstep``
+   * - ``link_down_kept_through_hresetn``
+     - ``hresetn`` keeps the last snapshot's open bits
+     - ``resets`` (both rates)
+   * - ``link_down_from_lock``
+     - ``LINK_DOWN`` follows ``LINK_STATUS.LOCK`` instead of ``OPEN``
+     - ``registers``, ``errors``
 
 Gate-level runs
 ---------------

@@ -143,3 +143,45 @@ reason = "an arrival of 512 core cycles or more after its sync needs a TARGET ab
 module = "dla_sync_dist"
 text = "end else if (period_count_q != '1) begin"
 reason = "the period counter saturates after 8191 core cycles (7.7 us) without a sync; the runs stop sync_in for shorter gaps, since all runs together must stay within the testbench's time budget, and OFF_PERIOD is raised at the first missing sync"
+
+# Deliberate bugs in LINK_DOWN, each to be caught by the testbench
+# Each patch breaks the patched copy of the RTL that the bench reads.
+[[fault]]
+name = "link_down_inverted"
+patch = "tests/cases/faults/link_down_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_clear_ignored"
+patch = "tests/cases/faults/link_down_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_clear_wins"
+patch = "tests/cases/faults/link_down_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_enable_ignored"
+patch = "tests/cases/faults/link_down_enable_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_enable_dropped"
+patch = "tests/cases/faults/link_down_enable_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_wrong_link"
+patch = "tests/cases/faults/link_down_wrong_link.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_kept_through_hresetn"
+patch = "tests/cases/faults/link_down_kept_through_hresetn.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_from_lock"
+patch = "tests/cases/faults/link_down_from_lock.patch"
+fails = "bench"
