@@ -321,3 +321,13 @@ reached.
      - 0
      - 0
      - 3,675.3
+   * - `2026-12-21 LINK_DOWN interrupt <2026-12-21-link-down.rst>`_
+     - release 1.2 sources
+     - RTL simulation; faults caught
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -
