@@ -304,9 +304,9 @@ check-power-sources: build/power_sources.toml
 # Pictures of the routed levels for the documents (generated files,
 # committed): make layout-picture writes doc/layout.png,
 # doc/layout_column.png and doc/layout_dla_link.png from the final DEFs in
-# PICTURE_BUILD. The top's pictures leave out the wires, so that its
-# blocks and cells show.
-PICTURE_BUILD ?= build
+# PICTURE_BUILD, release 1.2's by default. The top's pictures leave out the
+# wires, so that its blocks and cells show.
+PICTURE_BUILD ?= $(ECO_DIR)
 PICTURE_WITHOUT_WIRES := {Nets/* false}
 
 # Label the partitions and SRAM pairs at their centres, and the channels
@@ -325,13 +325,13 @@ COLUMN_PICTURE_LABELS := {{^u_link1$$} & {} 28} \
 check_picture_inputs = for file in $(1); do \
   test -f $$file || { echo "picture: $$file is missing"; exit 1; }; done
 
-# Build the layouts when drawing from build; another folder's must exist
+# Build the layouts when drawing from the ECO's folder; another's must exist
 PICTURE_INPUTS := $(PICTURE_BUILD)/dla_top/final.def $(PICTURE_BUILD)/dla_link/final.def \
   $(PICTURE_BUILD)/dla_link/7_views/dla_link.lef
 
 .PHONY: layout-picture
 layout-picture: MACRO_LEFS_dla_top = $(SRAM_LEF) $(PICTURE_BUILD)/dla_link/7_views/dla_link.lef
-layout-picture: $(if $(filter build,$(PICTURE_BUILD)),$(PICTURE_INPUTS))
+layout-picture: $(if $(filter $(ECO_DIR),$(PICTURE_BUILD)),$(PICTURE_INPUTS))
 	@$(call check_picture_inputs,$(PICTURE_INPUTS))
 	@IMAGE_DEF=$(PICTURE_BUILD)/dla_top/final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=2400 \
 	  IMAGE_LABEL_SIZE=34 IMAGE_LABEL_GROUPS='$(TOP_PICTURE_LABELS)' IMAGE_CHANNELS='$(TOP_PICTURE_CHANNELS)' \
@@ -350,9 +350,9 @@ layout-picture: $(if $(filter build,$(PICTURE_BUILD)),$(PICTURE_INPUTS))
 ECO_PICTURE_AREA ?=
 ECO_PICTURE_CELLS ?= eco_cell_* u_regs.irq_status_q*
 ECO_PICTURE_SPARES ?= spare_*
-ECO_PICTURE_RELEASED ?= build/release-1.1/build/dla_top/final.def
-ECO_PICTURE_CHANGED ?= build/eco/dla_top/final.def
-ECO_PICTURE_LINK_LEF ?= build/release-1.1/build/dla_link/7_views/dla_link.lef
+ECO_PICTURE_RELEASED ?= $(START_BUILD)/dla_top/final.def
+ECO_PICTURE_CHANGED ?= $(ECO_DIR)/dla_top/final.def
+ECO_PICTURE_LINK_LEF ?= $(START_BUILD)/dla_link/7_views/dla_link.lef
 
 # Picture of DEF $(1) in the ECO window as build/pictures/eco_$(2).png
 eco_picture_command = IMAGE_DEF=$(1) IMAGE_FILE=build/pictures/eco_$(2).png IMAGE_WIDTH=1600 \

@@ -264,3 +264,52 @@ chains, ahead of every rising-edge flop, and no chain ends on a
 synchronizer's first stage. ``scan_en`` gets a buffer tree. The scan ports are
 in the RTL, and the chains are stitched by location after the first global
 placement.
+
+Release 1.2 keeps the chains of release 1.1. The eight registers that its
+ECO adds (the ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are
+plain flops on no chain, so scan does not test them.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later logic fix can be
+made by changing metal alone. Each cluster holds thirteen logic cells and
+one tie cell:
+
+============================ ===== ==================================================
+cell                         count use in a fix
+============================ ===== ==================================================
+``NAND2x1``, ``NOR2x1``      2, 2  any small function, with the inverters
+``INVx2``                    2     polarity, or a buffer with its pair
+``BUFx2``                    1     a repeater or a hold delay on a short path
+``AOI22x1``, ``OAI22x1``     1, 1  a gated term or a compare bit in one stage
+``AO22x1``                   1     a two-input multiplexer, with an inverter
+``XOR2x1``                   1     a parity or compare bit
+``SDFHx1``                   1     a register that can join a scan chain
+``DFFHQNx1``                 1     a plain register
+``TIELOx1``                  1     holds every spare input low, clock pins included
+============================ ===== ==================================================
+
+The mix follows the logic that a fix to this design most often needs: the
+register map and the sequencers are small state machines and decoders, and
+every register resets synchronously, so no spare has an asynchronous reset.
+Every input is tied low and every output left open. Spares and their tie
+nets are marked dont_touch, so that no repair removes them.
+
+Clusters stand on a grid over the rows, clear of the SRAMs and the
+partitions, and a further cluster goes wherever a logic cell would
+otherwise lie farther than a set reach from one. A fix then needs a wire
+of at most that reach to its spare. The counts below are those of the ECO
+run of release 1.2 (``runs/2026-12-21-eco-link-down.rst``).
+
+========= ========== ============= ======== =========== ============================
+level     grid (um)  reach (um)    clusters logic cells share of the level's logic
+========= ========== ============= ======== =========== ============================
+dla_link  18 x 16    15            15       195         1.6% of 11,953
+dla_top   40 x 20    30            27       351         2.0% of 17,911
+========= ========== ============= ======== =========== ============================
+
+The top's reach is longer because its logic lies in a strip 410 um long
+and in the row of port buffers above the partitions, which the grid does
+not cover. A share of 1 to 2% of the logic is usual for spares. The
+hand-off lists each spare with its master and place (``spares.txt``).
