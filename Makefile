@@ -274,8 +274,7 @@ signoff: all
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
 	signoff run signoff/dla_link_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link_eco || status=1; \
 	signoff run signoff/dla_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top_eco || status=1; \
-	$(MAKE) --no-print-directory -k check-own check-own-selftest \
-	  check-floorplan-dla_link check-floorplan-dla_top check-floorplan-selftest || status=1; \
+	$(MAKE) --no-print-directory -k check-own check-own-selftest check-floorplan-release || status=1; \
 	exit $$status
 
 # Bump points of the top for sign-off's drop analysis (a generated file,

@@ -11,6 +11,10 @@ set partition_master dla_link
 set sram_master fakeregfile_128x64
 set utilization_target 0.58
 set utilization_tolerance 0.03
+# The target holds for the placed design. A routed one carries the tree,
+# repair buffers and spares on top, and is checked for the rest.
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+set spare_pattern spare_*
 set max_channel_um 12.0
 set max_chain_flops 1100
 # The plan's chains: in the partition by number, at the top by count
@@ -198,11 +202,16 @@ if {$level eq "dla_link"} {
   }
   set low [expr {$utilization_target - $utilization_tolerance}]
   set high [expr {$utilization_target + $utilization_tolerance}]
-  if {$utilization < $low - 1e-9 || $utilization > $high + 1e-9} {
-    lappend items [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
+  if {$routed} {
+    puts [format "NOTE utilization: %.3f (%.1f um2 of cells over %.1f um2 of core), not judged on a routed layout" \
+      $utilization $cell_area $core_area]
+  } else {
+    if {$utilization < $low - 1e-9 || $utilization > $high + 1e-9} {
+      lappend items [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
+    }
+    report utilization $items [format "%.3f (%.1f um2 of cells over %.1f um2 of core, %.2f to %.2f)" \
+      $utilization $cell_area $core_area $low $high]
   }
-  report utilization $items [format "%.3f (%.1f um2 of cells over %.1f um2 of core, %.2f to %.2f)" \
-    $utilization $cell_area $core_area $low $high]
 }
 
 # Keep-outs
@@ -601,10 +610,17 @@ foreach index $chain_ports {
 }
 
 # Hold every scan flop and every partition chain to exactly one chain
+# Spare scan flops, whose inputs are tied until a fix needs them, are left
+# out and counted.
 set scan_flop_count 0
+set spare_scan_flops 0
 set missing {}
 foreach inst [$block getInsts] {
   if {[is_scan_flop [[$inst getMaster] getName]]} {
+    if {[string match $spare_pattern [$inst getName]]} {
+      incr spare_scan_flops
+      continue
+    }
     incr scan_flop_count
     if {![dict exists $on_chain [$inst getName]]} {
       lappend missing [$inst getName]
@@ -625,7 +641,7 @@ if {[llength $chain_ports] == 0} {
   lappend trace_items "no scan_in ports"
 }
 report "scan chains traced" $trace_items \
-  "[llength $chain_ports] chains, [dict size $on_chain] of $scan_flop_count scan flops, [dict size $segments] partition chains"
+  "[llength $chain_ports] chains, [dict size $on_chain] of $scan_flop_count scan flops, [dict size $segments] partition chains, $spare_scan_flops spare scan flops left out"
 
 # Chain length
 set items {}

@@ -11,6 +11,7 @@ set root_dir [file dirname $script_dir]
 set sram_lef $::env(SRAM_LEF)
 set link_view_lef [expr {[info exists ::env(LINK_VIEW_LEF)] ? $::env(LINK_VIEW_LEF) : "build/dla_link/7_views/dla_link.lef"}]
 set placed_levels [expr {[info exists ::env(PLACED_LEVELS)] ? $::env(PLACED_LEVELS) : "dla_link dla_top"}]
+set placed_dir [expr {[info exists ::env(PLACED_DIR)] ? $::env(PLACED_DIR) : "build"}]
 set jobs [expr {[info exists ::env(JOBS)] ? $::env(JOBS) : 4}]
 file mkdir $out_dir
 
@@ -405,7 +406,7 @@ foreach {base levels} [list small {dla_link dla_top} placed $placed_levels] {
       set lefs [expr {$level eq "dla_top" ? [list $sram_lef $small_dir/dla_link_small.lef] : {}}]
     } else {
       # Copy the placed design, which the flow may rewrite meanwhile
-      set source build/$level/6_dpl.def
+      set source $placed_dir/$level/6_dpl.def
       if {![file readable $source] || ($level eq "dla_top" && ![file readable $link_view_lef])} {
         puts "selftest: FAIL no placed DEF $source or partition abstract"
         lappend runs [list $base $level missing {} {} {} missing]

@@ -15,13 +15,31 @@ CHECK_DEF_dla_top ?= build/dla_top/6_dpl.def
 # The reader's own messages go to the log only.
 check-floorplan-dla_link check-floorplan-dla_top: check-floorplan-%:
 	@mkdir -p $(CHECK_DIR)
-	@LEVEL=$* DEF_FILE=$(CHECK_DEF_$*) MACRO_LEFS="$(CHECK_MACRO_LEFS_$*)" \
+	@LEVEL=$* DEF_FILE=$(CHECK_DEF_$*) MACRO_LEFS="$(CHECK_MACRO_LEFS_$*)" ROUTED=$(CHECK_ROUTED) \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl \
-	  > $(CHECK_DIR)/floorplan_$*.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan_$*.log; exit $$status
+	  > $(CHECK_DIR)/floorplan_$*$(CHECK_TAG).log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan_$*$(CHECK_TAG).log; exit $$status
+
+# Release 1.2: the placed layouts of release 1.1, which it keeps, and its
+# own routed layouts, whose utilization carries the tree, the repairs and
+# the spares and is not judged
+CHECK_ROUTED ?= 0
+CHECK_TAG ?=
+
+.PHONY: check-floorplan-release
+check-floorplan-release:
+	@$(MAKE) --no-print-directory check-floorplan-dla_link check-floorplan-dla_top \
+	  CHECK_DEF_dla_link=$(START_BUILD)/dla_link/6_dpl.def CHECK_DEF_dla_top=$(START_BUILD)/dla_top/6_dpl.def \
+	  LINK_VIEWS=$(START_BUILD)/dla_link/7_views CHECK_TAG=_placed
+	@$(MAKE) --no-print-directory check-floorplan-dla_link check-floorplan-dla_top \
+	  CHECK_DEF_dla_link=$(ECO_DIR)/dla_link/final.def CHECK_DEF_dla_top=$(ECO_DIR)/dla_top/final.def \
+	  LINK_VIEWS=$(ECO_DIR)/dla_link/7_views CHECK_ROUTED=1 CHECK_TAG=_routed
+	@$(MAKE) --no-print-directory check-floorplan-selftest PLACED_DIR=$(START_BUILD) \
+	  LINK_VIEWS=$(START_BUILD)/dla_link/7_views
 
 # Run the check on faulty DEFs derived from good ones
 check-floorplan-selftest:
 	@rm -rf $(CHECK_DIR)/selftest
 	@SRAM_LEF=$(CHECK_SRAM_LEF) LINK_VIEW_LEF=$(CHECK_LINK_LEF) PLACED_LEVELS="$(CHECK_PLACED_LEVELS)" \
+	  PLACED_DIR=$(or $(PLACED_DIR),build) \
 	  tclsh scripts/check_floorplan_selftest.tcl $(CHECK_DIR)/selftest
