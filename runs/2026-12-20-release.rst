@@ -133,7 +133,7 @@ This item is open.
 Release runs on a fresh clone
 -----------------------------
 
-Commit ``6acd3a2`` (tag ``v1.0``) was cloned afresh, its build folder
+Commit ``6acd3a2`` was cloned afresh, its build folder
 linked to an empty folder, and ``make signoff`` run with an empty HOME. It
 exited 0 after 5,712 s (95 minutes) with 8 layout threads and 8 sign-off
 jobs, for the layout and hand-off files, both release runs and the own

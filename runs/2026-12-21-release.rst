@@ -175,7 +175,7 @@ levels the two pins again after routing.
 Release runs on a fresh clone
 -----------------------------
 
-Commit ``aee17d3`` (tag ``v1.1``), which holds the recorded figures, was
+Commit ``aee17d3``, which holds the recorded figures, was
 cloned afresh, its build folder linked to an empty folder, and ``make
 signoff`` run with an empty HOME. It exited 0 after 5,300 s (88 minutes)
 with 8 layout threads and 8 sign-off jobs, for the layout and hand-off
