@@ -65,6 +65,26 @@ if {$violations > 0} {
   error "the ECO route left $violations violations"
 }
 
+# Remove tie cells that drive nothing
+# A repair round can leave a tie cell behind once it has given its pins to
+# new tie cells, which left 221 unconnected ones in the first ECO of the top.
+set idle_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driving 1
+    }
+  }
+  if {!$driving} {
+    odb::dbInst_destroy $inst
+    incr idle_ties
+  }
+}
+
 # Give the held cells their status back
 foreach {name status} $held_status {
   set inst [[ord::get_db_block] findInst $name]
@@ -84,7 +104,8 @@ foreach line [list \
     "hold aim $eco_hold_margin ps" \
     "logic cells [logic_cells] (from $cells_before)" \
     [format "signal wire %.1f um (from %.1f um)" [signal_wire_um] $wire_before] \
-    "router violations $violations"] {
+    "router violations $violations" \
+    "idle tie cells removed $idle_ties"] {
   puts $summary $line
   puts "eco: $line"
 }
