@@ -32,12 +32,20 @@ set wire_before [signal_wire_um]
 # Hold every cell in place where a level asks for it
 # An ECO of a released layout keeps its cells where they are, so that only
 # the cells that the rounds add may move.
+# Tie cells are held as dont_touch too, or a round that cannot move a held
+# tie cell to its pin gives the pin a new tie cell and leaves the old one
+# without a load, as it did at 221 SRAM pins in a trial.
 set held_status {}
+set held_ties {}
 if {[info exists eco_hold_cells] && $eco_hold_cells} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isPlaced] && ![$inst isFixed]} {
       dict set held_status [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
+      if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend held_ties [$inst getName]
+        $inst setDoNotTouch 1
+      }
     }
   }
 }
@@ -67,10 +75,11 @@ if {$violations > 0} {
 
 # Remove tie cells that drive nothing
 # A repair round can leave a tie cell behind once it has given its pins to
-# new tie cells, which left 221 unconnected ones in the first ECO of the top.
+# new tie cells. Held cells stay.
 set idle_ties 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+      || [dict exists $held_status [$inst getName]]} {
     continue
   }
   set driving 0
@@ -90,6 +99,12 @@ foreach {name status} $held_status {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst ne "NULL"} {
     $inst setPlacementStatus $status
+  }
+}
+foreach name $held_ties {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
   }
 }
 
