@@ -50,16 +50,16 @@ dla_top,wire_length_um,212968
 dla_top_eco,bench_full_rate_words_per_17_cycles,16
 dla_top_eco,bench_half_rate_words_per_17_cycles,8
 dla_top_eco,bench_zero_pad_latency_cycles,5
-dla_top_eco,cell_area_um2,3771.01
+dla_top_eco,cell_area_um2,3762.19
 dla_top_eco,core_area_um2,38228.6
 dla_top_eco,die_area_um2,39050.7
 dla_top_eco,excepted_endpoints,1524
 dla_top_eco,exceptions,27
-dla_top_eco,hold_slack_ns,0.011878
+dla_top_eco,hold_slack_ns,0.011879
 dla_top_eco,max_delays_ns,2.8
 dla_top_eco,period_ns,0.941
-dla_top_eco,power_mw,120.396
+dla_top_eco,power_mw,120.395
 dla_top_eco,setup_slack_ns,0.167103
 dla_top_eco,synth_cells,17906
 dla_top_eco,timed_endpoints,37629
-dla_top_eco,wire_length_um,224335
+dla_top_eco,wire_length_um,224020
