@@ -331,3 +331,23 @@ reached.
      -
      -
      -
+   * - `2026-12-21 release 1.2, ECO of release 1.1 <2026-12-21-eco-link-down.rst>`_
+     - ``8965dc6``
+     - sign-off, PASS; own checks PASS
+     - dla_link
+     - +69.1 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 3,003.9
+   * - `2026-12-21 release 1.2, ECO of release 1.1 <2026-12-21-eco-link-down.rst>`_
+     - ``8965dc6``
+     - sign-off, PASS; own checks PASS
+     - dla_top
+     - +167.1 (sign-off)
+     - 0
+     - +11.9 (FF); +11.5 flat (+11.6 scan shift)
+     - 0
+     - 0
+     - 3,762.2
