@@ -10,6 +10,10 @@ cases are described in ``doc/testplan.rst``.
 
 The last column holds the result on the release commit, by the names of
 the runs below, all on the layouts of release 1.1 (``runs/2026-12-21-release.rst``).
+Release 1.2 changes only the register map. Its bench runs, its sign-off
+runs of both levels and the own checks passed again on its RTL and layouts,
+with one draw of DRC windows at the top (``runs/2026-12-21-link-down.rst``,
+``runs/2026-12-21-eco-link-down.rst``).
 
 .. list-table::
    :header-rows: 1

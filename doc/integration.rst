@@ -13,16 +13,31 @@ database.
 
 The ports, registers and reset behaviour are specified in the interface
 specification (``interface.rst``), and the floorplan and clocking are
-derived in the design plan (``plan.rst``). Unless a figure names another
-run, it comes from the recording sign-off of its level on the layouts of
-release 1.1, rebuilt at commit ``4bbeb24`` (``runs/2026-12-21-release.rst``),
-or from the project's flat timing on those runs' netlists and parasitics.
+derived in the design plan (``plan.rst``).
+
+The block as handed off is release 1.2, a functional ECO of release 1.1's
+routed layouts. It adds the ``LINK_DOWN`` interrupt (see `Interrupts`_) and
+spare cells at both levels (see `Spare cells`_). The ports, the partitions'
+logic and the core domain are unchanged. Release 1.2 keeps every placed
+cell of release 1.1 where it was. The ECO added its cells in free sites,
+and at the top it removed the 57 cells that fed only the changed
+registers. The figures for what the ECO kept (clock insertion, IR drop,
+power and the hand-off SPEF difference) were measured on release 1.1's
+layouts. Unless a figure names another run, it comes from the
+recording sign-off of its level on those layouts, rebuilt at commit
+``4bbeb24`` (``runs/2026-12-21-release.rst``), or from the project's flat
+timing on those runs' netlists and parasitics. Release 1.2's own sign-off is
+recorded in ``runs/2026-12-21-eco-link-down.rst``.
 
 Views
 -----
 
-``make all`` builds both levels to GDS with their views, and ``make
-handoff`` collects them. The table says how each view is made and which
+``make all`` builds release 1.2 at both levels to GDS with their views, in
+``build/eco/<level>/``, and ``make handoff`` collects them from there. The
+ECO starts from release 1.1's routed layouts, which ``make start`` builds
+from that release's own commit (``aee17d3``) in ``build/release-1.1`` and
+checks against the checksums of its final DEFs in
+``eco/release-1.1.sha256``. The table says how each view is made and which
 run has read it. The files themselves are listed under `Hand-off files`_.
 
 .. list-table::
@@ -40,13 +55,14 @@ run has read it. The files themselves are listed under `Hand-off files`_.
        ``levels`` check confirms that the partition GDS in it is the one
        that the partition's own run judged.
    * - DEF
-     - Written by the final stage after fill (``flow/scripts/final.tcl``).
+     - Written by the ECO's final stage after fill
+       (``flow/scripts/final.tcl``).
      - Sign-off ``placement``, ``routing``, ``grid`` and ``ir`` of each
        level.
    * - netlist
-     - Written by the final stage without tap, fill and decap cells.
+     - Written by the ECO's final stage without tap, fill and decap cells.
      - Sign-off ``equiv`` against the RTL (with ``scan_en`` at 0), and
-       ``gatesim``, in which all 11 testbench runs pass on the synthesized
+       ``gatesim``, in which all 12 testbench runs pass on the synthesized
        and the final netlist from three random start states and from all
        ones.
    * - LEF
@@ -82,9 +98,9 @@ Hand-off files
 --------------
 
 ``make handoff`` fills ``build/handoff/dla_link/`` and
-``build/handoff/dla_top/``. Give it ``-j 3`` to write the constraint files
-three at a time. Every file below is in both folders, with ``<level>``
-standing for the folder's level.
+``build/handoff/dla_top/`` from the ECO's build in ``build/eco/<level>/``.
+Give it ``-j 3`` to write the constraint files three at a time. Every file
+below is in both folders, with ``<level>`` standing for the folder's level.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +110,12 @@ standing for the folder's level.
      - how it is built
      - read by
    * - ``final.gds``, ``final.def``, ``final.v``
-     - Copied from the routed level (see `Views`_).
+     - Copied from the ECO's routed level (see `Views`_).
      - ``make check-handoff`` reads the netlist.
+   * - ``spares.txt``
+     - Written by the ECO's change stage (``flow/scripts/eco_change.tcl``).
+       It lists the level's spare cells (see `Spare cells`_).
+     - You, for a metal-only fix. No run reads it.
    * - ``<level>.lef``
      - Copied from the slow-corner view session.
      - ``make check-handoff`` reads the partition's abstract at the top.
@@ -152,8 +172,8 @@ sources another file, and any worst slack (overall, by capturing clock,
 from the inputs and to the outputs) that differs by more than 1 ps. The
 endpoint counts and ``check_setup`` findings must match exactly.
 ``make check-handoff-selftest`` runs it on five damaged copies of the
-partition's folder, and both run in ``make signoff``. The results on the
-current layouts are in ``runs/2026-12-20-handoff-check.rst``.
+partition's folder, and both run in ``make signoff``. The check and its
+results are recorded in ``runs/2026-12-20-handoff-check.rst``.
 
 Clocks
 ------
@@ -161,8 +181,8 @@ Clocks
 Every clock enters at a port and drives a tree of its own inside the block.
 The insertion is the latest arrival at a register after the clock pin, and
 the skew is the spread of arrivals over the clock's registers, both from the
-flat timing run. For ``hclk`` and ``scan_clk``, which the flat timing does not measure,
-the table gives the mean arrival at the top's port registers from the
+flat timing run on release 1.1's layouts. For ``hclk`` and ``scan_clk``,
+which the flat timing does not measure, the table gives the mean arrival at the top's port registers from the
 top's sign-off ``clocks`` check.
 
 .. list-table::
@@ -366,6 +386,17 @@ Write ``CTRL`` first with its running value (``EN``, ``LINK_EN`` and
 back to back. A set that reaches the core with ``CTRL.EN`` at its reset
 value of 0 stops every link.
 
+Interrupts
+----------
+
+``irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit,
+and you clear a bit of ``IRQ_STATUS`` by writing 1 to it. Release 1.2 adds
+``LINK_DOWN`` in bits 12:9 of both registers. ``LINK_DOWN[n]`` is set when
+link n closes after it was open, whatever the cause, a core reset included,
+so you can enable it to learn of a closed link without polling
+``LINK_STATUS``. The interface specification, section Registers, gives
+when each bit is set and cleared.
+
 Pins
 ----
 
@@ -501,8 +532,9 @@ partition and 2.5% at the top, since the drops add.
      - 2.01% (14.1 mV, at ``u_delay_line0``'s high SRAM)
      - 2.03% (14.2 mV, at ``u_delay_line2``'s high SRAM)
 
-The top's drop is computed with each SRAM at an estimated power (see `SRAM
-estimates`_), so it is an estimate too.
+The drops were measured on release 1.1's layouts. The top's drop is
+computed with each SRAM at an estimated power (see `SRAM estimates`_), so
+it is an estimate too.
 
 Keep-outs and routing layers
 ----------------------------
@@ -551,9 +583,9 @@ layout, so every figure that passes through them is an estimate:
 * Their GDS cells are empty. Sign-off takes them as black boxes with their
   LEF pins in DRC and LVS.
 * Sign-off counts each SRAM at its Liberty power plus the specification's
-  4 mW, about 9.9 mW each on the workload. The top's power report gives
-  106.0 mW of macro power, of which 27.2 mW are the four partitions' own,
-  and 120.4 mW in all at TT.
+  4 mW, about 9.9 mW each on the workload. The top's power report on
+  release 1.1's layouts gives 106.0 mW of macro power, of which 27.2 mW
+  are the four partitions' own, and 120.4 mW in all at TT.
 * The top's IR drop is worst at the SRAMs (see `Power`_).
 
 Each SRAM's clock pins take a clock buffer of their own, fed three levels
@@ -593,14 +625,43 @@ Chains 6n to 6n+5 belong to link n (6n to 6n+4 on its rx tree, 6n+5 on its
 core tree), chains 24 to 28 to the top's ``core_clk`` tree and chain 29 to
 its ``hclk`` tree. ASAP7's scan flops have only an inverted output, so a
 chain inverts its data when it holds an odd number of flops. The chain
-lengths are in ``build/<level>/5_scan_chains.txt``, and the project's scan
-flush check shifts through all 30 chains of the final netlists.
+lengths are in ``build/release-1.1/build/<level>/5_scan_chains.txt``, and
+the project's scan flush check shifts through all 30 chains of release
+1.2's final netlists.
+
+Release 1.2 keeps the chains of release 1.1. The eight registers that its
+ECO adds (the ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are
+plain flops on no chain, so scan does not test them.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a metal-only fix. Each
+partition holds 15 clusters (210 cells) and the top 27 (378 cells). A
+cluster holds one ``TIELOx1`` tie cell and thirteen logic cells: two
+``NAND2x1``, two ``NOR2x1`` and two ``INVx2``, one each of ``BUFx2``,
+``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, a scan flop
+(``SDFHx1``) and a plain flop (``DFFHQNx1``). Every spare input, clock pins
+included, is tied low through the cluster's tie net
+(``spare_<i>_tie_low``), and every output is left open. The spares and
+their tie nets are marked dont_touch. Every logic cell lies within 15 um of
+a cluster in a partition and within 30 um at the top.
+
+``spares.txt`` in each hand-off folder lists the level's own spares, one a
+line, with the instance, the master, the x and y of its lower left corner
+in um, and its orientation. A partition's spares are listed in the
+partition's file, in its own coordinates, and not in the top's.
+
+For a metal-only fix, choose spares near the logic that you change and
+connect their inputs in place of the tie net, then route their outputs to
+the loads. Inputs that the fix does not use stay on the tie net. Leave
+every other cell where it is.
 
 Open items
 ----------
 
-Both levels are signed off, and ``signoff/pending`` is empty. These items
-remain, each with its figure.
+Both levels of release 1.2 are signed off, and ``signoff/pending`` is
+empty. These items remain, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -631,3 +692,8 @@ remain, each with its figure.
        hand.
      - four copies of about 100 lines each (lines 180 to 587), one per link
      - source
+   * - The eight registers that the ECO of release 1.2 adds (the
+       ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are on no
+       scan chain, so scan does not test them.
+     - 8 flops untested by scan
+     - source, ``eco/link_down_rtl.patch``
