@@ -1,12 +1,13 @@
 Release notes
 =============
 
-Release 1.1 of Oronoco-DLA is the deterministic-latency receive alignment
+Release 1.2 of Oronoco-DLA is the deterministic-latency receive alignment
 block of the lockstep server processor, built in ASAP7 as four hardened link
 partitions (``dla_link``) under the top level ``dla_top`` with eight 128x64
-register-file macros, at a core clock period of 941 ps. Both levels give
-SIGNOFF PASS under the release bars in all three modes on one routed
-database.
+register-file macros, at a core clock period of 941 ps. It adds the
+``LINK_DOWN`` interrupt and spare cells at both levels to release 1.1, as an
+ECO of release 1.1's routed layouts, and both levels give SIGNOFF PASS under
+the release bars in all three modes on one routed database.
 
 .. list-table::
    :header-rows: 1
@@ -15,13 +16,12 @@ database.
    * - field
      - value
    * - release commit
-     - ``aee17d3``, tagged ``v1.1`` (release 1.0 was ``6acd3a2``, tagged
-       ``v1.0``)
+     - ``88024e1`` (release 1.1 was ``aee17d3``, release 1.0
+       ``6acd3a2``)
    * - ``make signoff`` on a fresh clone of it, build folder empty
-     - SIGNOFF PASS on ``dla_link`` and on ``dla_top`` under
-       ``--release``, and every own check passed
+     - SIGNOFF PASS on ``dla_link`` (28 checks) and on ``dla_top`` (31 checks) under ``--release``, record 18 of 18 at each level, and every own check and self-test passed; the final DEFs equal the recording runs'
    * - run time of that ``make signoff``
-     - 88 minutes with 8 layout threads and 8 sign-off jobs
+     - 115 minutes (6,873 s) with 8 layout threads and 8 sign-off jobs
 
 Contents
 --------
@@ -35,24 +35,32 @@ Contents
      - state
    * - RTL
      - ``rtl/``, one module a file, with the SRAM, clock gates, clock muxes
-       and synchronizers behind wrappers
-     - frozen, last changed in commit ``f070eaf``
+       and synchronizers behind wrappers, frozen at release 1.1 (last
+       changed in commit ``f070eaf``); release 1.2's change as
+       ``eco/link_down_rtl.patch``, which make applies to a copy in
+       ``build/eco/src``
+     - the freeze was lifted for the ``LINK_DOWN`` change only
    * - reference model and testbench
-     - ``model/dla_model.sv``, ``tb/dla_tb.sv``, the 12 runs of
-       ``design.json``, the latency runs (``make latency``)
-     - every run passes
+     - ``model/dla_model.sv``, ``tb/dla_tb.sv`` and
+       ``eco/link_down_bench.patch``, the 12 runs of
+       ``designs/dla_top_eco.json``, the latency runs (``make latency``)
+     - every run passes on release 1.2's RTL
    * - constraints
      - ``constraints/``, for each level the flow, driver, interface and view
        constraints and one file for each mode
      - read by every sign-off run
    * - flow
-     - ``flow/`` (one script for each stage, settings for each level),
-       ``tools/`` (the implementation tools' command lines, the synthesis
-       script and the hooks), ``Makefile``
-     - builds both levels to GDS from a clean checkout
+     - ``flow/`` (one script for each stage, settings for each level, and
+       the ECO of release 1.2 in ``flow/eco.mk``), ``tools/`` (the
+       implementation tools' command lines, the synthesis script and the
+       hooks), ``Makefile``
+     - builds release 1.1 from its own commit and release 1.2 from it, both
+       levels to GDS, from a clean checkout
    * - sign-off configuration
-     - ``signoff/``: each level's configuration and limits, the top's bump
-       points (``dla_top_power.toml``) and ``pending``
+     - ``signoff/``: each level's release 1.2 configuration
+       (``<level>_eco.toml``, with its ``[frozen]`` table), release 1.1's
+       configuration, the limits, the top's bump points
+       (``dla_top_power.toml``) and ``pending``
      - ``pending`` is empty
    * - own checks
      - ``scripts/``: flat timing, the hand-off check, scan flush, unknown
@@ -60,16 +68,17 @@ Contents
        each with a self-test
      - every check and self-test passes
    * - hand-off files
-     - ``make handoff`` writes them to ``build/handoff/<level>/`` with a
-       manifest
+     - ``make handoff`` writes them to ``build/handoff/<level>/`` with the
+       spare list and a manifest
      - listed in ``doc/integration.rst``, section Hand-off files
 
 Sign-off
 --------
 
-The figures come from the recording runs on the layouts rebuilt from an
-empty build folder at commit ``4bbeb24`` (``runs/2026-12-21-release.rst``,
-``runs/signoff.csv``). The release runs of the fresh clone rebuilt the same
+The figures come from the recording runs on release 1.2's layouts built at
+commit ``8965dc6`` (``runs/2026-12-21-eco-link-down.rst``,
+``runs/signoff.csv``), the ECO of release 1.1's layouts rebuilt from
+commit ``aee17d3``. The release runs of the fresh clone rebuilt the same
 layouts and gave them again within the record's 2%.
 
 .. list-table::
@@ -82,9 +91,13 @@ layouts and gave them again within the record's 2%.
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
+   * - ``[frozen]`` against release 1.1
+     - logic, clock tree, placement, pins and outline kept; 210 cells
+       added, none moved, removed or resized
+     - placement, pins and outline kept; 903 cells added, 57 removed (the old cones, listed by name), none moved or resized
    * - setup slack, worst of all modes and corners
      - +69.1 ps (SS)
-     - +167.1 ps (FF), +192.8 ps at SS
+     - +167.1 ps (FF), +189.2 ps at SS
    * - hold slack at FF
      - +11.5 ps
      - +11.9 ps
@@ -93,24 +106,24 @@ layouts and gave them again within the record's 2%.
      - 2.03% (2.5%), estimate
    * - DRC, LVS
      - no violation
-     - no violation, DRC in three draws of windows
+     - no violation
    * - power at TT on the workload
      - 6.79 mW
      - 120.4 mW, estimate
    * - cells
      - 11,953 synthesized
-     - 17,911 synthesized, 65,683 over all levels (buffers and ties
-       aside)
+     - 17,906 synthesized, 65,678 over all levels (buffers and ties aside)
    * - die area (goal)
      - 4,806.5 um² (4,950)
      - 39,050.7 um² (40,250)
 
 The project's own checks passed on the netlists and parasitics of those
 runs: flat timing across the hierarchy (146 items, every mode at SS and FF,
-every hold item at +11.5 ps or more),
-the hand-off check (276 figures within 1 ps), the scan flush through all 30
-chains, no unknown control output after reset, an SLVT share of 2.6% over
-the die, and the floorplan and scan targets of both levels.
+every hold item at +11.5 ps or more), the hand-off check (276 figures
+within 1 ps), the scan flush through all 30 chains, no unknown control
+output after reset, an SLVT share of 2.5% over the die, and the floorplan
+and scan targets of both levels, on release 1.1's placement that release
+1.2 keeps and on release 1.2's routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +132,7 @@ the die, and the floorplan and scan targets of both levels.
    * - function
      - ``dla_link``
      - ``dla_top``
-   * - bench runs (Verilator), on RTL
+   * - bench runs (Verilator), on release 1.2's RTL
      - 12 of 12
      - 12 of 12
    * - gate-level runs, synthesized and final netlists
@@ -131,12 +144,37 @@ the die, and the floorplan and scan targets of both levels.
    * - mutants caught, all and control
      - 30 of 30 and 19 of 20
      - 27 of 30 and 20 of 20
+   * - deliberate ``LINK_DOWN`` bugs caught
+     - none planted
+     - 8 of 8
    * - throughput at full and half rate
      - 16 and 8 words per 17 cycles
      - 16 and 8 words per 17 cycles
    * - largest zero-pad latency
      - 5 cycles
      - 5 cycles
+
+Changes in release 1.2
+----------------------
+
+* ``IRQ_STATUS`` and ``IRQ_ENABLE`` gain ``LINK_DOWN`` in bits 12 to 9,
+  set when a link's status snapshot shows it open and a later one shows it
+  not open, for any cause (interface specification, section Registers).
+  The change lies in the top's register logic in the ``hclk`` domain, with
+  no port, partition or core-domain change. It was made as an ECO of
+  release 1.1's routed layouts: the changed registers' cones were copied
+  from the new synthesis into the routed top, the old cones swept, the new
+  cells placed in free sites with every released cell locked, the changed
+  nets routed again and the timing ECO run with every released cell held
+  (``runs/2026-12-21-eco-link-down.rst``).
+* Spare cell clusters at both levels, 15 in each partition and 27 at the
+  top, each of thirteen logic cells and a tie cell, within 15 um and
+  30 um of every logic cell (design plan, section Spare cells). The
+  hand-off lists each spare with its place (``spares.txt``).
+* The testbench checks ``LINK_DOWN`` and ``irq`` for every way out of RUN
+  at both rates, and eight deliberate bugs in the new logic are caught by
+  sign-off's fault check (``runs/2026-12-21-link-down.rst``).
+* The repository carries no tags. Releases are named by their commits.
 
 Changes in release 1.1
 ----------------------
@@ -172,6 +210,21 @@ Changes in release 1.0 since the first signed-off layouts
 
 Open items and known weaknesses
 -------------------------------
+
+* The eight registers that release 1.2 adds (``LINK_DOWN`` status and
+  enable bits) are plain flops on no scan chain, so scan does not test
+  them or the logic that only they observe.
+* The default mutant draw places no mutant in the new logic. Three review
+  draws placed two there, both caught, but the draw of seed 4 catches 24
+  of 30, under the bar of 26, with six survivors in older logic that no
+  test answers yet (``runs/2026-12-21-link-down.rst``).
+* The top's spare reach is 30 um, twice the partition's, because the row
+  of port buffers above the partitions and the SRAM columns break the grid.
+* The ECO's copied cones needed 241 buffers in the timing ECO, for long
+  wires from the new cells to registers across the strip. The copied cones
+  also duplicate some read-address decode that the old logic shares.
+* ``make start`` builds release 1.1 from its commit, so a clone without the
+  whole history cannot build release 1.2.
 
 * The top's tree stage levels the partitions' scan_clk and core_clk pins
   on placement estimates, and nothing levels them on the routed top. The
@@ -209,10 +262,12 @@ Open items and known weaknesses
 Rebuilding
 ----------
 
-From a clean checkout, with the ASAP7 platform of the OpenROAD flow scripts
-under ``FLOW_HOME``, run ``make signoff``. It builds both levels to GDS with
-their views and hand-off files, checks the committed bump points against
-the routed top, runs the sign-off command under the release bars on the
+From a clean checkout with its whole history, with the ASAP7 platform of
+the OpenROAD flow scripts under ``FLOW_HOME``, run ``make signoff``. It
+builds release 1.1 from its own commit in ``build/release-1.1``, checks its
+final DEFs against the release's checksums, runs the ECO of both levels to
+GDS with their views and hand-off files, checks the committed bump points
+against the routed top, runs the sign-off command under the release bars on the
 partition and then on the top, and runs the project's own checks with
 their self-tests. It runs every step and fails at the end if any failed.
 Layout runs take ``THREADS`` threads (8 by default), and a rebuild repeats
