@@ -18,9 +18,9 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 # The top's mutants and coverage take in every module, the partition's RTL
 # included, so the partition's own draw is left to make signoff, which
 # keeps this target near 20 minutes.
-ci-function: $(ECO_SRC)/.applied
-	signoff run signoff/dla_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_dla_top
-	signoff run signoff/dla_link_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_dla_link
+ci-function:
+	signoff run signoff/dla_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_dla_top
+	signoff run signoff/dla_link.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_dla_link
 
 # Partition flow through placement, and its gate
 ci-flow: gate-dla_link gate-selftest

@@ -44,7 +44,7 @@ package dla_model_pkg;
   localparam logic [31:0] LATENCY_MASK    = 32'h000F_01FF;
   localparam logic [31:0] WINDOW_MASK     = 32'h0000_1F1F;
   localparam logic [31:0] OPEN_MASK       = 32'h0000_00FF;
-  localparam logic [31:0] IRQ_MASK        = 32'h0000_01FF;
+  localparam logic [31:0] IRQ_MASK        = 32'h0000_1FFF;
 
   // CTRL fields
   localparam int unsigned CTRL_EN = 0;
@@ -58,6 +58,8 @@ package dla_model_pkg;
   localparam int unsigned IRQ_LINK_ERR = 0;
   localparam int unsigned IRQ_LINK_UP = 4;
   localparam int unsigned IRQ_SYNC_ERR = 8;
+  localparam int unsigned IRQ_LINK_DOWN = 9;
+  localparam logic [31:0] IRQ_LINK_DOWN_MASK = 32'h0000_1E00;
 
   // LINK_STATUS flags, as bits of the register
   localparam int unsigned FLAG_OVERFLOW   = 8;
@@ -234,6 +236,12 @@ package dla_model_pkg;
       return 0;
     j = 16 * group + slot;
     return 1;
+  endfunction
+
+  // IRQ_STATUS bits that one snapshot sets after another: LINK_DOWN for
+  // every link open before and not open now
+  function automatic logic [31:0] link_down_bits(logic [3:0] open_before, logic [3:0] open_now);
+    return {19'h0, open_before & ~open_now, 9'h0};
   endfunction
 
   // The open sync rule

@@ -134,7 +134,7 @@ check-scan-flush-selftest: $(OWN_KIT_MODELS)
 # output from four hclk cycles before the release to the end.
 RESET_X_DIR ?= $(OWN_DIR)/reset_x
 RESET_X_RTL_FILES ?= sim/kit_cells.sv $(OWN_SRAM_MODEL) \
-  $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dla_top_eco.json'))['files']))")
+  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RESET_X_NETLISTS ?= $(call own_netlist,dla_link) $(call own_netlist,dla_top)
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
@@ -149,7 +149,7 @@ reset_x_run = mkdir -p $(RESET_X_DIR) && \
   if [ $$status -ne 0 ]; then echo "reset x check $(1): FAIL ($(RESET_X_DIR)/$(1).log)"; fi; \
   exit $$status
 
-check-reset-x-rtl: $(ECO_SRC)/.applied
+check-reset-x-rtl:
 	@$(call reset_x_run,rtl,$(RESET_X_RTL_FILES),)
 
 check-reset-x-netlist: $(OWN_KIT_MODELS)
@@ -158,11 +158,11 @@ check-reset-x-netlist: $(OWN_KIT_MODELS)
 # Fault: the mesh valid register loses its reset
 RESET_X_FAULT_DIR := $(OWN_SELFTEST_DIR)/reset_x
 
-check-reset-x-selftest: $(ECO_SRC)/.applied
+check-reset-x-selftest:
 	@rm -rf $(RESET_X_FAULT_DIR)
-	@tclsh scripts/own_faults.tcl drop-line $(ECO_SRC)/rtl/top/dla_delay_line.sv "mesh_valid_q <= 1'b0;" $(RESET_X_FAULT_DIR)/dla_delay_line.sv
+	@tclsh scripts/own_faults.tcl drop-line rtl/top/dla_delay_line.sv "mesh_valid_q <= 1'b0;" $(RESET_X_FAULT_DIR)/dla_delay_line.sv
 	@$(call expect_failure,reset_x_valid_without_reset,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset-x-rtl RESET_X_DIR=$(RESET_X_FAULT_DIR) \
-	  RESET_X_RTL_FILES="$(subst $(ECO_SRC)/rtl/top/dla_delay_line.sv,$(RESET_X_FAULT_DIR)/dla_delay_line.sv,$(RESET_X_RTL_FILES))",FAIL reset x mesh_valid_0: unknown)
+	  RESET_X_RTL_FILES="$(subst rtl/top/dla_delay_line.sv,$(RESET_X_FAULT_DIR)/dla_delay_line.sv,$(RESET_X_RTL_FILES))",FAIL reset x mesh_valid_0: unknown)
 
 # SLVT share of each level's final netlist
 VT_NETLIST_dla_link ?= $(OWN_BUILD)/dla_link/final.v

@@ -1,10 +1,28 @@
 include = "signoff/dla_link.limits.toml"
 design = "designs/dla_link.json"
 
+# Release 1.3: the partition of release 1.2, unchanged, from the build of
+# that release's commit (flow/metal_eco.mk). Its netlist from synthesis is
+# release 1.1's, which release 1.2 kept.
 [files]
-synth = "build/dla_link/1_synth.v"
-def = "build/dla_link/final.def"
-gds = "build/dla_link/final.gds"
+synth = "build/release-1.2/build/release-1.1/build/dla_link/1_synth.v"
+def = "build/release-1.2/build/eco/dla_link/final.def"
+gds = "build/release-1.2/build/eco/dla_link/final.gds"
+
+# The partition of release 1.2 stands as it was: the same cells, fill and
+# connections in the same places, and no net routed again
+[frozen]
+start = "build/release-1.2/build/eco/dla_link/final.def"
+keep = ["netlist", "base_layers", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes only the top; the partition is release 1.2's layout"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Modes, all on one routed database
 [[mode]]

@@ -4,10 +4,38 @@ design = "design.json"
 # The top is the largest run: give every tool three times its time-out
 patience = 3
 
+# Release 1.3: LINK_DOWN gated by the enables, as a metal-only ECO of the
+# routed top of release 1.2 on its spare cells (flow/metal_eco.mk).
+# files.synth is the synthesis of the current RTL.
 [files]
-synth = "build/dla_top/1_synth.v"
-def = "build/dla_top/final.def"
-gds = "build/dla_top/final.gds"
+synth = "build/metal/dla_top/1_synth.v"
+def = "build/metal/dla_top/final.def"
+gds = "build/metal/dla_top/final.gds"
+
+# Only spare cells' connections and wires change: no cell is added,
+# removed, resized or moved, fill and decap stay, and the masks that the
+# fix needs no change on are held.
+[frozen]
+start = "build/release-1.2/build/eco/dla_top/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the spare cells of release 1.2: the fix is routed on M1 to M4 and the vias between them"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Modes, all on one routed database
 [[mode]]
@@ -31,9 +59,10 @@ model = ["sim/fakeregfile_128x64.v"]
 # Link partition, hardened on its own
 [[macro]]
 name = "dla_link"
-lef = "build/dla_link/7_views/dla_link.lef"
-gds = "build/dla_link/final.gds"
-lib = { slow = "build/dla_link/7_views/dla_link_ss.lib", typical = "build/dla_link/7_views/dla_link_tt.lib", fast = "build/dla_link/7_views/dla_link_ff.lib" }
+lef = "build/release-1.2/build/eco/dla_link/7_views/dla_link.lef"
+gds = "build/release-1.2/build/eco/dla_link/final.gds"
+lib = { slow = "build/release-1.2/build/eco/dla_link/7_views/dla_link_ss.lib", typical = "build/release-1.2/build/eco/dla_link/7_views/dla_link_tt.lib", fast = "build/release-1.2/build/eco/dla_link/7_views/dla_link_ff.lib" }
+report = "build/signoff/dla_link/report.json"
 
 # Scan shift: every data pin against scan_clk
 [[timing.port]]
@@ -115,3 +144,45 @@ reason = "an arrival of 512 core cycles or more after its sync needs a TARGET ab
 module = "dla_sync_dist"
 text = "end else if (period_count_q != '1) begin"
 reason = "the period counter saturates after 8191 core cycles (7.7 us) without a sync; the runs stop sync_in for shorter gaps, since all runs together must stay within the testbench's time budget, and OFF_PERIOD is raised at the first missing sync"
+
+# Deliberate bugs in LINK_DOWN, each to be caught by the testbench
+# Each patch breaks the RTL that the bench reads.
+[[fault]]
+name = "link_down_inverted"
+patch = "tests/cases/faults/link_down_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_clear_ignored"
+patch = "tests/cases/faults/link_down_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_clear_wins"
+patch = "tests/cases/faults/link_down_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_enable_ignored"
+patch = "tests/cases/faults/link_down_enable_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_enable_dropped"
+patch = "tests/cases/faults/link_down_enable_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_wrong_link"
+patch = "tests/cases/faults/link_down_wrong_link.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_kept_through_hresetn"
+patch = "tests/cases/faults/link_down_kept_through_hresetn.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_from_lock"
+patch = "tests/cases/faults/link_down_from_lock.patch"
+fails = "bench"

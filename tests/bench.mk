@@ -1,8 +1,8 @@
 # Top-level testbench builds and runs
 
 # Sources and runs come from the design file that the sign-off check reads
-# too: release 1.2's, whose RTL and bench are the patched copies
-BENCH_DESIGN ?= designs/dla_top_eco.json
+# too
+BENCH_DESIGN ?= design.json
 BENCH_FILES := sim/kit_cells.sv sim/fakeregfile_128x64.v \
   $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
@@ -14,9 +14,7 @@ BENCH_DIR := build/tb
 
 .PHONY: bench bench-verilator
 
-$(ECO_SRC)/%: $(ECO_SRC)/.applied ;
-
-$(BENCH_DIR)/bench.f: $(BENCH_DESIGN) $(ECO_SRC)/.applied
+$(BENCH_DIR)/bench.f: $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $@
 

@@ -1,187 +1,0 @@
-include = ["signoff/dla_top.limits.toml", "signoff/dla_top_power.toml"]
-design = "designs/dla_top_eco.json"
-
-# The top is the largest run: give every tool three times its time-out
-patience = 3
-
-# Release 1.2: the LINK_DOWN change and spare cells as an ECO of the
-# layout of release 1.1
-[files]
-synth = "build/eco/dla_top/1_synth.v"
-def = "build/eco/dla_top/final.def"
-gds = "build/eco/dla_top/final.gds"
-
-# The ECO adds cells and moves none. The cells that it removes are listed.
-[frozen]
-start = "build/release-1.1/build/dla_top/final.def"
-keep = ["placement", "pins", "outline"]
-except = [
-  "load_slew3770", "load_slew3797", "load_slew3799", "load_slew3803",
-  "load_slew3804", "load_slew3805", "load_slew3864", "load_slew3865",
-  "load_slew3866", "load_slew3867", "load_slew3868", "load_slew3869",
-  "load_slew3870", "load_slew3871", "load_slew3872", "load_slew3873",
-  "load_slew3874", "load_slew3875", "load_slew5381", "load_slew5698",
-  "load_slew5704", "load_slew5705", "load_slew5706", "_20419_", "_20423_",
-  "_20427_", "_20428_", "_20433_", "_20434_", "_20435_", "_20436_",
-  "_20439_", "_20440_", "_20441_", "_20443_", "_20445_", "_20446_",
-  "_20447_", "_20450_", "_20451_", "_20452_", "_20453_", "_20454_",
-  "_20455_", "_20456_", "_20457_", "_20458_", "_20459_", "_20462_",
-  "_20463_", "_20464_", "_20465_", "_31151_", "_31152_", "_31153_",
-  "_31154_", "_31155_"
-]
-reason = "the cells that fed only the changed registers before the change, swept once their registers took the new cones; build/eco/dla_top/reports/eco_swept.txt lists the same names from the ECO stage"
-
-# No cell of release 1.1 may move
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Modes, all on one routed database
-[[mode]]
-name = "func_full"
-sdc = ["constraints/dla_top_func_full.sdc"]
-
-[[mode]]
-name = "func_half"
-sdc = ["constraints/dla_top_func_half.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/dla_top_scan_shift.sdc"]
-
-# Delay-line SRAM: the kit's views, with a typical timing view only, which
-# the SDC derates by 10%, and the project's model
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-
-# Link partition, hardened on its own
-[[macro]]
-name = "dla_link"
-lef = "build/eco/dla_link/7_views/dla_link.lef"
-gds = "build/eco/dla_link/final.gds"
-lib = { slow = "build/eco/dla_link/7_views/dla_link_ss.lib", typical = "build/eco/dla_link/7_views/dla_link_tt.lib", fast = "build/eco/dla_link/7_views/dla_link_ff.lib" }
-report = "build/signoff/dla_link_eco/report.json"
-
-# Scan shift: every data pin against scan_clk
-[[timing.port]]
-name = ["*"]
-modes = ["scan_shift"]
-input_ns = [1.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# Register crossings between hclk and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.config_req_q*", "u_regs.status_ack_q*"]
-reason = "four-phase request and acknowledge from the AHB side, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs_core.config_ack_q*", "u_regs_core.config_need_q*", "u_regs_core.status_req_q*"]
-reason = "four-phase acknowledge and requests from the core side, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.config_hold_q*"]
-reason = "configuration bundle, held while the request is high and loaded once the synchronized request arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs_core.status_hold_q*"]
-reason = "status snapshot, held while the request is high and loaded once the synchronized request arrives"
-
-# Asynchronous resets
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_ahb_slave.u_ready"]
-reason = "hreadyout must read high throughout hresetn, so its flop is set directly; the synchronized reset holds its input low for two edges after release"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n"]
-to = ["u_link*"]
-reason = "reset pins of the partitions, which synchronize them inside, as the partition's own sign-off checks"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "hresetn"]
-reason = "asynchronous reset pins, synchronized in each domain that uses them"
-
-# Input pins that no register uses
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "NONSEQ and SEQ transfers are treated alike, and no register field lies above bit 19"
-
-# Scan, inserted in layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan, and the chains are stitched after global placement"
-
-# Coverage exclusions
-# Branches that the testbench's runs do not reach, each with its reason
-[[coverage.exclude]]
-module = "dla_lane_deskew"
-text = "end else if ((|read_marker) && !(&read_marker)) begin"
-reason = "each lane's marker comes from its aligner's frame counter, which keeps its phase while the lane is locked, so the markers read in lockstep cannot part; a lane that slips loses its own lock first, which clears the deskew lock"
-
-[[coverage.exclude]]
-module = "dla_skew_tracker"
-text = "if (age_q[link] != 10'h3ff) begin"
-reason = "reached only if a running link delivers no start word for 1023 core cycles after a sync; the delay line delivers one within TARGET (at most 390) cycles, a start word missing at the read side raises START_MISS and stops the link, and no run holds a running link without start words that long"
-
-[[coverage.exclude]]
-module = "dla_skew_tracker"
-text = "arrival_q[link] <= (age_q[link][9] == 1'b0) ? age_q[link][8:0] : 9'h1ff;"
-reason = "an arrival of 512 core cycles or more after its sync needs a TARGET above 390 (RELEASE at most 255, PAD at most 127, plus 8), which training refuses with PAD_ERR"
-
-[[coverage.exclude]]
-module = "dla_sync_dist"
-text = "end else if (period_count_q != '1) begin"
-reason = "the period counter saturates after 8191 core cycles (7.7 us) without a sync; the runs stop sync_in for shorter gaps, since all runs together must stay within the testbench's time budget, and OFF_PERIOD is raised at the first missing sync"
-
-# Deliberate bugs in LINK_DOWN, each to be caught by the testbench
-# Each patch breaks the patched copy of the RTL that the bench reads.
-[[fault]]
-name = "link_down_inverted"
-patch = "tests/cases/faults/link_down_inverted.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_clear_ignored"
-patch = "tests/cases/faults/link_down_clear_ignored.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_clear_wins"
-patch = "tests/cases/faults/link_down_clear_wins.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_enable_ignored"
-patch = "tests/cases/faults/link_down_enable_ignored.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_enable_dropped"
-patch = "tests/cases/faults/link_down_enable_dropped.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_wrong_link"
-patch = "tests/cases/faults/link_down_wrong_link.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_kept_through_hresetn"
-patch = "tests/cases/faults/link_down_kept_through_hresetn.patch"
-fails = "bench"
-
-[[fault]]
-name = "link_down_from_lock"
-patch = "tests/cases/faults/link_down_from_lock.patch"
-fails = "bench"
