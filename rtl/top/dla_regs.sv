@@ -101,6 +101,7 @@ module dla_regs
   logic [15:0] sync_count_q;
   logic [3:0]  link_open_now;
   logic [3:0]  link_open_last;
+  logic [3:0]  link_watched;
   logic [12:0] irq_cause;
   logic [12:0] irq_clear;
   logic        pending_next;
@@ -326,16 +327,20 @@ module dla_regs
     end
   end
 
-  // Compare each link's open bit with the last snapshot's
+  // Compare each link's open bit with the last snapshot's. A drop counts
+  // only while software keeps the link enabled: CTRL.EN and the link's
+  // CTRL.LINK_EN as they stand in the cycle of the snapshot, so that a
+  // commanded stop sets no LINK_DOWN bit.
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       link_open_now[link] = status_hold.link[link].open;
       link_open_last[link] = link_q[link].open;
+      link_watched[link] = ctrl_enable_q & ctrl_link_en_q[link];
     end
   end
 
   // Interrupt status, write 1 to clear. A new cause wins over the clear.
-  assign irq_cause = status_capture ? {link_open_last & ~link_open_now, status_hold.sync_err_event, status_hold.link_up_event, status_hold.link_err_event} : 13'd0;
+  assign irq_cause = status_capture ? {link_open_last & ~link_open_now & link_watched, status_hold.sync_err_event, status_hold.link_up_event, status_hold.link_err_event} : 13'd0;
 
   assign irq_status_next = (irq_status_q & ~irq_clear) | irq_cause;
 
