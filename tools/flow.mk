@@ -90,10 +90,10 @@ gate_command = $(call layout_command,$(1),placement_gate,gate) && \
   if grep -E 'STA-0(363|366|367|368|369|471)|There (is|are) [0-9]+ ' build/$(1)/logs/gate.log; then \
     echo "gate: FAIL constraints or endpoints (build/$(1)/logs/gate.log)"; exit 1; fi
 
-# ECO of release 1.1 (flow/eco.mk)
-# Synthesis of the changed top, with the partition's release views
+# Metal-only ECO of release 1.2 (flow/metal_eco.mk)
+# Synthesis of the current top, with the partition's release views
 eco_synth_command = DESIGN=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) \
-  MACRO_LIB_FILES="$(SRAM_LIB) $(START_BUILD)/dla_link/7_views/dla_link_ss.lib" RTL_FILES="$(ECO_RTL_$(1))" \
+  MACRO_LIB_FILES="$(ECO_MACRO_LIBS)" RTL_FILES="$(RTL_$(1))" \
   SDC_FILE=$(SDC_$(1)) SYNTH_PARAMETERS="$(PARAMETERS_$(1))" \
   SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_THREADS=$(THREADS) \
   SDC_READ_DIRS="constraints /opt/signoff" \
@@ -104,20 +104,20 @@ eco_synth_command = DESIGN=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) \
     echo "synthesis: constraint lines failed"; exit 1; fi
 
 # ECO layout script $(2) of level $(1), logged as stage $(3)
-eco_layout_command = LEVEL=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_SETTINGS=flow/eco_$(1).tcl \
-  MACRO_LIB_FILES="$(ECO_MACRO_LIBS_$(1))" MACRO_FAST_LIB_FILES="$(ECO_MACRO_FAST_LIBS_$(1))" \
-  MACRO_LEFS="$(ECO_MACRO_LEFS_$(1))" SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
+eco_layout_command = LEVEL=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_SETTINGS=flow/metal_eco_$(1).tcl \
+  MACRO_LIB_FILES="$(ECO_MACRO_LIBS)" MACRO_FAST_LIB_FILES="$(ECO_MACRO_FAST_LIBS)" \
+  MACRO_LEFS="$(ECO_MACRO_LEFS)" SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
   flow/scripts/run_stage.sh $(3) $(ECO_DIR)/$(1)/logs \
   $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/scripts/$(2).tcl
 
 # GDS and picture of the ECO'd level $(1)
 eco_gds_command = flow/scripts/run_stage.sh 10_gds $(ECO_DIR)/$(1)/logs \
   $(PYTHON_EXE) flow/scripts/gds_merge.py --top $(1) --def $(ECO_DIR)/$(1)/final.def \
-  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS_$(1)) \
-  --gds $(CELL_GDS) $(if $(ECO_MACRO_GDS_$(1)),--block-gds $(ECO_MACRO_GDS_$(1))) \
+  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS) \
+  --gds $(CELL_GDS) --block-gds $(ECO_MACRO_GDS) \
   --allow-empty '$(SRAM_NAME)' --out $(ECO_DIR)/$(1)/final.gds
 
 eco_image_command = QT_QPA_PLATFORM=offscreen LEVEL=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) \
-  IMAGE_STAGE=$(2) MACRO_LEFS="$(ECO_MACRO_LEFS_$(1))" \
+  IMAGE_STAGE=$(2) MACRO_LEFS="$(ECO_MACRO_LEFS)" \
   flow/scripts/run_stage.sh image_$(2) $(ECO_DIR)/$(1)/logs \
   $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 flow/scripts/image.tcl
