@@ -5,7 +5,7 @@ LEVELS := dla_link dla_top
 
 include flow/config.mk
 include tools/flow.mk
-include flow/eco.mk
+include flow/metal_eco.mk
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF
