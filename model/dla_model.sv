@@ -239,9 +239,14 @@ package dla_model_pkg;
   endfunction
 
   // IRQ_STATUS bits that one snapshot sets after another: LINK_DOWN for
-  // every link open before and not open now
-  function automatic logic [31:0] link_down_bits(logic [3:0] open_before, logic [3:0] open_now);
-    return {19'h0, open_before & ~open_now, 9'h0};
+  // every link open before and not open now, if CTRL, as it stands in the
+  // hclk cycle of the snapshot, has EN and the link's LINK_EN at 1
+  function automatic logic [3:0] link_watched(logic [31:0] ctrl);
+    return ctrl[CTRL_EN] ? ctrl[CTRL_LINK_EN +: 4] : 4'h0;
+  endfunction
+
+  function automatic logic [31:0] link_down_bits(logic [3:0] open_before, logic [3:0] open_now, logic [31:0] ctrl);
+    return {19'h0, open_before & ~open_now & link_watched(ctrl), 9'h0};
   endfunction
 
   // The open sync rule

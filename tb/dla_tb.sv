@@ -1306,9 +1306,15 @@ module dla_tb;
         note($sformatf("%s: link %0d failed, LINK_STATUS %h", what, link, status));
     endtask
 
-    // LINK_DOWN after a change that closed the links in down. irq must
-    // agree with IRQ_ENABLE, and a write of 1 clears LINK_DOWN alone.
+    // LINK_DOWN after a change that closed the links in down, with CTRL as
+    // the bench holds it. irq must agree with IRQ_ENABLE, and a write of 1
+    // clears LINK_DOWN alone.
     task automatic check_link_down(logic [3:0] down, string what);
+      check_link_down_at(down, cfg_ctrl, what);
+    endtask
+
+    // The same with CTRL as it stood when the snapshot showed the change
+    task automatic check_link_down_at(logic [3:0] down, logic [31:0] ctrl, string what);
       logic [31:0] expected;
       logic [31:0] enable;
       logic [31:0] status;
@@ -1317,16 +1323,16 @@ module dla_tb;
       bit error;
       int address_waits;
       int data_waits;
-      expected = link_down_bits(down, 4'h0);
+      expected = link_down_bits(down, 4'h0, ctrl);
       wait_snapshot();
       reg_read(REG_IRQ_ENABLE, enable);
       reg_read(REG_IRQ_STATUS, status);
       if (irq !== |(status & enable))
         fail($sformatf("%s: irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, irq, status, enable));
       if ((status & IRQ_LINK_DOWN_MASK) != expected)
-        fail($sformatf("%s: IRQ_STATUS %h, expected LINK_DOWN %b", what, status, down));
+        fail($sformatf("%s: IRQ_STATUS %h, expected LINK_DOWN %b", what, status, expected[12:9]));
       else
-        note($sformatf("%s: IRQ_STATUS %h, LINK_DOWN %b, irq %b", what, status, down, irq));
+        note($sformatf("%s: IRQ_STATUS %h, LINK_DOWN %b, irq %b", what, status, expected[12:9], irq));
 
       // Clear LINK_DOWN and read it back right behind the write
       @(negedge hclk);
@@ -1770,7 +1776,7 @@ module dla_tb;
       for (int unsigned link = 0; link < LINKS; link++)
         if (link != 2)
           check_running(link);
-      check_link_down(4'hF, "CTRL.EN cleared");
+      check_link_down_at(4'hF, cfg_ctrl & ~32'h1, "CTRL.EN cleared");
       traffic(4);
 
       case_begin("a link that never opened sets no LINK_DOWN");
@@ -2113,7 +2119,8 @@ module dla_tb;
       wait_snapshot();
       for (int unsigned link = 0; link < LINKS; link++)
         check_running(link);
-      check_link_down(4'hF, "rx_rst_n after hresetn");
+      // CTRL read its reset value, with EN at 0, when the links stopped
+      check_link_down_at(4'hF, CTRL_RESET, "rx_rst_n after hresetn, before CTRL is written");
       traffic(2);
     endtask
 
@@ -2529,10 +2536,6 @@ module dla_tb;
       expect_running(4'hB);
       wait_snapshot();
       reg_expect(link_reg(2, REG_LINK_STATUS), ST_IDLE, 32'h2F, "LINK_STATUS of a disabled link");
-
-      case_begin("irq follows IRQ_ENABLE for LINK_DOWN");
-      reg_write(REG_IRQ_STATUS, IRQ_MASK & ~IRQ_LINK_DOWN_MASK);
-      link_down_enable(2);
       check_link_down(4'h4, "LINK_EN[2] cleared");
 
       case_begin("LINK_EN set again trains that link alone");
@@ -2541,6 +2544,13 @@ module dla_tb;
       expect_running(4'hF);
       check_all_running(4'hF);
       check_link_down(4'h0, "LINK_EN[2] set again");
+
+      case_begin("irq follows IRQ_ENABLE for LINK_DOWN");
+      retrain(4'h4);
+      check_all_running(4'hF);
+      reg_write(REG_IRQ_STATUS, IRQ_MASK & ~IRQ_LINK_DOWN_MASK);
+      link_down_enable(2);
+      check_link_down(4'h4, "RETRAIN of link 2");
 
       case_begin("LINK_DOWN set in the cycle of a write of 1");
       link_down_against_clear(1);
@@ -2557,14 +2567,14 @@ module dla_tb;
       expect_quiet(4'h1);
       expect_running(4'hE);
       check_failed(0, FLAG_ALIAS, "ARRIVAL_BOUND of 0");
-      reg_expect(REG_IRQ_STATUS, 32'h001 | link_down_bits(4'h1, 4'h0), IRQ_MASK, "LINK_ERR and LINK_DOWN of link 0");
+      reg_expect(REG_IRQ_STATUS, 32'h001 | link_down_bits(4'h1, 4'h0, cfg_ctrl), IRQ_MASK, "LINK_ERR and LINK_DOWN of link 0");
       if (irq !== 1'b1)
         fail("irq low with LINK_ERR set and enabled");
       reg_write(REG_IRQ_ENABLE, 32'h0F0);
       hclk_cycles(2);
       if (irq !== 1'b0)
         fail("irq high with LINK_ERR and LINK_DOWN set but not enabled");
-      reg_write(REG_IRQ_STATUS, 32'h001 | link_down_bits(4'h1, 4'h0));
+      reg_write(REG_IRQ_STATUS, 32'h001 | link_down_bits(4'h1, 4'h0, cfg_ctrl));
       reg_write(REG_IRQ_ENABLE, IRQ_MASK);
 
       case_begin("OPEN.SYNCS of 0 fails with LATE");
@@ -2657,13 +2667,13 @@ module dla_tb;
       // Fill the settings one by one, because function calls inside an
       // assignment pattern are lost when the bench is verilated
       settings[0] = 32'h0;
-      settings[1] = link_down_bits(4'h1 << link, 4'h0);
-      settings[2] = link_down_bits(4'h1 << ((link + 1) % LINKS), 4'h0);
+      settings[1] = link_down_bits(4'h1 << link, 4'h0, CTRL_MASK);
+      settings[2] = link_down_bits(4'h1 << ((link + 1) % LINKS), 4'h0, CTRL_MASK);
       settings[3] = IRQ_MASK & ~IRQ_LINK_DOWN_MASK;
       settings[4] = IRQ_MASK;
       wait_snapshot();
       reg_read(REG_IRQ_STATUS, status);
-      if (status != link_down_bits(4'h1 << link, 4'h0))
+      if (status != link_down_bits(4'h1 << link, 4'h0, cfg_ctrl))
         fail($sformatf("IRQ_STATUS %h, expected LINK_DOWN of link %0d alone", status, link));
       foreach (settings[index]) begin
         reg_write(REG_IRQ_ENABLE, settings[index]);
