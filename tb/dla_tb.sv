@@ -1881,6 +1881,9 @@ module dla_tb;
       check_all_running(4'hF);
       check_link_down(4'h8, "RETRAIN of link 3");
 
+      case_begin($sformatf("LOCK_LOSS of link 0 at %s rate", cfg_half() ? "half" : "full"));
+      lock_loss_link_down(0);
+
       case_begin("LINK_EN[1] cleared and set again");
       ctrl = cfg_ctrl;
       ctrl[CTRL_LINK_EN + 1] = 1'b0;
@@ -1903,6 +1906,123 @@ module dla_tb;
       wait_open(4'hF);
       check_all_running(4'hF);
       check_link_down(4'h0, "CTRL.EN set again");
+
+      case_begin("CTRL.EN cleared and set again before the snapshot");
+      enable_blink(ctrl);
+
+      case_begin("LINK_EN[1] written in the cycle of the snapshot");
+      link_en_at_snapshot(ctrl);
+    endtask
+
+    // Three lost markers in a row on lane 0 stop one link with LOCK_LOSS
+    task automatic lock_loss_link_down(int unsigned link);
+      longint first;
+      first = sync_after(core_edge) + 1;
+      phy_lose_markers(link, 4'h1, first, first + 3, 0);
+      sb_expect_stop(link, sync_edge(first + 2) + longint'(running_target(link)) + 40);
+      wait_settled(4'h1 << link, sync_edge(first + 2) + longint'(cfg_target()) + 60 - core_edge);
+      traffic(2);
+      expect_quiet(4'h1 << link);
+      wait_snapshot();
+      check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "third lost marker in a row");
+      phy_end_edits(link);
+      check_link_down(4'h1 << link, $sformatf("LOCK_LOSS of link %0d", link));
+      retrain(4'h1 << link);
+      check_all_running(4'hF);
+    endtask
+
+    // Clear CTRL.EN and set it again two cycles later. The core stops every
+    // link on the first set and trains them on the second, which may
+    // arrive after the next sync. EN reads 1 again long before a snapshot
+    // can show the stops, so each sets its LINK_DOWN bit.
+    task automatic enable_blink(logic [31:0] ctrl);
+      window_begin();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_open(link, window_index + 1, cfg_syncs(), cfg_target(), cfg_half());
+        sb_expect_alternative(link, window_index + 2, cfg_syncs(), cfg_target(), cfg_half());
+      end
+      cfg_write(REG_CTRL, ctrl & ~32'h1);
+      cfg_write(REG_CTRL, ctrl);
+      wait_config_done();
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      note($sformatf("links opened at sync %0d, start sync %0d + %0d", sb_first_frame[0], window_index + 1,
+                     sb_choice[0]));
+      check_link_down(4'hF, "CTRL.EN cleared and set again before the snapshot");
+    endtask
+
+    // Retrain links 0 and 1 at one sync, so that one snapshot shows both
+    // stops, with LINK_DOWN[0] alone enabled. From a few cycles before that
+    // sync, CTRL is written in every hclk cycle with LINK_EN[1] at 1, 0, 1
+    // and so on. irq rises at the edge that takes the snapshot, and
+    // LINK_DOWN[1] must follow LINK_EN[1] as it stood before the write
+    // whose data phase ends at that edge. The first set sent carries
+    // LINK_EN[1] at 1 and arrives after the sync, so the retrain alone
+    // stops link 1; the writes end with LINK_EN[1] at 0.
+    localparam int BLINK_WRITES = 64;
+
+    task automatic link_en_at_snapshot(logic [31:0] ctrl);
+      longint start_index;
+      logic [31:0] enable;
+      logic [31:0] status;
+      logic [31:0] held;
+      logic [31:0] expected;
+      logic [31:0] unused;
+      logic [31:0] written [BLINK_WRITES];
+      bit error;
+      int address_waits;
+      int data_waits;
+      int rise;
+      reg_read(REG_IRQ_ENABLE, enable);
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      reg_write(REG_IRQ_ENABLE, link_down_bits(4'h1, 4'h0, CTRL_MASK));
+      window_begin();
+      reg_write(REG_RETRAIN, 32'h3);
+      window_end(start_index);
+      sb_expect_stop(1, sync_edge(start_index) + longint'(running_target(1)) + 40);
+      expect_training(4'h1, start_index);
+
+      // Write CTRL in every cycle, and find the cycle in which irq rises
+      for (int index = 0; index < BLINK_WRITES; index++) begin
+        written[index] = ctrl;
+        written[index][CTRL_LINK_EN + 1] = (index % 2 == 0);
+      end
+      wait_edge(sync_edge(start_index) - 6);
+      @(negedge hclk);
+      rise = -1;
+      for (int index = 0; index < BLINK_WRITES; index++) begin
+        ahb_transfer(1'b0, 1'b1, REG_CTRL, written[index], HSIZE_WORD, unused, error, address_waits, data_waits);
+        if (error || address_waits != 0 || data_waits != 0)
+          fail($sformatf("CTRL write number %0d: error %0d, %0d and %0d waits", index, error, address_waits,
+                         data_waits));
+        if (rise < 0 && irq === 1'b1)
+          rise = index;
+      end
+      cfg_ctrl = written[BLINK_WRITES - 1] & CTRL_MASK;
+      wait_config_done();
+
+      // The write two before the rise had landed at that edge
+      reg_read(REG_IRQ_STATUS, status);
+      if (rise < 2) begin
+        fail($sformatf("bench: irq rose at CTRL write number %0d, expected during the writes", rise));
+      end else begin
+        held = written[rise - 2];
+        expected = link_down_bits(4'h3, 4'h0, held);
+        if ((status & IRQ_LINK_DOWN_MASK) != expected)
+          fail($sformatf("snapshot at CTRL write %0d: IRQ_STATUS %h, expected LINK_DOWN %b (LINK_EN[1] %0d before the write, %0d written)",
+                         rise - 1, status, expected[12:9], held[CTRL_LINK_EN + 1],
+                         written[rise - 1][CTRL_LINK_EN + 1]));
+        else
+          note($sformatf("snapshot at CTRL write %0d: LINK_DOWN %b with LINK_EN[1] %0d before the write, %0d written",
+                         rise - 1, expected[12:9], held[CTRL_LINK_EN + 1], written[rise - 1][CTRL_LINK_EN + 1]));
+      end
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      reg_write(REG_IRQ_ENABLE, enable);
+
+      // Train link 1 again beside link 0
+      train_with(REG_CTRL, ctrl, 4'h2, start_index);
+      wait_open(4'h3);
+      check_all_running(4'hF);
     endtask
 
     // Each reset alone in mid-traffic
@@ -1988,6 +2108,14 @@ module dla_tb;
       for (int unsigned attempt = 0; attempt < 5; attempt++)
         hclk_reset_during_transfer(half, frame, open, attempt);
 
+      case_begin("rx_rst_n while hresetn is low, CTRL written in the first transfer after it");
+      cfg_write(REG_CTRL, ctrl);
+      wait_config_done();
+      link_stop_in_hclk_reset(1'b1, ctrl);
+
+      case_begin("rx_rst_n while hresetn is low, CTRL written 80 hclk cycles after it");
+      link_stop_in_hclk_reset(1'b0, ctrl);
+
       // hresetn forgets the snapshot from before the resets, in which every
       // link was open, so LINK_DOWN stays clear. FRAME is written at once,
       // because the reset value of K makes the syncs of the half-rate runs
@@ -2007,6 +2135,63 @@ module dla_tb;
       core_release_and_train(4'hF);
       check_link_down(4'h0, "both resets, hresetn released first");
       traffic(2);
+    endtask
+
+    // Stop every link by an rx reset while hresetn is low. The core keeps
+    // the snapshot that it took as hresetn fell, with every link open, and
+    // the first snapshot after the reset is that one, so the second is the
+    // first to show the stops. CTRL written in the first transfer after
+    // hresetn is in place for it, and CTRL written 80 hclk cycles later is
+    // not. hresetn is released just after a sync, so that the set sent
+    // while FRAME still holds its reset value meets no sync.
+    task automatic link_stop_in_hclk_reset(bit ctrl_first, logic [31:0] ctrl);
+      logic [31:0] frame;
+      logic [31:0] latency;
+      logic [31:0] window;
+      logic [31:0] open;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      frame = cfg_frame;
+      latency = cfg_latency;
+      window = cfg_window;
+      open = cfg_open;
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      note("hresetn asserted");
+      hclk_cycles(10);
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, core_edge + longint'(cfg_target()) + 100);
+      rx_rst_n = 1'b0;
+      note("rx_rst_n asserted with hresetn low");
+      wait_fs(9 * NS);
+      rx_rst_n = 1'b1;
+      wait_settled(4'hF, longint'(cfg_target()) + 120);
+      wait_edge(sync_edge(sync_after(core_edge)) + 2);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      note("hresetn released");
+      @(posedge hclk);
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b1, ctrl_first ? REG_CTRL : REG_IRQ_ENABLE, ctrl_first ? ctrl : 32'h0, HSIZE_WORD,
+                   unused, error, address_waits, data_waits);
+      if (error || address_waits != 2 || data_waits != 0)
+        fail($sformatf("first access after hresetn: error %0d, %0d address waits (expected 2), %0d data waits",
+                       error, address_waits, data_waits));
+      cfg_reset_values();
+      if (!ctrl_first) begin
+        hclk_cycles(SNAPSHOT_HCLK);
+        traffic(0);
+      end
+      restore_config(ctrl, frame, latency, window, open);
+      check_link_down_at(4'hF, ctrl_first ? ctrl : CTRL_RESET, ctrl_first ? "CTRL written in the first transfer after hresetn"
+                                                                          : "CTRL written 80 hclk cycles after hresetn");
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_failed(link, FLAG_LOCK_LOSS, "rx reset while hresetn is low");
+      retrain(4'hF);
+      check_all_running(4'hF);
     endtask
 
     // Assert core_rst_n and hresetn together. The one released first is
@@ -2607,6 +2792,9 @@ module dla_tb;
 
       case_begin("flag and open sync in one cycle");
       flag_at_open_sync();
+
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      link_down_causes();
     endtask
 
     // LOCK_LOSS raised at the open sync: rx_rst_n is asserted at the core
