@@ -392,9 +392,9 @@ Interrupts
 ``irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit,
 and you clear a bit of ``IRQ_STATUS`` by writing 1 to it. Release 1.2 adds
 ``LINK_DOWN`` in bits 12:9 of both registers. ``LINK_DOWN[n]`` is set when
-link n closes after it was open, whatever the cause, a core reset included,
-so you can enable it to learn of a closed link without polling
-``LINK_STATUS``. The interface specification, section Registers, gives
+link n closes after it was open for any cause but a clear of ``CTRL.EN`` or
+``CTRL.LINK_EN[n]``, a core reset included, so you can enable it to learn,
+without polling ``LINK_STATUS``, of a link that stopped on its own. The interface specification, section Registers, gives
 when each bit is set and cleared.
 
 Pins

@@ -205,16 +205,17 @@ core_rst_n  Every core-domain register returns to its reset value: read sides, d
             The links' write sides are held in reset with them. The core domain's copy of
             the configuration is cleared, and after the reset the configuration is sent
             again from the AHB registers. The sequencers stay idle until it has arrived,
-            then train every enabled link at the first sync. Every link that was open
-            sets ``LINK_DOWN`` at the first snapshot after the reset.
+            then train every enabled link at the first sync. Every enabled link that
+            was open sets ``LINK_DOWN`` at the first snapshot after the reset.
 rx_rst_n    Every link's write side resets and its lanes unlock. PHY data is ignored while
             it is low. Every read side stops before the write counts can move, so the mesh
             outputs carry no valid word until the links retrain. Each running link raises
             ``LOCK_LOSS``. With ``AUTO_RETRAIN`` the links retrain after the reset ends.
 hresetn     Every AHB register, including ``IRQ_STATUS``, returns to its reset value, and
-            ``irq`` falls. The last status snapshot is forgotten, so a link must be seen
-            open again before its ``LINK_DOWN`` can be set. The core domain keeps running
-            on the configuration it last received. A configuration transfer in flight
+            ``irq`` falls. The last status snapshot is forgotten, and ``CTRL.EN`` reads 0
+            until it is written, so no stop sets ``LINK_DOWN`` until then. The core
+            domain keeps running on the configuration it last received. A
+            configuration transfer in flight
             either completes with the values that were written or does not take place,
             never with mixed values.
 =========== ===============================================================================
@@ -393,17 +394,34 @@ off-period sync is seen. A write of 1 clears a bit; a cause still present in
 a later snapshot sets it again only if it rises again. A snapshot that sets a
 bit in the ``hclk`` cycle in which a write of 1 clears it leaves the bit set.
 
-``LINK_DOWN[n]`` is set when a snapshot shows ``LINK_STATUS.OPEN`` of link n
-at 0 and the snapshot before it showed 1. Every way out of RUN sets it: a flag,
-a retrain request, a rate switch, ``CTRL.LINK_EN[n]`` or ``CTRL.EN`` cleared,
-``rx_rst_n`` and a core reset. A link that never opened does not set it, and
-neither does a link that stays down.
+``LINK_DOWN[n]`` reports the stops of link n that software did not command.
+It is set when a snapshot shows ``LINK_STATUS.OPEN`` of link n at 0, the
+snapshot before it showed 1, and ``CTRL.EN`` and ``CTRL.LINK_EN[n]`` both read
+1 in the ``hclk`` cycle in which the snapshot is taken. A flag, a retrain
+request, a rate switch, ``rx_rst_n`` and a core reset therefore set it, while
+clearing ``CTRL.EN`` or ``CTRL.LINK_EN[n]`` stops the link and sets nothing. A
+link that never opened does not set it, and neither does a link that stays
+down.
 
-A core reset alone closes every link, so the first snapshot after it sets
-``LINK_DOWN[n]`` for every link that the last snapshot before it showed open.
-``hresetn`` clears ``LINK_DOWN`` with the rest of ``IRQ_STATUS`` and also
-forgets the last snapshot. After ``hresetn`` a snapshot that arrives after the
-reset must show link n open before ``LINK_DOWN[n]`` can be set.
+Only the enables as they read when the snapshot is taken count, not their
+values when the link stopped:
+
+* If you clear ``CTRL.EN`` or ``CTRL.LINK_EN[n]`` and set it again before the
+  snapshot that shows the stop, ``LINK_DOWN[n]`` is set, although the clear
+  stopped the link.
+* If link n stops for another cause and you clear either enable before the
+  snapshot that shows the stop, ``LINK_DOWN[n]`` stays clear.
+
+A core reset alone closes every link and leaves ``CTRL`` as it was, so the
+first snapshot after it sets ``LINK_DOWN[n]`` for every enabled link that the
+last snapshot before it showed open.
+
+``hresetn`` clears ``LINK_DOWN`` with the rest of ``IRQ_STATUS``, forgets the
+last snapshot and returns ``CTRL.EN`` to 0, while the core domain keeps
+running the links on the configuration that it holds. The first snapshot
+after the reset therefore sets no ``LINK_DOWN`` bit, and no later stop sets
+one until you write ``CTRL`` with ``EN`` at 1 again. A link that stops while
+``hresetn`` is low is covered under `Where requests meet`_.
 
 A link cannot leave RUN and come back between two snapshots, because every way
 back to RUN runs a whole training. Its steps take at least 238 core cycles
@@ -454,6 +472,23 @@ Where requests meet
 * Two status flags raised in the same cycle: both are recorded.
 * A write of 1 to ``IRQ_STATUS`` and a snapshot that sets the same bit, in one
   ``hclk`` cycle: the bit stays set.
-* A link that stops while ``hresetn`` is low: the first snapshot after the
-  reset may have been taken before the stop or after it. ``LINK_DOWN[n]`` is
-  set in the first case by the next snapshot, and stays clear in the second.
+* A write to ``CTRL`` and a snapshot that shows link n stopped, in one ``hclk``
+  cycle: the write takes effect at the edge that ends its data phase, and a
+  snapshot taken at that edge sees ``CTRL.EN`` and ``CTRL.LINK_EN[n]`` as they
+  were before the write.
+* A link that stops while ``hresetn`` is low: the core domain takes one
+  snapshot within 4 ``hclk`` cycles after ``hresetn`` falls and holds it until
+  the reset ends. The first snapshot after the reset is that one. The second
+  is taken 7 to 64 ``hclk`` cycles after the first and is the first that can
+  show the stop. ``LINK_DOWN[n]`` is set exactly when link n was still open in
+  the held snapshot and ``CTRL.EN`` and ``CTRL.LINK_EN[n]`` read 1 when the
+  second snapshot is taken. Since ``CTRL.EN`` resets to 0, the outcome depends
+  on when you write ``CTRL``:
+
+  * If link n stops 5 or more ``hclk`` cycles after ``hresetn`` falls, and the
+    first transfer after the reset writes ``CTRL`` with ``EN`` and
+    ``LINK_EN[n]`` at 1, ``LINK_DOWN[n]`` is set.
+  * If you write ``CTRL`` with both enables at 1 no sooner than 70 ``hclk``
+    cycles after ``hresetn`` rises, ``LINK_DOWN[n]`` stays clear.
+  * For a stop less than 5 ``hclk`` cycles after ``hresetn`` falls, or a
+    ``CTRL`` write between those two times, the bit may be set or not.
