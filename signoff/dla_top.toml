@@ -186,3 +186,24 @@ fails = "bench"
 name = "link_down_from_lock"
 patch = "tests/cases/faults/link_down_from_lock.patch"
 fails = "bench"
+
+# Deliberate bugs in the gating of LINK_DOWN by CTRL.EN and CTRL.LINK_EN
+[[fault]]
+name = "link_down_ungated"
+patch = "tests/cases/faults/link_down_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_other_link_enable"
+patch = "tests/cases/faults/link_down_other_link_enable.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_ctrl_en_ignored"
+patch = "tests/cases/faults/link_down_ctrl_en_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_down_written_ctrl"
+patch = "tests/cases/faults/link_down_written_ctrl.patch"
+fails = "bench"
