@@ -258,20 +258,36 @@ second round, that the case covers.
      - ``LINK_UP`` on open, write 1 to clear, no new set while the cause stays, ``LINK_ERR`` on ``ALIAS``, ``irq`` following ``IRQ_ENABLE``.
      - ``registers``
      -
-   * - ``LINK_DOWN`` on every way out of RUN
-     - ``LINK_DOWN`` must hold exactly the links that were open and closed: after ``RETRAIN`` of one link and of every link, ``LINK_EN[2]`` cleared, ``CTRL.EN`` cleared with links 0 and 3 already failed (so only 1 and 2 are set), and ``START_MISS``. At half rate the same holds after ``RETRAIN`` of link 3, ``LINK_EN[1]`` and ``CTRL.EN``, and for both rate switches. A link that opens sets none. After each check ``irq`` must agree with ``IRQ_ENABLE``, and a write of 1 to ``LINK_DOWN`` must clear it and nothing else.
+   * - ``LINK_DOWN`` for stops that software did not command
+     - ``LINK_DOWN`` must hold exactly the links that were open and closed while ``CTRL.EN`` and their ``LINK_EN`` read 1. At full rate: ``RETRAIN`` of one link and of every link, ``LOCK_LOSS`` from three lost markers on link 0, ``START_MISS`` and a rate switch. At half rate: ``RETRAIN`` of link 3, ``LOCK_LOSS`` of link 0 and the switch back. At both rates: ``rx_rst_n`` and a core reset (see ``LINK_DOWN`` and resets). A link that opens sets none. After each check ``irq`` must agree with ``IRQ_ENABLE``, and a write of 1 to ``LINK_DOWN`` must clear it and nothing else.
      - ``registers``, ``rate_switch``, ``errors``
      -
+   * - commanded stops
+     - Clearing ``LINK_EN[1]``, ``LINK_EN[2]`` or ``CTRL.EN`` stops the links and sets no ``LINK_DOWN`` bit, at full rate and at half rate, also with links 0 and 3 already failed.
+     - ``registers``, ``rate_switch``, ``lockstep``
+     -
+   * - enable cleared and set again before the snapshot
+     - ``CTRL.EN`` is cleared and set again two ``hclk`` cycles later. The core stops every link on the first set and trains them on the second, which may arrive after the next sync, so the bench accepts either start sync. ``EN`` reads 1 when the snapshot shows the stops, so all four ``LINK_DOWN`` bits must be set. Run at both rates.
+     - ``registers``, ``rate_switch``
+     -
+   * - ``LINK_EN`` written in the snapshot's cycle
+     - Links 0 and 1 are retrained at one sync with ``LINK_DOWN[0]`` alone enabled. From six core cycles before that sync, ``CTRL`` is written in 64 consecutive ``hclk`` cycles with ``LINK_EN[1]`` at 1, 0, 1 and so on, so that it changes at every edge. ``irq`` rises at the edge that takes the snapshot showing both stops, and ``LINK_DOWN[1]`` must equal ``LINK_EN[1]`` as it stood before the write whose data phase ends at that edge. A design that took the written value would set the opposite bit. Run at both rates, which met the two values once each.
+     - ``registers``, ``rate_switch``
+     -
    * - ``LINK_DOWN`` of a link that never opened
-     - Link 2, whose lane skew keeps it from locking, fails with ``LATE``. Clearing ``CTRL.EN`` then sets ``LINK_DOWN`` for the other three links only. A core reset before any training, and one with every link failed, set nothing.
+     - Link 2, whose lane skew keeps it from locking, fails with ``LATE``. Clearing ``CTRL.EN`` then sets nothing, for the three links that were open as for link 2. A core reset before any training, and one with every link failed, set nothing.
      - ``lockstep``, ``registers``, ``errors``
      -
    * - ``LINK_DOWN`` and resets
-     - A core reset alone in mid-traffic sets ``LINK_DOWN`` for all four links, and so does ``rx_rst_n``. Links that run through ``hresetn`` set nothing, and an rx reset after ``hresetn`` sets all four. After ``core_rst_n`` and ``hresetn`` together, released in either order, the snapshot from before the resets is forgotten, so nothing is set when the links come back.
+     - A core reset alone in mid-traffic sets ``LINK_DOWN`` for all four links, and so does ``rx_rst_n``. Links that run through ``hresetn`` set nothing. An rx reset after ``hresetn``, before ``CTRL`` is written again, sets nothing either, because ``CTRL.EN`` reads its reset value of 0. After ``core_rst_n`` and ``hresetn`` together, released in either order, the snapshot from before the resets is forgotten, so nothing is set when the links come back.
+     - ``resets`` (both rates)
+     -
+   * - a link that stops while ``hresetn`` is low
+     - ``hresetn`` is held low while ``rx_rst_n`` is pulsed 10 ``hclk`` cycles after it falls, until every link has stopped, and is released just after a sync. If the first transfer after the reset writes ``CTRL`` with the enables at 1, all four ``LINK_DOWN`` bits must be set. If the first transfer writes ``IRQ_ENABLE`` and ``CTRL`` is written 80 ``hclk`` cycles or more after the reset, none may be set. Every link must show ``LOCK_LOSS``, and the links are retrained after each case.
      - ``resets`` (both rates)
      -
    * - ``LINK_DOWN`` and ``IRQ_ENABLE``
-     - With ``LINK_DOWN[2]`` alone set, ``irq`` must be high with every bit enabled and with bit 11 alone, and low with no bit, with bit 12 alone and with bits 8 to 0.
+     - Link 2 is retrained alone. With ``LINK_DOWN[2]`` alone set, ``irq`` must be high with every bit enabled and with bit 11 alone, and low with no bit, with bit 12 alone and with bits 8 to 0.
      - ``registers``
      -
    * - ``LINK_DOWN`` against a write of 1
@@ -315,7 +331,9 @@ Deliberate bugs
 
 The sign-off configuration of the top plants each of these bugs in a copy
 of ``dla_regs`` and expects the bench to fail. The patches are in
-``tests/cases/faults/``.
+``tests/cases/faults/``. The last four break the gating by ``CTRL.EN`` and
+``CTRL.LINK_EN``. The column on the right lists every run that failed in the
+fault check, not only the first.
 
 .. list-table::
    :header-rows: 1
@@ -329,25 +347,37 @@ of ``dla_regs`` and expects the bench to fail. The patches are in
      - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
    * - ``link_down_clear_ignored``
      - a write of 1 leaves ``LINK_DOWN`` set
-     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``
    * - ``link_down_clear_wins``
      - a write of 1 in the cycle of a new cause clears it
      - ``registers``
    * - ``link_down_enable_ignored``
      - ``irq`` rises for ``LINK_DOWN`` whatever ``IRQ_ENABLE`` holds
-     - ``registers``, ``resets`` (both rates), ``lockstep``
+     - ``registers``, ``resets`` (both rates)
    * - ``link_down_enable_dropped``
      - ``IRQ_ENABLE`` keeps no ``LINK_DOWN`` bits
-     - ``registers``
+     - ``registers``, ``rate_switch``
    * - ``link_down_wrong_link``
      - ``LINK_DOWN[n]`` reports link n XOR 1
-     - ``registers``, ``rate_switch``, ``lockstep``
+     - ``registers``, ``rate_switch``
    * - ``link_down_kept_through_hresetn``
      - ``hresetn`` keeps the last snapshot's open bits
      - ``resets`` (both rates)
    * - ``link_down_from_lock``
      - ``LINK_DOWN`` follows ``LINK_STATUS.LOCK`` instead of ``OPEN``
-     - ``registers``, ``errors``
+     - ``registers``, ``rate_switch``, ``errors``
+   * - ``link_down_ungated``
+     - ``CTRL.EN`` and ``CTRL.LINK_EN`` are ignored, so a commanded stop sets the bit
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``lockstep``
+   * - ``link_down_other_link_enable``
+     - ``LINK_DOWN[n]`` is gated by ``CTRL.LINK_EN`` of link n XOR 1
+     - ``registers``, ``rate_switch``
+   * - ``link_down_ctrl_en_ignored``
+     - ``LINK_DOWN[n]`` is gated by ``CTRL.LINK_EN[n]`` alone
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``lockstep``
+   * - ``link_down_written_ctrl``
+     - the gating takes the value that a ``CTRL`` write in the snapshot's cycle brings
+     - ``registers``, ``rate_switch``
 
 Gate-level runs
 ---------------
