@@ -1910,7 +1910,7 @@ module dla_tb;
       case_begin("CTRL.EN cleared and set again before the snapshot");
       enable_blink(ctrl);
 
-      case_begin("LINK_EN[1] written in the cycle of the snapshot");
+      case_begin("LINK_EN[1] and LINK_EN[2] written in the cycle of the snapshot");
       link_en_at_snapshot(ctrl);
     endtask
 
@@ -1951,14 +1951,16 @@ module dla_tb;
       check_link_down(4'hF, "CTRL.EN cleared and set again before the snapshot");
     endtask
 
-    // Retrain links 0 and 1 at one sync, so that one snapshot shows both
-    // stops, with LINK_DOWN[0] alone enabled. From a few cycles before that
-    // sync, CTRL is written in every hclk cycle with LINK_EN[1] at 1, 0, 1
-    // and so on. irq rises at the edge that takes the snapshot, and
-    // LINK_DOWN[1] must follow LINK_EN[1] as it stood before the write
-    // whose data phase ends at that edge. The first set sent carries
-    // LINK_EN[1] at 1 and arrives after the sync, so the retrain alone
-    // stops link 1; the writes end with LINK_EN[1] at 0.
+    // Retrain links 0, 1 and 2 at one sync, so that one snapshot shows
+    // their stops, with LINK_DOWN[0] alone enabled. From a few cycles
+    // before that sync, CTRL is written in every hclk cycle. The first
+    // write keeps both enables, then LINK_EN[1] and LINK_EN[2] take
+    // opposite values that change at every edge. irq rises at the edge that
+    // takes the snapshot, and LINK_DOWN[1] and LINK_DOWN[2] must follow the
+    // enables as they stood before the write whose data phase ends at that
+    // edge, so one is set and the other is not. The first set sent keeps
+    // both enables and arrives after the sync, so the retrain alone stops
+    // the links. The writes end with both enables at 0.
     localparam int BLINK_WRITES = 64;
 
     task automatic link_en_at_snapshot(logic [31:0] ctrl);
@@ -1977,15 +1979,17 @@ module dla_tb;
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
       reg_write(REG_IRQ_ENABLE, link_down_bits(4'h1, 4'h0, CTRL_MASK));
       window_begin();
-      reg_write(REG_RETRAIN, 32'h3);
+      reg_write(REG_RETRAIN, 32'h7);
       window_end(start_index);
       sb_expect_stop(1, sync_edge(start_index) + longint'(running_target(1)) + 40);
+      sb_expect_stop(2, sync_edge(start_index) + longint'(running_target(2)) + 40);
       expect_training(4'h1, start_index);
 
       // Write CTRL in every cycle, and find the cycle in which irq rises
       for (int index = 0; index < BLINK_WRITES; index++) begin
         written[index] = ctrl;
         written[index][CTRL_LINK_EN + 1] = (index % 2 == 0);
+        written[index][CTRL_LINK_EN + 2] = (index == 0) || (index % 2 == 1);
       end
       wait_edge(sync_edge(start_index) - 6);
       @(negedge hclk);
@@ -1998,30 +2002,30 @@ module dla_tb;
         if (rise < 0 && irq === 1'b1)
           rise = index;
       end
-      cfg_ctrl = written[BLINK_WRITES - 1] & CTRL_MASK;
+      cfg_write(REG_CTRL, ctrl & ~(32'h6 << CTRL_LINK_EN));
       wait_config_done();
 
       // The write two before the rise had landed at that edge
       reg_read(REG_IRQ_STATUS, status);
-      if (rise < 2) begin
+      if (rise < 3) begin
         fail($sformatf("bench: irq rose at CTRL write number %0d, expected during the writes", rise));
       end else begin
         held = written[rise - 2];
-        expected = link_down_bits(4'h3, 4'h0, held);
+        expected = link_down_bits(4'h7, 4'h0, held);
         if ((status & IRQ_LINK_DOWN_MASK) != expected)
-          fail($sformatf("snapshot at CTRL write %0d: IRQ_STATUS %h, expected LINK_DOWN %b (LINK_EN[1] %0d before the write, %0d written)",
-                         rise - 1, status, expected[12:9], held[CTRL_LINK_EN + 1],
-                         written[rise - 1][CTRL_LINK_EN + 1]));
+          fail($sformatf("snapshot at CTRL write %0d: IRQ_STATUS %h, expected LINK_DOWN %b (LINK_EN %b before the write, %b written)",
+                         rise - 1, status, expected[12:9], held[CTRL_LINK_EN +: 4],
+                         written[rise - 1][CTRL_LINK_EN +: 4]));
         else
-          note($sformatf("snapshot at CTRL write %0d: LINK_DOWN %b with LINK_EN[1] %0d before the write, %0d written",
-                         rise - 1, expected[12:9], held[CTRL_LINK_EN + 1], written[rise - 1][CTRL_LINK_EN + 1]));
+          note($sformatf("snapshot at CTRL write %0d: LINK_DOWN %b with LINK_EN %b before the write, %b written",
+                         rise - 1, expected[12:9], held[CTRL_LINK_EN +: 4], written[rise - 1][CTRL_LINK_EN +: 4]));
       end
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
       reg_write(REG_IRQ_ENABLE, enable);
 
-      // Train link 1 again beside link 0
-      train_with(REG_CTRL, ctrl, 4'h2, start_index);
-      wait_open(4'h3);
+      // Train links 1 and 2 again beside link 0
+      train_with(REG_CTRL, ctrl, 4'h6, start_index);
+      wait_open(4'h7);
       check_all_running(4'hF);
     endtask
 
@@ -2793,8 +2797,13 @@ module dla_tb;
       case_begin("flag and open sync in one cycle");
       flag_at_open_sync();
 
+      // The other causes at full rate are checked above and in the errors run
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
-      link_down_causes();
+      case_begin("CTRL.EN cleared and set again before the snapshot");
+      enable_blink(cfg_ctrl);
+
+      case_begin("LINK_EN[1] and LINK_EN[2] written in the cycle of the snapshot");
+      link_en_at_snapshot(cfg_ctrl);
     endtask
 
     // LOCK_LOSS raised at the open sync: rx_rst_n is asserted at the core
