@@ -259,7 +259,7 @@ second round, that the case covers.
      - ``registers``
      -
    * - ``LINK_DOWN`` for stops that software did not command
-     - ``LINK_DOWN`` must hold exactly the links that were open and closed while ``CTRL.EN`` and their ``LINK_EN`` read 1. At full rate: ``RETRAIN`` of one link and of every link, ``LOCK_LOSS`` from three lost markers on link 0, ``START_MISS`` and a rate switch. At half rate: ``RETRAIN`` of link 3, ``LOCK_LOSS`` of link 0 and the switch back. At both rates: ``rx_rst_n`` and a core reset (see ``LINK_DOWN`` and resets). A link that opens sets none. After each check ``irq`` must agree with ``IRQ_ENABLE``, and a write of 1 to ``LINK_DOWN`` must clear it and nothing else.
+     - ``LINK_DOWN`` must hold exactly the links that were open and closed while ``CTRL.EN`` and their ``LINK_EN`` read 1. At full rate: ``RETRAIN`` of one link and of every link, the flag ``START_MISS`` and a rate switch. At half rate: ``RETRAIN`` of link 3, ``LOCK_LOSS`` from three lost markers on link 0, and the switch back. At both rates: ``rx_rst_n`` and a core reset (see ``LINK_DOWN`` and resets). A link that opens sets none. After each check ``irq`` must agree with ``IRQ_ENABLE``, and a write of 1 to ``LINK_DOWN`` must clear it and nothing else.
      - ``registers``, ``rate_switch``, ``errors``
      -
    * - commanded stops
@@ -271,7 +271,7 @@ second round, that the case covers.
      - ``registers``, ``rate_switch``
      -
    * - ``LINK_EN`` written in the snapshot's cycle
-     - Links 0 and 1 are retrained at one sync with ``LINK_DOWN[0]`` alone enabled. From six core cycles before that sync, ``CTRL`` is written in 64 consecutive ``hclk`` cycles with ``LINK_EN[1]`` at 1, 0, 1 and so on, so that it changes at every edge. ``irq`` rises at the edge that takes the snapshot showing both stops, and ``LINK_DOWN[1]`` must equal ``LINK_EN[1]`` as it stood before the write whose data phase ends at that edge. A design that took the written value would set the opposite bit. Run at both rates, which met the two values once each.
+     - Links 0, 1 and 2 are retrained at one sync with ``LINK_DOWN[0]`` alone enabled. From six core cycles before that sync, ``CTRL`` is written in 64 consecutive ``hclk`` cycles. The first write keeps every enable, and from the second on ``LINK_EN[1]`` and ``LINK_EN[2]`` take opposite values that change at every edge. ``irq`` rises at the edge that takes the snapshot showing the three stops, and ``LINK_DOWN[1]`` and ``LINK_DOWN[2]`` must equal the enables as they stood before the write whose data phase ends at that edge, so one is set and the other is not. A design that took the written values would swap them. Run at both rates.
      - ``registers``, ``rate_switch``
      -
    * - ``LINK_DOWN`` of a link that never opened
@@ -365,7 +365,7 @@ fault check, not only the first.
      - ``resets`` (both rates)
    * - ``link_down_from_lock``
      - ``LINK_DOWN`` follows ``LINK_STATUS.LOCK`` instead of ``OPEN``
-     - ``registers``, ``rate_switch``, ``errors``
+     - ``rate_switch``, ``errors``
    * - ``link_down_ungated``
      - ``CTRL.EN`` and ``CTRL.LINK_EN`` are ignored, so a commanded stop sets the bit
      - ``registers``, ``rate_switch``, ``resets`` (both rates), ``lockstep``
