@@ -351,3 +351,13 @@ reached.
      - 0
      - 0
      - 3,762.2
+   * - `2026-12-21 LINK_DOWN gated by the link enables <2026-12-21-link-down-gating.rst>`_
+     - ``2995f69``
+     - RTL simulation; faults caught
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -
