@@ -214,10 +214,9 @@ rx_rst_n    Every link's write side resets and its lanes unlock. PHY data is ign
 hresetn     Every AHB register, including ``IRQ_STATUS``, returns to its reset value, and
             ``irq`` falls. The last status snapshot is forgotten, and ``CTRL.EN`` reads 0
             until it is written, so no stop sets ``LINK_DOWN`` until then. The core
-            domain keeps running on the configuration it last received. A
-            configuration transfer in flight
-            either completes with the values that were written or does not take place,
-            never with mixed values.
+            domain keeps running on the configuration it last received. A configuration
+            transfer in flight either completes with the values that were written or does
+            not take place, never with mixed values.
 =========== ===============================================================================
 
 While ``hresetn`` is low, ``hreadyout`` is high. From the first ``hclk`` edge
