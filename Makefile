@@ -38,10 +38,11 @@ ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-# Release 1.2, the ECO of release 1.1 (flow/eco.mk), and its hand-off.
-# The frozen flow's own stages (synth-L to final-L) still build release
-# 1.1 from this checkout.
-all: eco-dla_link eco-dla_top handoff
+# Release 1.3, the metal-only ECO of release 1.2 (flow/metal_eco.mk), and
+# its hand-off. The flow's own stages (synth-L to final-L) build a fresh
+# layout of the current RTL in build/dla_link and build/dla_top, as an
+# all-layer spin would start from; no release is built that way.
+all: eco-dla_top handoff
 
 # Stage targets
 # Each builds a level up to that stage. A stage runs again only when the
@@ -179,15 +180,28 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 build/dla_top/stamps/views_%: $(LINK_VIEWS)/dla_link_%.lib
 
-# Hand-off of each level of release 1.2
-# The GDS, DEF, netlist, abstract, timing views, parasitics and the list of
-# spare cells are copied from the ECO's build. The constraints of each mode, and those that the views
-# were written from, are written by the timer on the routed netlist, so
-# that they read without the sign-off helper that the source files use.
+# Hand-off of each level of release 1.3
+# The partition is release 1.2's, the top the metal-only ECO's. The GDS,
+# DEF, netlist, abstract, timing views, parasitics, the spare list and the
+# registers on no scan chain are copied from each level's build. The
+# constraints of each mode, and those that the views were written from,
+# are written by the timer on the routed netlist, so that they read
+# without the sign-off helper that the source files use.
 HANDOFF_DIR := build/handoff
+HANDOFF_SDC_DIR := build/handoff_sdc
 HANDOFF_SDCS := $(MODES) view
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-handoff_files = final.gds final.def final.v spares.txt $(1).lef $(1).spef \
+HANDOFF_FROM_dla_link := $(LINK_RELEASE)
+HANDOFF_FROM_dla_top := $(ECO_DIR)/dla_top
+HANDOFF_SPARES_dla_link := $(LINK_RELEASE)/spares.txt
+HANDOFF_SPARES_dla_top := $(ECO_DIR)/dla_top/spares.txt
+HANDOFF_LIBS_dla_link_ss :=
+HANDOFF_LIBS_dla_link_ff :=
+HANDOFF_LIBS_dla_top_ss := $(ECO_VIEW_MACRO_LIBS_ss)
+HANDOFF_LIBS_dla_top_ff := $(ECO_VIEW_MACRO_LIBS_ff)
+HANDOFF_LEFS_dla_link :=
+HANDOFF_LEFS_dla_top := $(ECO_MACRO_LEFS)
+handoff_files = final.gds final.def final.v spares.txt unscanned.txt $(1).lef $(1).spef \
   $(foreach corner,ss tt ff,$(1)_$(corner).lib) $(foreach sdc,$(HANDOFF_SDCS),$(1)_$(sdc).sdc)
 
 # Manifest of folder $(1): every file with its size, SHA-256 and commit
@@ -200,34 +214,44 @@ write_manifest = (cd $(1) && { \
 # Stand-alone SDC of source constraints $(2) at level $(1) into $(3)
 # One session for each file, with the slow and fast corners loaded.
 handoff_sdc_command = LEVEL=$(1) HANDOFF_SOURCE_SDC=$(2) HANDOFF_OUTPUT=$(3) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
-  HANDOFF_NETLIST=$(ECO_DIR)/$(1)/final.v HANDOFF_SPEF=$(ECO_DIR)/$(1)/7_views/$(1).spef \
+  HANDOFF_NETLIST=$(HANDOFF_FROM_$(1))/final.v HANDOFF_SPEF=$(HANDOFF_FROM_$(1))/7_views/$(1).spef \
   LIB_FILES="$(LIBS_ss)" FAST_LIB_FILES="$(LIBS_ff)" \
-  MACRO_LIB_FILES="$(ECO_VIEW_MACRO_LIBS_$(1)_ss)" MACRO_FAST_LIB_FILES="$(ECO_VIEW_MACRO_LIBS_$(1)_ff)" \
-  MACRO_LEFS="$(ECO_MACRO_LEFS_$(1))" \
-  flow/scripts/run_stage.sh handoff_$(notdir $(basename $(3))) build/$(1)/logs \
+  MACRO_LIB_FILES="$(HANDOFF_LIBS_$(1)_ss)" MACRO_FAST_LIB_FILES="$(HANDOFF_LIBS_$(1)_ff)" \
+  MACRO_LEFS="$(HANDOFF_LEFS_$(1))" \
+  flow/scripts/run_stage.sh handoff_$(notdir $(basename $(3))) $(HANDOFF_SDC_DIR)/$(1)/logs \
   $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 flow/scripts/handoff_sdc.tcl
 
-define handoff_rules
-$(ECO_DIR)/$(1)/stamps/handoff_sdc: $(ECO_DIR)/$(1)/10_final.odb $(ECO_DIR)/$(1)/7_views/$(1)_ss.lib \
-  $(ECO_VIEW_MACRO_LIBS_$(1)_ss) $(ECO_VIEW_MACRO_LIBS_$(1)_ff) FORCE
-	@STAMP_SETTINGS="$(HANDOFF_COMMIT) $(LIBS_ss) $(LIBS_ff)" flow/scripts/stamp.sh $$@ \
-	  $(ECO_DIR)/$(1)/final.v $(ECO_DIR)/$(1)/7_views/$(1).spef $(ECO_VIEW_MACRO_LIBS_$(1)_ss) \
-	  $(ECO_VIEW_MACRO_LIBS_$(1)_ff) $(ECO_MACRO_LEFS_$(1)) $(SDC_FILES_$(1)) flow/scripts/handoff_sdc.tcl
+# Registers of level $(1) on no scan chain, for the test engineer
+unscanned_command = $(PYTHON_EXE) flow/scripts/unscanned.py --level $(1) --netlist $(HANDOFF_FROM_$(1))/final.v \
+  --chains $(FIRST_BUILD)/$(1)/5_scan_chains.txt --spares $(HANDOFF_SPARES_$(1)) --out $(2)
 
-$(ECO_DIR)/$(1)/handoff_sdc/$(1)_%.sdc: $(ECO_DIR)/$(1)/stamps/handoff_sdc
-	@mkdir -p $(ECO_DIR)/$(1)/handoff_sdc
+define handoff_rules
+$(HANDOFF_SDC_DIR)/$(1)/stamps/handoff_sdc: $(HANDOFF_FROM_$(1))/final.v $(HANDOFF_FROM_$(1))/7_views/$(1)_ss.lib \
+  $(HANDOFF_LIBS_$(1)_ss) $(HANDOFF_LIBS_$(1)_ff) FORCE
+	@STAMP_SETTINGS="$(HANDOFF_COMMIT) $(LIBS_ss) $(LIBS_ff)" flow/scripts/stamp.sh $$@ \
+	  $(HANDOFF_FROM_$(1))/final.v $(HANDOFF_FROM_$(1))/7_views/$(1).spef $(HANDOFF_LIBS_$(1)_ss) \
+	  $(HANDOFF_LIBS_$(1)_ff) $(HANDOFF_LEFS_$(1)) $(SDC_FILES_$(1)) flow/scripts/handoff_sdc.tcl
+
+$(HANDOFF_SDC_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_SDC_DIR)/$(1)/stamps/handoff_sdc
+	@mkdir -p $(HANDOFF_SDC_DIR)/$(1)
 	@$$(call handoff_sdc_command,$(1),constraints/$(1)_$$*.sdc,$$@)
 
-handoff-$(1): $(ECO_DIR)/$(1)/final.gds $(foreach corner,ss tt ff,$(ECO_DIR)/$(1)/7_views/$(1)_$(corner).lib) \
-  $(ECO_DIR)/$(1)/7_views/$(1).lef $(ECO_DIR)/$(1)/7_views/$(1).spef \
-  $(foreach sdc,$(HANDOFF_SDCS),$(ECO_DIR)/$(1)/handoff_sdc/$(1)_$(sdc).sdc)
+$(HANDOFF_SDC_DIR)/$(1)/unscanned.txt: $(HANDOFF_FROM_$(1))/final.v $(FIRST_BUILD)/$(1)/5_scan_chains.txt \
+  $(HANDOFF_SPARES_$(1)) flow/scripts/unscanned.py
+	@mkdir -p $(HANDOFF_SDC_DIR)/$(1)
+	@$$(call unscanned_command,$(1),$$@)
+
+handoff-$(1): $(HANDOFF_FROM_$(1))/final.gds $(foreach corner,ss tt ff,$(HANDOFF_FROM_$(1))/7_views/$(1)_$(corner).lib) \
+  $(HANDOFF_FROM_$(1))/7_views/$(1).lef $(HANDOFF_FROM_$(1))/7_views/$(1).spef $(HANDOFF_SPARES_$(1)) \
+  $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(sdc).sdc)
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(ECO_DIR)/$(1)/final.gds $(ECO_DIR)/$(1)/final.v $(ECO_DIR)/$(1)/final.def $(ECO_DIR)/$(1)/spares.txt \
-	  $(HANDOFF_DIR)/$(1)/
-	cp $(ECO_DIR)/$(1)/7_views/$(1).lef $(ECO_DIR)/$(1)/7_views/$(1).spef \
-	  $(foreach corner,ss tt ff,$(ECO_DIR)/$(1)/7_views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp $(foreach sdc,$(HANDOFF_SDCS),$(ECO_DIR)/$(1)/handoff_sdc/$(1)_$(sdc).sdc) $(HANDOFF_DIR)/$(1)/
+	cp $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_FROM_$(1))/final.v $(HANDOFF_FROM_$(1))/final.def $(HANDOFF_DIR)/$(1)/
+	cp $(HANDOFF_SPARES_$(1)) $(HANDOFF_DIR)/$(1)/spares.txt
+	cp $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt $(HANDOFF_DIR)/$(1)/
+	cp $(HANDOFF_FROM_$(1))/7_views/$(1).lef $(HANDOFF_FROM_$(1))/7_views/$(1).spef \
+	  $(foreach corner,ss tt ff,$(HANDOFF_FROM_$(1))/7_views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(sdc).sdc) $(HANDOFF_DIR)/$(1)/
 	@$$(call write_manifest,$(HANDOFF_DIR)/$(1))
 	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), $$$$(grep -vc '^#' $(HANDOFF_DIR)/$(1)/manifest.txt) files at $(HANDOFF_COMMIT)"
 endef
@@ -272,20 +296,20 @@ SIGNOFF_FLAGS ?= --release
 signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
-	signoff run signoff/dla_link_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link_eco || status=1; \
-	signoff run signoff/dla_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top_eco || status=1; \
+	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link || status=1; \
+	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-own-selftest check-floorplan-release || status=1; \
 	exit $$status
 
 # Bump points of the top for sign-off's drop analysis (a generated file,
 # committed). Detailed routing writes them from the M9 straps; sign-off
 # reads the committed copy, which check-power-sources holds to the layout.
-# The ECO keeps the grid of release 1.1, whose routing wrote them.
+# Both ECOs keep the grid of release 1.1, whose routing wrote them.
 POWER_SOURCES := signoff/dla_top_power.toml
-POWER_SOURCES_BUILT := $(START_BUILD)/dla_top/reports/power_sources.toml
+POWER_SOURCES_BUILT := $(FIRST_BUILD)/dla_top/reports/power_sources.toml
 
 .PHONY: power-sources check-power-sources
-build/power_sources.toml: $(START_BUILD)/dla_top/10_final.odb
+build/power_sources.toml: $(TOP_RELEASE)/10_final.odb
 	@{ echo "# Bump points on the top's M9 straps, written by flow/scripts/bumps.tcl"; \
 	  echo "# at detailed routing and copied here by make power-sources"; \
 	  cat $(POWER_SOURCES_BUILT); } > $@
@@ -302,10 +326,12 @@ check-power-sources: build/power_sources.toml
 
 # Pictures of the routed levels for the documents (generated files,
 # committed): make layout-picture writes doc/layout.png,
-# doc/layout_column.png and doc/layout_dla_link.png from the final DEFs in
-# PICTURE_BUILD, release 1.2's by default. The top's pictures leave out the
-# wires, so that its blocks and cells show.
-PICTURE_BUILD ?= $(ECO_DIR)
+# doc/layout_column.png and doc/layout_dla_link.png from the release's
+# final DEFs. The top's pictures leave out the wires, so that its blocks
+# and cells show.
+PICTURE_TOP_DEF ?= $(ECO_DIR)/dla_top/final.def
+PICTURE_LINK_DEF ?= $(LINK_RELEASE)/final.def
+PICTURE_LINK_LEF ?= $(LINK_RELEASE_VIEWS)/dla_link.lef
 PICTURE_WITHOUT_WIRES := {Nets/* false}
 
 # Label the partitions and SRAM pairs at their centres, and the channels
@@ -324,39 +350,38 @@ COLUMN_PICTURE_LABELS := {{^u_link1$$} & {} 28} \
 check_picture_inputs = for file in $(1); do \
   test -f $$file || { echo "picture: $$file is missing"; exit 1; }; done
 
-# Build the layouts when drawing from the ECO's folder; another's must exist
-PICTURE_INPUTS := $(PICTURE_BUILD)/dla_top/final.def $(PICTURE_BUILD)/dla_link/final.def \
-  $(PICTURE_BUILD)/dla_link/7_views/dla_link.lef
+PICTURE_INPUTS := $(PICTURE_TOP_DEF) $(PICTURE_LINK_DEF) $(PICTURE_LINK_LEF)
 
 .PHONY: layout-picture
-layout-picture: MACRO_LEFS_dla_top = $(SRAM_LEF) $(PICTURE_BUILD)/dla_link/7_views/dla_link.lef
-layout-picture: $(if $(filter $(ECO_DIR),$(PICTURE_BUILD)),$(PICTURE_INPUTS))
+layout-picture: MACRO_LEFS_dla_top = $(SRAM_LEF) $(PICTURE_LINK_LEF)
+layout-picture:
 	@$(call check_picture_inputs,$(PICTURE_INPUTS))
-	@IMAGE_DEF=$(PICTURE_BUILD)/dla_top/final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=2400 \
+	@IMAGE_DEF=$(PICTURE_TOP_DEF) IMAGE_FILE=doc/layout.png IMAGE_WIDTH=2400 \
 	  IMAGE_LABEL_SIZE=34 IMAGE_LABEL_GROUPS='$(TOP_PICTURE_LABELS)' IMAGE_CHANNELS='$(TOP_PICTURE_CHANNELS)' \
 	  IMAGE_DISPLAY='$(PICTURE_WITHOUT_WIRES)' $(call image_command,dla_top,final)
-	@IMAGE_DEF=$(PICTURE_BUILD)/dla_top/final.def IMAGE_FILE=doc/layout_column.png IMAGE_WIDTH=1200 \
+	@IMAGE_DEF=$(PICTURE_TOP_DEF) IMAGE_FILE=doc/layout_column.png IMAGE_WIDTH=1200 \
 	  IMAGE_COLUMN=u_link1 IMAGE_LABEL_SIZE=20 IMAGE_LABEL_GROUPS='$(COLUMN_PICTURE_LABELS)' \
 	  IMAGE_DISPLAY='$(PICTURE_WITHOUT_WIRES)' $(call image_command,dla_top,final)
-	@IMAGE_DEF=$(PICTURE_BUILD)/dla_link/final.def IMAGE_FILE=doc/layout_dla_link.png IMAGE_WIDTH=600 \
+	@IMAGE_DEF=$(PICTURE_LINK_DEF) IMAGE_FILE=doc/layout_dla_link.png IMAGE_WIDTH=600 \
 	  $(call image_command,dla_link,final)
 
 # ECO region of the top from the released and from the changed layout
 # Both are drawn in one window, ECO_PICTURE_AREA (x0 y0 x1 y1 in um, the
-# whole die when empty), into build/pictures, with the changed cells in
-# yellow and the spare cells in cyan. The changed layout's log, the last
-# one written, gives the box around each set, to choose the window from.
+# whole die when empty), into build/pictures, with the spare cells that
+# the fix uses in yellow and the other spare cells in cyan. The changed
+# layout's log, the last one written, gives the box around each set, to
+# choose the window from.
 ECO_PICTURE_AREA ?=
-ECO_PICTURE_CELLS ?= eco_cell_* u_regs.irq_status_q*
+ECO_PICTURE_CELLS ?= $(shell awk '$$1 == "used" {print $$2}' $(ECO_DIR)/dla_top/spares_used.txt 2>/dev/null)
 ECO_PICTURE_SPARES ?= spare_*
-ECO_PICTURE_RELEASED ?= $(START_BUILD)/dla_top/final.def
+ECO_PICTURE_RELEASED ?= $(TOP_RELEASE)/final.def
 ECO_PICTURE_CHANGED ?= $(ECO_DIR)/dla_top/final.def
-ECO_PICTURE_LINK_LEF ?= $(START_BUILD)/dla_link/7_views/dla_link.lef
+ECO_PICTURE_LINK_LEF ?= $(LINK_RELEASE_VIEWS)/dla_link.lef
 
 # Picture of DEF $(1) in the ECO window as build/pictures/eco_$(2).png
 eco_picture_command = IMAGE_DEF=$(1) IMAGE_FILE=build/pictures/eco_$(2).png IMAGE_WIDTH=1600 \
   IMAGE_AREA='$(ECO_PICTURE_AREA)' IMAGE_HIGHLIGHT='$(ECO_PICTURE_CELLS)' \
-  IMAGE_SPARES='$(ECO_PICTURE_SPARES)' IMAGE_DISPLAY='$(PICTURE_WITHOUT_WIRES)' \
+  IMAGE_SPARES='$(ECO_PICTURE_SPARES)' \
   $(call image_command,dla_top,final)
 
 .PHONY: eco-picture

@@ -14,6 +14,9 @@ START_THREADS := 8
 
 ECO_DIR := build/metal
 
+# Release 1.1's build inside it, whose placement and scan chains both ECOs keep
+FIRST_BUILD := $(START_BUILD)/release-1.1/build
+
 # The partition of release 1.2, which release 1.3 keeps
 LINK_RELEASE := $(START_LAYOUTS)/dla_link
 LINK_RELEASE_VIEWS := $(LINK_RELEASE)/7_views
@@ -64,10 +67,14 @@ $(ECO_DIR)/dla_top/1_synth.v: $(ECO_DIR)/dla_top/stamps/synth
 
 # The fix: gates of spare cells on the nets that the new synthesis calls for
 METAL_FIX_LIBS := $(SS_LIBS) $(ECO_MACRO_LIBS)
+# The router reaches no pin of spare_10_9 beside its tie net's pins on M2
+# (end-of-line spacing at 185.37 37.87 um in three calls), so that cell
+# is left out.
+METAL_FIX_AVOID := spare_10_9
 
 $(ECO_DIR)/dla_top/stamps/fix: $(ECO_DIR)/dla_top/1_synth.v $(TOP_RELEASE)/final.v FORCE
-	@flow/scripts/stamp.sh $@ $< $(TOP_RELEASE)/final.v $(TOP_RELEASE)/final.def $(TOP_RELEASE)/spares.txt \
-	  flow/scripts/metal_fix.py $(ECO_MACRO_LIBS)
+	@STAMP_SETTINGS="$(METAL_FIX_AVOID)" flow/scripts/stamp.sh $@ $< $(TOP_RELEASE)/final.v \
+	  $(TOP_RELEASE)/final.def $(TOP_RELEASE)/spares.txt flow/scripts/metal_fix.py $(ECO_MACRO_LIBS)
 
 $(ECO_DIR)/dla_top/metal_fix.tcl: $(ECO_DIR)/dla_top/stamps/fix
 	@mkdir -p $(ECO_DIR)/dla_top/reports
@@ -75,7 +82,7 @@ $(ECO_DIR)/dla_top/metal_fix.tcl: $(ECO_DIR)/dla_top/stamps/fix
 	  $(PYTHON_EXE) flow/scripts/metal_fix.py --top dla_top \
 	  --old $(TOP_RELEASE)/final.v --new $(ECO_DIR)/dla_top/1_synth.v --liberty $(METAL_FIX_LIBS) \
 	  --def $(TOP_RELEASE)/final.def --spares $(TOP_RELEASE)/spares.txt \
-	  --hold scan_en=0 --ignore-pins 'scan_in.*' 'scan_out.*' \
+	  --hold scan_en=0 --ignore-pins 'scan_in.*' 'scan_out.*' --avoid $(METAL_FIX_AVOID) \
 	  --out $@ --report $(ECO_DIR)/dla_top/reports/metal_fix.txt --spare-report $(ECO_DIR)/dla_top/spares_used.txt
 
 # Start database of the top, copied when its content changes

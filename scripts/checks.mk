@@ -20,22 +20,22 @@ check-floorplan-dla_link check-floorplan-dla_top: check-floorplan-%:
 	  > $(CHECK_DIR)/floorplan_$*$(CHECK_TAG).log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan_$*$(CHECK_TAG).log; exit $$status
 
-# Release 1.2: the placed layouts of release 1.1, which it keeps, and its
-# own routed layouts, whose utilization carries the tree, the repairs and
-# the spares and is not judged
+# Release 1.3: the placed layouts of release 1.1, which both ECOs keep,
+# and the routed layouts of the release, whose utilization carries the
+# tree, the repairs and the spares and is not judged
 CHECK_ROUTED ?= 0
 CHECK_TAG ?=
 
 .PHONY: check-floorplan-release
 check-floorplan-release:
 	@$(MAKE) --no-print-directory check-floorplan-dla_link check-floorplan-dla_top \
-	  CHECK_DEF_dla_link=$(START_BUILD)/dla_link/6_dpl.def CHECK_DEF_dla_top=$(START_BUILD)/dla_top/6_dpl.def \
-	  LINK_VIEWS=$(START_BUILD)/dla_link/7_views CHECK_TAG=_placed
+	  CHECK_DEF_dla_link=$(FIRST_BUILD)/dla_link/6_dpl.def CHECK_DEF_dla_top=$(FIRST_BUILD)/dla_top/6_dpl.def \
+	  LINK_VIEWS=$(FIRST_BUILD)/dla_link/7_views CHECK_TAG=_placed
 	@$(MAKE) --no-print-directory check-floorplan-dla_link check-floorplan-dla_top \
-	  CHECK_DEF_dla_link=$(ECO_DIR)/dla_link/final.def CHECK_DEF_dla_top=$(ECO_DIR)/dla_top/final.def \
-	  LINK_VIEWS=$(ECO_DIR)/dla_link/7_views CHECK_ROUTED=1 CHECK_TAG=_routed
-	@$(MAKE) --no-print-directory check-floorplan-selftest PLACED_DIR=$(START_BUILD) \
-	  LINK_VIEWS=$(START_BUILD)/dla_link/7_views
+	  CHECK_DEF_dla_link=$(LINK_RELEASE)/final.def CHECK_DEF_dla_top=$(ECO_DIR)/dla_top/final.def \
+	  LINK_VIEWS=$(LINK_RELEASE_VIEWS) CHECK_ROUTED=1 CHECK_TAG=_routed
+	@$(MAKE) --no-print-directory check-floorplan-selftest PLACED_DIR=$(FIRST_BUILD) \
+	  LINK_VIEWS=$(FIRST_BUILD)/dla_link/7_views
 
 # Run the check on faulty DEFs derived from good ones
 check-floorplan-selftest:

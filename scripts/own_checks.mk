@@ -8,12 +8,14 @@ OWN_KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_KIT_MODELS := $(OWN_DIR)/cells/kit_cells.v
 OWN_SRAM_MODEL := sim/fakeregfile_128x64.v
 
-# Final netlist of a level once it exists, else its placed netlist
-# The checks judge release 1.2, the ECO of release 1.1. Its scan chains are
-# the release's, which the ECO keeps.
-OWN_BUILD ?= $(ECO_DIR)
-OWN_CHAINS ?= $(START_BUILD)
-own_netlist = $(firstword $(wildcard $(OWN_BUILD)/$(1)/final.v) $(OWN_BUILD)/$(1)/6_dpl.v)
+# Final netlist of each level of the release
+# The checks judge release 1.3: the partition of release 1.2 and the top
+# that the metal-only ECO changed. The scan chains are release 1.1's,
+# which both ECOs keep.
+OWN_LEVEL_DIR_dla_link ?= $(LINK_RELEASE)
+OWN_LEVEL_DIR_dla_top ?= $(ECO_DIR)/dla_top
+OWN_CHAINS ?= $(START_BUILD)/release-1.1/build
+own_netlist = $(OWN_LEVEL_DIR_$(1))/final.v
 
 .PHONY: check-own check-own-selftest check-flat-timing check-flat-timing-selftest check-handoff check-handoff-selftest \
   check-scan-flush check-scan-flush-dla_link check-scan-flush-dla_top check-scan-flush-selftest \
@@ -51,8 +53,8 @@ FLAT_JOBS ?= 3
 FLAT_MODES := func_full func_half scan_shift
 FLAT_CORNERS := SS FF
 FLAT_DIR ?= $(OWN_DIR)/flat_timing
-FLAT_LINK_SIGNOFF ?= build/signoff/dla_link_eco
-FLAT_TOP_SIGNOFF ?= build/signoff/dla_top_eco
+FLAT_LINK_SIGNOFF ?= build/signoff/dla_link
+FLAT_TOP_SIGNOFF ?= build/signoff/dla_top
 FLAT_LINK_NETLIST ?= $(FLAT_LINK_SIGNOFF)/layout/final.v
 FLAT_LINK_SPEF_DIR ?= $(FLAT_LINK_SIGNOFF)/parasitics
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
@@ -165,8 +167,8 @@ check-reset-x-selftest:
 	  RESET_X_RTL_FILES="$(subst rtl/top/dla_delay_line.sv,$(RESET_X_FAULT_DIR)/dla_delay_line.sv,$(RESET_X_RTL_FILES))",FAIL reset x mesh_valid_0: unknown)
 
 # SLVT share of each level's final netlist
-VT_NETLIST_dla_link ?= $(OWN_BUILD)/dla_link/final.v
-VT_NETLIST_dla_top ?= $(OWN_BUILD)/dla_top/final.v
+VT_NETLIST_dla_link ?= $(call own_netlist,dla_link)
+VT_NETLIST_dla_top ?= $(call own_netlist,dla_top)
 
 check-vt-share:
 	@tclsh scripts/vt_share.tcl dla_link $(VT_NETLIST_dla_link) dla_top $(VT_NETLIST_dla_top)

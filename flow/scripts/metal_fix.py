@@ -326,6 +326,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="released DEF, for cell places")
     parser.add_argument("--spares", required=True, help="spare list of the released layout")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in both netlists")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spare cells not to use")
     parser.add_argument("--ignore-pins", nargs="*", default=[], help="input pin names not compared")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -645,7 +646,7 @@ class Fix:
         best = None
         tried = 0
         for bound, _, net, subset, fixable in points:
-            if best is not None and best[0][0] >= bound:
+            if best is not None and (best[0][0] > bound or best[0][:2] == (bound, True)):
                 break
             leaves = set()
             for key in fixable:
@@ -658,11 +659,40 @@ class Fix:
                 fixed, values, pin_values = result
                 if not any(key in targets for key in fixed):
                     continue
-                score = (len([key for key in fixed if key in targets]), -gate["cost"], -len(subset))
+                score = (len([key for key in fixed if key in targets]), self.same_clock(net, fixed),
+                         -gate["cost"], -len(subset))
                 if best is None or score > best[0]:
                     best = (score, (fixed, (net, subset), gate, values, pin_values))
         print(f"metal_fix: {tried} gates tried")
         return best[1] if best else None
+
+    def clock_of(self, cell):
+        """Clock port that reaches a register's clock pin"""
+        if not hasattr(self, "clocks"):
+            self.clocks = {}
+        if cell not in self.clocks:
+            net = self.old.inputs_of[cell].get("CLK")
+            seen = set()
+            while net is not None and net not in seen:
+                seen.add(net)
+                driver = self.old.drivers.get(net)
+                if driver is None:
+                    break
+                inputs = self.old.inputs_of[driver[0]]
+                net = inputs.get("CLK", inputs.get("A"))
+            self.clocks[cell] = net
+        return self.clocks[cell]
+
+    def same_clock(self, net, fixed):
+        """True if every register that feeds the net shares the fixed endpoints' clock
+
+        A gate on a path from another clock lengthens a crossing, which has a
+        tighter budget than the period."""
+        sources = set()
+        logic_cone_sources(self.old, net, sources)
+        endpoint_clocks = set(self.clock_of(key[1]) for key in fixed if key[0] == "next")
+        source_clocks = set(self.clock_of(cell) for cell in sources)
+        return source_clocks <= endpoint_clocks
 
     def propagate(self, point, patched, overlay, pin_overlay):
         """Values after the point's loads read the patched value"""
@@ -778,7 +808,8 @@ class Fix:
     # Spare cells for each gate
     def build(self):
         spares = read_spares(self.args.spares)
-        free = {name: entry for name, entry in spares.items() if not name.endswith("_tielo")}
+        free = {name: entry for name, entry in spares.items()
+                if not name.endswith("_tielo") and name not in self.args.avoid}
         used = {}
         edits = []
         new_nets = []
@@ -789,7 +820,7 @@ class Fix:
             # Nets that carry each literal, nearest to the point
             sources = {}
             for leaf, positive in gate["literals"]:
-                sources[(leaf, positive)], sources[(leaf, not positive)] = self.leaf_nets(leaf, anchor)
+                sources[(leaf, True)], sources[(leaf, False)] = self.leaf_nets(leaf, anchor)
             circuit = self.map_gate(gate, sources)
             if circuit is None:
                 fail(f"no circuit of spare cells builds {self.gate_text(gate)}")
@@ -817,11 +848,29 @@ class Fix:
                 edits.append(("connect", cell, pin, output))
             self.say(f"gate {index} at {describe_point(point)} from " +
                      ", ".join(f"{cluster_cells[s]} ({c})" for s, (c, _) in enumerate(circuit)))
+        self.check_rewired(edits, new_nets)
         self.write_tcl(edits, new_nets, used)
         self.write_spares(spares, used)
         with open(self.args.report, "w") as handle:
             handle.write("# Written by flow/scripts/metal_fix.py\n")
             handle.write("\n".join(self.report) + "\n")
+
+    def check_rewired(self, edits, new_nets):
+        """Prove the rewired netlist, spare cells and all, against the new one"""
+        for _, cell, pin, net in edits:
+            self.old.cells[cell][1][pin] = net
+        self.old.drivers = {}
+        self.old.loads = {}
+        self.old.resolve()
+        self.old.sort()
+        keys = [key for key in self.watched]
+        for point, gate, fixed in self.patches:
+            pass
+        keys += [key for key in self.patched_reach() if key not in keys]
+        answer = self.prove(keys, {})
+        if answer is not None:
+            fail(f"the rewired netlist differs from the new one at {describe(answer[1][0])}")
+        self.say(f"proved on the rewired netlist with its spare cells: {len(keys)} endpoints equal the new netlist")
 
     def anchor(self, point):
         net, loads = point
@@ -881,7 +930,10 @@ class Fix:
                     continue
                 table = columns[position + 1] if polarity else ~columns[position + 1] & full
                 base.append((table, ("net", net)))
-        return search_circuit(base, goal, full)
+        # Two-input cells and inverters first: each cluster has two of
+        # them, and their pins are easier to reach than a four-input cell's
+        return search_circuit(base, goal, full, ["NOR2x1", "NAND2x1", "INVx2"], apart=True) or \
+            search_circuit(base, goal, full)
 
     def assign_steps(self, circuit, free, point, anchor):
         """A spare for each step: the last near the gated net, the others near their inputs"""
@@ -1162,8 +1214,13 @@ class Solver:
 
 
 
-def search_circuit(base, goal, full):
-    """Circuits of one, two and three spare cells, smallest first"""
+def search_circuit(base, goal, full, order=None, apart=False):
+    """Circuits of one, two and three spare cells, smallest first
+
+    With apart, a circuit that keeps the new inputs apart from the gated
+    net until one gate joins them comes before a smaller one that does
+    not."""
+    kept = []
     tables = {}
     for table, source in base:
         tables.setdefault(table, source)
@@ -1174,7 +1231,7 @@ def search_circuit(base, goal, full):
         pins, function = SPARE_CELLS[cell_type]
         return function(*[t for t, _ in inputs]) & full
     choices = list(tables.items())
-    order = ["NOR2x1", "NAND2x1", "AO22x1", "AOI22x1", "OAI22x1", "INVx2", "XOR2x1", "BUFx2"]
+    order = order or ["NOR2x1", "NAND2x1", "AO22x1", "AOI22x1", "OAI22x1", "INVx2", "XOR2x1", "BUFx2"]
     # One cell
     level_one = []
     seen_tables = set(tables)
@@ -1184,7 +1241,9 @@ def search_circuit(base, goal, full):
             table = evaluate(cell_type, inputs)
             step = (cell_type, [source for _, source in inputs])
             if table == goal:
-                return [normalise(step)]
+                if not apart or mixing([step]) == 0:
+                    return [normalise(step)]
+                kept.append([normalise(step)])
             if table not in seen_tables:
                 seen_tables.add(table)
                 level_one.append((table, step))
@@ -1194,35 +1253,71 @@ def search_circuit(base, goal, full):
     level_one.sort(key=lambda item: ("x",) in item[1][1])
     for first_table, first_step in level_one:
         extended = choices + [(first_table, ("step", 0))]
+        matches = []
         for cell_type in order:
             pins, _ = SPARE_CELLS[cell_type]
             for inputs in itertools.product(extended, repeat=len(pins)):
                 if not any(source == ("step", 0) for _, source in inputs):
                     continue
                 if evaluate(cell_type, inputs) == goal:
-                    return [normalise(first_step), normalise((cell_type, [s for _, s in inputs]))]
-    # Three cells: a chain of two-input cells and inverters
-    small = ["NOR2x1", "NAND2x1", "INVx2"]
-    level_two = []
-    for first_table, first_step in level_one:
-        if first_step[0] not in small:
-            continue
+                    matches.append((cell_type, [s for _, s in inputs]))
+        if matches:
+            # Leave as many pins on the tie net as the cell allows, each
+            # rewired pin being one more wire to route at the cell
+            best = max(matches, key=lambda step: (sum(1 for s in step[1] if s == "tie"),
+                                                  -len(set(map(str, step[1])))))
+            circuit = [normalise(first_step), normalise(best)]
+            if not apart or mixing(circuit) == 0:
+                return circuit
+            kept.append(circuit)
+    # Three cells of two inputs or one: the third reads the second, and
+    # the first either directly or through the second
+    small = [cell_type for cell_type in ("NOR2x1", "NAND2x1", "INVx2") if cell_type in order]
+    singles = []
+    seen_tables = set(tables)
+    for cell_type in small:
+        pins, _ = SPARE_CELLS[cell_type]
+        for inputs in itertools.product(choices, repeat=len(pins)):
+            table = evaluate(cell_type, inputs)
+            if table not in seen_tables:
+                seen_tables.add(table)
+                singles.append((table, (cell_type, [source for _, source in inputs])))
+    matches = []
+    for first_table, first_step in singles:
+        seconds = [(table, step) for table, step in singles if step is not first_step]
         extended = choices + [(first_table, ("step", 0))]
         for cell_type in small:
             pins, _ = SPARE_CELLS[cell_type]
             for inputs in itertools.product(extended, repeat=len(pins)):
                 if any(source == ("step", 0) for _, source in inputs):
-                    level_two.append((first_step, (evaluate(cell_type, inputs), (cell_type, [s for _, s in inputs]))))
-    for first_step, (second_table, second_step) in level_two:
-        extended = choices + [(second_table, ("step", 1))]
-        for cell_type in order:
-            pins, _ = SPARE_CELLS[cell_type]
-            for inputs in itertools.product(extended, repeat=len(pins)):
-                if not any(source == ("step", 1) for _, source in inputs):
-                    continue
-                if evaluate(cell_type, inputs) == goal:
-                    return [normalise(first_step), normalise(second_step), normalise((cell_type, [s for _, s in inputs]))]
-    return None
+                    seconds.append((evaluate(cell_type, inputs), (cell_type, [source for _, source in inputs])))
+        for second_table, second_step in seconds:
+            final = choices + [(first_table, ("step", 0)), (second_table, ("step", 1))]
+            for cell_type in small:
+                pins, _ = SPARE_CELLS[cell_type]
+                for inputs in itertools.product(final, repeat=len(pins)):
+                    sources = [source for _, source in inputs]
+                    if ("step", 1) not in sources:
+                        continue
+                    if ("step", 0) not in sources and ("step", 0) not in second_step[1]:
+                        continue
+                    if evaluate(cell_type, inputs) == goal:
+                        matches.append([normalise(first_step), normalise(second_step), normalise((cell_type, sources))])
+    matches.extend(kept)
+    if not matches:
+        return None
+    return min(matches, key=lambda circuit: (mixing(circuit), len(circuit)))
+
+
+def mixing(circuit):
+    """Cells that read a new input together with the gated net or a cell"""
+    count = 0
+    for cell_type, sources in circuit:
+        nets = [source for source in sources if source != "tie" and source[0] == "net"]
+        others = [source for source in sources if source != "tie" and source[0] != "net"]
+        if nets and others:
+            count += 1
+    return count
 
 
 def normalise(step):
@@ -1270,6 +1365,25 @@ def logic_cone(netlist, key, leaves=None, include_leaves=False):
         nets.add(net)
         stack.extend(netlist.inputs_of[cell].values())
     return nets
+
+
+def logic_cone_sources(netlist, net, sources):
+    """Registers that feed a net through logic"""
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.drivers.get(current)
+        if driver is None:
+            continue
+        kind = netlist.kind(driver[0])
+        if kind == "register":
+            sources.add(driver[0])
+        elif kind == "logic":
+            stack.extend(netlist.inputs_of[driver[0]].values())
 
 
 def read_places(path):

@@ -56,6 +56,13 @@ set_routing_layers -signal $metal_eco_layers
 global_route -congestion_report_file $reports/metal_route_overflow.rpt
 detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
+
+# Go on from the wires while the router still closes violations
+for {set call 2} {$violations > 0 && $call <= 4} {incr call} {
+  puts "metal route: $violations violations, routing again (call $call)"
+  detailed_route -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 puts "metal route: $violations violations"
 if {$violations > 0} {
   error "metal route: the router left $violations violations"
