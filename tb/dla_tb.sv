@@ -2122,6 +2122,7 @@ module dla_tb;
       longint start_index;
       logic [31:0] value;
       logic [31:0] frame;
+      int unsigned drifted [2] = '{0, 3};
       frame = default_frame();
 
       case_begin("overflow");
@@ -2158,18 +2159,24 @@ module dla_tb;
       cfg_write(REG_WINDOW, 32'h0000_0801);
       retrain(4'hF);
       check_all_running(4'hF);
+      // Drift links 0 and 3, so that each link's WIN_HI is met below 12
+      sb_expect_stop(0, core_edge + 6000);
       sb_expect_stop(3, core_edge + 6000);
+      rx_period[0][0] = 990_000;
       rx_period[3][0] = 990_000;
-      note("link 3 PHY clock 1% fast");
-      wait_settled(4'h8, 6200);
+      note("links 0 and 3 PHY clocks 1% fast");
+      wait_settled(4'h9, 6200);
       wait_snapshot();
-      check_failed(3, FLAG_WINDOW, "out of window");
-      // The occupancy moves by at most a word between checks, so the check
-      // that stops the link sees exactly WIN_HI + 1
-      reg_read(link_reg(3, REG_LINK_TRACK), value);
-      if (value[4:0] != 5'd9)
-        fail($sformatf("out of window: link 3 OCCUPANCY %0d at the failing check, expected WIN_HI + 1 = 9", value[4:0]));
-      expect_running(4'h7);
+      foreach (drifted[index]) begin
+        check_failed(drifted[index], FLAG_WINDOW, "out of window");
+        // The occupancy moves by at most a word between checks, so the check
+        // that stops the link sees exactly WIN_HI + 1
+        reg_read(link_reg(drifted[index], REG_LINK_TRACK), value);
+        if (value[4:0] != 5'd9)
+          fail($sformatf("out of window: link %0d OCCUPANCY %0d at the failing check, expected WIN_HI + 1 = 9",
+                         drifted[index], value[4:0]));
+      end
+      expect_running(4'h6);
 
       case_begin("two lost markers in a row keep every lane locked");
       phy_restart(3, 1'b0, 3, 1'b1, 0);
