@@ -2438,6 +2438,8 @@ module dla_tb;
       if (!value[CFG_PENDING])
         note("CFG_STATUS.PENDING already clear right after a write");
       wait_config_done();
+      pending_falls_once(REG_OPEN, OPEN_RESET);
+      pending_falls_once(REG_WINDOW, WINDOW_RESET);
 
       case_begin("writes to read-only registers");
       foreach (read_only[index]) begin
@@ -2460,6 +2462,7 @@ module dla_tb;
       expect_error(1'b1, 12'h015, HSIZE_WORD, "unaligned access");
       expect_error(1'b0, 12'h006, HSIZE_WORD, "unaligned access");
       reg_expect(REG_OPEN, OPEN_RESET, 32'hFFFF_FFFF, "OPEN after refused writes");
+      after_error_response();
       idle_transfer(HTRANS_IDLE);
       idle_transfer(HTRANS_BUSY);
 
@@ -2719,6 +2722,72 @@ module dla_tb;
       wait_open(4'h1 << link);
       check_link_down(4'h0, "after the writes of 1");
       reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    endtask
+
+    // Read CFG_STATUS in every hclk cycle behind a configuration write.
+    // PENDING reads 1 right behind the write and falls once, when the core
+    // domain holds the set. It must not read 0 while the transfer is still
+    // in flight, so it never rises again without a new write.
+    task automatic pending_falls_once(logic [11:0] address, logic [31:0] data);
+      logic [31:0] status;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      string trace;
+      bit cleared;
+      bit rose_again;
+      trace = "";
+      cleared = 0;
+      rose_again = 0;
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b1, address, data, HSIZE_WORD, unused, error, address_waits, data_waits);
+      for (int read = 0; read < 40; read++) begin
+        ahb_transfer(1'b0, 1'b0, REG_CFG_STATUS, 32'h0, HSIZE_WORD, status, error, address_waits, data_waits);
+        if (error || address_waits != 0 || data_waits != 0)
+          fail($sformatf("CFG_STATUS read %0d behind a write: error %0d, %0d and %0d waits", read, error,
+                         address_waits, data_waits));
+        trace = {trace, status[CFG_PENDING] ? "1" : "0"};
+        if (status[CFG_PENDING] && cleared)
+          rose_again = 1;
+        if (!status[CFG_PENDING])
+          cleared = 1;
+      end
+      if (trace[0] != "1" || rose_again || !cleared)
+        fail($sformatf("CFG_STATUS.PENDING in the cycles behind a write of %h: %s, expected ones then zeros",
+                       address, trace));
+      else
+        note($sformatf("CFG_STATUS.PENDING behind a write of %h: %s", address, trace));
+    endtask
+
+    // A transfer pipelined behind an ERROR response is decoded from its own
+    // address phase, not from the refused one
+    task automatic after_error_response();
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, 3'b001, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("halfword read of ID answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== ID_VALUE)
+        fail($sformatf("read of ID behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      ahb_transfer(1'b0, 1'b1, 12'h016, 32'h0, HSIZE_WORD, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("unaligned write answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_OPEN, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== cfg_open)
+        fail($sformatf("read of OPEN behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      ahb_transfer(1'b0, 1'b0, 12'h080, 32'h0, HSIZE_WORD, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("read of an unmapped address answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_WINDOW, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== cfg_window)
+        fail($sformatf("read of WINDOW behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      note("reads behind ERROR responses return their own registers");
     endtask
 
     task automatic register_pattern(logic [11:0] address, logic [31:0] pattern, logic [31:0] mask);
