@@ -159,9 +159,13 @@ second round, that the case covers.
      - ``pads``
      - R2, R10
    * - pad -1 and 128
-     - The link outside the range fails with ``PAD_ERR`` and stays quiet; the others open.
+     - The link outside the range fails with ``PAD_ERR`` and stays quiet; the others open, and ``SKEW.SPREAD`` over them reads 0.
      - ``pads``
      - R2
+   * - idle links at a short ``TARGET``
+     - At the pad-0 ``TARGET`` (below 64), ``LINK_EN`` cleared for links 0 and 2 and then for links 1 and 3. The other two keep running, and ``SKEW.SPREAD`` must read 0, because idle links are left out of both extremes. Each pair then trains alone and opens.
+     - ``pads``
+     -
    * - ``TARGET`` past one sync period
      - ``TARGET`` of ``17*K`` and ``17*K`` + 2, so that start words reach the mesh port as the next sync is seen: every word on its cycle, ``MESH_ARRIVAL`` equal to ``TARGET`` and ``SKEW.SPREAD`` 0.
      - ``pads``
@@ -223,7 +227,7 @@ second round, that the case covers.
      - ``errors``
      - R5
    * - out of window
-     - A PHY clock 1% fast with ``WIN_HI`` = 8: the link stops with ``WINDOW``.
+     - PHY clocks 1% fast on links 0 and 3 with ``WIN_HI`` = 8: both links stop with ``WINDOW``, and each reads ``OCCUPANCY`` = 9 at the failing check.
      - ``errors``
      -
    * - two lost markers in a row
@@ -251,7 +255,7 @@ second round, that the case covers.
      - ``errors``
      -
    * - register map
-     - Reset values, writable fields, writes to read-only registers, ``RETRAIN`` reading 0, ERROR for unmapped addresses, sizes other than a word and unaligned addresses, zero-wait OKAY for IDLE and BUSY, a read pipelined behind a write.
+     - Reset values, writable fields, writes to read-only registers, ``RETRAIN`` reading 0, ERROR for unmapped addresses, sizes other than a word and unaligned addresses, zero-wait OKAY for IDLE and BUSY, a read pipelined behind a write, reads pipelined behind ERROR responses, and ``CFG_STATUS`` read in every ``hclk`` cycle behind a configuration write (``PENDING`` reads 1 and then falls once).
      - ``registers``
      -
    * - interrupts

@@ -1671,6 +1671,8 @@ module dla_tb;
               && trained_pad[link] != wanted[index])
             fail($sformatf("link %0d reached pad %0d, not %0d", link, trained_pad[link], wanted[index]));
         traffic(4);
+        if (wanted[index] == 0)
+          idle_links_at_short_target();
       end
 
       case_begin("pad -1 and 128 fail with PAD_ERR");
@@ -1688,6 +1690,33 @@ module dla_tb;
         retrain(4'hF);
         check_all_running(4'hF);
         traffic(2);
+      end
+    endtask
+
+    // SPREAD is taken over the running links alone. TARGET is below 64
+    // here, so an idle link must drop out of both extremes, whatever value
+    // stands in for it.
+    task automatic idle_links_at_short_target();
+      logic [3:0] idle_sets [2] = '{4'h5, 4'hA};
+      longint start_index;
+      foreach (idle_sets[index]) begin
+        logic [3:0] idle;
+        idle = idle_sets[index];
+        case_begin($sformatf("links %b idle beside links at TARGET %0d", idle, cfg_target()));
+        for (int unsigned link = 0; link < LINKS; link++)
+          if (idle[link])
+            sb_expect_stop(link, core_edge + 300 + longint'(cfg_target()));
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, ~idle));
+        wait_config_done();
+        wait_settled(idle, 500);
+        expect_quiet(idle);
+        traffic(2);
+        expect_running(~idle);
+        wait_snapshot();
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with idle links beside links at a short TARGET");
+        train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), idle, start_index);
+        wait_open(idle);
+        check_all_running(4'hF);
       end
     endtask
 
@@ -1718,6 +1747,11 @@ module dla_tb;
           check_running(link);
         else
           check_failed(link, flag, "training outside its limits");
+
+      // SPREAD is taken over the running links alone, so a failed link adds
+      // nothing to it, even where TARGET is short
+      if (opens != 4'h0)
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with failed links beside links at TARGET");
     endtask
 
     // First delivered frame against lock time, and the deskew limit
