@@ -2122,8 +2122,12 @@ module dla_tb;
       hclk_cycles(delay);
       hresetn = 1'b0;
       hclk_cycles(5);
-      hresetn = 1'b1;
-      hclk_cycles(4);
+      if (delay == 1 || delay == 3)
+        refused_as_hresetn_rises(delay == 1 ? REG_ID : 12'h030, delay == 1 ? 3'b001 : HSIZE_WORD);
+      else begin
+        hresetn = 1'b1;
+        hclk_cycles(4);
+      end
       cfg_reset_values();
 
       // Retrain on the core's own copy, without a register write
@@ -2151,12 +2155,30 @@ module dla_tb;
       traffic(2);
     endtask
 
+    // Present a transfer that must be refused in the cycle in which
+    // hresetn rises. Its data phase is held for the two cycles of
+    // hreadyout low and then gets the two-cycle ERROR response.
+    task automatic refused_as_hresetn_rises(logic [11:0] address, logic [2:0] size);
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(1'b0, 1'b0, address, 32'h0, size, data, error, address_waits, data_waits);
+      if (!error || address_waits != 0 || data_waits != 3)
+        fail($sformatf("read of %h size %0d presented as hresetn rose: error %0d, %0d address waits, %0d data waits, expected ERROR after 3",
+                       address, size, error, address_waits, data_waits));
+      else
+        note($sformatf("read of %h size %0d presented as hresetn rose: held, then ERROR", address, size));
+      hclk_cycles(1);
+    endtask
+
     // Flags that stop a running link, and the words before the stop
     task automatic run_errors();
       longint start_index;
       logic [31:0] value;
       logic [31:0] frame;
-      int unsigned drifted [2] = '{0, 3};
       frame = default_frame();
 
       case_begin("overflow");
@@ -2189,32 +2211,42 @@ module dla_tb;
       phy_restart(2, 1'b0, 3, 1'b1, 0);
       // The occupancy reads about three words below the entries held, so
       // a window up to 12 trips at about the slip that overflows. A window
-      // up to 8 trips first.
-      cfg_write(REG_WINDOW, 32'h0000_0801);
+      // up to 8 trips first. A slip the other way underflows when the
+      // occupancy reads 2, so MARGIN is raised to 4 to keep the links'
+      // occupancy well above a WIN_LO of 3.
+      cfg_write(REG_LATENCY, latency_value(cfg_target(), 4));
+      cfg_write(REG_WINDOW, 32'h0000_0803);
       retrain(4'hF);
       check_all_running(4'hF);
-      // Drift links 0 and 3, so that each link's WIN_HI is met below 12
-      sb_expect_stop(0, core_edge + 6000);
-      sb_expect_stop(3, core_edge + 6000);
-      rx_period[0][0] = 990_000;
-      rx_period[3][0] = 990_000;
-      note("links 0 and 3 PHY clocks 1% fast");
-      wait_settled(4'h9, 6200);
-      wait_snapshot();
-      foreach (drifted[index]) begin
-        check_failed(drifted[index], FLAG_WINDOW, "out of window");
-        // The occupancy moves by at most a word between checks, so the check
-        // that stops the link sees exactly WIN_HI + 1
-        reg_read(link_reg(drifted[index], REG_LINK_TRACK), value);
-        if (value[4:0] != 5'd9)
-          fail($sformatf("out of window: link %0d OCCUPANCY %0d at the failing check, expected WIN_HI + 1 = 9",
-                         drifted[index], value[4:0]));
+
+      // Drift links 0 and 3 fast and links 1 and 2 slow, so that every
+      // link's WIN_HI is met below 12 and its WIN_LO above 0
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_stop(link, core_edge + 6000);
+        rx_period[link][0] = (link == 0 || link == 3) ? 990_000 : 1_010_000;
       end
-      expect_running(4'h6);
+      note("links 0 and 3 PHY clocks 1% fast, links 1 and 2 1% slow");
+      wait_settled(4'hF, 6200);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        int unsigned edge_value;
+        edge_value = (link == 0 || link == 3) ? 9 : 2;
+        check_failed(link, FLAG_WINDOW, "out of window");
+        // The occupancy moves by at most a word between checks, so the check
+        // that stops the link sees exactly WIN_HI + 1 or WIN_LO - 1
+        reg_read(link_reg(link, REG_LINK_TRACK), value);
+        if (value[4:0] != edge_value[4:0])
+          fail($sformatf("out of window: link %0d OCCUPANCY %0d at the failing check, expected %0d", link,
+                         value[4:0], edge_value));
+      end
+      expect_quiet(4'hF);
 
       case_begin("two lost markers in a row keep every lane locked");
+      phy_restart(1, 1'b0, 3, 1'b1, 0);
+      phy_restart(2, 1'b0, 3, 1'b1, 0);
       phy_restart(3, 1'b0, 3, 1'b1, 0);
       phy_restart(0, 1'b0, DESKEW_DEPTH - 1, 1'b1, 0);
+      cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_WINDOW, WINDOW_RESET);
       retrain(4'hF);
       check_all_running(4'hF);
@@ -2641,6 +2673,57 @@ module dla_tb;
 
       case_begin("flag and open sync in one cycle");
       flag_at_open_sync();
+
+      case_begin("RETRAIN arriving around a sync");
+      retrain_around_sync();
+    endtask
+
+    // A RETRAIN write is made at five positions before a sync, 22 to 10
+    // cycles ahead, so that its transfer reaches the core before the sync,
+    // around it or after it. Each starts one training, at that sync or at the next, and the
+    // links must stop at the start sync of the schedule that they open
+    // on. A request kept for more than one cycle across the sync would
+    // start a training at the sync and restart it at the next.
+    task automatic retrain_around_sync();
+      logic [31:0] open;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      longint sync_index;
+      longint start_index;
+      int unsigned target;
+      string choices;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      wait_config_done();
+      target = cfg_target();
+      for (int lead = 22; lead >= 10; lead -= 3) begin
+        sync_index = sync_after(core_edge) + 1;
+        wait_edge(sync_edge(sync_index) - lead);
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          sb_stop_edge[link] = -1;
+          sb_expect_open(link, sync_index + 1, cfg_syncs(), target, cfg_half());
+          sb_expect_alternative(link, sync_index, cfg_syncs(), target, cfg_half());
+        end
+        @(negedge hclk);
+        ahb_transfer(1'b0, 1'b1, REG_RETRAIN, 32'hF, HSIZE_WORD, unused, error, address_waits, data_waits);
+        wait_open(4'hF);
+        choices = "";
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          start_index = sb_choice[link] == 0 ? sync_index + 1 : sync_index;
+          choices = {choices, $sformatf(" %0d", start_index - sync_index)};
+          if (sb_stop_edge[link] <= sync_edge(start_index - 1) + longint'(target)
+              || sb_stop_edge[link] > sync_edge(start_index) + longint'(target))
+            fail($sformatf("RETRAIN %0d cycles before sync %0d: link %0d stopped at edge %0d and opened on start sync %0d",
+                           lead, sync_index, link, sb_stop_edge[link], start_index));
+        end
+        note($sformatf("RETRAIN written %0d cycles before sync %0d: start syncs%s after it", lead, sync_index,
+                       choices));
+      end
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+      check_all_running(4'hF);
     endtask
 
     // LOCK_LOSS raised at the open sync: rx_rst_n is asserted at the core
