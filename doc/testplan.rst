@@ -215,7 +215,7 @@ second round, that the case covers.
      - ``resets`` (both rates)
      - R12
    * - hresetn during a transfer
-     - ``hresetn`` 0 to 4 cycles after a ``LATENCY`` write; an rx reset with ``AUTO_RETRAIN`` then retrains on the core's copy, which must be the whole old or the whole new set (``TARGET`` and ``MARGIN`` from one set).
+     - ``hresetn`` 0 to 4 cycles after a ``LATENCY`` write; an rx reset with ``AUTO_RETRAIN`` then retrains on the core's copy, which must be the whole old or the whole new set (``TARGET`` and ``MARGIN`` from one set). In two of the five cases a read that must be refused (a halfword read of ``ID``, a read of an unmapped address) is presented in the cycle in which ``hresetn`` rises: its data phase is held for two cycles and then gets the two-cycle ERROR response.
      - ``resets`` (both rates)
      - S4
    * - overflow
@@ -227,7 +227,7 @@ second round, that the case covers.
      - ``errors``
      - R5
    * - out of window
-     - PHY clocks 1% fast on links 0 and 3 with ``WIN_HI`` = 8: both links stop with ``WINDOW``, and each reads ``OCCUPANCY`` = 9 at the failing check.
+     - ``WIN_LO`` = 3, ``WIN_HI`` = 8 and ``MARGIN`` = 4. PHY clocks 1% fast on links 0 and 3 and 1% slow on links 1 and 2: every link stops with ``WINDOW``, and reads ``OCCUPANCY`` = 9 (fast) or 2 (slow) at the failing check.
      - ``errors``
      -
    * - two lost markers in a row
@@ -298,6 +298,10 @@ second round, that the case covers.
      - ``rx_rst_n`` is asserted at the core edge that samples the open sync, and at each edge up to two cycles before and after it, in five trainings. Asserted at or before that edge, the flag wins: no ``LINK_UP``, no valid word, ``FAIL`` with ``LOCK_LOSS`` alone. Asserted after it, the link opens and then fails, so ``LINK_UP`` is set, and still no word is delivered because the read side stops before the start word is read.
      - ``registers``
      -
+   * - ``RETRAIN`` around a sync
+     - ``RETRAIN`` of every link written 22, 19, 16, 13 and 10 cycles before a sync, with ``OPEN.SYNCS`` = 12. Each write starts one training, at that sync or at the next, and every link must stop delivering at the start sync of the schedule that it opens on.
+     - ``registers``
+     -
    * - lane lock after an rx reset
      - ``K`` = 40, so that a frame (640 ns) outlasts the lag of a core register's snapshot (320 ns) and the lock path (100 ns allowed). All links take the clock phases and lane skews of link 0, and link n a PHY latency n words longer. In three rx resets, ``rx_rst_n`` falls three quarters into an rx cycle at a set word position of lane 1, which over the twelve pairs of link and reset runs from 2 words before its marker to 9 after, and stays low for half a frame. Every lane must see its first marker in the next frame, lock on the fifth and deskew on the sixth, so ``LINK_STATUS.LOCK`` must read 0 just before the sixth frame's markers and 1 from 420 ns after them. A lane that needs one marker more or less after the reset moves ``LOCK`` by a whole frame.
      - ``relock``
@@ -352,6 +356,45 @@ of ``dla_regs`` and expects the bench to fail. The patches are in
    * - ``link_down_from_lock``
      - ``LINK_DOWN`` follows ``LINK_STATUS.LOCK`` instead of ``OPEN``
      - ``registers``, ``errors``
+
+Mutant survivors
+----------------
+
+The mutant check of the top draws 30 mutants over all modules and 20 in
+control logic, by default and with ``--seed`` 2, 3 and 4. Every survivor
+whose mutated line is in ``rtl/top/`` or ``rtl/common/`` is either caught by
+a check of the runs above or listed here, with the reason why no port can
+show it under the inputs that the interface specification allows. Those in
+``rtl/link/`` are answered with the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - draw, number
+     - mutated line
+     - why no port shows it
+   * - default, 0
+     - ``dla_retrain_seq.sv:398``, ``link_open_q`` of link 0 without its reset
+     - The register keeps a 1 for one cycle after its synchronized reset falls, until the state has reset. Its readers (the delay line, the skew tracker and the core snapshot) take their resets from synchronizers of the same design on the same clock and pin, so they are in reset at the edge that reads the stale value. ``core_rst_n`` must be held for at least 4 cycles, and every synchronizer asserts at the first edge.
+   * - default, 6
+     - ``dla_reset_sync.sv:15``, link 2's rx reset synchronizer with its first stage on the falling edge
+     - The rx clock mux stops the write side's clock whenever this synchronizer is in reset and restarts it with a rising edge, so the first stage releases half an rx cycle later and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
+   * - default, 23
+     - ``dla_retrain_seq.sv:223``, REARM of 31 cycles instead of 32
+     - The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). The behaviour is open there because only readiness at the open sync is specified, and software sets ``OPEN.SYNCS`` with room to spare. A shorter REARM shows only in ``LINK_STATUS.STATE`` and, when the re-arm falls in the cycle before a start word is written, as a release one sync earlier, which matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. Neither is fixed by the specification, so no test may require the 32 cycles.
+   * - seed 2, 90
+     - ``dla_retrain_seq.sv:223``, link 2's REARM decode inverted, so REARM lasts one cycle
+     - As for the default draw's 23. The partition clears ``armed`` and waits for the write side to echo the disarm before it arms again, so a one-cycle disarm still clears the buffer; the link is only ready earlier. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with 31 cycles less.
+   * - seed 2, 103
+     - ``dla_delay_line.sv:131``, link 3's ``pad_applied_q`` reset to 1
+     - The register is reloaded with ``PAD`` compared to the requested pad in the first cycle after reset, and both are 0 then, so it reads 1 from the second cycle on in the design too. The sequencer reads it only at an open sync in OPEN_WAIT, which a training reaches hundreds of cycles after reset.
+   * - seed 2, 104
+     - ``dla_retrain_seq.sv:334``, link 2's ``alias_hit_q`` loaded at step 1 of every state
+     - The flag is read only at step 3 of MEASURE, and MEASURE always passes its own step 1 first, where the design loads it from the same ``ARRIVAL`` and ``ARRIVAL_BOUND``. Loads in other states are overwritten before any read.
+   * - seed 4, 16
+     - ``dla_sram_128x64.sv:14``, the read enable of link 0's upper delay-line SRAM stuck at 1
+     - With ``PAD`` = 0 the macro reads while the delay line takes the bypass register, and no output uses its data. The delay line selects the SRAM only in the cycle after an enabled read, and that read loads the macro's output register in the design too, so every word that reaches the mesh port is the same.
 
 Gate-level runs
 ---------------
