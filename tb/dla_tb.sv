@@ -23,6 +23,11 @@ module dla_tb;
   localparam int unsigned WINDOW_LEAD = 8;
   localparam int unsigned SNAPSHOT_HCLK = 80;
 
+  // OPEN.SYNCS swept around the least that a training of link 2 needs,
+  // with its PHY 24 words late, in the registers run
+  localparam int unsigned OPEN_LATE_FIRST = 7;
+  localparam int unsigned OPEN_LATE_LAST = 9;
+
   // Relock run: frames of 640 ns, longer than a core register's snapshot
   // can lag (320 ns) plus the lock path, so LINK_STATUS.LOCK shows the frame
   // on which a link locked
@@ -496,6 +501,7 @@ module dla_tb;
   dla_mesh_model sb_alternative [LINKS];
   bit sb_has_next [LINKS] = '{default: 0};
   bit sb_has_alternative [LINKS] = '{default: 0};
+  bit sb_may_stay_down [LINKS] = '{default: 0};
   int sb_choice [LINKS] = '{default: 0};
   longint sb_deadline [LINKS] = '{default: 0};
   longint sb_start_index [LINKS] = '{default: 0};
@@ -621,8 +627,12 @@ module dla_tb;
         sb_state[link] = SB_IDLE;
       end else if (edge_index >= sb_next[link].open_edge()
                    && (!sb_has_alternative[link] || edge_index >= sb_alternative[link].open_edge())) begin
-        fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
-                       link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
+        if (sb_may_stay_down[link])
+          note($sformatf("link %0d did not open at edge %0d (open sync %0d)", link, sb_next[link].open_edge(),
+                         sb_next[link].open_index));
+        else
+          fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
+                         link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
         sb_state[link] = SB_IDLE;
       end
     end
@@ -811,6 +821,7 @@ module dla_tb;
     sb_next[link].edits = phy_edits[link];
     sb_has_next[link] = 1;
     sb_has_alternative[link] = 0;
+    sb_may_stay_down[link] = 0;
     sb_start_index[link] = start_index;
     if (sb_next[link].open_edge() <= core_edge + 1)
       fail($sformatf("bench: link %0d expected to open at edge %0d, already past", link, sb_next[link].open_edge()));
@@ -2676,6 +2687,55 @@ module dla_tb;
 
       case_begin("RETRAIN arriving around a sync");
       retrain_around_sync();
+
+      case_begin("open sync in the late steps of a training");
+      open_or_late();
+    endtask
+
+    // Delay link 2's PHY by 24 words, so that its arrival lies late in the
+    // sync period and the steps after MEASURE span a sync. Then retrain it
+    // with OPEN.SYNCS around the least that it needs. At each open sync the
+    // link must open exactly then, or fail with LATE and stay quiet.
+    task automatic open_or_late();
+      logic [31:0] open;
+      logic [31:0] status;
+      longint start_index;
+      string outcomes;
+      open = cfg_open;
+      sb_expect_stop(2, core_edge + 300 + longint'(cfg_target()));
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hB));
+      wait_config_done();
+      wait_settled(4'h4, 500);
+      rx_run[2][0] = 1'b0;
+      wait_fs(3 * HALF_FS);
+      phy_latency[2] = phy_latency[2] + 24;
+      rx_run[2][0] = 1'b1;
+      note($sformatf("PHY %s", phy_text(2)));
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'h4, start_index);
+      wait_open(4'h4);
+      check_all_running(4'hF);
+      outcomes = "";
+      for (int unsigned syncs = OPEN_LATE_FIRST; syncs <= OPEN_LATE_LAST; syncs++) begin
+        cfg_write(REG_OPEN, syncs);
+        window_begin();
+        reg_write(REG_RETRAIN, 32'h4);
+        window_end(start_index);
+        sb_expect_open(2, start_index, syncs, cfg_target(), 1'b0);
+        sb_may_stay_down[2] = 1;
+        wait_edge(sync_edge(open_sync(start_index, syncs)) + longint'(cfg_target()) + 40);
+        wait_snapshot();
+        if (sb_state[2] == SB_RUN) begin
+          check_running(2);
+          outcomes = {outcomes, $sformatf(" %0d open", syncs)};
+        end else begin
+          check_flags(2, 16'h1 << FLAG_LATE, $sformatf("OPEN.SYNCS of %0d", syncs));
+          outcomes = {outcomes, $sformatf(" %0d LATE", syncs)};
+        end
+      end
+      note($sformatf("link 2 by OPEN.SYNCS:%s", outcomes));
+      cfg_write(REG_OPEN, open);
+      retrain(4'h4);
+      check_all_running(4'hF);
     endtask
 
     // A RETRAIN write is made at five positions before a sync, 22 to 10
