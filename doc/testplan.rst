@@ -302,6 +302,10 @@ second round, that the case covers.
      - ``RETRAIN`` of every link written 22, 19, 16, 13 and 10 cycles before a sync, with ``OPEN.SYNCS`` = 12. Each write starts one training, at that sync or at the next, and every link must stop delivering at the start sync of the schedule that it opens on.
      - ``registers``
      -
+   * - open sync late in a training
+     - Link 2's PHY is delayed by 24 words, so that its ``ARRIVAL`` lies late in the sync period and the steps after MEASURE span a sync. It is retrained with ``OPEN.SYNCS`` of 7, 8 and 9, around the least that it needs. At each open sync it must either open at exactly that sync or fail with ``LATE`` alone and deliver nothing.
+     - ``registers``
+     -
    * - lane lock after an rx reset
      - ``K`` = 40, so that a frame (640 ns) outlasts the lag of a core register's snapshot (320 ns) and the lock path (100 ns allowed). All links take the clock phases and lane skews of link 0, and link n a PHY latency n words longer. In three rx resets, ``rx_rst_n`` falls three quarters into an rx cycle at a set word position of lane 1, which over the twelve pairs of link and reset runs from 2 words before its marker to 9 after, and stays low for half a frame. Every lane must see its first marker in the next frame, lock on the fifth and deskew on the sixth, so ``LINK_STATUS.LOCK`` must read 0 just before the sixth frame's markers and 1 from 420 ns after them. A lane that needs one marker more or less after the reset moves ``LOCK`` by a whole frame.
      - ``relock``
@@ -392,6 +396,9 @@ show it under the inputs that the interface specification allows. Those in
    * - seed 2, 104
      - ``dla_retrain_seq.sv:334``, link 2's ``alias_hit_q`` loaded at step 1 of every state
      - The flag is read only at step 3 of MEASURE, and MEASURE always passes its own step 1 first, where the design loads it from the same ``ARRIVAL`` and ``ARRIVAL_BOUND``. Loads in other states are overwritten before any read.
+   * - seed 3, 95
+     - ``dla_retrain_seq.sv:388``, link 1's ``K`` output loaded in every cycle but step 8 of RESET
+     - The sequencer's copy of ``K`` changes only when a training starts, and the output then follows it one cycle after the write-side hold has been raised. The partition registers the hold and ``K`` on the same clock, and the hold stops the rx clock at once through the clock mux's asynchronous clear, so the write side never runs with the new ``K`` and the read side does not use it.
    * - seed 4, 16
      - ``dla_sram_128x64.sv:14``, the read enable of link 0's upper delay-line SRAM stuck at 1
      - With ``PAD`` = 0 the macro reads while the delay line takes the bypass register, and no output uses its data. The delay line selects the SRAM only in the cycle after an enabled read, and that read loads the macro's output register in the design too, so every word that reaches the mesh port is the same.
