@@ -2222,9 +2222,9 @@ module dla_tb;
       phy_restart(2, 1'b0, 3, 1'b1, 0);
       // The occupancy reads about three words below the entries held, so
       // a window up to 12 trips at about the slip that overflows. A window
-      // up to 8 trips first. A slip the other way underflows when the
-      // occupancy reads 2, so MARGIN is raised to 4 to keep the links'
-      // occupancy well above a WIN_LO of 3.
+      // up to 8 trips first. A slip the other way underflows while the
+      // occupancy still reads 2, so WIN_LO is 3 and MARGIN is raised to 4
+      // to start the links above it.
       cfg_write(REG_LATENCY, latency_value(cfg_target(), 4));
       cfg_write(REG_WINDOW, 32'h0000_0803);
       retrain(4'hF);
@@ -2738,12 +2738,12 @@ module dla_tb;
       check_all_running(4'hF);
     endtask
 
-    // A RETRAIN write is made at five positions before a sync, 22 to 10
-    // cycles ahead, so that its transfer reaches the core before the sync,
-    // around it or after it. Each starts one training, at that sync or at the next, and the
-    // links must stop at the start sync of the schedule that they open
-    // on. A request kept for more than one cycle across the sync would
-    // start a training at the sync and restart it at the next.
+    // Write RETRAIN at five positions, 22 to 10 cycles before a sync, so
+    // that the transfer reaches the core before the sync, around it or
+    // after it. Each write starts one training, at that sync or at the
+    // next, and the links must stop at the start sync of the schedule that
+    // they open on. A request kept for more than one cycle across the sync
+    // would start a training at the sync and restart it at the next.
     task automatic retrain_around_sync();
       logic [31:0] open;
       logic [31:0] unused;
