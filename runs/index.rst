@@ -351,3 +351,13 @@ reached.
      - 0
      - 0
      - 3,762.2
+   * - `2026-12-21 mutant survivors of the top <2026-12-21-mutant-survivors.rst>`_
+     - 98ad4b4
+     - RTL simulation, mutants
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -
