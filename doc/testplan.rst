@@ -368,7 +368,8 @@ The mutant check of the top draws 30 mutants over all modules and 20 in
 control logic, by default and with ``--seed`` 2, 3 and 4. Every survivor
 whose mutated line is in ``rtl/top/`` or ``rtl/common/`` is either caught by
 a check of the runs above or listed here, with the reason why no port can
-show it under the inputs that the interface specification allows. Those in
+show it under the inputs that the interface specification allows, or why
+the specification leaves its difference open. Those in
 ``rtl/link/`` are answered with the partition.
 
 .. list-table::
@@ -377,7 +378,7 @@ show it under the inputs that the interface specification allows. Those in
 
    * - draw, number
      - mutated line
-     - why no port shows it
+     - why no test can tell it from the design
    * - default, 0
      - ``dla_retrain_seq.sv:398``, ``link_open_q`` of link 0 without its reset
      - The register keeps a 1 for one cycle after its synchronized reset falls, until the state has reset. Its readers (the delay line, the skew tracker and the core snapshot) take their resets from synchronizers of the same design on the same clock and pin, so they are in reset at the edge that reads the stale value. ``core_rst_n`` must be held for at least 4 cycles, and every synchronizer asserts at the first edge.
@@ -385,8 +386,8 @@ show it under the inputs that the interface specification allows. Those in
      - ``dla_reset_sync.sv:15``, link 2's rx reset synchronizer with its first stage on the falling edge
      - The rx clock mux stops the write side's clock whenever this synchronizer is in reset and restarts it with a rising edge, so the first stage releases half an rx cycle later and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
    * - default, 23
-     - ``dla_retrain_seq.sv:223``, REARM of 31 cycles instead of 32
-     - The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). The behaviour is open there because only readiness at the open sync is specified, and software sets ``OPEN.SYNCS`` with room to spare. A shorter REARM shows only in ``LINK_STATUS.STATE`` and, when the re-arm falls in the cycle before a start word is written, as a release one sync earlier, which matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. Neither is fixed by the specification, so no test may require the 32 cycles.
+     - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles instead of 32
+     - The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). The behaviour is open there, because only readiness at the open sync is specified. A shorter REARM shows only in ``LINK_STATUS.STATE`` and, when the re-arm falls in the cycle before a start word is written, as a release one sync earlier, which matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. Neither is fixed by the specification, so no test may require the 32 cycles.
    * - seed 2, 90
      - ``dla_retrain_seq.sv:223``, link 2's REARM decode inverted, so REARM lasts one cycle
      - As for the default draw's 23. The partition clears ``armed`` and waits for the write side to echo the disarm before it arms again, so a one-cycle disarm still clears the buffer; the link is only ready earlier. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with 31 cycles less.
