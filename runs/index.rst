@@ -361,3 +361,13 @@ reached.
      -
      -
      -
+   * - `2026-12-21 mutant survivors of the top <2026-12-21-mutant-survivors.rst>`_
+     - ``98ad4b4``
+     - RTL simulation, mutants
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -

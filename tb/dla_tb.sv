@@ -23,6 +23,11 @@ module dla_tb;
   localparam int unsigned WINDOW_LEAD = 8;
   localparam int unsigned SNAPSHOT_HCLK = 80;
 
+  // OPEN.SYNCS swept around the least that a training of link 2 needs,
+  // with its PHY 24 words late, in the registers run
+  localparam int unsigned OPEN_LATE_FIRST = 7;
+  localparam int unsigned OPEN_LATE_LAST = 9;
+
   // Relock run: frames of 640 ns, longer than a core register's snapshot
   // can lag (320 ns) plus the lock path, so LINK_STATUS.LOCK shows the frame
   // on which a link locked
@@ -496,6 +501,7 @@ module dla_tb;
   dla_mesh_model sb_alternative [LINKS];
   bit sb_has_next [LINKS] = '{default: 0};
   bit sb_has_alternative [LINKS] = '{default: 0};
+  bit sb_may_stay_down [LINKS] = '{default: 0};
   int sb_choice [LINKS] = '{default: 0};
   longint sb_deadline [LINKS] = '{default: 0};
   longint sb_start_index [LINKS] = '{default: 0};
@@ -621,8 +627,12 @@ module dla_tb;
         sb_state[link] = SB_IDLE;
       end else if (edge_index >= sb_next[link].open_edge()
                    && (!sb_has_alternative[link] || edge_index >= sb_alternative[link].open_edge())) begin
-        fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
-                       link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
+        if (sb_may_stay_down[link])
+          note($sformatf("link %0d did not open at edge %0d (open sync %0d)", link, sb_next[link].open_edge(),
+                         sb_next[link].open_index));
+        else
+          fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
+                         link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
         sb_state[link] = SB_IDLE;
       end
     end
@@ -811,6 +821,7 @@ module dla_tb;
     sb_next[link].edits = phy_edits[link];
     sb_has_next[link] = 1;
     sb_has_alternative[link] = 0;
+    sb_may_stay_down[link] = 0;
     sb_start_index[link] = start_index;
     if (sb_next[link].open_edge() <= core_edge + 1)
       fail($sformatf("bench: link %0d expected to open at edge %0d, already past", link, sb_next[link].open_edge()));
@@ -1677,6 +1688,8 @@ module dla_tb;
               && trained_pad[link] != wanted[index])
             fail($sformatf("link %0d reached pad %0d, not %0d", link, trained_pad[link], wanted[index]));
         traffic(4);
+        if (wanted[index] == 0)
+          idle_links_at_short_target();
       end
 
       case_begin("pad -1 and 128 fail with PAD_ERR");
@@ -1694,6 +1707,33 @@ module dla_tb;
         retrain(4'hF);
         check_all_running(4'hF);
         traffic(2);
+      end
+    endtask
+
+    // SPREAD is taken over the running links alone. TARGET is below 64
+    // here, so an idle link must drop out of both extremes, whatever value
+    // stands in for it.
+    task automatic idle_links_at_short_target();
+      logic [3:0] idle_sets [2] = '{4'h5, 4'hA};
+      longint start_index;
+      foreach (idle_sets[index]) begin
+        logic [3:0] idle;
+        idle = idle_sets[index];
+        case_begin($sformatf("links %b idle beside links at TARGET %0d", idle, cfg_target()));
+        for (int unsigned link = 0; link < LINKS; link++)
+          if (idle[link])
+            sb_expect_stop(link, core_edge + 300 + longint'(cfg_target()));
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, ~idle));
+        wait_config_done();
+        wait_settled(idle, 500);
+        expect_quiet(idle);
+        traffic(2);
+        expect_running(~idle);
+        wait_snapshot();
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with idle links beside links at a short TARGET");
+        train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), idle, start_index);
+        wait_open(idle);
+        check_all_running(4'hF);
       end
     endtask
 
@@ -1724,6 +1764,11 @@ module dla_tb;
           check_running(link);
         else
           check_failed(link, flag, "training outside its limits");
+
+      // SPREAD is taken over the running links alone, so a failed link adds
+      // nothing to it, even where TARGET is short
+      if (opens != 4'h0)
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with failed links beside links at TARGET");
     endtask
 
     // First delivered frame against lock time, and the deskew limit
@@ -2283,8 +2328,12 @@ module dla_tb;
       hclk_cycles(delay);
       hresetn = 1'b0;
       hclk_cycles(5);
-      hresetn = 1'b1;
-      hclk_cycles(4);
+      if (delay == 1 || delay == 3)
+        refused_as_hresetn_rises(delay == 1 ? REG_ID : 12'h030, delay == 1 ? 3'b001 : HSIZE_WORD);
+      else begin
+        hresetn = 1'b1;
+        hclk_cycles(4);
+      end
       cfg_reset_values();
 
       // Retrain on the core's own copy, without a register write
@@ -2311,6 +2360,25 @@ module dla_tb;
       // CTRL read its reset value, with EN at 0, when the links stopped
       check_link_down_at(4'hF, CTRL_RESET, "rx_rst_n after hresetn, before CTRL is written");
       traffic(2);
+    endtask
+
+    // Present a transfer that must be refused in the cycle in which
+    // hresetn rises. Its data phase is held for the two cycles of
+    // hreadyout low and then gets the two-cycle ERROR response.
+    task automatic refused_as_hresetn_rises(logic [11:0] address, logic [2:0] size);
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(1'b0, 1'b0, address, 32'h0, size, data, error, address_waits, data_waits);
+      if (!error || address_waits != 0 || data_waits != 3)
+        fail($sformatf("read of %h size %0d presented as hresetn rose: error %0d, %0d address waits, %0d data waits, expected ERROR after 3",
+                       address, size, error, address_waits, data_waits));
+      else
+        note($sformatf("read of %h size %0d presented as hresetn rose: held, then ERROR", address, size));
+      hclk_cycles(1);
     endtask
 
     // Flags that stop a running link, and the words before the stop
@@ -2350,26 +2418,42 @@ module dla_tb;
       phy_restart(2, 1'b0, 3, 1'b1, 0);
       // The occupancy reads about three words below the entries held, so
       // a window up to 12 trips at about the slip that overflows. A window
-      // up to 8 trips first.
-      cfg_write(REG_WINDOW, 32'h0000_0801);
+      // up to 8 trips first. A slip the other way underflows while the
+      // occupancy still reads 2, so WIN_LO is 3 and MARGIN is raised to 4
+      // to start the links above it.
+      cfg_write(REG_LATENCY, latency_value(cfg_target(), 4));
+      cfg_write(REG_WINDOW, 32'h0000_0803);
       retrain(4'hF);
       check_all_running(4'hF);
-      sb_expect_stop(3, core_edge + 6000);
-      rx_period[3][0] = 990_000;
-      note("link 3 PHY clock 1% fast");
-      wait_settled(4'h8, 6200);
+
+      // Drift links 0 and 3 fast and links 1 and 2 slow, so that every
+      // link's WIN_HI is met below 12 and its WIN_LO above 0
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_stop(link, core_edge + 6000);
+        rx_period[link][0] = (link == 0 || link == 3) ? 990_000 : 1_010_000;
+      end
+      note("links 0 and 3 PHY clocks 1% fast, links 1 and 2 1% slow");
+      wait_settled(4'hF, 6200);
       wait_snapshot();
-      check_failed(3, FLAG_WINDOW, "out of window");
-      // The occupancy moves by at most a word between checks, so the check
-      // that stops the link sees exactly WIN_HI + 1
-      reg_read(link_reg(3, REG_LINK_TRACK), value);
-      if (value[4:0] != 5'd9)
-        fail($sformatf("out of window: link 3 OCCUPANCY %0d at the failing check, expected WIN_HI + 1 = 9", value[4:0]));
-      expect_running(4'h7);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        int unsigned edge_value;
+        edge_value = (link == 0 || link == 3) ? 9 : 2;
+        check_failed(link, FLAG_WINDOW, "out of window");
+        // The occupancy moves by at most a word between checks, so the check
+        // that stops the link sees exactly WIN_HI + 1 or WIN_LO - 1
+        reg_read(link_reg(link, REG_LINK_TRACK), value);
+        if (value[4:0] != edge_value[4:0])
+          fail($sformatf("out of window: link %0d OCCUPANCY %0d at the failing check, expected %0d", link,
+                         value[4:0], edge_value));
+      end
+      expect_quiet(4'hF);
 
       case_begin("two lost markers in a row keep every lane locked");
+      phy_restart(1, 1'b0, 3, 1'b1, 0);
+      phy_restart(2, 1'b0, 3, 1'b1, 0);
       phy_restart(3, 1'b0, 3, 1'b1, 0);
       phy_restart(0, 1'b0, DESKEW_DEPTH - 1, 1'b1, 0);
+      cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_WINDOW, WINDOW_RESET);
       retrain(4'hF);
       check_all_running(4'hF);
@@ -2627,6 +2711,8 @@ module dla_tb;
       if (!value[CFG_PENDING])
         note("CFG_STATUS.PENDING already clear right after a write");
       wait_config_done();
+      pending_falls_once(REG_OPEN, OPEN_RESET);
+      pending_falls_once(REG_WINDOW, WINDOW_RESET);
 
       case_begin("writes to read-only registers");
       foreach (read_only[index]) begin
@@ -2649,6 +2735,7 @@ module dla_tb;
       expect_error(1'b1, 12'h015, HSIZE_WORD, "unaligned access");
       expect_error(1'b0, 12'h006, HSIZE_WORD, "unaligned access");
       reg_expect(REG_OPEN, OPEN_RESET, 32'hFFFF_FFFF, "OPEN after refused writes");
+      after_error_response();
       idle_transfer(HTRANS_IDLE);
       idle_transfer(HTRANS_BUSY);
 
@@ -2804,6 +2891,106 @@ module dla_tb;
 
       case_begin("LINK_EN[1] and LINK_EN[2] written in the cycle of the snapshot");
       link_en_at_snapshot(cfg_ctrl);
+
+      case_begin("RETRAIN arriving around a sync");
+      retrain_around_sync();
+
+      case_begin("open sync in the late steps of a training");
+      open_or_late();
+    endtask
+
+    // Delay link 2's PHY by 24 words, so that its arrival lies late in the
+    // sync period and the steps after MEASURE span a sync. Then retrain it
+    // with OPEN.SYNCS around the least that it needs. At each open sync the
+    // link must open exactly then, or fail with LATE and stay quiet.
+    task automatic open_or_late();
+      logic [31:0] open;
+      logic [31:0] status;
+      longint start_index;
+      string outcomes;
+      open = cfg_open;
+      sb_expect_stop(2, core_edge + 300 + longint'(cfg_target()));
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hB));
+      wait_config_done();
+      wait_settled(4'h4, 500);
+      rx_run[2][0] = 1'b0;
+      wait_fs(3 * HALF_FS);
+      phy_latency[2] = phy_latency[2] + 24;
+      rx_run[2][0] = 1'b1;
+      note($sformatf("PHY %s", phy_text(2)));
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'h4, start_index);
+      wait_open(4'h4);
+      check_all_running(4'hF);
+      outcomes = "";
+      for (int unsigned syncs = OPEN_LATE_FIRST; syncs <= OPEN_LATE_LAST; syncs++) begin
+        cfg_write(REG_OPEN, syncs);
+        window_begin();
+        reg_write(REG_RETRAIN, 32'h4);
+        window_end(start_index);
+        sb_expect_open(2, start_index, syncs, cfg_target(), 1'b0);
+        sb_may_stay_down[2] = 1;
+        wait_edge(sync_edge(open_sync(start_index, syncs)) + longint'(cfg_target()) + 40);
+        wait_snapshot();
+        if (sb_state[2] == SB_RUN) begin
+          check_running(2);
+          outcomes = {outcomes, $sformatf(" %0d open", syncs)};
+        end else begin
+          check_flags(2, 16'h1 << FLAG_LATE, $sformatf("OPEN.SYNCS of %0d", syncs));
+          outcomes = {outcomes, $sformatf(" %0d LATE", syncs)};
+        end
+      end
+      note($sformatf("link 2 by OPEN.SYNCS:%s", outcomes));
+      cfg_write(REG_OPEN, open);
+      retrain(4'h4);
+      check_all_running(4'hF);
+    endtask
+
+    // Write RETRAIN at five positions, 22 to 10 cycles before a sync, so
+    // that the transfer reaches the core before the sync, around it or
+    // after it. Each write starts one training, at that sync or at the
+    // next, and the links must stop at the start sync of the schedule that
+    // they open on. A request kept for more than one cycle across the sync
+    // would start a training at the sync and restart it at the next.
+    task automatic retrain_around_sync();
+      logic [31:0] open;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      longint sync_index;
+      longint start_index;
+      int unsigned target;
+      string choices;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      wait_config_done();
+      target = cfg_target();
+      for (int lead = 22; lead >= 10; lead -= 3) begin
+        sync_index = sync_after(core_edge) + 1;
+        wait_edge(sync_edge(sync_index) - lead);
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          sb_stop_edge[link] = -1;
+          sb_expect_open(link, sync_index + 1, cfg_syncs(), target, cfg_half());
+          sb_expect_alternative(link, sync_index, cfg_syncs(), target, cfg_half());
+        end
+        @(negedge hclk);
+        ahb_transfer(1'b0, 1'b1, REG_RETRAIN, 32'hF, HSIZE_WORD, unused, error, address_waits, data_waits);
+        wait_open(4'hF);
+        choices = "";
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          start_index = sb_choice[link] == 0 ? sync_index + 1 : sync_index;
+          choices = {choices, $sformatf(" %0d", start_index - sync_index)};
+          if (sb_stop_edge[link] <= sync_edge(start_index - 1) + longint'(target)
+              || sb_stop_edge[link] > sync_edge(start_index) + longint'(target))
+            fail($sformatf("RETRAIN %0d cycles before sync %0d: link %0d stopped at edge %0d and opened on start sync %0d",
+                           lead, sync_index, link, sb_stop_edge[link], start_index));
+        end
+        note($sformatf("RETRAIN written %0d cycles before sync %0d: start syncs%s after it", lead, sync_index,
+                       choices));
+      end
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+      check_all_running(4'hF);
     endtask
 
     // LOCK_LOSS raised at the open sync: rx_rst_n is asserted at the core
@@ -2919,6 +3106,72 @@ module dla_tb;
       wait_open(4'h1 << link);
       check_link_down(4'h0, "after the writes of 1");
       reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    endtask
+
+    // Read CFG_STATUS in every hclk cycle behind a configuration write.
+    // PENDING reads 1 right behind the write and falls once, when the core
+    // domain holds the set. It must not read 0 while the transfer is still
+    // in flight, so it never rises again without a new write.
+    task automatic pending_falls_once(logic [11:0] address, logic [31:0] data);
+      logic [31:0] status;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      string trace;
+      bit cleared;
+      bit rose_again;
+      trace = "";
+      cleared = 0;
+      rose_again = 0;
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b1, address, data, HSIZE_WORD, unused, error, address_waits, data_waits);
+      for (int read = 0; read < 40; read++) begin
+        ahb_transfer(1'b0, 1'b0, REG_CFG_STATUS, 32'h0, HSIZE_WORD, status, error, address_waits, data_waits);
+        if (error || address_waits != 0 || data_waits != 0)
+          fail($sformatf("CFG_STATUS read %0d behind a write: error %0d, %0d and %0d waits", read, error,
+                         address_waits, data_waits));
+        trace = {trace, status[CFG_PENDING] ? "1" : "0"};
+        if (status[CFG_PENDING] && cleared)
+          rose_again = 1;
+        if (!status[CFG_PENDING])
+          cleared = 1;
+      end
+      if (trace[0] != "1" || rose_again || !cleared)
+        fail($sformatf("CFG_STATUS.PENDING in the cycles behind a write of %h: %s, expected ones then zeros",
+                       address, trace));
+      else
+        note($sformatf("CFG_STATUS.PENDING behind a write of %h: %s", address, trace));
+    endtask
+
+    // A transfer pipelined behind an ERROR response is decoded from its own
+    // address phase, not from the refused one
+    task automatic after_error_response();
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, 3'b001, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("halfword read of ID answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== ID_VALUE)
+        fail($sformatf("read of ID behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      ahb_transfer(1'b0, 1'b1, 12'h016, 32'h0, HSIZE_WORD, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("unaligned write answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_OPEN, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== cfg_open)
+        fail($sformatf("read of OPEN behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      ahb_transfer(1'b0, 1'b0, 12'h080, 32'h0, HSIZE_WORD, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("read of an unmapped address answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_WINDOW, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== cfg_window)
+        fail($sformatf("read of WINDOW behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      note("reads behind ERROR responses return their own registers");
     endtask
 
     task automatic register_pattern(logic [11:0] address, logic [31:0] pattern, logic [31:0] mask);
