@@ -206,6 +206,22 @@ package dla_model_pkg;
     return arrival <= bound;
   endfunction
 
+  // Occupancy at every release check with the PHY at its nominal rate. The
+  // start word shows as one entry at ARRIVAL, and each of the MARGIN cycles
+  // up to the release adds one more in 16 of 17 cycles (8 of 17 at half
+  // rate), so the count is one plus the floor or the ceiling of that share.
+  function automatic int occupancy_low(bit half, int margin);
+    int words;
+    words = 1 + (half ? 8 : 16) * margin / 17;
+    return words < 16 ? words : 16;
+  endfunction
+
+  function automatic int occupancy_high(bit half, int margin);
+    int words;
+    words = 1 + ((half ? 8 : 16) * margin + 16) / 17;
+    return words < 16 ? words : 16;
+  endfunction
+
   // Cycles from the elastic-buffer read to the mesh port, counting both
   // registers, for a start word seen at S + mesh_offset
   function automatic int buffer_to_mesh_cycles(int mesh_offset, int release_cycles);

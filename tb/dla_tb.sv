@@ -1241,6 +1241,11 @@ module dla_tb;
         fail($sformatf("link %0d MESH_ARRIVAL %0d, expected TARGET %0d", link, track[24:16], cfg_target()));
       if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
         fail($sformatf("link %0d OCCUPANCY %0d outside the window", link, track[4:0]));
+      if (int'(track[4:0]) < occupancy_low(cfg_half(), cfg_margin())
+          || int'(track[4:0]) > occupancy_high(cfg_half(), cfg_margin()))
+        fail($sformatf("link %0d OCCUPANCY %0d, expected %0d to %0d for MARGIN %0d", link, track[4:0],
+                       occupancy_low(cfg_half(), cfg_margin()), occupancy_high(cfg_half(), cfg_margin()),
+                       cfg_margin()));
       if (sb_mesh_offset[link] != longint'(cfg_target()))
         fail($sformatf("link %0d start word seen at S + %0d, TARGET %0d", link, sb_mesh_offset[link], cfg_target()));
       trained_arrival[link] = arrival;
