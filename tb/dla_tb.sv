@@ -1084,6 +1084,10 @@ module dla_tb;
       return {16'h0, bound[7:0], k[7:0]};
     endfunction
 
+    function automatic logic [31:0] window_value(int unsigned low, int unsigned high);
+      return {19'h0, high[4:0], 3'h0, low[4:0]};
+    endfunction
+
     task automatic bus_request(int kind, bit align, bit write, logic [11:0] address, logic [31:0] data,
                                logic [2:0] size, logic [31:0] expected, logic [31:0] mask, string what);
       bus_kind = kind;
@@ -1648,6 +1652,8 @@ module dla_tb;
       int unsigned release_max;
       int unsigned wanted [4] = '{0, 1, 126, 127};
       int unsigned period_targets [2] = '{0, 2};
+      int unsigned low;
+      int unsigned high;
       case_begin("training and release");
       power_on(1'b0, 3);
       bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
@@ -1694,6 +1700,21 @@ module dla_tb;
         check_all_running(4'hF);
         traffic(2);
       end
+
+      // Windows that end one word below and start one word above the
+      // occupancy that MARGIN gives fail at the first release, and a window
+      // of that occupancy alone opens every link
+      case_begin("release check one word outside the window");
+      low = occupancy_low(cfg_half(), cfg_margin());
+      high = occupancy_high(cfg_half(), cfg_margin());
+      cfg_write(REG_WINDOW, window_value(1, low - 1));
+      retrain_expecting(4'h0, FLAG_WINDOW);
+      cfg_write(REG_WINDOW, window_value(high + 1, 31));
+      retrain_expecting(4'h0, FLAG_WINDOW);
+      case_begin($sformatf("window of %0d to %0d words", low, high));
+      cfg_write(REG_WINDOW, window_value(low, high));
+      retrain_expecting(4'hF, FLAG_WINDOW);
+      traffic(2);
     endtask
 
     function automatic logic [3:0] pads_in_range(int unsigned target);
