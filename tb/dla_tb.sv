@@ -2242,7 +2242,7 @@ module dla_tb;
       if (irq !== 1'b1)
         fail("irq low with SYNC_ERR set and enabled");
       for (int unsigned link = 0; link < LINKS; link++)
-        check_failed(link, FLAG_START_MISS, "off-period sync");
+        check_flags(link, 16'h1 << FLAG_START_MISS, "off-period sync");
       check_link_down(4'hF, "START_MISS on every link");
 
       case_begin("core reset clears OFF_PERIOD and retrains");
@@ -2252,6 +2252,19 @@ module dla_tb;
       check_all_running(4'hF);
       check_link_down(4'h0, "core reset with every link failed");
       traffic(4);
+
+      // A sync two read patterns after a regular one finds every read side
+      // in slot 0, so only the start tag of the word read there stops it
+      case_begin("off-period sync in slot 0 of the read pattern");
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 2 * 17;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(4'hF, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_flags(link, 16'h1 << FLAG_START_MISS, "off-period sync in slot 0");
     endtask
 
     // One training finds both the arrival above its bound and the pad below
