@@ -1541,6 +1541,36 @@ module dla_tb;
         fail("core register read in the first cycle after rx_rst_n answered ERROR");
     endtask
 
+    // Hold rx_rst_n past the lag of the status snapshot, and read LOCK of
+    // every link before the release: the lanes unlock with the write side,
+    // although its stopped clock leaves the lock registers as they were
+    task automatic rx_reset_held(logic [3:0] running, longint deadline_cycles);
+      logic [31:0] status;
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      window_begin();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (running[link])
+          sb_expect_stop(link, core_edge + deadline_cycles);
+      rx_rst_n = 1'b0;
+      note("rx_rst_n asserted");
+      wait_fs(LOCK_PATH_FS + SNAPSHOT_LAG_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (status[4])
+          fail($sformatf("link %0d LINK_STATUS %h, LOCK while rx_rst_n is low", link, status));
+      end
+      rx_rst_n = 1'b1;
+      note("rx_rst_n released");
+      @(posedge hclk);
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, link_reg(2, REG_LINK_STATUS), 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error)
+        fail("core register read in the first cycle after rx_rst_n answered ERROR");
+    endtask
+
     // Pulse hresetn, and make a write in the first cycle after it that must
     // be held for two cycles and then land
     task automatic hclk_reset_pulse(logic [31:0] irq_enable);
@@ -1970,7 +2000,7 @@ module dla_tb;
       traffic(4);
 
       case_begin("rx_rst_n alone in mid-traffic");
-      rx_reset_pulse(4'hF, longint'(cfg_target()) + 40);
+      rx_reset_held(4'hF, longint'(cfg_target()) + 40);
       wait_settled(4'hF, longint'(cfg_target()) + 60);
       traffic(4);
       expect_quiet(4'hF);
