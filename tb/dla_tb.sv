@@ -2178,6 +2178,8 @@ module dla_tb;
       longint start_index;
       logic [31:0] value;
       logic [31:0] frame;
+      int unsigned high;
+      logic [3:0] opens;
       frame = default_frame();
 
       case_begin("overflow");
@@ -2272,7 +2274,7 @@ module dla_tb;
       if (irq !== 1'b1)
         fail("irq low with SYNC_ERR set and enabled");
       for (int unsigned link = 0; link < LINKS; link++)
-        check_flags(link, 16'h1 << FLAG_START_MISS, "off-period sync");
+        check_off_period(link, "off-period sync");
       check_link_down(4'hF, "START_MISS on every link");
 
       case_begin("core reset clears OFF_PERIOD and retrains");
@@ -2294,7 +2296,51 @@ module dla_tb;
       expect_quiet(4'hF);
       wait_snapshot();
       for (int unsigned link = 0; link < LINKS; link++)
-        check_flags(link, 16'h1 << FLAG_START_MISS, "off-period sync in slot 0");
+        check_off_period(link, "off-period sync in slot 0");
+
+      // The occupancy alternates between the two values that MARGIN allows,
+      // and a link that showed the higher one at its release shows the lower
+      // one in some slots. With WIN_LO at the higher value, the links that
+      // open must raise WINDOW at an off-period sync in such a slot.
+      case_begin("off-period sync below WIN_LO");
+      high = occupancy_high(1'b0, cfg_margin());
+      for (int unsigned link = 0; link < LINKS; link++)
+        opens[link] = trained_occupancy[link] >= high;
+      cfg_write(REG_WINDOW, window_value(high, 31));
+      core_reset_pulse(4'h0, 1'b0, start_index);
+      expect_training(opens, start_index);
+      wait_open(opens);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 4);
+      expect_quiet(~opens);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_running(link);
+        else
+          check_failed(link, FLAG_WINDOW, "release below WIN_LO");
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 30;
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(opens, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_off_period(link, "off-period sync below WIN_LO");
+    endtask
+
+    // A link stopped by an off-period sync has START_MISS, and WINDOW
+    // exactly when the occupancy seen at that check lies outside the window
+    task automatic check_off_period(int unsigned link, string what);
+      logic [31:0] track;
+      logic [15:0] flags;
+      reg_read(link_reg(link, REG_LINK_TRACK), track);
+      flags = 16'h1 << FLAG_START_MISS;
+      if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
+        flags[FLAG_WINDOW] = 1'b1;
+      check_flags(link, flags, $sformatf("%s, OCCUPANCY %0d", what, track[4:0]));
     endtask
 
     // One training finds both the arrival above its bound and the pad below
