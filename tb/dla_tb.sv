@@ -2255,6 +2255,10 @@ module dla_tb;
         traffic(530 - syncs_since_reset);
       cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_FRAME, frame);
+      // Set WIN_LO to the lower occupancy that MARGIN allows, which every
+      // release check reaches, so that the compares at the off-period
+      // check work at their edge
+      cfg_write(REG_WINDOW, window_value(occupancy_low(1'b0, cfg_margin()), 31));
       retrain(4'hF);
       check_all_running(4'hF);
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
