@@ -56,6 +56,17 @@ long again, so the count may lag by the syncs of 320 ns. The ``errors`` run
 sends more than 512 syncs before its core reset, so every bit up to bit 9 is
 checked.
 
+It also holds ``LINK_TRACK.OCCUPANCY`` to the value that ``MARGIN`` gives
+while the PHY runs at its nominal rate. The start word shows as one entry at
+``ARRIVAL``, and in the ``MARGIN`` cycles that follow, the synchronized write
+count steps in 16 of every 17 cycles at full rate (8 of 17 at half rate). The
+occupancy at the release is therefore one more than the floor or the ceiling
+of ``16 * MARGIN / 17`` (``8 * MARGIN / 17``), at most 16, and it is the same
+at every later release check because reads and writes both make a whole frame
+per sync period. With the reset ``MARGIN`` of 3 this is 3 or 4 words at full
+rate and 2 or 3 at half rate. ``occupancy_low`` and ``occupancy_high`` in the
+model give the two values.
+
 A training is started by register writes made early in a sync period. The
 bench confirms through ``CFG_STATUS`` that the transfer has reached the core
 before the next sync, so the start sync, and with it the open sync, is known
@@ -162,6 +173,10 @@ second round, that the case covers.
      - The link outside the range fails with ``PAD_ERR`` and stays quiet; the others open.
      - ``pads``
      - R2
+   * - window one word off the occupancy
+     - Trainings with a window that ends one word below the lower occupancy that ``MARGIN`` allows, and with one that starts one word above the higher, fail every link with ``WINDOW`` at the first release and leave it quiet. A window of exactly those two values opens every link.
+     - ``pads``
+     -
    * - ``TARGET`` past one sync period
      - ``TARGET`` of ``17*K`` and ``17*K`` + 2, so that start words reach the mesh port as the next sync is seen: every word on its cycle, ``MESH_ARRIVAL`` equal to ``TARGET`` and ``SKEW.SPREAD`` 0.
      - ``pads``
@@ -195,7 +210,7 @@ second round, that the case covers.
      - ``resets`` (both rates)
      - S3, R12
    * - rx reset alone
-     - ``rx_rst_n`` in mid-traffic: every link stops with no stale word, raises ``LOCK_LOSS`` and stays quiet until a retrain; an access in the first cycle after the reset answers OKAY.
+     - ``rx_rst_n`` in mid-traffic, held for 420 ns (the snapshot's lag and the lock path): ``LINK_STATUS.LOCK`` reads 0 on every link before the release, although the stopped rx clock holds the lock registers; every link stops with no stale word, raises ``LOCK_LOSS`` and stays quiet until a retrain; an access in the first cycle after the reset answers OKAY.
      - ``resets`` (both rates)
      - R5
    * - rx reset with ``AUTO_RETRAIN``
@@ -247,7 +262,15 @@ second round, that the case covers.
      - ``errors``
      - R9
    * - off-period sync
-     - An extra sync mid-period: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link stops with ``START_MISS``; a core reset clears ``OFF_PERIOD`` and the links retrain.
+     - ``WIN_LO`` at the lower occupancy that ``MARGIN`` allows, then an extra sync 30 cycles into a period, which finds every read side in slot 13 after a read: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, and every link stops with ``START_MISS``, and with ``WINDOW`` exactly when the ``LINK_TRACK.OCCUPANCY`` of that check lies outside the window. A core reset clears ``OFF_PERIOD`` and the links retrain.
+     - ``errors``
+     -
+   * - off-period sync in slot 0
+     - An extra sync 34 cycles into a period finds every read side in slot 0, where only the missing start tag of the word read can stop it: every link stops with ``START_MISS``, and ``WINDOW`` as above.
+     - ``errors``
+     -
+   * - off-period sync below ``WIN_LO``
+     - After a core reset, a training with ``WIN_LO`` at the higher occupancy that ``MARGIN`` allows: the links that showed the lower one at their last training fail with ``WINDOW``, and the others open. An extra sync 30 cycles into a period finds those with one word less, and each must raise ``WINDOW`` with ``START_MISS`` exactly when its reported occupancy is below ``WIN_LO``.
      - ``errors``
      -
    * - register map
@@ -348,6 +371,207 @@ of ``dla_regs`` and expects the bench to fail. The patches are in
    * - ``link_down_from_lock``
      - ``LINK_DOWN`` follows ``LINK_STATUS.LOCK`` instead of ``OPEN``
      - ``registers``, ``errors``
+
+Mutant survivors of the partition
+---------------------------------
+
+The partition's mutant check (``signoff/dla_link.toml``) draws its mutants
+inside ``dla_link`` and judges them with this bench, through ``dla_top``.
+The table lists every survivor of the default draw and of seeds 2, 3 and 4
+before the checks above were added, and how each is answered. A mutant that
+a run now catches names that run. The others are argued below, or stand
+open. The run record "Partition mutant survivors" gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 40
+
+   * - draw
+     - mutant
+     - change
+     - answer
+   * - default
+     - 105
+     - ``dla_link_ctrl.sv:109``, ``release_at_sync`` stuck at 0
+     - argued: no legal input
+   * - seed 2
+     - 13
+     - ``dla_link_ctrl.sv:76``, ``fresh`` set instead of cleared by its reset
+     - ``resets``: ``LOCK`` while ``rx_rst_n`` is low
+   * - seed 2
+     - 14
+     - ``dla_elastic_buffer.sv:176``, ``occupancy_step < win_lo`` stuck at 1
+     - ``errors``: off-period flags
+   * - seed 2
+     - 15
+     - ``dla_link_ctrl.sv:93``, bit 2 of ``wr_count_seen`` left out of ``clean``
+     - argued: not reachable through ``dla_top``
+   * - seed 2
+     - 19
+     - ``dla_link_ctrl.sv:137``, hold path of ``sts_arrival[5]`` inverted
+     - open: seen only at the partition's pin
+   * - seed 2
+     - 22
+     - ``dla_lane_align.sv:58``, one compare bit of lane 2 at offset 21 stuck at the marker's value
+     - open: needs a near-marker at that offset
+   * - seed 2
+     - 29
+     - ``dla_link_ctrl.sv:193``, ``sts_lock`` without its reset
+     - argued: inside the core reset only
+   * - seed 2
+     - 93
+     - ``dla_elastic_buffer.sv:179``, ``head_start`` stuck at 1
+     - ``errors``: off-period sync in slot 0
+   * - seed 2
+     - 104
+     - ``dla_reset_sync.sv:28``, ``scan_mode`` stuck at 0 in the rx reset's core-side synchronizer
+     - argued: scan mode only
+   * - seed 3
+     - 10
+     - ``dla_lane_align.sv:128``, ``candidate`` loaded in every cycle while not tracking
+     - argued: no port
+   * - seed 3
+     - 20
+     - ``dla_elastic_buffer.sv:176``, ``occupancy_step < win_lo`` stuck at 0
+     - ``errors``: off-period sync below ``WIN_LO``
+   * - seed 3
+     - 28
+     - ``dla_elastic_buffer.sv:178``, ``occupancy[0]`` stuck at 1
+     - ``workload``: occupancy against ``MARGIN``
+   * - seed 3
+     - 97
+     - ``dla_elastic_buffer.sv:192``, ``head_start`` stuck at 1
+     - ``errors``: off-period sync in slot 0
+   * - seed 4
+     - 1
+     - ``dla_clock_mux.sv:50``, ``full_on`` stuck at 0 in the half leg's request
+     - argued: no legal input
+   * - seed 4
+     - 10
+     - ``dla_elastic_buffer.sv:176``, ``occupancy_step > win_hi`` stuck at 0
+     - open: needs a drift across ``WIN_HI`` between two checks
+   * - seed 4
+     - 19
+     - ``dla_elastic_buffer.sv:188``, ``rd_en`` inverted in the choice of ``rd_gray``
+     - open: needs the buffer to fill in the idle slot
+   * - seed 4
+     - 29
+     - ``dla_elastic_buffer.sv:176``, bit 1 of ``occupancy_step`` inverted in ``< win_lo``
+     - ``errors``: off-period flags
+   * - seed 4
+     - 92
+     - ``dla_elastic_buffer.sv:176``, ``occupancy_step < win_lo`` inverted
+     - ``errors``: off-period flags
+   * - seed 4
+     - 100
+     - ``dla_lane_align.sv:128``, ``found`` inverted as the condition that clears ``frame_end``
+     - argued: no port
+   * - seed 4
+     - 102
+     - ``dla_link_ctrl.sv:192``, ``sts_running`` stuck at 1
+     - open: shows only in ``LINK_STATUS.STATE``
+
+The top's own draws also leave survivors inside the links. Its default draw
+has none there. In seed 4, occupancy bit 0 of link 0's elastic buffer
+inverted turns 4 words into 5 at link 0's first check in ``workload``, and
+``WIN_HI`` bit 2 of link 0 stuck at 1 opens link 0 in the ``pads`` case
+with ``WIN_HI`` = 2, where it must fail. Both were tried as patches to a
+copy of the RTL and failed those runs. The survivors of seeds 2 and 3 in
+the links were not listed one by one, because those draws were not run
+again here.
+
+Argued survivors
+^^^^^^^^^^^^^^^^
+
+Default 105 takes no release at the sync cycle itself, which only a
+``ctl_release_offset`` of 0 uses. ``RELEASE`` is ``ARRIVAL + MARGIN`` with
+``MARGIN`` at least 1, the sequencer fails a sum above 255 with ``PAD_ERR``,
+and it loads the offset at the end of the measurement, 32 cycles before it
+raises ``ctl_release_en``. The port table of ``dla_link`` allows 1 to 255
+only, and the interface specification says that the read side's behaviour
+for 0 is not specified, so no legal input reaches the mutant.
+
+Seed 2 mutant 15 lets the read side arm while the synchronized write count
+still shows exactly 4 entries of the previous arm. Through ``dla_top``,
+``ctl_arm`` falls only for the 32 cycles of the REARM step or together with
+``ctl_wr_reset``, and the count clears about 8 cycles after the arm falls,
+so it reads 0 long before the arm returns. At the partition's own pins a
+``ctl_arm`` low for fewer than about 8 cycles after exactly four writes
+would show it (an early, stale ``sts_arrival``). The port table sets no
+length for that pulse, so this survivor is unreachable rather than
+unobservable. It can only be tested by a bench of ``dla_link`` alone.
+
+Seed 2 mutant 29 leaves ``sts_lock`` 1 for one more cycle after
+``core_rst_n`` falls. ``fresh`` is cleared at the first edge, so ``sts_lock``
+is 0 from the second. The top's sequencer and status registers reset from
+synchronizers of the same design on the same clock and pin, so their
+registers are in reset at the edge that reads the stale value. The
+specification gives the reset values of the partition's outputs, not the
+cycle within a core reset (at least 4 cycles) at which each is reached.
+
+Seed 2 mutant 104 changes the rx reset's synchronizer in the core domain
+only while ``scan_mode`` is 1, where every reset synchronizer output must be
+held inactive. ``scan_mode`` is static, the scan chains are stitched in
+layout, and no run of this bench toggles ``scan_clk``. In functional mode
+the mutant is the design. It can be shown only by a capture in scan mode
+with ``rx_rst_n`` low, on the netlist with its chains.
+
+Seed 3 mutant 10 loads ``candidate`` from the found offset in every cycle in
+which the lane is not tracking, instead of only when a marker is found.
+``candidate`` moves only the lane's word, which deskew stores only while all
+four lanes are locked. Tracking starts in the cycle in which both designs
+load the same found offset, and lock follows at least four frames later, so
+no word shifted by the mutant is ever stored.
+
+Seed 4 mutant 1 lets the half-rate leg of the clock mux turn on while the
+full-rate leg is still on. The legs can only be on together if
+``ctl_rate_half`` changes while the write side runs, which the port table
+forbids. The sequencer changes the rate only while it holds the write side
+in reset, and that reset clears both legs' enables, so after it only the
+selected leg starts.
+
+Seed 4 mutant 100 clears ``frame_end`` in the cycles without a found marker
+instead of in the cycle with one, while the lane is not tracking.
+``frame_end`` is read only while tracking. Tracking starts at a found marker
+after a cycle without one (in which the mutant has cleared ``frame_end``),
+or straight after a frame start, when ``frame_end`` is 0 in both designs, so
+both start tracking with ``frame_end`` at 0.
+
+Survivors still open
+^^^^^^^^^^^^^^^^^^^^
+
+Seed 2 mutant 19 inverts bit 5 of ``sts_arrival`` in every cycle after the
+one that loads it. The sequencer samples ``sts_arrival`` only in the first
+cycle of ``sts_arrival_valid``, so nothing at the top's ports changes, but
+the partition's pin breaks the rule of its port table. A check needs that
+pin, and the bench cannot name it: the top's mutant check flattens
+``dla_top``, so a reference to ``dut.u_link0`` would not build there.
+
+Seed 2 mutant 22 matches a lane 2 word that differs from the marker in bit
+23 alone, at window offset 21 only. A test needs that near-marker at that
+offset, or a lane trained at that offset that receives it in place of its
+marker. The bench sends only whole false markers.
+
+Seed 4 mutant 10 misses ``WINDOW`` above ``WIN_HI`` at an off-period check
+made after a read. In steady traffic the occupancy off slot 0 never exceeds
+the value at slot 0, so only a drifting PHY whose occupancy crosses
+``WIN_HI`` between two regular checks, with an off-period sync in between,
+shows it.
+
+Seed 4 mutant 19 sends the write side a read count one behind while the
+read side reads and one ahead in the idle slot. Most overflows then come one
+write early, which the specification does not time, since it leaves the
+read count's synchronizer latency open. Only when the buffer fills in the
+idle slot does a write overwrite an unread entry, which the scoreboard would
+see as a wrong word. The overflow case does not fill it there.
+
+Seed 4 mutant 102 holds ``sts_running`` at 1, so the sequencer leaves
+RELEASE_WAIT as soon as it enters it. The link still opens at the right
+sync with the right words whenever the release comes before the open sync.
+It differs in ``LINK_STATUS.STATE``, which reads OPEN_WAIT (released) before
+the release, and in a training whose open sync is the release sync itself,
+where the design fails with ``LATE``. The step lengths are left to the
+implementation, so the bench can predict neither.
 
 Gate-level runs
 ---------------
