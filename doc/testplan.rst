@@ -555,8 +555,13 @@ marker. The bench sends only whole false markers.
 Seed 4 mutant 10 misses ``WINDOW`` above ``WIN_HI`` at an off-period check
 made after a read. In steady traffic the occupancy off slot 0 never exceeds
 the value at slot 0, so only a drifting PHY whose occupancy crosses
-``WIN_HI`` between two regular checks, with an off-period sync in between,
-shows it.
+``WIN_HI`` between a regular check and an off-period one shows it. The
+off-period check must come at least ``RELEASE`` cycles before the next
+sync, so at ``K`` = 4 it lies about 30 cycles after the regular check, and
+a PHY clock that stays slower than the core clock, as the Gray count's
+crossing needs, adds under 2 words in that time. That is too little to
+place the crossing with certainty, given the one word by which the
+occupancy moves within the read pattern.
 
 Seed 4 mutant 19 sends the write side a read count one behind while the
 read side reads and one ahead in the idle slot. Most overflows then come one
