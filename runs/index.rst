@@ -351,3 +351,13 @@ reached.
      - 0
      - 0
      - 3,762.2
+   * - `2026-12-21 partition mutant survivors <2026-12-21-partition-mutants.rst>`_
+     - ``5d71f76``
+     - RTL simulation; mutants, 4 draws
+     - dla_link
+     -
+     -
+     -
+     -
+     -
+     -

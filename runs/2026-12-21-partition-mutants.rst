@@ -1,0 +1,190 @@
+Partition mutant survivors
+==========================
+
+The partition's mutant check (``signoff/dla_link.toml``) was run for the
+default draw and for seeds 2, 3 and 4, each with
+``signoff run signoff/dla_link.toml --only mutants [--seed N] -j 4``, first
+with the testbench of ``a1baaa7`` and then with the testbench of
+``5d71f76``. The RTL is the same in both, so each seed draws the same
+mutants. Seed 2 was below the bar of 26 of 30, with 24, and the four draws
+left 20 survivors, all in the elastic buffer, the link controller, the lane
+aligner and two of the common cells.
+
+Most survivors came from checks that were looser than the specification.
+Nothing held the occupancy at a release check to more than the window, no
+training used a window that the occupancy misses by one word, the
+off-period sync was checked for ``START_MISS`` but not for the absence of
+other flags, no off-period sync fell in slot 0 of the read pattern, where
+only the start tag can stop a link, and ``rx_rst_n`` was never held long
+enough to read ``LOCK`` while it was low. The bench now checks each of
+these (``doc/testplan.rst``, "Cases"): the occupancy against ``MARGIN`` in
+every check of a running link, windows one word off in ``pads``, the flags
+and occupancy of three off-period checks in ``errors``, and ``LOCK`` during
+a 420 ns ``rx_rst_n`` in ``resets``.
+
+At both commits, five runs of the testbench fail in their ``LINK_DOWN``
+checks (``lockstep``, ``rate_switch``, ``resets`` at both rates and
+``registers``), because ``a1baaa7`` changed the ``LINK_DOWN`` rule and the
+checks have not yet followed it. The mutant check needs every run to pass
+without a mutant, so each draw was run on a copy of the tree in which the
+two ``LINK_DOWN`` comparisons that fail (in ``check_link_down`` and
+``link_down_enable``) print a note instead. Nothing else differs from the
+commit. A mutant that only those comparisons would catch is therefore
+counted as a survivor here.
+
+Figures
+-------
+
+Each cell gives the mutants caught, before and after, with the bar in the
+heading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before (26 of 30)
+     - all, after
+     - control, before (14 of 20)
+     - control, after
+     - time after
+   * - default
+     - 30 of 30
+     - 30 of 30
+     - 19 of 20
+     - 19 of 20
+     - 374 s
+   * - seed 2
+     - 24 of 30, below the bar
+     - 26 of 30
+     - 18 of 20
+     - 19 of 20
+     - 724 s
+   * - seed 3
+     - 27 of 30
+     - 29 of 30
+     - 19 of 20
+     - 20 of 20
+     - 567 s
+   * - seed 4
+     - 26 of 30
+     - 27 of 30
+     - 17 of 20
+     - 18 of 20
+     - 402 s
+
+The twelve runs took 25.8 s of simulation before and 28.9 s after, against
+the limit of 40 s. The after runs wrote
+``build/signoff/mut_link_s0_final`` and ``mut_link_s2_final`` to
+``mut_link_s4_final``; the before runs wrote ``mut_link_s0`` to
+``mut_link_s4``.
+
+Survivors
+---------
+
+A caught mutant gives the run that fails first and its first error, from
+repeating the run that ``mutants/runs/NUMBER.log.cmd`` names. The
+arguments and the reasons for the open ones are in ``doc/testplan.rst``,
+"Mutant survivors of the partition".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - mutant
+     - change
+     - answer
+   * - default 105
+     - ``release_at_sync`` stuck at 0
+     - argued in the testplan
+   * - seed 2, 13
+     - ``fresh`` set by its reset
+     - ``resets``: ``link 0 LINK_STATUS 00001018, LOCK while rx_rst_n is low``
+   * - seed 2, 14
+     - ``occupancy_step < win_lo`` stuck at 1
+     - ``errors``: ``off-period sync, OCCUPANCY 3: link 0 LINK_STATUS 00000c18, expected FAIL with flags 08``
+   * - seed 2, 15
+     - bit 2 of ``wr_count_seen`` left out of ``clean``
+     - argued in the testplan (not reachable through ``dla_top``)
+   * - seed 2, 19
+     - hold path of ``sts_arrival[5]`` inverted
+     - open, seen only at the partition's pin
+   * - seed 2, 22
+     - one marker compare bit of lane 2 stuck
+     - open, needs a near-marker at offset 21
+   * - seed 2, 29
+     - ``sts_lock`` without its reset
+     - argued in the testplan
+   * - seed 2, 93
+     - ``head_start`` stuck at 1
+     - ``errors``: ``link 0 still delivering at edge 42490`` (off-period sync in slot 0)
+   * - seed 2, 104
+     - ``scan_mode`` stuck at 0 in the rx reset's core synchronizer
+     - argued in the testplan (scan mode only)
+   * - seed 3, 10
+     - ``candidate`` loaded while not tracking
+     - argued in the testplan
+   * - seed 3, 20
+     - ``occupancy_step < win_lo`` stuck at 0
+     - ``errors``: ``off-period sync below WIN_LO, OCCUPANCY 3: link 0 LINK_STATUS 00000818, expected FAIL with flags 0c``
+   * - seed 3, 28
+     - ``occupancy[0]`` stuck at 1
+     - ``workload``: ``link 0 OCCUPANCY 5, expected 3 to 4 for MARGIN 3``
+   * - seed 3, 97
+     - ``head_start`` stuck at 1
+     - ``errors``: ``link 0 still delivering at edge 42490`` (off-period sync in slot 0)
+   * - seed 4, 1
+     - ``full_on`` stuck at 0 in the half leg's request
+     - argued in the testplan
+   * - seed 4, 10
+     - ``occupancy_step > win_hi`` stuck at 0
+     - open, needs a drift across ``WIN_HI`` between two checks
+   * - seed 4, 19
+     - ``rd_en`` inverted in the choice of ``rd_gray``
+     - open, needs the buffer to fill in the idle slot
+   * - seed 4, 29
+     - bit 1 of ``occupancy_step`` inverted in ``< win_lo``
+     - ``errors``: ``off-period sync, OCCUPANCY 3: link 0 LINK_STATUS 00000c18, expected FAIL with flags 08``
+   * - seed 4, 92
+     - ``occupancy_step < win_lo`` inverted
+     - ``errors``: ``off-period sync, OCCUPANCY 3: link 0 LINK_STATUS 00000c18, expected FAIL with flags 08``
+   * - seed 4, 100
+     - ``found`` inverted where it clears ``frame_end``
+     - argued in the testplan
+   * - seed 4, 102
+     - ``sts_running`` stuck at 1
+     - open, shows only in ``LINK_STATUS.STATE``
+
+The notes of the after runs list the survivors that remain::
+
+    default: survivor 105 (control): rtl/link/dla_link_ctrl.sv:109: u_link_ctrl.release_at_sync stuck at 0
+    seed 2: survivor 15 (all): rtl/link/dla_link_ctrl.sv:93: u_elastic_buffer.wr_count_seen[2] stuck at 0 in 'wr_count_seen == 5'd0', in the logic of u_link_ctrl.clean (Yosys's $logic_not, pin A, bit 2 of 5)
+    seed 2: survivor 19 (all): rtl/link/dla_link_ctrl.sv:137: u_link_ctrl.sts_arrival[5] inverted in 'sts_arrival <= since_sync;', in the logic of u_link_ctrl.sts_arrival (Yosys's $mux, pin A, bit 5 of 8)
+    seed 2: survivor 22 (all): rtl/link/dla_lane_align.sv:58: gen_lane[2].u_lane_align.search_window[44] stuck at 0 in 'search_window[offset +: 32] == MARKER', in the logic of gen_lane[2].u_lane_align.match_now (Yosys's $eq, pin A, bit 23 of 32)
+    seed 2: survivor 29 (all): rtl/link/dla_link_ctrl.sv:193: u_elastic_buffer.core_rst_n stuck at 1 in 'if (!core_rst_n) begin', in the logic of u_link_ctrl.sts_lock
+    seed 2: survivor 104 (control): rtl/common/dla_reset_sync.sv:28: u_core_reset_sync.scan_mode stuck at 0 in '~second_reset | scan_mode', in the logic of u_rx_reset_core_sync.rst_n
+    seed 3: survivor 10 (all): rtl/link/dla_lane_align.sv:128: gen_lane[2].u_lane_align.found stuck at 1 as the condition of 'if (found) begin', in the logic of gen_lane[2].u_lane_align.candidate
+    seed 4: survivor 1 (all): rtl/common/dla_clock_mux.sv:50: u_rx_clock_mux.full_on stuck at 0 at pin B of u_rx_clock_mux.u_half_want
+    seed 4: survivor 10 (all): rtl/link/dla_elastic_buffer.sv:176: 'occupancy_step > win_hi' stuck at 0, in the logic of u_elastic_buffer.outside_step
+    seed 4: survivor 19 (all): rtl/link/dla_elastic_buffer.sv:188: u_elastic_buffer.rd_en inverted as the condition of 'rd_en ? (rd_count_step ^ (rd_count_step >> 1)) : (rd_count_hold ^ (rd_count_hold >> 1))', in the logic of u_elastic_buffer.rd_gray
+    seed 4: survivor 100 (control): rtl/link/dla_lane_align.sv:128: gen_lane[0].u_lane_align.found inverted as the condition of 'if (found) begin', in the logic of gen_lane[0].u_lane_align.frame_end
+    seed 4: survivor 102 (control): rtl/link/dla_link_ctrl.sv:192: u_link_ctrl.sts_running stuck at 1
+
+Two survivors of the top's seed 4 lie in the links: occupancy bit 0 of
+link 0's elastic buffer inverted, and ``WIN_HI`` bit 2 of link 0 stuck at 1.
+Each was tried as a patch to a copy of the RTL, the first on all four
+links and the second on link 0 alone. The first fails ``workload`` at link
+0's first check with ``link 0 OCCUPANCY 5, expected 3 to 4 for MARGIN 3``, and
+the second fails ``pads`` with
+``training outside its limits: link 0 LINK_STATUS 00000037, expected FAIL with flag bit 10``.
+
+Not run
+-------
+
+The top's mutant draws were not run, so the survivors of its seeds 2 and 3
+inside the links are not listed one by one, and its default draw, which
+has none there, was not repeated. Coverage, the gate-level runs and the
+simulator were not run with the new checks. The bench check on the commit
+itself (``signoff run signoff/dla_link.toml --only bench -j 4``) still
+fails the five runs named above, and all 17 of their errors are
+``LINK_DOWN`` comparisons (``build/signoff/bench_link``). The other seven
+runs pass, and all twelve pass on the copy used for the draws.
