@@ -371,3 +371,13 @@ reached.
      -
      -
      -
+   * - `2026-12-21 partition mutant survivors <2026-12-21-partition-mutants.rst>`_
+     - ``5d71f76``
+     - RTL simulation; mutants, 4 draws
+     - dla_link
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1095,6 +1095,10 @@ module dla_tb;
       return {16'h0, bound[7:0], k[7:0]};
     endfunction
 
+    function automatic logic [31:0] window_value(int unsigned low, int unsigned high);
+      return {19'h0, high[4:0], 3'h0, low[4:0]};
+    endfunction
+
     task automatic bus_request(int kind, bit align, bit write, logic [11:0] address, logic [31:0] data,
                                logic [2:0] size, logic [31:0] expected, logic [31:0] mask, string what);
       bus_kind = kind;
@@ -1252,6 +1256,11 @@ module dla_tb;
         fail($sformatf("link %0d MESH_ARRIVAL %0d, expected TARGET %0d", link, track[24:16], cfg_target()));
       if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
         fail($sformatf("link %0d OCCUPANCY %0d outside the window", link, track[4:0]));
+      if (int'(track[4:0]) < occupancy_low(cfg_half(), cfg_margin())
+          || int'(track[4:0]) > occupancy_high(cfg_half(), cfg_margin()))
+        fail($sformatf("link %0d OCCUPANCY %0d, expected %0d to %0d for MARGIN %0d", link, track[4:0],
+                       occupancy_low(cfg_half(), cfg_margin()), occupancy_high(cfg_half(), cfg_margin()),
+                       cfg_margin()));
       if (sb_mesh_offset[link] != longint'(cfg_target()))
         fail($sformatf("link %0d start word seen at S + %0d, TARGET %0d", link, sb_mesh_offset[link], cfg_target()));
       trained_arrival[link] = arrival;
@@ -1549,6 +1558,36 @@ module dla_tb;
         fail("core register read in the first cycle after rx_rst_n answered ERROR");
     endtask
 
+    // Hold rx_rst_n past the lag of the status snapshot, and read LOCK of
+    // every link before the release: the lanes unlock with the write side,
+    // although its stopped clock leaves the lock registers as they were
+    task automatic rx_reset_held(logic [3:0] running, longint deadline_cycles);
+      logic [31:0] status;
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      window_begin();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (running[link])
+          sb_expect_stop(link, core_edge + deadline_cycles);
+      rx_rst_n = 1'b0;
+      note("rx_rst_n asserted");
+      wait_fs(LOCK_PATH_FS + SNAPSHOT_LAG_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (status[4])
+          fail($sformatf("link %0d LINK_STATUS %h, LOCK while rx_rst_n is low", link, status));
+      end
+      rx_rst_n = 1'b1;
+      note("rx_rst_n released");
+      @(posedge hclk);
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, link_reg(2, REG_LINK_STATUS), 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error)
+        fail("core register read in the first cycle after rx_rst_n answered ERROR");
+    endtask
+
     // Pulse hresetn, and make a write in the first cycle after it that must
     // be held for two cycles and then land
     task automatic hclk_reset_pulse(logic [31:0] irq_enable);
@@ -1660,6 +1699,8 @@ module dla_tb;
       int unsigned release_max;
       int unsigned wanted [4] = '{0, 1, 126, 127};
       int unsigned period_targets [2] = '{0, 2};
+      int unsigned low;
+      int unsigned high;
       case_begin("training and release");
       power_on(1'b0, 3);
       bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
@@ -1708,6 +1749,21 @@ module dla_tb;
         check_all_running(4'hF);
         traffic(2);
       end
+
+      // Windows that end one word below and start one word above the
+      // occupancy that MARGIN gives fail at the first release, and a window
+      // of that occupancy alone opens every link
+      case_begin("release check one word outside the window");
+      low = occupancy_low(cfg_half(), cfg_margin());
+      high = occupancy_high(cfg_half(), cfg_margin());
+      cfg_write(REG_WINDOW, window_value(1, low - 1));
+      retrain_expecting(4'h0, FLAG_WINDOW);
+      cfg_write(REG_WINDOW, window_value(high + 1, 31));
+      retrain_expecting(4'h0, FLAG_WINDOW);
+      case_begin($sformatf("window of %0d to %0d words", low, high));
+      cfg_write(REG_WINDOW, window_value(low, high));
+      retrain_expecting(4'hF, FLAG_WINDOW);
+      traffic(2);
     endtask
 
     // SPREAD is taken over the running links alone. TARGET is below 64
@@ -2119,7 +2175,7 @@ module dla_tb;
       traffic(4);
 
       case_begin("rx_rst_n alone in mid-traffic");
-      rx_reset_pulse(4'hF, longint'(cfg_target()) + 40);
+      rx_reset_held(4'hF, longint'(cfg_target()) + 40);
       wait_settled(4'hF, longint'(cfg_target()) + 60);
       traffic(4);
       expect_quiet(4'hF);
@@ -2386,6 +2442,8 @@ module dla_tb;
       longint start_index;
       logic [31:0] value;
       logic [31:0] frame;
+      int unsigned high;
+      logic [3:0] opens;
       frame = default_frame();
 
       case_begin("overflow");
@@ -2477,6 +2535,10 @@ module dla_tb;
         traffic(530 - syncs_since_reset);
       cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_FRAME, frame);
+      // Set WIN_LO to the lower occupancy that MARGIN allows, which every
+      // release check reaches, so that the compares at the off-period
+      // check work at their edge
+      cfg_write(REG_WINDOW, window_value(occupancy_low(1'b0, cfg_margin()), 31));
       retrain(4'hF);
       check_all_running(4'hF);
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
@@ -2496,7 +2558,7 @@ module dla_tb;
       if (irq !== 1'b1)
         fail("irq low with SYNC_ERR set and enabled");
       for (int unsigned link = 0; link < LINKS; link++)
-        check_failed(link, FLAG_START_MISS, "off-period sync");
+        check_off_period(link, "off-period sync");
       check_link_down(4'hF, "START_MISS on every link");
 
       case_begin("core reset clears OFF_PERIOD and retrains");
@@ -2506,6 +2568,63 @@ module dla_tb;
       check_all_running(4'hF);
       check_link_down(4'h0, "core reset with every link failed");
       traffic(4);
+
+      // A sync two read patterns after a regular one finds every read side
+      // in slot 0, so only the start tag of the word read there stops it
+      case_begin("off-period sync in slot 0 of the read pattern");
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 2 * 17;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(4'hF, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_off_period(link, "off-period sync in slot 0");
+
+      // The occupancy alternates between the two values that MARGIN allows,
+      // and a link that showed the higher one at its release shows the lower
+      // one in some slots. With WIN_LO at the higher value, the links that
+      // open must raise WINDOW at an off-period sync in such a slot.
+      case_begin("off-period sync below WIN_LO");
+      high = occupancy_high(1'b0, cfg_margin());
+      for (int unsigned link = 0; link < LINKS; link++)
+        opens[link] = trained_occupancy[link] >= high;
+      cfg_write(REG_WINDOW, window_value(high, 31));
+      core_reset_pulse(4'h0, 1'b0, start_index);
+      expect_training(opens, start_index);
+      wait_open(opens);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 4);
+      expect_quiet(~opens);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_running(link);
+        else
+          check_failed(link, FLAG_WINDOW, "release below WIN_LO");
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 30;
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(opens, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_off_period(link, "off-period sync below WIN_LO");
+    endtask
+
+    // A link stopped by an off-period sync has START_MISS, and WINDOW
+    // exactly when the occupancy seen at that check lies outside the window
+    task automatic check_off_period(int unsigned link, string what);
+      logic [31:0] track;
+      logic [15:0] flags;
+      reg_read(link_reg(link, REG_LINK_TRACK), track);
+      flags = 16'h1 << FLAG_START_MISS;
+      if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
+        flags[FLAG_WINDOW] = 1'b1;
+      check_flags(link, flags, $sformatf("%s, OCCUPANCY %0d", what, track[4:0]));
     endtask
 
     // One training finds both the arrival above its bound and the pad below
