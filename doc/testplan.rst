@@ -414,8 +414,8 @@ fault check, not only the first.
      - the gating takes the value that a ``CTRL`` write in the snapshot's cycle brings
      - ``registers``, ``rate_switch``
 
-Mutant survivors
-----------------
+Mutant survivors of the top
+---------------------------
 
 The mutant check of the top draws 30 mutants over all modules and 20 in
 control logic, by default and with ``--seed`` 2, 3 and 4. Every survivor
@@ -423,7 +423,11 @@ whose mutated line is in ``rtl/top/`` or ``rtl/common/`` is either caught by
 a check of the runs above or listed here, with the reason why no port can
 show it under the inputs that the interface specification allows, or why
 the specification leaves its difference open. Those in
-``rtl/link/`` are answered with the partition.
+``rtl/link/`` are answered with the partition. The draws behind this table
+and the next were made on an earlier bench, before the gated ``LINK_DOWN``
+checks, with two ``LINK_DOWN`` comparisons held off. Their run records
+("Mutant survivors of the top", "Partition mutant survivors") say so, and
+the draws are still to be repeated on this bench.
 
 .. list-table::
    :header-rows: 1

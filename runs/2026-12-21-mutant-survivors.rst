@@ -21,8 +21,18 @@ Every draw was therefore run on a copy of its commit in which the two
 comparisons of ``IRQ_STATUS.LINK_DOWN`` with the expected bits (in
 ``check_link_down`` and ``link_down_enable``) print a note instead of
 failing. All other checks are as committed. A mutant that only those two
-comparisons would catch counts as a survivor here, so the figures can only
-rise once the checks follow the new rule.
+comparisons would catch counts as a survivor here.
+
+Every figure and survivor in this record comes from the older
+base ``a1baaa7`` with the ``LINK_DOWN`` comparisons held off. That base
+lacks the gated ``LINK_DOWN`` checks of the record "LINK_DOWN gated by the
+link enables", which also changed the stimulus of the ``registers`` and
+``rate_switch`` runs. The checks described here were merged onto that
+bench in ``4119238``, together with the partition's checks of the record
+"Partition mutant survivors", and there every run passes with every
+``LINK_DOWN`` comparison in force (section "On the merged bench"). The four
+draws must be repeated on the merged bench before their figures count for
+it. They were not repeated for this record.
 
 Cause and fix
 -------------
@@ -57,7 +67,8 @@ run:
 
 The other eight change nothing at a port under the inputs that the
 interface specification allows, or in two cases only what it leaves open,
-and the test plan gives the reason for each under "Mutant survivors". The
+and the test plan gives the reason for each under "Mutant survivors of the
+top". The
 two (default 23 and seed 2 90) shorten REARM. The specification leaves the
 length of every training step to the implementation (section "Training and
 the open sync"), so a shorter REARM shows only in ``LINK_STATUS.STATE`` and
@@ -218,6 +229,61 @@ simulation against 18.2 s at the start (``bench_top_held`` and
 ``bench_top_held_before``), well within the 40 s budget. The workload run's
 stimulus and figures are unchanged.
 
-Coverage, the gate-level runs and the deliberate bugs were not run again.
-The ``LINK_DOWN`` checks were held off in the copies that the mutant check
-read, as described above, and the committed bench still fails them.
+Coverage, the gate-level runs and the deliberate bugs were not run again
+at ``acf45cf``. The ``LINK_DOWN`` checks were held off in the copies that
+the mutant check read, as described above, and the bench of that commit
+still fails them.
+
+On the merged bench
+-------------------
+
+At ``4119238`` the bench keeps the gated ``LINK_DOWN`` checks exactly as
+they were before the merge and adds the checks of this record and of the
+partition's. In the ``registers`` run the enable-blink and snapshot-cycle
+cases come first, then ``RETRAIN`` around a sync and the late open sync.
+Nothing is held off, and no mutant draw was run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``788561f``, before the merge
+     - ``4119238``
+     - folder
+   * - bench, ``dla_top``
+     - 25 of 25 items, 29.5 s
+     - 25 of 25 items, 28.6 s and 35.3 s
+     - ``bench_top_main``, ``bench_top``, ``bench_top_repeat``
+   * - simulated time of the twelve runs
+     - 270.6 us
+     - 298.3 us
+     -
+   * - lines, ``dla_top``
+     - 995 of 995
+     - 995 of 995
+     - ``coverage_top``
+   * - branches, ``dla_top``
+     - 422 of 422
+     - 422 of 422
+     - ``coverage_top``
+   * - deliberate bugs
+     - 12 of 12 caught
+     - 12 of 12 caught
+     - ``faults_top``
+   * - bench, simulator (``make bench-sim``)
+     - 12 of 12 runs
+     - 12 of 12 runs
+     -
+
+The folders are under ``build/signoff/``. The bench figures before the
+merge come from ``bench_top_main``, a run of an export of ``788561f``, and
+its coverage and bug figures from the record "LINK_DOWN gated by the link
+enables". The seconds are the check's ``rtl_simulation_s``, the runs' own
+processor time, which moved by 7 s between two runs of the same tree on a
+shared machine. The simulated time is the last time stamp of each run's
+log, summed over the twelve runs. It rose by 10%, most of it in
+``registers`` (33.3 to 45.7 us) and ``pads`` (20.7 to 31.6 us). The limit
+is 40 s, so the margin is about 5 s at the slower figure. The coverage exclusions are
+the four written ones, unchanged. The simulator printed the same lines for
+the new cases as Verilator. Mutants, the gate-level runs, equivalence and
+every layout check were not run on the merged bench.

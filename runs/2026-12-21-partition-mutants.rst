@@ -32,6 +32,16 @@ two ``LINK_DOWN`` comparisons that fail (in ``check_link_down`` and
 commit. A mutant that only those comparisons would catch is therefore
 counted as a survivor here.
 
+Every figure and survivor in this record comes from the older
+base ``a1baaa7`` with the two ``LINK_DOWN`` comparisons held off. That base
+lacks the gated ``LINK_DOWN`` checks of the record "LINK_DOWN gated by the
+link enables". The checks described here were merged onto that bench in
+``4119238``, together with those of the record "Mutant survivors of the
+top", and there every run passes with every ``LINK_DOWN`` comparison in
+force (section "On the merged bench"). The four draws must be repeated on
+the merged bench before their figures count for it. They were not repeated
+for this record.
+
 Figures
 -------
 
@@ -188,3 +198,14 @@ itself (``signoff run signoff/dla_link.toml --only bench -j 4``) still
 fails the five runs named above, and all 17 of their errors are
 ``LINK_DOWN`` comparisons (``build/signoff/bench_link``). The other seven
 runs pass, and all twelve pass on the copy used for the draws.
+
+On the merged bench
+-------------------
+
+At ``4119238`` nothing is held off. The partition's bench check passes 18
+of 18 items (``build/signoff/bench_link``, 34.3 s of simulation), and its
+coverage check reaches 272 of 272 lines and 137 of 137 branches with its
+one written exclusion (``build/signoff/coverage_link``). The top's figures
+on the same tree, with the simulation time against the limit of 40 s, are
+in the record "Mutant survivors of the top". No mutant draw was run on the
+merged bench.
