@@ -361,3 +361,23 @@ reached.
      -
      -
      -
+   * - `2026-12-21 mutant survivors of the top <2026-12-21-mutant-survivors.rst>`_
+     - ``98ad4b4``
+     - RTL simulation, mutants
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `2026-12-21 partition mutant survivors <2026-12-21-partition-mutants.rst>`_
+     - ``5d71f76``
+     - RTL simulation; mutants, 4 draws
+     - dla_link
+     -
+     -
+     -
+     -
+     -
+     -

@@ -23,6 +23,11 @@ module dla_tb;
   localparam int unsigned WINDOW_LEAD = 8;
   localparam int unsigned SNAPSHOT_HCLK = 80;
 
+  // OPEN.SYNCS swept around the least that a training of link 2 needs,
+  // with its PHY 24 words late, in the registers run
+  localparam int unsigned OPEN_LATE_FIRST = 7;
+  localparam int unsigned OPEN_LATE_LAST = 9;
+
   // Relock run: frames of 640 ns, longer than a core register's snapshot
   // can lag (320 ns) plus the lock path, so LINK_STATUS.LOCK shows the frame
   // on which a link locked
@@ -496,6 +501,7 @@ module dla_tb;
   dla_mesh_model sb_alternative [LINKS];
   bit sb_has_next [LINKS] = '{default: 0};
   bit sb_has_alternative [LINKS] = '{default: 0};
+  bit sb_may_stay_down [LINKS] = '{default: 0};
   int sb_choice [LINKS] = '{default: 0};
   longint sb_deadline [LINKS] = '{default: 0};
   longint sb_start_index [LINKS] = '{default: 0};
@@ -621,8 +627,12 @@ module dla_tb;
         sb_state[link] = SB_IDLE;
       end else if (edge_index >= sb_next[link].open_edge()
                    && (!sb_has_alternative[link] || edge_index >= sb_alternative[link].open_edge())) begin
-        fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
-                       link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
+        if (sb_may_stay_down[link])
+          note($sformatf("link %0d did not open at edge %0d (open sync %0d)", link, sb_next[link].open_edge(),
+                         sb_next[link].open_index));
+        else
+          fail($sformatf("link %0d did not open at edge %0d (open sync %0d, TARGET %0d)",
+                         link, sb_next[link].open_edge(), sb_next[link].open_index, sb_next[link].target));
         sb_state[link] = SB_IDLE;
       end
     end
@@ -811,6 +821,7 @@ module dla_tb;
     sb_next[link].edits = phy_edits[link];
     sb_has_next[link] = 1;
     sb_has_alternative[link] = 0;
+    sb_may_stay_down[link] = 0;
     sb_start_index[link] = start_index;
     if (sb_next[link].open_edge() <= core_edge + 1)
       fail($sformatf("bench: link %0d expected to open at edge %0d, already past", link, sb_next[link].open_edge()));
@@ -1084,6 +1095,10 @@ module dla_tb;
       return {16'h0, bound[7:0], k[7:0]};
     endfunction
 
+    function automatic logic [31:0] window_value(int unsigned low, int unsigned high);
+      return {19'h0, high[4:0], 3'h0, low[4:0]};
+    endfunction
+
     task automatic bus_request(int kind, bit align, bit write, logic [11:0] address, logic [31:0] data,
                                logic [2:0] size, logic [31:0] expected, logic [31:0] mask, string what);
       bus_kind = kind;
@@ -1241,6 +1256,11 @@ module dla_tb;
         fail($sformatf("link %0d MESH_ARRIVAL %0d, expected TARGET %0d", link, track[24:16], cfg_target()));
       if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
         fail($sformatf("link %0d OCCUPANCY %0d outside the window", link, track[4:0]));
+      if (int'(track[4:0]) < occupancy_low(cfg_half(), cfg_margin())
+          || int'(track[4:0]) > occupancy_high(cfg_half(), cfg_margin()))
+        fail($sformatf("link %0d OCCUPANCY %0d, expected %0d to %0d for MARGIN %0d", link, track[4:0],
+                       occupancy_low(cfg_half(), cfg_margin()), occupancy_high(cfg_half(), cfg_margin()),
+                       cfg_margin()));
       if (sb_mesh_offset[link] != longint'(cfg_target()))
         fail($sformatf("link %0d start word seen at S + %0d, TARGET %0d", link, sb_mesh_offset[link], cfg_target()));
       trained_arrival[link] = arrival;
@@ -1538,6 +1558,36 @@ module dla_tb;
         fail("core register read in the first cycle after rx_rst_n answered ERROR");
     endtask
 
+    // Hold rx_rst_n past the lag of the status snapshot, and read LOCK of
+    // every link before the release: the lanes unlock with the write side,
+    // although its stopped clock leaves the lock registers as they were
+    task automatic rx_reset_held(logic [3:0] running, longint deadline_cycles);
+      logic [31:0] status;
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      window_begin();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (running[link])
+          sb_expect_stop(link, core_edge + deadline_cycles);
+      rx_rst_n = 1'b0;
+      note("rx_rst_n asserted");
+      wait_fs(LOCK_PATH_FS + SNAPSHOT_LAG_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (status[4])
+          fail($sformatf("link %0d LINK_STATUS %h, LOCK while rx_rst_n is low", link, status));
+      end
+      rx_rst_n = 1'b1;
+      note("rx_rst_n released");
+      @(posedge hclk);
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, link_reg(2, REG_LINK_STATUS), 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error)
+        fail("core register read in the first cycle after rx_rst_n answered ERROR");
+    endtask
+
     // Pulse hresetn, and make a write in the first cycle after it that must
     // be held for two cycles and then land
     task automatic hclk_reset_pulse(logic [31:0] irq_enable);
@@ -1649,6 +1699,8 @@ module dla_tb;
       int unsigned release_max;
       int unsigned wanted [4] = '{0, 1, 126, 127};
       int unsigned period_targets [2] = '{0, 2};
+      int unsigned low;
+      int unsigned high;
       case_begin("training and release");
       power_on(1'b0, 3);
       bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, OPEN_RESET, 32'h0);
@@ -1677,6 +1729,8 @@ module dla_tb;
               && trained_pad[link] != wanted[index])
             fail($sformatf("link %0d reached pad %0d, not %0d", link, trained_pad[link], wanted[index]));
         traffic(4);
+        if (wanted[index] == 0)
+          idle_links_at_short_target();
       end
 
       case_begin("pad -1 and 128 fail with PAD_ERR");
@@ -1694,6 +1748,48 @@ module dla_tb;
         retrain(4'hF);
         check_all_running(4'hF);
         traffic(2);
+      end
+
+      // Windows that end one word below and start one word above the
+      // occupancy that MARGIN gives fail at the first release, and a window
+      // of that occupancy alone opens every link
+      case_begin("release check one word outside the window");
+      low = occupancy_low(cfg_half(), cfg_margin());
+      high = occupancy_high(cfg_half(), cfg_margin());
+      cfg_write(REG_WINDOW, window_value(1, low - 1));
+      retrain_expecting(4'h0, FLAG_WINDOW);
+      cfg_write(REG_WINDOW, window_value(high + 1, 31));
+      retrain_expecting(4'h0, FLAG_WINDOW);
+      case_begin($sformatf("window of %0d to %0d words", low, high));
+      cfg_write(REG_WINDOW, window_value(low, high));
+      retrain_expecting(4'hF, FLAG_WINDOW);
+      traffic(2);
+    endtask
+
+    // SPREAD is taken over the running links alone. TARGET is below 64
+    // here, so an idle link must drop out of both extremes, whatever value
+    // stands in for it.
+    task automatic idle_links_at_short_target();
+      logic [3:0] idle_sets [2] = '{4'h5, 4'hA};
+      longint start_index;
+      foreach (idle_sets[index]) begin
+        logic [3:0] idle;
+        idle = idle_sets[index];
+        case_begin($sformatf("links %b idle beside links at TARGET %0d", idle, cfg_target()));
+        for (int unsigned link = 0; link < LINKS; link++)
+          if (idle[link])
+            sb_expect_stop(link, core_edge + 300 + longint'(cfg_target()));
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, ~idle));
+        wait_config_done();
+        wait_settled(idle, 500);
+        expect_quiet(idle);
+        traffic(2);
+        expect_running(~idle);
+        wait_snapshot();
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with idle links beside links at a short TARGET");
+        train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), idle, start_index);
+        wait_open(idle);
+        check_all_running(4'hF);
       end
     endtask
 
@@ -1724,6 +1820,11 @@ module dla_tb;
           check_running(link);
         else
           check_failed(link, flag, "training outside its limits");
+
+      // SPREAD is taken over the running links alone, so a failed link adds
+      // nothing to it, even where TARGET is short
+      if (opens != 4'h0)
+        reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD with failed links beside links at TARGET");
     endtask
 
     // First delivered frame against lock time, and the deskew limit
@@ -2074,7 +2175,7 @@ module dla_tb;
       traffic(4);
 
       case_begin("rx_rst_n alone in mid-traffic");
-      rx_reset_pulse(4'hF, longint'(cfg_target()) + 40);
+      rx_reset_held(4'hF, longint'(cfg_target()) + 40);
       wait_settled(4'hF, longint'(cfg_target()) + 60);
       traffic(4);
       expect_quiet(4'hF);
@@ -2283,8 +2384,12 @@ module dla_tb;
       hclk_cycles(delay);
       hresetn = 1'b0;
       hclk_cycles(5);
-      hresetn = 1'b1;
-      hclk_cycles(4);
+      if (delay == 1 || delay == 3)
+        refused_as_hresetn_rises(delay == 1 ? REG_ID : 12'h030, delay == 1 ? 3'b001 : HSIZE_WORD);
+      else begin
+        hresetn = 1'b1;
+        hclk_cycles(4);
+      end
       cfg_reset_values();
 
       // Retrain on the core's own copy, without a register write
@@ -2313,11 +2418,32 @@ module dla_tb;
       traffic(2);
     endtask
 
+    // Present a transfer that must be refused in the cycle in which
+    // hresetn rises. Its data phase is held for the two cycles of
+    // hreadyout low and then gets the two-cycle ERROR response.
+    task automatic refused_as_hresetn_rises(logic [11:0] address, logic [2:0] size);
+      logic [31:0] data;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(1'b0, 1'b0, address, 32'h0, size, data, error, address_waits, data_waits);
+      if (!error || address_waits != 0 || data_waits != 3)
+        fail($sformatf("read of %h size %0d presented as hresetn rose: error %0d, %0d address waits, %0d data waits, expected ERROR after 3",
+                       address, size, error, address_waits, data_waits));
+      else
+        note($sformatf("read of %h size %0d presented as hresetn rose: held, then ERROR", address, size));
+      hclk_cycles(1);
+    endtask
+
     // Flags that stop a running link, and the words before the stop
     task automatic run_errors();
       longint start_index;
       logic [31:0] value;
       logic [31:0] frame;
+      int unsigned high;
+      logic [3:0] opens;
       frame = default_frame();
 
       case_begin("overflow");
@@ -2350,26 +2476,42 @@ module dla_tb;
       phy_restart(2, 1'b0, 3, 1'b1, 0);
       // The occupancy reads about three words below the entries held, so
       // a window up to 12 trips at about the slip that overflows. A window
-      // up to 8 trips first.
-      cfg_write(REG_WINDOW, 32'h0000_0801);
+      // up to 8 trips first. A slip the other way underflows while the
+      // occupancy still reads 2, so WIN_LO is 3 and MARGIN is raised to 4
+      // to start the links above it.
+      cfg_write(REG_LATENCY, latency_value(cfg_target(), 4));
+      cfg_write(REG_WINDOW, 32'h0000_0803);
       retrain(4'hF);
       check_all_running(4'hF);
-      sb_expect_stop(3, core_edge + 6000);
-      rx_period[3][0] = 990_000;
-      note("link 3 PHY clock 1% fast");
-      wait_settled(4'h8, 6200);
+
+      // Drift links 0 and 3 fast and links 1 and 2 slow, so that every
+      // link's WIN_HI is met below 12 and its WIN_LO above 0
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_stop(link, core_edge + 6000);
+        rx_period[link][0] = (link == 0 || link == 3) ? 990_000 : 1_010_000;
+      end
+      note("links 0 and 3 PHY clocks 1% fast, links 1 and 2 1% slow");
+      wait_settled(4'hF, 6200);
       wait_snapshot();
-      check_failed(3, FLAG_WINDOW, "out of window");
-      // The occupancy moves by at most a word between checks, so the check
-      // that stops the link sees exactly WIN_HI + 1
-      reg_read(link_reg(3, REG_LINK_TRACK), value);
-      if (value[4:0] != 5'd9)
-        fail($sformatf("out of window: link 3 OCCUPANCY %0d at the failing check, expected WIN_HI + 1 = 9", value[4:0]));
-      expect_running(4'h7);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        int unsigned edge_value;
+        edge_value = (link == 0 || link == 3) ? 9 : 2;
+        check_failed(link, FLAG_WINDOW, "out of window");
+        // The occupancy moves by at most a word between checks, so the check
+        // that stops the link sees exactly WIN_HI + 1 or WIN_LO - 1
+        reg_read(link_reg(link, REG_LINK_TRACK), value);
+        if (value[4:0] != edge_value[4:0])
+          fail($sformatf("out of window: link %0d OCCUPANCY %0d at the failing check, expected %0d", link,
+                         value[4:0], edge_value));
+      end
+      expect_quiet(4'hF);
 
       case_begin("two lost markers in a row keep every lane locked");
+      phy_restart(1, 1'b0, 3, 1'b1, 0);
+      phy_restart(2, 1'b0, 3, 1'b1, 0);
       phy_restart(3, 1'b0, 3, 1'b1, 0);
       phy_restart(0, 1'b0, DESKEW_DEPTH - 1, 1'b1, 0);
+      cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_WINDOW, WINDOW_RESET);
       retrain(4'hF);
       check_all_running(4'hF);
@@ -2393,6 +2535,10 @@ module dla_tb;
         traffic(530 - syncs_since_reset);
       cfg_write(REG_LATENCY, LATENCY_RESET);
       cfg_write(REG_FRAME, frame);
+      // Set WIN_LO to the lower occupancy that MARGIN allows, which every
+      // release check reaches, so that the compares at the off-period
+      // check work at their edge
+      cfg_write(REG_WINDOW, window_value(occupancy_low(1'b0, cfg_margin()), 31));
       retrain(4'hF);
       check_all_running(4'hF);
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
@@ -2412,7 +2558,7 @@ module dla_tb;
       if (irq !== 1'b1)
         fail("irq low with SYNC_ERR set and enabled");
       for (int unsigned link = 0; link < LINKS; link++)
-        check_failed(link, FLAG_START_MISS, "off-period sync");
+        check_off_period(link, "off-period sync");
       check_link_down(4'hF, "START_MISS on every link");
 
       case_begin("core reset clears OFF_PERIOD and retrains");
@@ -2422,6 +2568,63 @@ module dla_tb;
       check_all_running(4'hF);
       check_link_down(4'h0, "core reset with every link failed");
       traffic(4);
+
+      // A sync two read patterns after a regular one finds every read side
+      // in slot 0, so only the start tag of the word read there stops it
+      case_begin("off-period sync in slot 0 of the read pattern");
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 2 * 17;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(4'hF, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_off_period(link, "off-period sync in slot 0");
+
+      // The occupancy alternates between the two values that MARGIN allows,
+      // and a link that showed the higher one at its release shows the lower
+      // one in some slots. With WIN_LO at the higher value, the links that
+      // open must raise WINDOW at an off-period sync in such a slot.
+      case_begin("off-period sync below WIN_LO");
+      high = occupancy_high(1'b0, cfg_margin());
+      for (int unsigned link = 0; link < LINKS; link++)
+        opens[link] = trained_occupancy[link] >= high;
+      cfg_write(REG_WINDOW, window_value(high, 31));
+      core_reset_pulse(4'h0, 1'b0, start_index);
+      expect_training(opens, start_index);
+      wait_open(opens);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 4);
+      expect_quiet(~opens);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_running(link);
+        else
+          check_failed(link, FLAG_WINDOW, "release below WIN_LO");
+      extra_sync_edge = sync_edge(sync_after(core_edge) + 1) + 30;
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_settled(opens, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (opens[link])
+          check_off_period(link, "off-period sync below WIN_LO");
+    endtask
+
+    // A link stopped by an off-period sync has START_MISS, and WINDOW
+    // exactly when the occupancy seen at that check lies outside the window
+    task automatic check_off_period(int unsigned link, string what);
+      logic [31:0] track;
+      logic [15:0] flags;
+      reg_read(link_reg(link, REG_LINK_TRACK), track);
+      flags = 16'h1 << FLAG_START_MISS;
+      if (track[4:0] < cfg_window[4:0] || track[4:0] > cfg_window[12:8])
+        flags[FLAG_WINDOW] = 1'b1;
+      check_flags(link, flags, $sformatf("%s, OCCUPANCY %0d", what, track[4:0]));
     endtask
 
     // One training finds both the arrival above its bound and the pad below
@@ -2627,6 +2830,8 @@ module dla_tb;
       if (!value[CFG_PENDING])
         note("CFG_STATUS.PENDING already clear right after a write");
       wait_config_done();
+      pending_falls_once(REG_OPEN, OPEN_RESET);
+      pending_falls_once(REG_WINDOW, WINDOW_RESET);
 
       case_begin("writes to read-only registers");
       foreach (read_only[index]) begin
@@ -2649,6 +2854,7 @@ module dla_tb;
       expect_error(1'b1, 12'h015, HSIZE_WORD, "unaligned access");
       expect_error(1'b0, 12'h006, HSIZE_WORD, "unaligned access");
       reg_expect(REG_OPEN, OPEN_RESET, 32'hFFFF_FFFF, "OPEN after refused writes");
+      after_error_response();
       idle_transfer(HTRANS_IDLE);
       idle_transfer(HTRANS_BUSY);
 
@@ -2804,6 +3010,106 @@ module dla_tb;
 
       case_begin("LINK_EN[1] and LINK_EN[2] written in the cycle of the snapshot");
       link_en_at_snapshot(cfg_ctrl);
+
+      case_begin("RETRAIN arriving around a sync");
+      retrain_around_sync();
+
+      case_begin("open sync in the late steps of a training");
+      open_or_late();
+    endtask
+
+    // Delay link 2's PHY by 24 words, so that its arrival lies late in the
+    // sync period and the steps after MEASURE span a sync. Then retrain it
+    // with OPEN.SYNCS around the least that it needs. At each open sync the
+    // link must open exactly then, or fail with LATE and stay quiet.
+    task automatic open_or_late();
+      logic [31:0] open;
+      logic [31:0] status;
+      longint start_index;
+      string outcomes;
+      open = cfg_open;
+      sb_expect_stop(2, core_edge + 300 + longint'(cfg_target()));
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hB));
+      wait_config_done();
+      wait_settled(4'h4, 500);
+      rx_run[2][0] = 1'b0;
+      wait_fs(3 * HALF_FS);
+      phy_latency[2] = phy_latency[2] + 24;
+      rx_run[2][0] = 1'b1;
+      note($sformatf("PHY %s", phy_text(2)));
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'h4, start_index);
+      wait_open(4'h4);
+      check_all_running(4'hF);
+      outcomes = "";
+      for (int unsigned syncs = OPEN_LATE_FIRST; syncs <= OPEN_LATE_LAST; syncs++) begin
+        cfg_write(REG_OPEN, syncs);
+        window_begin();
+        reg_write(REG_RETRAIN, 32'h4);
+        window_end(start_index);
+        sb_expect_open(2, start_index, syncs, cfg_target(), 1'b0);
+        sb_may_stay_down[2] = 1;
+        wait_edge(sync_edge(open_sync(start_index, syncs)) + longint'(cfg_target()) + 40);
+        wait_snapshot();
+        if (sb_state[2] == SB_RUN) begin
+          check_running(2);
+          outcomes = {outcomes, $sformatf(" %0d open", syncs)};
+        end else begin
+          check_flags(2, 16'h1 << FLAG_LATE, $sformatf("OPEN.SYNCS of %0d", syncs));
+          outcomes = {outcomes, $sformatf(" %0d LATE", syncs)};
+        end
+      end
+      note($sformatf("link 2 by OPEN.SYNCS:%s", outcomes));
+      cfg_write(REG_OPEN, open);
+      retrain(4'h4);
+      check_all_running(4'hF);
+    endtask
+
+    // Write RETRAIN at five positions, 22 to 10 cycles before a sync, so
+    // that the transfer reaches the core before the sync, around it or
+    // after it. Each write starts one training, at that sync or at the
+    // next, and the links must stop at the start sync of the schedule that
+    // they open on. A request kept for more than one cycle across the sync
+    // would start a training at the sync and restart it at the next.
+    task automatic retrain_around_sync();
+      logic [31:0] open;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      longint sync_index;
+      longint start_index;
+      int unsigned target;
+      string choices;
+      open = cfg_open;
+      cfg_write(REG_OPEN, 32'd12);
+      wait_config_done();
+      target = cfg_target();
+      for (int lead = 22; lead >= 10; lead -= 3) begin
+        sync_index = sync_after(core_edge) + 1;
+        wait_edge(sync_edge(sync_index) - lead);
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          sb_stop_edge[link] = -1;
+          sb_expect_open(link, sync_index + 1, cfg_syncs(), target, cfg_half());
+          sb_expect_alternative(link, sync_index, cfg_syncs(), target, cfg_half());
+        end
+        @(negedge hclk);
+        ahb_transfer(1'b0, 1'b1, REG_RETRAIN, 32'hF, HSIZE_WORD, unused, error, address_waits, data_waits);
+        wait_open(4'hF);
+        choices = "";
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          start_index = sb_choice[link] == 0 ? sync_index + 1 : sync_index;
+          choices = {choices, $sformatf(" %0d", start_index - sync_index)};
+          if (sb_stop_edge[link] <= sync_edge(start_index - 1) + longint'(target)
+              || sb_stop_edge[link] > sync_edge(start_index) + longint'(target))
+            fail($sformatf("RETRAIN %0d cycles before sync %0d: link %0d stopped at edge %0d and opened on start sync %0d",
+                           lead, sync_index, link, sb_stop_edge[link], start_index));
+        end
+        note($sformatf("RETRAIN written %0d cycles before sync %0d: start syncs%s after it", lead, sync_index,
+                       choices));
+      end
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+      check_all_running(4'hF);
     endtask
 
     // LOCK_LOSS raised at the open sync: rx_rst_n is asserted at the core
@@ -2919,6 +3225,72 @@ module dla_tb;
       wait_open(4'h1 << link);
       check_link_down(4'h0, "after the writes of 1");
       reg_write(REG_IRQ_ENABLE, IRQ_MASK);
+    endtask
+
+    // Read CFG_STATUS in every hclk cycle behind a configuration write.
+    // PENDING reads 1 right behind the write and falls once, when the core
+    // domain holds the set. It must not read 0 while the transfer is still
+    // in flight, so it never rises again without a new write.
+    task automatic pending_falls_once(logic [11:0] address, logic [31:0] data);
+      logic [31:0] status;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      string trace;
+      bit cleared;
+      bit rose_again;
+      trace = "";
+      cleared = 0;
+      rose_again = 0;
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b1, address, data, HSIZE_WORD, unused, error, address_waits, data_waits);
+      for (int read = 0; read < 40; read++) begin
+        ahb_transfer(1'b0, 1'b0, REG_CFG_STATUS, 32'h0, HSIZE_WORD, status, error, address_waits, data_waits);
+        if (error || address_waits != 0 || data_waits != 0)
+          fail($sformatf("CFG_STATUS read %0d behind a write: error %0d, %0d and %0d waits", read, error,
+                         address_waits, data_waits));
+        trace = {trace, status[CFG_PENDING] ? "1" : "0"};
+        if (status[CFG_PENDING] && cleared)
+          rose_again = 1;
+        if (!status[CFG_PENDING])
+          cleared = 1;
+      end
+      if (trace[0] != "1" || rose_again || !cleared)
+        fail($sformatf("CFG_STATUS.PENDING in the cycles behind a write of %h: %s, expected ones then zeros",
+                       address, trace));
+      else
+        note($sformatf("CFG_STATUS.PENDING behind a write of %h: %s", address, trace));
+    endtask
+
+    // A transfer pipelined behind an ERROR response is decoded from its own
+    // address phase, not from the refused one
+    task automatic after_error_response();
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      int address_waits;
+      int data_waits;
+      @(negedge hclk);
+      ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, 3'b001, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("halfword read of ID answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_ID, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== ID_VALUE)
+        fail($sformatf("read of ID behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      ahb_transfer(1'b0, 1'b1, 12'h016, 32'h0, HSIZE_WORD, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("unaligned write answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_OPEN, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== cfg_open)
+        fail($sformatf("read of OPEN behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      ahb_transfer(1'b0, 1'b0, 12'h080, 32'h0, HSIZE_WORD, unused, error, address_waits, data_waits);
+      if (!error)
+        fail("read of an unmapped address answered OKAY");
+      ahb_transfer(1'b0, 1'b0, REG_WINDOW, 32'h0, HSIZE_WORD, data, error, address_waits, data_waits);
+      if (error || data_waits != 0 || data !== cfg_window)
+        fail($sformatf("read of WINDOW behind an ERROR response: error %0d, %0d waits, %h", error, data_waits, data));
+      note("reads behind ERROR responses return their own registers");
     endtask
 
     task automatic register_pattern(logic [11:0] address, logic [31:0] pattern, logic [31:0] mask);
