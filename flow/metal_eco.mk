@@ -71,10 +71,13 @@ METAL_FIX_LIBS := $(SS_LIBS) $(ECO_MACRO_LIBS)
 # (end-of-line spacing at 185.37 37.87 um in three calls), so that cell
 # is left out.
 METAL_FIX_AVOID := spare_10_9
+# Masks that the fix keeps: no net wired on them is rewired, and no spare
+# whose tie net runs on them is used
+METAL_FIX_HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
 
 $(ECO_DIR)/dla_top/stamps/fix: $(ECO_DIR)/dla_top/1_synth.v $(TOP_RELEASE)/final.v FORCE
-	@STAMP_SETTINGS="$(METAL_FIX_AVOID)" flow/scripts/stamp.sh $@ $< $(TOP_RELEASE)/final.v \
-	  $(TOP_RELEASE)/final.def $(TOP_RELEASE)/spares.txt flow/scripts/metal_fix.py $(ECO_MACRO_LIBS)
+	@STAMP_SETTINGS="$(METAL_FIX_AVOID) $(METAL_FIX_HELD_LAYERS)" flow/scripts/stamp.sh $@ $< $(TOP_RELEASE)/final.v \
+	  $(TOP_RELEASE)/final.def $(TOP_RELEASE)/spares.txt flow/scripts/metal_fix.py $(ECO_MACRO_LIBS) $(TECH_LEF)
 
 $(ECO_DIR)/dla_top/metal_fix.tcl: $(ECO_DIR)/dla_top/stamps/fix
 	@mkdir -p $(ECO_DIR)/dla_top/reports
@@ -83,7 +86,10 @@ $(ECO_DIR)/dla_top/metal_fix.tcl: $(ECO_DIR)/dla_top/stamps/fix
 	  --old $(TOP_RELEASE)/final.v --new $(ECO_DIR)/dla_top/1_synth.v --liberty $(METAL_FIX_LIBS) \
 	  --def $(TOP_RELEASE)/final.def --spares $(TOP_RELEASE)/spares.txt \
 	  --hold scan_en=0 --ignore-pins 'scan_in.*' 'scan_out.*' --avoid $(METAL_FIX_AVOID) \
+	  --held-layers $(METAL_FIX_HELD_LAYERS) --tech-lef $(TECH_LEF) \
 	  --out $@ --report $(ECO_DIR)/dla_top/reports/metal_fix.txt --spare-report $(ECO_DIR)/dla_top/spares_used.txt
+
+$(ECO_DIR)/dla_top/spares_used.txt: $(ECO_DIR)/dla_top/metal_fix.tcl ;
 
 # Start database of the top, copied when its content changes
 $(ECO_DIR)/dla_top/stamps/start: $(TOP_RELEASE)/10_final.odb FORCE

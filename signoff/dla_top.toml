@@ -18,8 +18,8 @@ gds = "build/metal/dla_top/final.gds"
 [frozen]
 start = "build/release-1.2/build/eco/dla_top/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change on the spare cells of release 1.2: the fix is routed on M1 to M4 and the vias between them"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the spare cells of release 1.2: the fix is routed on M2 to M4 and the vias below them, and rewires no net that runs on V4 or above"
 
 [[goal]]
 figure = "cells_added"

@@ -180,6 +180,9 @@ class Netlist:
                 pins[pin] = value.lstrip("\\")
         self.cells[name.lstrip("\\")] = (master, pins)
 
+    def cell_nets(self, name):
+        return list(self.cells[name][1].values())
+
     def direction(self, master, pin):
         pins = self.liberty.directions.get(master)
         if pins is None:
@@ -327,6 +330,9 @@ def main():
     parser.add_argument("--spares", required=True, help="spare list of the released layout")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--avoid", nargs="*", default=[], help="spare cells not to use")
+    parser.add_argument("--held-layers", nargs="*", default=[],
+                        help="routing layers whose wires the fix keeps: no net wired on them is rewired")
+    parser.add_argument("--tech-lef", help="technology LEF, for the layers of its vias")
     parser.add_argument("--ignore-pins", nargs="*", default=[], help="input pin names not compared")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -456,6 +462,9 @@ class Fix:
         for key in changed:
             self.say(f"  {describe(key)}")
         self.places = read_places(self.args.def_file)
+        self.held_nets = read_wired_nets(self.args.def_file, self.args.tech_lef, set(self.args.held_layers))
+        self.say(f"nets wired on the held layers {' '.join(self.args.held_layers) or '(none)'}: "
+                 f"{len(self.held_nets)}, none of which the fix rewires")
 
         # Search, prove, and search again with each counterexample
         for attempt in range(ATTEMPTS):
@@ -620,6 +629,8 @@ class Fix:
                 reach.setdefault(net, []).append(key)
         points = []
         for net, keys in reach.items():
+            if net in self.held_nets:
+                continue
             loads = tuple(sorted(load for load in self.old.loads.get(net, [])
                                  if load not in pin_overlay and load[1] not in SCAN_PINS))
             if not loads:
@@ -678,8 +689,12 @@ class Fix:
                 driver = self.old.drivers.get(net)
                 if driver is None:
                     break
+                # Through buffers, and through a scan clock mux by its
+                # functional leg (A1 of the AO22)
                 inputs = self.old.inputs_of[driver[0]]
-                net = inputs.get("CLK", inputs.get("A"))
+                net = inputs.get("CLK", inputs.get("A", inputs.get("A1")))
+            if net is None or net in self.old.drivers:
+                fail(f"no clock port reaches {cell}")
             self.clocks[cell] = net
         return self.clocks[cell]
 
@@ -810,6 +825,14 @@ class Fix:
         spares = read_spares(self.args.spares)
         free = {name: entry for name, entry in spares.items()
                 if not name.endswith("_tielo") and name not in self.args.avoid}
+
+        # Keep the spares whose tie nets run on a held layer, since freeing
+        # one of their pins would reroute that tie net
+        for name in list(free):
+            tied = [net for net in self.old.cell_nets(name) if net in self.held_nets]
+            if tied:
+                free.pop(name)
+        self.say(f"free spares: {len(free)} of {len(spares)}, after leaving out those tied to nets on held layers")
         used = {}
         edits = []
         new_nets = []
@@ -848,6 +871,15 @@ class Fix:
                 edits.append(("connect", cell, pin, output))
             self.say(f"gate {index} at {describe_point(point)} from " +
                      ", ".join(f"{cluster_cells[s]} ({c})" for s, (c, _) in enumerate(circuit)))
+        touched = set()
+        for _, cell, pin, net in edits:
+            touched.add(net)
+            if cell in self.old.cells and pin in self.old.cells[cell][1]:
+                touched.add(self.old.cells[cell][1][pin])
+        held = sorted(touched & self.held_nets)
+        if held:
+            fail(f"the fix rewires {len(held)} nets wired on held layers, such as {held[0]}")
+        self.say(f"nets that the fix rewires: {len(touched)}, none wired on a held layer")
         self.check_rewired(edits, new_nets)
         self.write_tcl(edits, new_nets, used)
         self.write_spares(spares, used)
@@ -898,6 +930,8 @@ class Fix:
         def nearest(nets):
             best = None
             for net in nets:
+                if net in self.held_nets:
+                    continue
                 driver = self.old.drivers.get(net)
                 if driver is None or driver[0] not in self.places:
                     continue
@@ -1405,6 +1439,75 @@ def read_places(path):
                     name = match.group(1).replace("\\", "")
                     places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
     return places
+
+
+def read_wired_nets(path, tech_lef, layers):
+    """Signal nets of a DEF with wires or vias on any of the layers"""
+    wired = set()
+    if not layers:
+        return wired
+    if not tech_lef:
+        fail("held layers need the technology LEF, for its vias")
+    vias = read_lef_vias(tech_lef)
+    vias.update(read_via_layers(path))
+    net = None
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                net = match.group(1).replace("\\", "")
+            words = line.replace("(", " ").replace(")", " ").split()
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                    if words[index + 1] in layers:
+                        wired.add(net)
+                elif word in vias and vias[word] & layers:
+                    wired.add(net)
+    return wired
+
+
+def read_lef_vias(path):
+    """Layers of each via of a LEF, by the via's name"""
+    vias = {}
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                name = words[1]
+                vias[name] = set()
+            elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                name = None
+            elif name and len(words) >= 2 and words[0] == "LAYER":
+                vias[name].add(words[1])
+    if not vias:
+        fail(f"no via in {path}")
+    return vias
+
+
+def read_via_layers(path):
+    """Layers of each via that a DEF defines, by the via's name"""
+    vias = {}
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("END VIAS"):
+                break
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                name = match.group(1)
+                vias[name] = set()
+            for layer in re.findall(r"\+\s+(?:RECT|POLYGON|LAYERS)\s+(\S+)(?:\s+(\S+)\s+(\S+))?", line):
+                vias.setdefault(name, set()).update(word for word in layer if word and not word.startswith("("))
+    return vias
 
 
 def read_spares(path):
