@@ -374,6 +374,7 @@ layout-picture:
 ECO_PICTURE_AREA ?=
 ECO_PICTURE_CELLS ?= $(shell awk '$$1 == "used" {print $$2}' $(ECO_DIR)/dla_top/spares_used.txt 2>/dev/null)
 ECO_PICTURE_SPARES ?= spare_*
+ECO_PICTURE_NETS ?= $(shell cat $(ECO_DIR)/dla_top/metal_nets.txt 2>/dev/null)
 ECO_PICTURE_RELEASED ?= $(TOP_RELEASE)/final.def
 ECO_PICTURE_CHANGED ?= $(ECO_DIR)/dla_top/final.def
 ECO_PICTURE_LINK_LEF ?= $(LINK_RELEASE_VIEWS)/dla_link.lef
@@ -381,8 +382,8 @@ ECO_PICTURE_LINK_LEF ?= $(LINK_RELEASE_VIEWS)/dla_link.lef
 # Picture of DEF $(1) in the ECO window as build/pictures/eco_$(2).png
 eco_picture_command = IMAGE_DEF=$(1) IMAGE_FILE=build/pictures/eco_$(2).png IMAGE_WIDTH=1600 \
   IMAGE_AREA='$(ECO_PICTURE_AREA)' IMAGE_HIGHLIGHT='$(ECO_PICTURE_CELLS)' \
-  IMAGE_SPARES='$(ECO_PICTURE_SPARES)' \
-  $(call image_command,dla_top,final)
+  IMAGE_SPARES='$(ECO_PICTURE_SPARES)' IMAGE_NETS='$(ECO_PICTURE_NETS)' \
+  IMAGE_DISPLAY='{Nets/Signal false} {Nets/Clock false}' $(call image_command,dla_top,final)
 
 .PHONY: eco-picture
 eco-picture: MACRO_LEFS_dla_top = $(SRAM_LEF) $(ECO_PICTURE_LINK_LEF)

@@ -54,8 +54,9 @@ start: $(START_DIR)/Makefile
 	@echo "start: the final DEFs of both levels equal release 1.2's"
 
 $(TOP_RELEASE)/10_final.odb $(TOP_RELEASE)/final.def $(TOP_RELEASE)/final.v $(TOP_RELEASE)/spares.txt \
-  $(LINK_RELEASE)/final.def $(LINK_RELEASE)/final.gds $(foreach corner,ss tt ff,$(LINK_RELEASE_VIEWS)/dla_link_$(corner).lib) \
-  $(LINK_RELEASE_VIEWS)/dla_link.lef: start ;
+  $(LINK_RELEASE)/final.def $(LINK_RELEASE)/final.gds $(LINK_RELEASE)/final.v $(LINK_RELEASE)/spares.txt \
+  $(foreach corner,ss tt ff,$(LINK_RELEASE_VIEWS)/dla_link_$(corner).lib) \
+  $(LINK_RELEASE_VIEWS)/dla_link.lef $(LINK_RELEASE_VIEWS)/dla_link.spef: start ;
 
 # Synthesis of the current RTL of the top, with the partition's release views
 $(ECO_DIR)/dla_top/stamps/synth: $(LINK_RELEASE_VIEWS)/dla_link_ss.lib FORCE

@@ -139,6 +139,17 @@ proc match_instances {setting} {
 set highlight [match_instances IMAGE_HIGHLIGHT]
 set spares [match_instances IMAGE_SPARES]
 
+# Nets to draw in green, by exact name; a name that this layout lacks is skipped
+set nets {}
+foreach name [image_setting IMAGE_NETS {}] {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    lappend nets $name
+  }
+}
+if {[llength [image_setting IMAGE_NETS {}]] > 0} {
+  puts "image: IMAGE_NETS finds [llength $nets] of [llength [image_setting IMAGE_NETS {}]] nets"
+}
+
 # Draw cells, pins and signal wires without the power grid and fill
 # Labels, when given, take the place of the instance names.
 set width [image_setting IMAGE_WIDTH 1600]
@@ -191,6 +202,9 @@ proc draw {} {
   }
   foreach name $::spares {
     gui::highlight_inst $name 2
+  }
+  foreach name $::nets {
+    gui::highlight_net $name 0
   }
 
   save_image {*}$::options $::image
