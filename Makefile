@@ -42,7 +42,7 @@ ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
 # its hand-off. The flow's own stages (synth-L to final-L) build a fresh
 # layout of the current RTL in build/dla_link and build/dla_top, as an
 # all-layer spin would start from; no release is built that way.
-all: eco-dla_top handoff
+all: eco-dla_top handoff $(ECO_DIR)/dla_link/release.def
 
 # Stage targets
 # Each builds a level up to that stage. A stage runs again only when the

@@ -1,10 +1,12 @@
 # Integration checks run on every landing
 #
 # make ci: the sign-off command's lock, design and bench checks on both
-# levels of release 1.2, coverage and mutants on its top, the partition's
-# frozen flow through detailed placement with its gate, equivalence of that
-# netlist with the RTL, early sign-off on both levels of the frozen flow,
-# and the floorplan and scan target check with its self-test.
+# levels of the current RTL, coverage and mutants on the top, the
+# partition's full flow through detailed placement with its gate,
+# equivalence of that netlist with the RTL, early sign-off on both levels
+# of the full flow, and the floorplan and scan target check with its
+# self-test. The early check of the top reads the full flow's partition
+# views, since the release's come from make start.
 
 CI_OUT := build/ci
 CI_JOBS ?= 8
@@ -43,7 +45,8 @@ ci-equiv: equiv-dla_link
 # Early sign-off: the partition's placed DEF, the top's synthesized netlist
 ci-early: build/dla_link/6_dpl.odb views-dla_link build/dla_top/1_synth.v
 	signoff run signoff/dla_link.toml --early build/dla_link/6_dpl.def -j $(CI_JOBS) --out $(CI_OUT)/early_dla_link
-	signoff run signoff/dla_top.toml --early build/dla_top/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/early_dla_top
+	signoff run signoff/dla_top.toml --early build/dla_top/1_synth.v -D link=build/dla_link -j $(CI_JOBS) \
+	  --out $(CI_OUT)/early_dla_top
 
 # Floorplan and scan targets of the placed partition
 ci-floorplan: build/dla_link/6_dpl.odb

@@ -54,9 +54,18 @@ start: $(START_DIR)/Makefile
 	@echo "start: the final DEFs of both levels equal release 1.2's"
 
 $(TOP_RELEASE)/10_final.odb $(TOP_RELEASE)/final.def $(TOP_RELEASE)/final.v $(TOP_RELEASE)/spares.txt \
-  $(LINK_RELEASE)/final.def $(LINK_RELEASE)/final.gds $(LINK_RELEASE)/final.v $(LINK_RELEASE)/spares.txt \
+  $(LINK_RELEASE)/10_final.odb $(LINK_RELEASE)/final.def $(LINK_RELEASE)/final.gds $(LINK_RELEASE)/final.v $(LINK_RELEASE)/spares.txt \
   $(foreach corner,ss tt ff,$(LINK_RELEASE_VIEWS)/dla_link_$(corner).lib) \
   $(LINK_RELEASE_VIEWS)/dla_link.lef $(LINK_RELEASE_VIEWS)/dla_link.spef: start ;
+
+# Release 1.2's partition database written again as DEF. The frozen check
+# of the partition compares the hand-off DEF with it: sign-off's timer
+# reads no database of this schema, and refuses the release's own DEF as a
+# start, since the hand-off copy is that very file.
+$(ECO_DIR)/dla_link/release.def: $(LINK_RELEASE)/10_final.odb flow/scripts/write_def.tcl
+	@mkdir -p $(@D)
+	@DEF_FROM_ODB=$< DEF_OUT=$@ flow/scripts/run_stage.sh release_def $(ECO_DIR)/dla_link/logs \
+	  $(LAYOUT_EXE) -exit -no_init -no_splash -threads 1 flow/scripts/write_def.tcl
 
 # Synthesis of the current RTL of the top, with the partition's release views
 $(ECO_DIR)/dla_top/stamps/synth: $(LINK_RELEASE_VIEWS)/dla_link_ss.lib FORCE

@@ -57,11 +57,11 @@ def wire_tiles(def_path, nets):
                 match = re.match(r"\s*-\s+(\S+)", line)
                 if match:
                     net = match.group(1).replace("\\", "")
-                if net not in wanted:
+                if net not in wanted or not re.search(r"\b(ROUTED|NEW|FIXED)\b", line):
                     continue
                 points = []
                 last = None
-                for x_text, y_text in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", line):
+                for x_text, y_text in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line):
                     x = last[0] if x_text == "*" else int(x_text)
                     y = last[1] if y_text == "*" else int(y_text)
                     points.append((x, y))

@@ -4,6 +4,12 @@ design = "design.json"
 # The top is the largest run: give every tool three times its time-out
 patience = 3
 
+# The partition of release 1.2, which release 1.3 keeps. The early check
+# in make ci reads the flow's own partition views instead
+# (-D link=build/dla_link).
+[vars]
+link = "build/release-1.2/build/eco/dla_link"
+
 # Release 1.3: LINK_DOWN gated by the enables, as a metal-only ECO of the
 # routed top of release 1.2 on its spare cells (flow/metal_eco.mk).
 # files.synth is the synthesis of the current RTL.
@@ -59,9 +65,9 @@ model = ["sim/fakeregfile_128x64.v"]
 # Link partition, hardened on its own
 [[macro]]
 name = "dla_link"
-lef = "build/release-1.2/build/eco/dla_link/7_views/dla_link.lef"
-gds = "build/release-1.2/build/eco/dla_link/final.gds"
-lib = { slow = "build/release-1.2/build/eco/dla_link/7_views/dla_link_ss.lib", typical = "build/release-1.2/build/eco/dla_link/7_views/dla_link_tt.lib", fast = "build/release-1.2/build/eco/dla_link/7_views/dla_link_ff.lib" }
+lef = "$link/7_views/dla_link.lef"
+gds = "$link/final.gds"
+lib = { slow = "$link/7_views/dla_link_ss.lib", typical = "$link/7_views/dla_link_tt.lib", fast = "$link/7_views/dla_link_ff.lib" }
 report = "build/signoff/dla_link/report.json"
 
 # Scan shift: every data pin against scan_clk
