@@ -142,7 +142,8 @@ package dla_model_pkg;
   // first to last. With word 0 the lane loses its marker, in every frame or
   // with a period in the last frame of every period. With another word a
   // false marker starts at bit shift of that word, and runs into the next
-  // word unless shift is 0.
+  // word unless shift is 0. A lost marker with a non-zero flip is replaced
+  // by the marker with those bits inverted.
   class dla_stream_edit;
     int unsigned lane;
     longint first;
@@ -150,15 +151,17 @@ package dla_model_pkg;
     longint period;
     int unsigned word;
     int unsigned shift;
+    logic [31:0] flip;
 
     function new(int unsigned lane, longint first, longint last, longint period, int unsigned word,
-                 int unsigned shift);
+                 int unsigned shift, logic [31:0] flip = 32'h0);
       this.lane = lane;
       this.first = first;
       this.last = last;
       this.period = period;
       this.word = word;
       this.shift = shift;
+      this.flip = flip;
     endfunction
 
     function logic [31:0] apply(int unsigned seed, int unsigned link, bit half, longint frame,
@@ -168,7 +171,7 @@ package dla_model_pkg;
         return value;
       if (word == 0) begin
         if (j == 0 && (period <= 0 || (frame - first) % period == period - 1))
-          return lost_marker_word(seed, link, half, frame, lane);
+          return flip != 0 ? MARKER ^ flip : lost_marker_word(seed, link, half, frame, lane);
         return value;
       end
       low_bits = (64'h1 << shift) - 64'h1;

@@ -265,6 +265,7 @@ module dla_tb;
 
   longint sync_from = 64'h7FFF_FFFF_FFFF;
   longint extra_sync_edge = -1;
+  longint skipped_sync_edge = -1;
 
   function automatic longint period_cycles();
     return longint'(sync_period(k_run));
@@ -283,7 +284,8 @@ module dla_tb;
   always @(negedge core_clk) begin
     longint next_edge;
     next_edge = core_edge + 1;
-    sync_in = ((next_edge % period_cycles()) == 0 && next_edge / period_cycles() >= sync_from)
+    sync_in = ((next_edge % period_cycles()) == 0 && next_edge / period_cycles() >= sync_from
+               && next_edge != skipped_sync_edge)
               || next_edge == extra_sync_edge;
   end
 
@@ -520,12 +522,12 @@ module dla_tb;
   localparam longint NO_LAST_FRAME = 64'h7FFF_FFFF_FFFF;
 
   task automatic phy_edit(int unsigned link, logic [3:0] lanes, longint first, longint last, longint period,
-                          int unsigned word, int unsigned shift);
+                          int unsigned word, int unsigned shift, logic [31:0] flip = 32'h0);
     dla_stream_edit edit;
     for (int unsigned lane = 0; lane < LANES; lane++) begin
       if (!lanes[lane])
         continue;
-      edit = new(lane, first, last, period, word, shift);
+      edit = new(lane, first, last, period, word, shift, flip);
       phy_edits[link].push_back(edit);
       if (sb_current[link] != null)
         sb_current[link].edits.push_back(edit);
@@ -1900,7 +1902,7 @@ module dla_tb;
       open = cfg_open;
       cfg_write(REG_OPEN, 32'd12);
       for (int unsigned round = 0; round < 8; round++) begin
-        disable_links(round == 0 ? running : 4'hF);
+        disable_links(round == 0 ? running : 4'h0);
         for (int unsigned link = 0; link < LINKS; link++) begin
           if (round == 0)
             phy_draw(link, 1'b0, 3);
@@ -1911,8 +1913,39 @@ module dla_tb;
         train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
         wait_open(4'hF);
         traffic(1);
+        if (round < 7)
+          near_markers(round);
       end
       cfg_write(REG_OPEN, open);
+    endtask
+
+    // One lane of each link receives, in three frames in a row, the marker
+    // with one bit inverted in place of its marker. The bits are 11 apart,
+    // starting two above the lane's offset. The lane must count three
+    // misses, and the link stop with LOCK_LOSS alone before the start word
+    // of the third frame.
+    task automatic near_markers(int unsigned round);
+      longint first;
+      int unsigned lane;
+      int unsigned flip_bit;
+      first = sync_after(core_edge) + 1;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        lane = (round + link + 3) % LANES;
+        for (int unsigned frame = 0; frame < 3; frame++) begin
+          flip_bit = (phy_offset[link][lane] + 2 + 11 * frame) % 32;
+          phy_edit(link, 4'h1 << lane, first + frame, first + frame, 0, 0, 0, 32'h1 << flip_bit);
+        end
+        sb_expect_stop(link, sync_edge(first + 2) + longint'(cfg_target()));
+      end
+      note($sformatf("lane (link + %0d) mod 4 of every link gets three near-markers from frame %0d",
+                     round + 3, first));
+      wait_settled(4'hF, sync_edge(first + 2) + longint'(cfg_target()) + 20 - core_edge);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "three near-markers in a row");
+        phy_end_edits(link);
+      end
     endtask
 
     function automatic string offset_text();
@@ -2523,6 +2556,9 @@ module dla_tb;
       case_begin("lane lock needs five markers in a row");
       lock_confirmations();
 
+      case_begin("MARGIN of 15 overflows the buffer before the release");
+      overflow_before_release();
+
       case_begin("arrival past ARRIVAL_BOUND");
       cfg_write(REG_FRAME, frame_value(k_run, 4));
       retrain_expecting(4'h0, FLAG_ALIAS);
@@ -2613,6 +2649,72 @@ module dla_tb;
       for (int unsigned link = 0; link < LINKS; link++)
         if (opens[link])
           check_off_period(link, "off-period sync below WIN_LO");
+
+      case_begin("off-period sync above WIN_HI after a left-out sync");
+      off_period_above_win_hi();
+    endtask
+
+    // At full rate a MARGIN of 15 lets the read side see 15 or 16 words at
+    // the release, and the writes still in its synchronizer fill the buffer
+    // before the first read can reach the write side. Every link must fail
+    // with OVERFLOW alone, because the refused write leaves the start word
+    // in its entry and the release finds its tag.
+    task automatic overflow_before_release();
+      longint start_index;
+      cfg_write(REG_LATENCY, latency_value(cfg_target(), 15));
+      cfg_write(REG_WINDOW, window_value(0, 31));
+      window_begin();
+      reg_write(REG_RETRAIN, 32'hF);
+      window_end(start_index);
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, sync_edge(start_index) + longint'(running_target(link)) + 40);
+      wait_edge(sync_edge(open_sync(start_index, cfg_syncs())) + longint'(cfg_target()) + 17 * 2);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_flags(link, 16'h1 << FLAG_OVERFLOW, "MARGIN 15 at full rate");
+      cfg_write(REG_LATENCY, LATENCY_RESET);
+      cfg_write(REG_WINDOW, WINDOW_RESET);
+    endtask
+
+    // After a core reset, which clears OFF_PERIOD, leave out one sync and
+    // send an off-period sync 30 cycles after its place, so that 98 cycles
+    // pass between two release checks. Links 0 and
+    // 2 run 4% fast from the last regular check, which adds more than three
+    // words, so their occupancy at the off-period check, made after a read,
+    // lies above WIN_HI. Links 1 and 3 stay at the nominal rate.
+    task automatic off_period_above_win_hi();
+      longint start_index;
+      longint skipped;
+      int unsigned release_max;
+      cfg_write(REG_WINDOW, window_value(occupancy_low(1'b0, cfg_margin()), occupancy_high(1'b0, cfg_margin())));
+      core_reset_pulse(4'h0, 1'b0, start_index);
+      expect_training(4'hF, start_index);
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      release_max = 0;
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (trained_release[link] > release_max)
+          release_max = trained_release[link];
+      skipped = sync_after(core_edge) + 1;
+      skipped_sync_edge = sync_edge(skipped);
+      extra_sync_edge = skipped_sync_edge + 30;
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, extra_sync_edge + longint'(cfg_target()) + 60);
+      wait_edge(sync_edge(skipped - 1) + 4 + longint'(release_max) + 2);
+      rx_period[0][0] = 960_000;
+      rx_period[2][0] = 960_000;
+      note($sformatf("sync %0d left out, off-period sync at edge %0d, links 0 and 2 PHY clocks 4%% fast",
+                     skipped, extra_sync_edge));
+      wait_settled(4'hF, extra_sync_edge - core_edge + longint'(cfg_target()) + 80);
+      traffic(3);
+      expect_quiet(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_off_period(link, "off-period sync after a left-out sync");
+      rx_period[0][0] = FULL_FS;
+      rx_period[2][0] = FULL_FS;
+      skipped_sync_edge = -1;
     endtask
 
     // A link stopped by an off-period sync has START_MISS, and WINDOW
@@ -3322,13 +3424,59 @@ module dla_tb;
       case_begin($sformatf("bring-up with K = %0d", k_run));
       power_on(1'b0, 3);
       phy_stagger();
-      bring_up(ctrl_value(1'b0, 1'b0, 4'hF), default_frame(), LATENCY_RESET, WINDOW_RESET, 32'd12, 32'h0);
+      bring_up_through_release_wait(32'd12);
       traffic(1);
       foreach (relock_positions[index])
         relock(relock_positions[index]);
       wait_snapshot();
       for (int unsigned link = 0; link < LINKS; link++)
         check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "rx_rst_n in traffic");
+    endtask
+
+    // Bring-up polling LINK_STATUS until the links open. The re-arm ends at
+    // least 36 cycles after the arrival, past that sync period's release
+    // point, so at K = 40 every link waits in RELEASE_WAIT for more than 600
+    // cycles, far longer than the snapshot's refresh and lag. Each link must
+    // be read there before it reads OPEN_WAIT or RUN.
+    task automatic bring_up_through_release_wait(logic [31:0] open);
+      longint start_index;
+      longint limit;
+      logic [31:0] status;
+      logic [3:0] waited;
+      logic [3:0] early;
+      wait_config_done();
+      cfg_write(REG_FRAME, default_frame());
+      cfg_write(REG_LATENCY, LATENCY_RESET);
+      cfg_write(REG_WINDOW, WINDOW_RESET);
+      cfg_write(REG_OPEN, open);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF) & ~32'h1);
+      wait_config_done();
+      if (sync_from > sync_after(core_edge) + 1)
+        sync_from = sync_after(core_edge) + 1;
+      wait_edge(sync_edge(sync_from) + 1);
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
+
+      // Poll every link's state
+      waited = 4'h0;
+      early = 4'h0;
+      limit = core_edge + sync_edge(cfg_syncs() + 4);
+      while (!sb_settled(4'hF) && core_edge < limit) begin
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          reg_read(link_reg(link, REG_LINK_STATUS), status);
+          if (status[3:0] == ST_RELEASE_WAIT) begin
+            waited[link] = 1'b1;
+          end else if ((status[3:0] == ST_OPEN_WAIT || status[3:0] == ST_RUN) && !waited[link] && !early[link]) begin
+            early[link] = 1'b1;
+            fail($sformatf("link %0d LINK_STATUS %h, read before RELEASE_WAIT was seen", link, status));
+          end
+        end
+      end
+      if (!sb_settled(4'hF))
+        fail("links not settled after the bring-up training");
+      expect_running(4'hF);
+      note($sformatf("RELEASE_WAIT read before the open on links %b", waited));
+      check_all_running(4'hF);
     endtask
 
     // Give all links the clock phases and lane skews of link 0, and link n
