@@ -205,6 +205,10 @@ second round, that the case covers.
      - Running links receive the marker as a payload word at the lane's own offset, and across two words at another offset, in four frames in a row on every lane. They keep running with no flag and deliver those words as data.
      - ``lockstep``
      -
+   * - near-markers
+     - After each of the first seven offset trainings, lane (n + round + 3) mod 4 of link n receives, in three frames in a row, the marker with one bit inverted in place of its marker. The bits are the lane's offset plus 2, 13 and 24, modulo 32. Each link must stop with ``LOCK_LOSS`` alone before the start word of the third frame, and the two earlier start words are delivered with the received words in place of the markers.
+     - ``lockstep``
+     -
    * - rate switch
      - Full to half and back under traffic; the PHY stops the old clock; each switch retrains and opens at the same ``TARGET``. The switch back also carries a retrain request at the same sync, and one training runs.
      - ``rate_switch``
@@ -257,6 +261,10 @@ second round, that the case covers.
      - In four turns, one lane of each link loses the last marker of every five frames. It never sees five in a row, so its link never reports ``LOCK`` and fails with ``LATE`` alone, with no valid word. With one lost in every six on every lane, all lanes lock, and the links open and run through two more losses with every word checked.
      - ``errors``
      -
+   * - ``MARGIN`` past the buffer
+     - ``MARGIN`` = 15 at full rate with the window open wide. The read side sees 15 or 16 words at the release and more are still in its synchronizer, so a write is refused before the first read can reach the write side. Every link must fail with ``OVERFLOW`` alone, because the refused write leaves the start word in its entry and the release finds its tag.
+     - ``errors``
+     -
    * - two flags in one cycle
      - ``ARRIVAL_BOUND`` of 4 and a ``TARGET`` that puts every pad below 0: each link fails with ``ALIAS`` and ``PAD_ERR`` both set, and ``IRQ_STATUS.LINK_ERR`` records all four links.
      - ``errors``
@@ -275,6 +283,10 @@ second round, that the case covers.
      -
    * - off-period sync below ``WIN_LO``
      - After a core reset, a training with ``WIN_LO`` at the higher occupancy that ``MARGIN`` allows: the links that showed the lower one at their last training fail with ``WINDOW``, and the others open. An extra sync 30 cycles into a period finds those with one word less, and each must raise ``WINDOW`` with ``START_MISS`` exactly when its reported occupancy is below ``WIN_LO``.
+     - ``errors``
+     -
+   * - off-period sync above ``WIN_HI``
+     - A core reset, then a training with a window of exactly the two occupancies that ``MARGIN`` allows. One sync is left out and an extra sync comes 30 cycles after its place, so 98 cycles pass between the last regular check and the off-period one, which finds the read side in slot 13 after a read. Links 0 and 2 run 4% fast from the last regular check, which adds more than three words, and links 1 and 3 stay at the nominal rate. Every link stops with ``START_MISS``, and with ``WINDOW`` exactly when its reported occupancy lies outside the window, which for links 0 and 2 means above ``WIN_HI``.
      - ``errors``
      -
    * - register map
@@ -347,6 +359,10 @@ second round, that the case covers.
      -
    * - lane lock after an rx reset
      - ``K`` = 40, so that a frame (640 ns) outlasts the lag of a core register's snapshot (320 ns) and the lock path (100 ns allowed). All links take the clock phases and lane skews of link 0, and link n a PHY latency n words longer. In three rx resets, ``rx_rst_n`` falls three quarters into an rx cycle at a set word position of lane 1, which over the twelve pairs of link and reset runs from 2 words before its marker to 9 after, and stays low for half a frame. Every lane must see its first marker in the next frame, lock on the fifth and deskew on the sixth, so ``LINK_STATUS.LOCK`` must read 0 just before the sixth frame's markers and 1 from 420 ns after them. A lane that needs one marker more or less after the reset moves ``LOCK`` by a whole frame.
+     - ``relock``
+     -
+   * - RELEASE_WAIT before OPEN_WAIT
+     - The bring-up at ``K`` = 40 polls every link's ``LINK_STATUS`` until the links open. MEASURE ends a few cycles after the arrival and REARM takes 32 cycles, so the re-arm always ends after the release point of the arrival's sync period (``MARGIN`` is at most 15), and the link waits in RELEASE_WAIT until the release point of the next sync, more than 600 cycles later. That is longer than a snapshot's refresh and lag, so each link must read RELEASE_WAIT before it reads OPEN_WAIT or RUN.
      - ``relock``
      -
    * - latency runs
@@ -465,11 +481,12 @@ Mutant survivors of the partition
 ---------------------------------
 
 The partition's mutant check (``signoff/dla_link.toml``) draws its mutants
-inside ``dla_link`` and judges them with this bench, through ``dla_top``.
-The table lists every survivor of the default draw and of seeds 2, 3 and 4
+inside ``dla_link`` and judges them with this bench, through ``dla_top``,
+so the ports at which a mutant must show are those of ``dla_top``. The
+table lists every survivor of the default draw and of seeds 2, 3 and 4
 before the checks above were added, and how each is answered. A mutant that
-a run now catches names that run. The others are argued below, or stand
-open. The run record "Partition mutant survivors" gives the figures.
+a run now catches names that run. The others are argued below. The run
+record "Partition mutant survivors" gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +515,11 @@ open. The run record "Partition mutant survivors" gives the figures.
    * - seed 2
      - 19
      - ``dla_link_ctrl.sv:137``, hold path of ``sts_arrival[5]`` inverted
-     - open: seen only at the partition's pin
+     - argued: not seen at the ports of ``dla_top``
    * - seed 2
      - 22
      - ``dla_lane_align.sv:58``, one compare bit of lane 2 at offset 21 stuck at the marker's value
-     - open: needs a near-marker at that offset
+     - ``lockstep``: near-markers
    * - seed 2
      - 29
      - ``dla_link_ctrl.sv:193``, ``sts_lock`` without its reset
@@ -538,11 +555,11 @@ open. The run record "Partition mutant survivors" gives the figures.
    * - seed 4
      - 10
      - ``dla_elastic_buffer.sv:176``, ``occupancy_step > win_hi`` stuck at 0
-     - open: needs a drift across ``WIN_HI`` between two checks
+     - ``errors``: off-period sync above ``WIN_HI``
    * - seed 4
      - 19
      - ``dla_elastic_buffer.sv:188``, ``rd_en`` inverted in the choice of ``rd_gray``
-     - open: needs the buffer to fill in the idle slot
+     - ``errors``: ``MARGIN`` past the buffer
    * - seed 4
      - 29
      - ``dla_elastic_buffer.sv:176``, bit 1 of ``occupancy_step`` inverted in ``< win_lo``
@@ -558,7 +575,7 @@ open. The run record "Partition mutant survivors" gives the figures.
    * - seed 4
      - 102
      - ``dla_link_ctrl.sv:192``, ``sts_running`` stuck at 1
-     - open: shows only in ``LINK_STATUS.STATE``
+     - ``relock``: RELEASE_WAIT before OPEN_WAIT
 
 The top's own draws also leave survivors inside the links. Its default draw
 has none there. In seed 4, occupancy bit 0 of link 0's elastic buffer
@@ -626,46 +643,48 @@ after a cycle without one (in which the mutant has cleared ``frame_end``),
 or straight after a frame start, when ``frame_end`` is 0 in both designs, so
 both start tracking with ``frame_end`` at 0.
 
-Survivors still open
-^^^^^^^^^^^^^^^^^^^^
-
 Seed 2 mutant 19 inverts bit 5 of ``sts_arrival`` in every cycle after the
-one that loads it. The sequencer samples ``sts_arrival`` only in the first
-cycle of ``sts_arrival_valid``, so nothing at the top's ports changes, but
-the partition's pin breaks the rule of its port table. A check needs that
-pin, and the bench cannot name it: the top's mutant check flattens
-``dla_top``, so a reference to ``dut.u_link0`` would not build there.
+one that loads it. In ``dla_top`` only the link's sequencer reads
+``sts_arrival``, through one register, and it takes that copy into
+``ARRIVAL`` only in step 0 of MEASURE, in the first cycle in which the
+registered ``sts_arrival_valid`` is set. Both registers load on the same
+edge, so that cycle holds the value loaded by the partition, and step 0 ends
+in it. The copy cannot be stale there, because ``ctl_arm`` rises only as
+MEASURE is entered, ``sts_arrival_valid`` is clear while the link is
+disarmed, and the arrival needs the arm to reach the write side and a start
+word to pass the write count's synchronizer, several cycles later. Every
+later change of ``sts_arrival`` is therefore read by nothing, and no input
+at the ports of ``dla_top`` shows the mutant. At the partition's own pin it
+breaks the port table's rule that ``sts_arrival`` holds while
+``sts_arrival_valid`` is set, which only a bench of ``dla_link`` alone
+could see.
+
+Survivors caught by the new checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of these was confirmed by applying the change to a copy of the RTL
+and running the named run, which fails.
 
 Seed 2 mutant 22 matches a lane 2 word that differs from the marker in bit
-23 alone, at window offset 21 only. A test needs that near-marker at that
-offset, or a lane trained at that offset that receives it in place of its
-marker. The bench sends only whole false markers.
+23 alone, at offset 21 only. In the fourth offset round, lane 2 of link 0 is
+at offset 21 and takes the near-markers, the first with bit 23 inverted, so
+the mutant counts a hit, never reaches three misses, and link 0 keeps
+running past its deadline.
 
 Seed 4 mutant 10 misses ``WINDOW`` above ``WIN_HI`` at an off-period check
-made after a read. In steady traffic the occupancy off slot 0 never exceeds
-the value at slot 0, so only a drifting PHY whose occupancy crosses
-``WIN_HI`` between a regular check and an off-period one shows it. The
-off-period check must come at least ``RELEASE`` cycles before the next
-sync, so at ``K`` = 4 it lies about 30 cycles after the regular check, and
-a PHY clock that stays slower than the core clock, as the Gray count's
-crossing needs, adds under 2 words in that time. That is too little to
-place the crossing with certainty, given the one word by which the
-occupancy moves within the read pattern.
+made after a read. In the case "off-period sync above ``WIN_HI``" links 0
+and 2 report an occupancy above ``WIN_HI`` at that check, and the mutant
+stops them with ``START_MISS`` alone.
 
-Seed 4 mutant 19 sends the write side a read count one behind while the
-read side reads and one ahead in the idle slot. Most overflows then come one
-write early, which the specification does not time, since it leaves the
-read count's synchronizer latency open. Only when the buffer fills in the
-idle slot does a write overwrite an unread entry, which the scoreboard would
-see as a wrong word. The overflow case does not fill it there.
+Seed 4 mutant 19 sends the write side a read count one ahead while the read
+side does not read, which includes every cycle before the release. With
+``MARGIN`` = 15 the write side then takes a seventeenth word into the entry
+of the start word, the release finds no start tag, and the links fail with
+``START_MISS`` instead of ``OVERFLOW`` alone.
 
 Seed 4 mutant 102 holds ``sts_running`` at 1, so the sequencer leaves
-RELEASE_WAIT as soon as it enters it. The link still opens at the right
-sync with the right words whenever the release comes before the open sync.
-It differs in ``LINK_STATUS.STATE``, which reads OPEN_WAIT (released) before
-the release, and in a training whose open sync is the release sync itself,
-where the design fails with ``LATE``. The step lengths are left to the
-implementation, so the bench can predict neither.
+RELEASE_WAIT one cycle after entering it, and no poll of the bring-up at
+``K`` = 40 reads RELEASE_WAIT before OPEN_WAIT.
 
 Gate-level runs
 ---------------
