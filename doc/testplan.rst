@@ -485,8 +485,9 @@ inside ``dla_link`` and judges them with this bench, through ``dla_top``,
 so the ports at which a mutant must show are those of ``dla_top``. The
 table lists every survivor of the default draw and of seeds 2, 3 and 4
 before the checks above were added, and how each is answered. A mutant that
-a run now catches names that run. The others are argued below. The run
-record "Partition mutant survivors" gives the figures.
+a run now catches names that run. The others are argued below, except one
+that stays open. The run record "Partition mutant survivors" gives the
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +532,7 @@ record "Partition mutant survivors" gives the figures.
    * - seed 2
      - 104
      - ``dla_reset_sync.sv:28``, ``scan_mode`` stuck at 0 in the rx reset's core-side synchronizer
-     - argued: scan mode only
+     - open: needs a capture in scan mode
    * - seed 3
      - 10
      - ``dla_lane_align.sv:128``, ``candidate`` loaded in every cycle while not tracking
@@ -615,13 +616,6 @@ registers are in reset at the edge that reads the stale value. The
 specification gives the reset values of the partition's outputs, not the
 cycle within a core reset (at least 4 cycles) at which each is reached.
 
-Seed 2 mutant 104 changes the rx reset's synchronizer in the core domain
-only while ``scan_mode`` is 1, where every reset synchronizer output must be
-held inactive. ``scan_mode`` is static, the scan chains are stitched in
-layout, and no run of this bench toggles ``scan_clk``. In functional mode
-the mutant is the design. It can be shown only by a capture in scan mode
-with ``rx_rst_n`` low, on the netlist with its chains.
-
 Seed 3 mutant 10 loads ``candidate`` from the found offset in every cycle in
 which the lane is not tracking, instead of only when a marker is found.
 ``candidate`` moves only the lane's word, which deskew stores only while all
@@ -685,6 +679,20 @@ of the start word, the release finds no start tag, and the links fail with
 Seed 4 mutant 102 holds ``sts_running`` at 1, so the sequencer leaves
 RELEASE_WAIT one cycle after entering it, and no poll of the bring-up at
 ``K`` = 40 reads RELEASE_WAIT before OPEN_WAIT.
+
+Survivor still open
+^^^^^^^^^^^^^^^^^^^
+
+Seed 2 mutant 104 changes the rx reset's synchronizer in the core domain
+only while ``scan_mode`` is 1, where every reset synchronizer output must be
+held inactive. In functional mode the mutant is the design, but
+``scan_mode`` is a port of ``dla_top``, so it can be told apart: in a
+capture with ``scan_mode`` at 1 and ``rx_rst_n`` low, the mutant asserts
+the link's core-side rx reset, which clears its lock and stops an armed
+link, while the design holds it inactive. No run of this bench drives
+``scan_mode`` or toggles ``scan_clk``, and such a case needs every tree on
+``scan_clk``, with the PHY and the AHB master timed to it, so the survivor
+stays open.
 
 Gate-level runs
 ---------------
