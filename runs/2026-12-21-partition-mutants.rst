@@ -32,15 +32,16 @@ two ``LINK_DOWN`` comparisons that fail (in ``check_link_down`` and
 commit. A mutant that only those comparisons would catch is therefore
 counted as a survivor here.
 
-Every figure and survivor in this record comes from the older
-base ``a1baaa7`` with the two ``LINK_DOWN`` comparisons held off. That base
+Up to the section "Draws on the merged bench", every figure and survivor in
+this record comes from the older base ``a1baaa7`` with the two
+``LINK_DOWN`` comparisons held off. That base
 lacks the gated ``LINK_DOWN`` checks of the record "LINK_DOWN gated by the
 link enables". The checks described here were merged onto that bench in
 ``4119238``, together with those of the record "Mutant survivors of the
 top", and there every run passes with every ``LINK_DOWN`` comparison in
-force (section "On the merged bench"). The four draws must be repeated on
-the merged bench before their figures count for it. They were not repeated
-for this record.
+force (section "On the merged bench"). The four draws were repeated on the
+merged bench, and the checks that answer their survivors followed (section
+"Draws on the merged bench").
 
 Figures
 -------
@@ -207,5 +208,211 @@ of 18 items (``build/signoff/bench_link``, 34.3 s of simulation), and its
 coverage check reaches 272 of 272 lines and 137 of 137 branches with its
 one written exclusion (``build/signoff/coverage_link``). The top's figures
 on the same tree, with the simulation time against the limit of 40 s, are
-in the record "Mutant survivors of the top". No mutant draw was run on the
-merged bench.
+in the record "Mutant survivors of the top".
+
+Draws on the merged bench
+-------------------------
+
+The four draws were run on ``c1e3d6e``, the merged bench with every
+``LINK_DOWN`` comparison in force, with
+``signoff run signoff/dla_link.toml --only mutants [--seed N] -j J``. The
+before runs of the default draw and seed 2 ran from the tree at that
+commit, and those of seeds 3 and 4 from an export of it, because the bench
+was being changed in the tree by then. The RTL and the draw did not change,
+so each seed drew the same mutants as before. The merged bench already
+catches every survivor that the record above answers by a run, and it left
+twelve: the seven that the testplan argued and the five that it listed as
+open (seed 2 mutants 19 and 22, seed 4 mutants 10, 19 and 102).
+
+The open ones came from gaps of the same kind. No near-marker ever stood in
+place of a marker, no training let the buffer fill before the release, no
+off-period check saw an occupancy above ``WIN_HI`` after a read, and no
+check read ``LINK_STATUS.STATE`` between REARM and the open. The bench now
+has a case for each (``doc/testplan.rst``, "Cases"): near-markers after
+seven of the offset trainings in ``lockstep``, ``MARGIN`` = 15 and an
+off-period sync after a left-out sync with two links 4% fast in ``errors``,
+and a bring-up at ``K`` = 40 that polls ``LINK_STATUS`` in ``relock``.
+Seed 2 mutant 19 shows only at the partition's own ``sts_arrival`` pin and
+is argued in the testplan, which now gives the reason at the ports of
+``dla_top``.
+
+Each new check was confirmed before the draws were repeated. The mutant's
+change was applied to a copy of the RTL outside the repository (for seed 2
+mutant 22 on lane 2 of every link, as the draw mutates the module), the
+bench was built in Verilator and run with ``+verilator+noassert``, because
+the mutant check reads the RTL without its assertions, and the named run
+failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - mutant
+     - run
+     - first error
+   * - seed 2, 22
+     - ``lockstep``
+     - ``link 0 still delivering at edge 15332`` (round 3 of the offsets, lane 2 of link 0 at offset 21)
+   * - seed 4, 10
+     - ``errors``
+     - ``off-period sync after a left-out sync, OCCUPANCY 7: link 0 LINK_STATUS 00000818, expected FAIL with flags 0c``
+   * - seed 4, 19
+     - ``errors``
+     - ``MARGIN 15 at full rate: link 0 LINK_STATUS 00000818, expected FAIL with flags 01``
+   * - seed 4, 102
+     - ``relock``
+     - ``link 3 LINK_STATUS 00000016, read before RELEASE_WAIT was seen``
+
+Figures on the merged bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each cell gives the mutants caught, with the bar in the heading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before (26 of 30)
+     - all, after
+     - control, before (14 of 20)
+     - control, after
+     - time before, after
+   * - default
+     - 30 of 30
+     - 30 of 30
+     - 19 of 20
+     - 19 of 20
+     - 797 s, 537 s
+   * - seed 2
+     - 26 of 30
+     - 27 of 30
+     - 19 of 20
+     - 19 of 20
+     - 1538 s, 863 s
+   * - seed 3
+     - 29 of 30
+     - 29 of 30
+     - 20 of 20
+     - 20 of 20
+     - 1523 s, 1303 s
+   * - seed 4
+     - 27 of 30
+     - 29 of 30
+     - 18 of 20
+     - 19 of 20
+     - 2259 s, 1215 s
+
+Seed 2, which stood at its bar, is now one above it, and every draw keeps
+its control bar. The after runs failed the same runs as the copies, with the
+same first errors (``mutants/runs/NUMBER.log``), except seed 4 mutant 10:
+the log of its ``errors`` run in the draw stops at 30.5 us of 46, before
+the new case and without a verdict line, so the check took it as a hang,
+which counts as caught. Repeating that run from
+``mutants/runs/10.log.cmd`` reaches the case and fails with the error given
+in the table below. It took 26.6 s alone, against 13.0 s for the same run
+without a mutant in that draw, on a loaded machine.
+
+The times depend on the jobs (``-j 2`` for the before runs of the default
+draw and seeds 2 and 3, ``-j 1`` for that of seed 4, ``-j 3`` for the after
+runs of the default draw and seed 2, ``-j 2`` for those of seeds 3 and 4)
+and on what else the machine ran. The before runs wrote
+``build/signoff/h13e_mut_s0_before`` and ``h13e_mut_s2_before`` to
+``h13e_mut_s4_before``, and the after runs ``h13e_mut_s0_after`` and
+``h13e_mut_s2_after`` to ``h13e_mut_s4_after``.
+
+Survivors on the merged bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - mutant
+     - change
+     - answer
+   * - default 105
+     - ``release_at_sync`` stuck at 0
+     - argued in the testplan
+   * - seed 2, 15
+     - bit 2 of ``wr_count_seen`` left out of ``clean``
+     - argued in the testplan
+   * - seed 2, 19
+     - hold path of ``sts_arrival[5]`` inverted
+     - argued in the testplan
+   * - seed 2, 22
+     - one marker compare bit of lane 2 stuck
+     - ``lockstep``: ``link 0 still delivering at edge 15332``
+   * - seed 2, 29
+     - ``sts_lock`` without its reset
+     - argued in the testplan
+   * - seed 2, 104
+     - ``scan_mode`` stuck at 0 in the rx reset's core synchronizer
+     - open, see below
+   * - seed 3, 10
+     - ``candidate`` loaded while not tracking
+     - argued in the testplan
+   * - seed 4, 1
+     - ``full_on`` stuck at 0 in the half leg's request
+     - argued in the testplan
+   * - seed 4, 10
+     - ``occupancy_step > win_hi`` stuck at 0
+     - ``errors``: ``off-period sync after a left-out sync, OCCUPANCY 7: link 0 LINK_STATUS 00000818, expected FAIL with flags 0c`` (see below)
+   * - seed 4, 19
+     - ``rd_en`` inverted in the choice of ``rd_gray``
+     - ``errors``: ``MARGIN 15 at full rate: link 0 LINK_STATUS 00000818, expected FAIL with flags 01``
+   * - seed 4, 100
+     - ``found`` inverted where it clears ``frame_end``
+     - argued in the testplan
+   * - seed 4, 102
+     - ``sts_running`` stuck at 1
+     - ``relock``: ``link 3 LINK_STATUS 00000016, read before RELEASE_WAIT was seen``
+
+Seed 2 mutant 104 stays open. Its argument in the testplan shows that it
+changes nothing while ``scan_mode`` is 0, but ``scan_mode`` is a port of
+``dla_top``, so an input sequence exists that shows it: a capture with
+``scan_mode`` at 1 and ``rx_rst_n`` low, in which the mutant asserts the
+link's core-side rx reset that the design holds inactive. No run of this
+bench drives ``scan_mode`` or ``scan_clk``, and such a case needs every
+tree on ``scan_clk``, with the PHY and the AHB master timed to it.
+
+Simulation time and other checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the new checks the bench passes at both levels: the partition's bench
+check passes 18 of 18 items (``build/signoff/h13e_bench_link``) and the
+top's passes 25 of 25 with 33.8 s of simulation
+(``build/signoff/h13e_bench_top``). For the simulation time against the
+limit of 40 s, the partition's bench check was then run back to back on the
+merged bench and with the new checks, each with ``-j 4`` while other jobs
+loaded the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - merged bench (``h13e_bench_link_before``)
+     - new checks (``h13e_bench_link_after``)
+   * - ``errors``
+     - 43 us, 4.9 s
+     - 46 us, 6.2 s
+   * - ``lockstep``
+     - 18 us, 2.3 s
+     - 21 us, 2.9 s
+   * - ``relock``
+     - 28 us, 1.5 s
+     - 28 us, 1.8 s
+   * - all twelve (``rtl_simulation_s``)
+     - 31.5 s
+     - 35.7 s
+
+The three changed runs grew by 2.2 s together. The nine unchanged runs
+grew by 2.1 s, most of it in ``resets +rate=half`` (3.6 s and 5.5 s with
+the same simulated time), so about half of the difference is the load of
+the machine. Earlier checks of the partition's bench read 34.3 s. The margin
+to the limit is about 4 s.
+
+Coverage passes at both levels with every line and branch reached (272 of
+272 lines and 137 of 137 branches in the partition,
+``build/signoff/h13e_coverage_link``, and 995 of 995 and 422 of 422 at the
+top, ``build/signoff/h13e_coverage_top``). The gate-level runs, the
+simulator and the top's mutant draws were not run with the new checks.
