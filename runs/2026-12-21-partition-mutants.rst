@@ -356,7 +356,7 @@ Survivors on the merged bench
      - argued in the testplan
    * - seed 4, 10
      - ``occupancy_step > win_hi`` stuck at 0
-     - ``errors``: ``off-period sync after a left-out sync, OCCUPANCY 7: link 0 LINK_STATUS 00000818, expected FAIL with flags 0c`` (see below)
+     - ``errors``: ``off-period sync after a left-out sync, OCCUPANCY 7: link 0 LINK_STATUS 00000818, expected FAIL with flags 0c`` (see above)
    * - seed 4, 19
      - ``rd_en`` inverted in the choice of ``rd_gray``
      - ``errors``: ``MARGIN 15 at full rate: link 0 LINK_STATUS 00000818, expected FAIL with flags 01``
@@ -408,8 +408,9 @@ loaded the machine:
 The three changed runs grew by 2.2 s together. The nine unchanged runs
 grew by 2.1 s, most of it in ``resets +rate=half`` (3.6 s and 5.5 s with
 the same simulated time), so about half of the difference is the load of
-the machine. Earlier checks of the partition's bench read 34.3 s. The margin
-to the limit is about 4 s.
+the machine. The first bench check with the new checks
+(``h13e_bench_link``) read 34.3 s, as did the merged bench in the section
+"On the merged bench". The margin to the limit is about 4 s.
 
 Coverage passes at both levels with every line and branch reached (272 of
 272 lines and 137 of 137 branches in the partition,
