@@ -1889,6 +1889,94 @@ module dla_tb;
 
       case_begin("false markers are ignored once a lane is locked");
       false_markers();
+
+      case_begin("PHY clocks stopped through the hold, and a bit slip across a stop during lock");
+      phy_clock_stops();
+    endtask
+
+    // Stop every PHY clock while the links are idle, so each lane keeps its
+    // old lock, and start a training. The clocks return two syncs later,
+    // after the hold and the lock's settle time, and a lock seen low only
+    // then must still count. Once every lane has seen two markers, the
+    // clocks stop again for exactly one frame, and each lane comes back five
+    // bits further on. A lane must drop the offset that it was confirming
+    // and lock on the new one, and every link opens at its open sync.
+    task automatic phy_clock_stops();
+      longint start_index;
+      longint restart_fs;
+      longint frame;
+      longint stop_fs;
+      longint marker_time;
+      longint earliest_fs;
+      bit clear;
+      disable_links(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        rx_run[link][0] = 1'b0;
+        rx_run[link][1] = 1'b0;
+      end
+      note("PHY clocks stopped with every link idle");
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
+
+      // Restart the clocks after the hold and the settle time
+      wait_edge(sync_edge(start_index + 2));
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        rx_run[link][0] = 1'b1;
+        rx_run[link][1] = 1'b1;
+      end
+      restart_fs = now_fs();
+      note("PHY clocks restarted two syncs into the training");
+
+      // Find the first frame whose markers every lane can search for
+      frame = start_index + 2;
+      do begin
+        frame++;
+        earliest_fs = 64'h7FFF_FFFF_FFFF_FFFF;
+        for (int unsigned link = 0; link < LINKS; link++)
+          for (int unsigned lane = 0; lane < LANES; lane++)
+            if (marker_fs(link, frame, lane) < earliest_fs)
+              earliest_fs = marker_fs(link, frame, lane);
+      end while (earliest_fs < restart_fs + 20 * NS);
+
+      // Stop after the markers of the frame that follows, away from every
+      // link's rx edges
+      stop_fs = 0;
+      for (int unsigned link = 0; link < LINKS; link++)
+        for (int unsigned lane = 0; lane < LANES; lane++) begin
+          marker_time = marker_fs(link, frame + 1, lane);
+          if (marker_time > stop_fs)
+            stop_fs = marker_time;
+        end
+      stop_fs += 8 * NS + FULL_FS / 4;
+      do begin
+        clear = 1;
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          longint position;
+          position = (stop_fs - rx_phase[link][0]) % FULL_FS;
+          if (position < 20_000 || position > FULL_FS - 20_000
+              || (position > FULL_FS / 2 - 20_000 && position < FULL_FS / 2 + 20_000))
+            clear = 0;
+        end
+        if (!clear)
+          stop_fs += 37_000;
+      end while (!clear);
+
+      // Skip exactly one frame of words, and move every lane five bits on
+      wait_until_fs(stop_fs);
+      for (int unsigned link = 0; link < LINKS; link++)
+        rx_run[link][0] = 1'b0;
+      for (int unsigned link = 0; link < LINKS; link++)
+        for (int unsigned lane = 0; lane < LANES; lane++)
+          phy_offset[link][lane] = (phy_offset[link][lane] + 5) % 32;
+      wait_until_fs(stop_fs + longint'(frame_words(1'b0, k_run)) * FULL_FS);
+      for (int unsigned link = 0; link < LINKS; link++)
+        rx_run[link][0] = 1'b1;
+      note($sformatf("PHY clocks stopped for one frame after the markers of frame %0d, offsets now%s", frame + 1,
+                     offset_text()));
+
+      wait_open(4'hF);
+      check_all_running(4'hF);
+      check_link_down(4'h0, "training with the PHY clocks stopped");
+      traffic(2);
     endtask
 
     // Eight trainings, in which each lane takes eight bit offsets and each
@@ -3329,6 +3417,54 @@ module dla_tb;
       wait_snapshot();
       for (int unsigned link = 0; link < LINKS; link++)
         check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "rx_rst_n in traffic");
+
+      case_begin("RELEASE of 255, past which the read side's cycle count holds");
+      release_at_count_limit();
+    endtask
+
+    // Give every link the PHY latency of one link plus a multiple of 16
+    // words. 16 words take exactly 17 core cycles, so ARRIVAL moves by
+    // exactly 17 for each, and a MARGIN can be chosen that makes RELEASE
+    // 255. With frames of 680 cycles the cycle count then stays at 255 for
+    // most of each sync period, and the read side must still release and
+    // check only at the release cycle itself.
+    task automatic release_at_count_limit();
+      int unsigned base_link;
+      int unsigned steps;
+      int unsigned arrival;
+      int unsigned latency;
+      base_link = 0;
+      for (int unsigned link = 1; link < LINKS; link++)
+        if (trained_arrival[link] % 17 > trained_arrival[base_link] % 17)
+          base_link = link;
+      if (trained_arrival[base_link] % 17 < 2 || trained_arrival[base_link] > 240)
+        fail($sformatf("bench: no link has an ARRIVAL that reaches 240 to 254 in steps of 17 (link %0d ARRIVAL %0d)",
+                       base_link, trained_arrival[base_link]));
+      steps = (240 - trained_arrival[base_link] + 16) / 17;
+      arrival = trained_arrival[base_link] + 17 * steps;
+      latency = phy_latency[base_link] + 16 * steps;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        rx_run[link][0] = 1'b0;
+        rx_run[link][1] = 1'b0;
+      end
+      wait_fs(3 * HALF_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        phy_latency[link] = latency;
+        rx_run[link][0] = 1'b1;
+        rx_run[link][1] = 1'b1;
+        note($sformatf("PHY %s", phy_text(link)));
+      end
+      note($sformatf("expected ARRIVAL %0d, link %0d's %0d plus %0d cycles", arrival, base_link,
+                     trained_arrival[base_link], 17 * steps));
+      cfg_write(REG_WINDOW, window_value(1, 16));
+      cfg_write(REG_LATENCY, latency_value(300, 255 - arrival));
+      retrain(4'hF);
+      check_all_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        if (trained_release[link] != 255)
+          fail($sformatf("link %0d ARRIVAL %0d after %0d words more PHY latency, expected %0d", link,
+                         trained_arrival[link], 16 * steps, arrival));
+      traffic(2);
     endtask
 
     // Give all links the clock phases and lane skews of link 0, and link n
