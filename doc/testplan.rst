@@ -205,6 +205,10 @@ second round, that the case covers.
      - Running links receive the marker as a payload word at the lane's own offset, and across two words at another offset, in four frames in a row on every lane. They keep running with no flag and deliver those words as data.
      - ``lockstep``
      -
+   * - PHY clocks stopped during a training
+     - Every PHY clock stops while the links are idle, so each lane keeps the lock that it had, and a training starts. The clocks return two syncs later, after the hold of the write side and the 31 cycles in which the read side distrusts lock, so the lock that then reads low must still be taken. Once every lane has seen two markers, the clocks stop again for exactly one frame and return with every lane's bit offset five bits further on. Each lane must give up the offset that it was confirming and lock on the new one, and every link opens at its open sync with every word checked.
+     - ``lockstep``
+     -
    * - rate switch
      - Full to half and back under traffic; the PHY stops the old clock; each switch retrains and opens at the same ``TARGET``. The switch back also carries a retrain request at the same sync, and one training runs.
      - ``rate_switch``
@@ -349,6 +353,10 @@ second round, that the case covers.
      - ``K`` = 40, so that a frame (640 ns) outlasts the lag of a core register's snapshot (320 ns) and the lock path (100 ns allowed). All links take the clock phases and lane skews of link 0, and link n a PHY latency n words longer. In three rx resets, ``rx_rst_n`` falls three quarters into an rx cycle at a set word position of lane 1, which over the twelve pairs of link and reset runs from 2 words before its marker to 9 after, and stays low for half a frame. Every lane must see its first marker in the next frame, lock on the fifth and deskew on the sixth, so ``LINK_STATUS.LOCK`` must read 0 just before the sixth frame's markers and 1 from 420 ns after them. A lane that needs one marker more or less after the reset moves ``LOCK`` by a whole frame.
      - ``relock``
      -
+   * - ``RELEASE`` of 255
+     - In the same run, every link takes the PHY latency of one link plus a multiple of 16 words, which moves ``ARRIVAL`` by exactly 17 cycles for each 16 words, to between 240 and 254. ``MARGIN`` is then set so that ``RELEASE`` is 255, with ``TARGET`` = 300. The read side's cycle count stops at 255 for the rest of each 680-cycle sync period, and every link must release at cycle 255, check only there, and run with every word checked.
+     - ``relock``
+     -
    * - latency runs
      - Random phase, skew and offsets; training at ``TARGET`` = 100 and again with the slowest link at pad 0; every word on its cycle on every link. Each payload word is also found by its content among the words sent and timed from its own frame's sync less its read slot, and a start word by the word after it. Every flit must arrive exactly ``TARGET`` cycles after its sync.
      - ``latency`` (both rates)
@@ -418,16 +426,15 @@ Mutant survivors of the top
 ---------------------------
 
 The mutant check of the top draws 30 mutants over all modules and 20 in
-control logic, by default and with ``--seed`` 2, 3 and 4. Every survivor
-whose mutated line is in ``rtl/top/`` or ``rtl/common/`` is either caught by
-a check of the runs above or listed here, with the reason why no port can
-show it under the inputs that the interface specification allows, or why
-the specification leaves its difference open. Those in
-``rtl/link/`` are answered with the partition. The draws behind this table
-and the next were made on an earlier bench, before the gated ``LINK_DOWN``
-checks, with two ``LINK_DOWN`` comparisons held off. Their run records
-("Mutant survivors of the top", "Partition mutant survivors") say so, and
-the draws are still to be repeated on this bench.
+control logic, by default and with ``--seed`` 2, 3 and 4. The table lists
+every survivor of the four draws on this bench before the cases "PHY clocks
+stopped during a training" and "``RELEASE`` of 255" were added, in
+``rtl/top/``, ``rtl/common/`` and ``rtl/link/`` alike, with its answer. A
+mutant that a run now catches names the run and its first error. For each
+of the others the table gives the reason why no input sequence at the top's
+ports shows it, or, for the two that shorten REARM, why the specification
+leaves the difference open. The run record "Mutant survivors of the top"
+gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -435,31 +442,46 @@ the draws are still to be repeated on this bench.
 
    * - draw, number
      - mutated line
-     - why no test can tell it from the design
+     - answer
    * - default, 0
      - ``dla_retrain_seq.sv:398``, ``link_open_q`` of link 0 without its reset
-     - The register keeps a 1 for one cycle after its synchronized reset falls, until the state has reset. Its readers (the delay line, the skew tracker and the core snapshot) take their resets from synchronizers of the same design on the same clock and pin, so they are in reset at the edge that reads the stale value. ``core_rst_n`` must be held for at least 4 cycles, and every synchronizer asserts at the first edge.
+     - Argued. The register keeps a 1 for one cycle after its synchronized reset falls, until the state has reset. Its readers (the delay line, the skew tracker and the core snapshot) take their resets from synchronizers of the same design on the same clock and pin, so they are in reset at the edge that reads the stale value. The snapshot's holding register has no reset, but it loads only on a load pulse that is itself reset. ``core_rst_n`` must be held for at least 4 cycles, and every synchronizer asserts at the first edge. Only a reset shorter than two core cycles would let the 1 through, as a ``LINK_UP``.
    * - default, 6
      - ``dla_reset_sync.sv:15``, link 2's rx reset synchronizer with its first stage on the falling edge
-     - The rx clock mux stops the write side's clock whenever this synchronizer is in reset and restarts it with a rising edge, so the first stage releases half an rx cycle later and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
+     - Argued. The rx clock mux stops the write side's clock whenever this synchronizer is in reset, because both take the same reset net, and restarts it with a rising edge after two falling edges of the leg clock. The first stage therefore releases half an rx cycle later, before any edge reads it, and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
    * - default, 23
      - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles instead of 32
-     - The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). The behaviour is open there, because only readiness at the open sync is specified. A shorter REARM shows only in ``LINK_STATUS.STATE`` and, when the re-arm falls in the cycle before a start word is written, as a release one sync earlier, which matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. Neither is fixed by the specification, so no test may require the 32 cycles.
+     - Argued from the specification, not from the ports. The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). A shorter REARM shows in ``LINK_STATUS.STATE`` when a snapshot falls in its last cycle, and as a release one sync earlier when the re-arm reaches the write side in the cycle before a start word is written, which the synchronizers' phase decides and which only a short frame (``K`` of about 3) can bring about. That matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with one cycle less, so no test may require the 32 cycles.
+   * - seed 2, 1
+     - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
+     - Caught by ``lockstep``, case "PHY clocks stopped during a training": lane 2 of link 0 returns from the one-frame stop at offset 30, the mutant keeps confirming its old offset, and link 0 delivers wrong words: ``link 0 edge 20976: frame 307 word 0 expected bc4af31dbc4af31dbc4af31dbc4af31d start 1, got bc4af31d895e63b2bc4af31dbc4af31d start 1``.
+   * - seed 2, 30
+     - ``dla_link_ctrl.sv:83``, link 3 ``settle == 0`` inverted in ``fresh``
+     - Caught by ``lockstep``, same case: the mutant trusts a lock only if it reads low within the settle time, so with the PHY clock still stopped then, link 3 never takes its new lock and fails with ``LATE``: ``link 3 did not open at edge 20976 (open sync 307, TARGET 100)``.
    * - seed 2, 90
      - ``dla_retrain_seq.sv:223``, link 2's REARM decode inverted, so REARM lasts one cycle
-     - As for the default draw's 23. The partition clears ``armed`` and waits for the write side to echo the disarm before it arms again, so a one-cycle disarm still clears the buffer; the link is only ready earlier. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with 31 cycles less.
+     - Argued from the specification, as for the default draw's 23. The partition clears ``armed`` and waits for the write side to echo the disarm before it arms again, so a one-cycle disarm still clears the buffer, and the link is only ready earlier. The bound on a training's length under ``LINK_DOWN`` still holds with 31 cycles less.
+   * - seed 2, 102
+     - ``dla_link_ctrl.sv:96``, link 2 ``armed`` without its core reset
+     - Argued. The partition's copy of ``ctl_arm`` resets at the first edge of a core reset, and ``armed`` clears whenever that copy is low, so ``armed`` keeps a 1 for one cycle only. ``core_rst_n`` stops the write side's clock at once through the clock mux, so the rx side never samples it, and the read count, the arrival registers and the flags that read it are in reset at that edge, because the reset lasts at least 4 cycles.
    * - seed 2, 103
      - ``dla_delay_line.sv:131``, link 3's ``pad_applied_q`` reset to 1
-     - The register is reloaded with ``PAD`` compared to the requested pad in the first cycle after reset, and both are 0 then, so it reads 1 from the second cycle on in the design too. The sequencer reads it only at an open sync in OPEN_WAIT, which a training reaches hundreds of cycles after reset.
+     - Argued. The register is reloaded with ``PAD`` compared to the requested pad in the first cycle after reset, and both are 0 then, so it reads 1 from the second cycle on in the design too. The sequencer reads it only at an open sync in OPEN_WAIT, which a training reaches hundreds of cycles after reset.
    * - seed 2, 104
      - ``dla_retrain_seq.sv:334``, link 2's ``alias_hit_q`` loaded at step 1 of every state
-     - The flag is read only at step 3 of MEASURE, and MEASURE always passes its own step 1 first, where the design loads it from the same ``ARRIVAL`` and ``ARRIVAL_BOUND``. Loads in other states are overwritten before any read.
+     - Argued. The flag is read only at step 3 of MEASURE, and MEASURE always passes its own step 1 first, where the design loads it from the same ``ARRIVAL`` and ``ARRIVAL_BOUND``. Steps 1 to 3 follow each other without a stall, and loads in other states are overwritten before any read.
    * - seed 3, 95
      - ``dla_retrain_seq.sv:388``, link 1's ``K`` output loaded in every cycle but step 8 of RESET
-     - The sequencer's copy of ``K`` changes only when a training starts, and the output then follows it one cycle after the write-side hold has been raised. The partition registers the hold and ``K`` on the same clock, and the hold stops the rx clock at once through the clock mux's asynchronous clear, so the write side never runs with the new ``K`` and the read side does not use it.
+     - Argued. The sequencer's copy of ``K`` changes only at a start sync, and the output then follows it one cycle after the write-side hold has been raised. The partition registers the hold and ``K`` on the same clock, and the hold stops the rx clock at once through the clock mux's asynchronous clear, so the write side never runs with the new ``K`` before step 8 and the read side does not use it.
+   * - seed 3, 102
+     - ``dla_link_ctrl.sv:110``, link 1 ``release_at_sync`` never set
+     - Argued, as the partition's default 105 below. Only a ``ctl_release_offset`` of 0 sets the register, and the read side releases or checks only while ``ctl_release_en`` is 1. The sequencer raises it only after it has loaded ``ARRIVAL + MARGIN`` in the same training, which is 1 to 255 because ``MARGIN`` must be at least 1 and a sum above 255 fails with ``PAD_ERR``.
    * - seed 4, 16
      - ``dla_sram_128x64.sv:14``, the read enable of link 0's upper delay-line SRAM stuck at 1
-     - With ``PAD`` = 0 the macro reads while the delay line takes the bypass register, and no output uses its data. The delay line selects the SRAM only in the cycle after an enabled read, and that read loads the macro's output register in the design too, so every word that reaches the mesh port is the same.
+     - Argued. With ``PAD`` = 0 the macro reads while the delay line takes the bypass register, and no output uses its data. The delay line selects the SRAM only in the cycle after an enabled read, and that read loads the macro's output register in the design too, so every word that reaches the mesh port is the same.
+   * - seed 4, 94
+     - ``dla_link_ctrl.sv:116``, link 2 ``cycle != 8'hff`` stuck at 1
+     - Caught by ``relock``, case "``RELEASE`` of 255": while the read side's cycle count holds at 255, the mutant finds a release point in every cycle, so link 2 checks again in slot 1, stops with ``START_MISS`` and never opens: ``link 2 did not open at edge 39060 (open sync 57, TARGET 300)``.
 
 Mutant survivors of the partition
 ---------------------------------
