@@ -31,8 +31,8 @@ link enables", which also changed the stimulus of the ``registers`` and
 bench in ``4119238``, together with the partition's checks of the record
 "Partition mutant survivors", and there every run passes with every
 ``LINK_DOWN`` comparison in force (section "On the merged bench"). The four
-draws must be repeated on the merged bench before their figures count for
-it. They were not repeated for this record.
+draws were then repeated on the merged bench, and the figures that count
+for it are in section "The four draws on the merged bench".
 
 Cause and fix
 -------------
@@ -287,3 +287,163 @@ is 40 s, so the margin is about 5 s at the slower figure. The coverage exclusion
 the four written ones, unchanged. The simulator printed the same lines for
 the new cases as Verilator. Mutants, the gate-level runs, equivalence and
 every layout check were not run on the merged bench.
+
+The four draws on the merged bench
+----------------------------------
+
+The four draws were run again on the merged bench, first at ``c1e3d6e``
+and then at ``e884765``, which adds two cases and changes nothing else in
+the bench. Nothing was held off, and the RTL and the draws are the same as
+above. Each run was
+``signoff run signoff/dla_top.toml --only mutants [--seed N] -j 4``, one
+at a time.
+
+On the merged bench the draws left 13 survivors, the same mutants as on the
+earlier base except seed 3, 106, which the ``errors`` run now catches after
+the partition's checks were merged. Eight had been argued above, and their
+arguments were checked again against every input sequence at the top's
+ports. Of the five inside the links that were left open above, three could
+each be shown at the ports under inputs that no run applied:
+
+* Seed 2, 1 (``candidate_mask[30]`` of link 0 lane 2 stuck at 1) lets a
+  lane count a marker at offset 30 as a confirmation of another offset. The
+  interface specification keeps the bit offset constant only while the PHY
+  clock runs, so the ``lockstep`` run now stops every PHY clock for exactly
+  one frame during lock and brings each lane back five bits further on,
+  which puts lane 2 of link 0 at offset 30.
+* Seed 2, 30 (``settle == 0`` inverted in ``fresh`` of link 3) trusts a
+  lock only if it reads low within the 31 settle cycles after the write
+  side is released. In the same case the PHY clocks are stopped while the
+  links are idle and restarted two syncs into the training, so the stale
+  lock reads high through the whole settle time.
+* Seed 4, 94 (``cycle != 8'hff`` stuck at 1 in ``at_offset`` of link 2)
+  releases again in every cycle in which the read side's cycle count holds
+  at 255, which needs a ``RELEASE`` of 255 and frames longer than 255
+  cycles. The ``relock`` run (``K`` = 40) now gives every link a PHY latency
+  that puts ``ARRIVAL`` between 240 and 254 and trains with a ``MARGIN``
+  that makes ``RELEASE`` 255.
+
+Each of the three was applied as a patch to a copy of the RTL outside the
+repository, limited to the instance that the draw names, and failed its
+run at ``e884765``::
+
+    seed 2, 1:  ERROR [19752.588 ns] link 0 edge 20976: frame 307 word 0 expected bc4af31dbc4af31dbc4af31dbc4af31d start 1, got bc4af31d895e63b2bc4af31dbc4af31d start 1
+    seed 2, 30: ERROR [19752.588 ns] link 3 did not open at edge 20976 (open sync 307, TARGET 100)
+    seed 4, 94: ERROR [36772.824 ns] link 2 did not open at edge 39060 (open sync 57, TARGET 300)
+
+The draws at ``e884765`` confirm it: their ``mutants.csv`` gives seed 2, 1
+and 30 as caught by ``test=lockstep`` and seed 4, 94 as caught by
+``test=relock``.
+
+The other two inside the links, seed 2, 102 and seed 3, 102, are argued
+like the eight others, per mutant in the test plan under "Mutant survivors
+of the top". Eight of the ten change nothing at any port under the inputs
+that the interface specification allows: default 0 and 6, seed 2, 102, 103
+and 104, seed 3, 95 and 102, and seed 4, 16. Default 0 and seed 2, 102
+rest on the rule that a reset is held for at least 4 cycles, since a core
+reset shorter than two core cycles would show them. Default 23 and seed 2,
+90 shorten REARM. They do not meet that test, because a snapshot taken in
+the last cycle of REARM would show a different ``LINK_STATUS.STATE``. By
+the cycle count of the steps after MEASURE, only a frame of about ``K`` = 3
+brings the re-arm close enough to a start word to move the release by one
+sync, an estimate that was not simulated. The
+specification leaves the length of every step to the implementation, so
+they stay argued from it, and no test was written that requires the 32
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+     - folders (``build/signoff/``)
+   * - default
+     - 27 of 30
+     - 27 of 30
+     - 20 of 20
+     - 20 of 20
+     - ``top-mut-d0-before``, ``h13f-mut-d0``
+   * - seed 2
+     - 28 of 30
+     - 30 of 30
+     - 16 of 20
+     - 16 of 20
+     - ``top-mut-s2-before``, ``h13f-mut-s2``
+   * - seed 3
+     - 30 of 30
+     - 30 of 30
+     - 18 of 20
+     - 18 of 20
+     - ``top-mut-s3-before``, ``h13f-mut-s3``
+   * - seed 4
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 20 of 20
+     - ``top-mut-s4-before``, ``h13f-mut-s4``
+
+Every draw meets the bars of 26 of 30 and 14 of 20 before and after. The
+mutant check took 647 s, 770 s, 551 s and 592 s before, and 613 s, 673 s,
+549 s and 598 s after, in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - draw, number
+     - mutated line
+     - answer
+   * - default, 0
+     - ``dla_retrain_seq.sv:398``, link 0's ``link_open_q`` without its reset
+     - argued; survives
+   * - default, 6
+     - ``dla_reset_sync.sv:15``, link 2's rx reset synchronizer, first stage on the falling edge
+     - argued; survives
+   * - default, 23
+     - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles
+     - argued from the specification; survives
+   * - seed 2, 1
+     - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
+     - ``lockstep``, PHY clocks stopped during a training; caught
+   * - seed 2, 30
+     - ``dla_link_ctrl.sv:83``, link 3 ``settle == 0`` inverted in ``fresh``
+     - ``lockstep``, same case; caught
+   * - seed 2, 90 (control)
+     - ``dla_retrain_seq.sv:223``, link 2's REARM decode inverted
+     - argued from the specification; survives
+   * - seed 2, 102 (control)
+     - ``dla_link_ctrl.sv:96``, link 2 ``armed`` without its core reset
+     - argued; survives
+   * - seed 2, 103 (control)
+     - ``dla_delay_line.sv:131``, link 3's ``pad_applied_q`` reset to 1
+     - argued; survives
+   * - seed 2, 104 (control)
+     - ``dla_retrain_seq.sv:334``, link 2's ``alias_hit_q`` loaded outside MEASURE
+     - argued; survives
+   * - seed 3, 95 (control)
+     - ``dla_retrain_seq.sv:388``, link 1's ``K`` output loaded in every cycle but one
+     - argued; survives
+   * - seed 3, 102 (control)
+     - ``dla_link_ctrl.sv:110``, link 1 ``release_at_sync`` never set
+     - argued; survives
+   * - seed 4, 16
+     - ``dla_sram_128x64.sv:14``, link 0's upper SRAM read enable stuck at 1
+     - argued; survives
+   * - seed 4, 94 (control)
+     - ``dla_link_ctrl.sv:116``, link 2 ``cycle != 8'hff`` stuck at 1
+     - ``relock``, ``RELEASE`` of 255; caught
+
+At ``e884765`` the bench check passes 25 of 25 items in 33.2 s of RTL
+simulation (``h13f-bench``), against 28.6 s and 35.3 s for two runs of the
+merged bench, so about 5 s remain to the 40 s limit. The twelve runs
+simulate 311.6 us, 13.3 us more than before: ``lockstep`` takes 20.4 us
+(2.3 s) and ``relock`` 38.4 us (2.4 s), because the relock case trains once
+more with 640-ns frames. Coverage stays at 995 of 995 lines and 422 of 422
+branches with the same four exclusions (``h13f-coverage``), and the fault
+check catches 12 of 12 deliberate bugs, each in the same runs as the test
+plan lists (``h13f-faults``, 646 s). The two changed runs were not run in
+the simulator (``make bench-sim``), and the gate-level runs, equivalence
+and the layout checks were not run for this change.

@@ -371,6 +371,16 @@ reached.
      -
      -
      -
+   * - `2026-12-21 mutant survivors of the top, four draws on the merged bench <2026-12-21-mutant-survivors.rst>`_
+     - ``e884765``
+     - RTL simulation; mutants, 4 draws
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -
    * - `2026-12-21 partition mutant survivors <2026-12-21-partition-mutants.rst>`_
      - ``5d71f76``
      - RTL simulation; mutants, 4 draws
