@@ -444,6 +444,8 @@ simulate 311.6 us, 13.3 us more than before: ``lockstep`` takes 20.4 us
 more with 640-ns frames. Coverage stays at 995 of 995 lines and 422 of 422
 branches with the same four exclusions (``h13f-coverage``), and the fault
 check catches 12 of 12 deliberate bugs, each in the same runs as the test
-plan lists (``h13f-faults``, 646 s). The two changed runs were not run in
-the simulator (``make bench-sim``), and the gate-level runs, equivalence
-and the layout checks were not run for this change.
+plan lists (``h13f-faults``, 646 s). The two changed runs, ``lockstep``
+and ``relock``, were also run in the simulator (the commands of
+``make bench-sim``), and printed the same lines as in Verilator. The other
+ten were not run there again, and the gate-level runs, equivalence and the
+layout checks were not run for this change.
