@@ -71,12 +71,16 @@ module dla_tb;
   logic rx_rst_n;
   logic scan_clk;
   logic scan_mode;
+  bit scan_clk_on = 0;
   logic scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   // One slave, so the bus ready is its own
   assign hready = hreadyout;
+
+  // Run scan_clk as a copy of core_clk, so the core tree keeps its edges
+  assign scan_clk = core_clk & scan_clk_on;
 
   dla_top dut (
     .core_clk      (core_clk),
@@ -3520,8 +3524,54 @@ module dla_tb;
       for (int unsigned link = 0; link < LINKS; link++)
         check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "rx_rst_n in traffic");
 
+      case_begin("rx_rst_n pulsed in scan mode, with every link failed and locked");
+      rx_reset_in_scan_mode();
+
       case_begin("RELEASE of 255, past which the read side's cycle count holds");
       release_at_count_limit();
+    endtask
+
+    // Pulse rx_rst_n while scan_mode selects scan_clk, run as a copy of
+    // core_clk, on every tree. Every reset synchronizer output is held
+    // inactive in scan mode, so the read side never sees the rx reset, and
+    // LOCK must still read 1 after scan mode ends. The rx trees take
+    // core_clk's edges meanwhile, which may slip a word, but a lane unlocks
+    // only after three missed markers, 1.9 us at K = 40.
+    task automatic rx_reset_in_scan_mode();
+      logic [31:0] status;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (status[3:0] != ST_FAIL || !status[4])
+          fail($sformatf("bench: link %0d LINK_STATUS %h before scan mode, expected FAIL with LOCK", link, status));
+      end
+
+      // Enter scan mode with both clocks low
+      @(negedge core_clk);
+      scan_mode = 1'b1;
+      scan_clk_on = 1'b1;
+      note("scan_mode set, scan_clk following core_clk");
+      @(negedge core_clk);
+      rx_rst_n = 1'b0;
+      note("rx_rst_n asserted in scan mode");
+      repeat (3) @(negedge core_clk);
+      rx_rst_n = 1'b1;
+      note("rx_rst_n released in scan mode");
+
+      // Leave time for the rate muxes to restart their legs
+      repeat (16) @(negedge core_clk);
+      scan_clk_on = 1'b0;
+      scan_mode = 1'b0;
+      note("scan_mode cleared");
+
+      wait_fs(LOCK_PATH_FS + SNAPSHOT_LAG_FS);
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        reg_read(link_reg(link, REG_LINK_STATUS), status);
+        if (status[3:0] != ST_FAIL || !status[4] || status[15:8] != 8'((16'h1 << FLAG_LOCK_LOSS) >> 8))
+          fail($sformatf("link %0d LINK_STATUS %h after rx_rst_n in scan mode, expected FAIL with LOCK and LOCK_LOSS alone",
+                         link, status));
+        else
+          note($sformatf("link %0d LINK_STATUS %h after rx_rst_n in scan mode", link, status));
+      end
     endtask
 
     // Give every link the PHY latency of one link plus a multiple of 16
@@ -3853,7 +3903,6 @@ module dla_tb;
     sync_in = 1'b0;
     sync_from = 64'h7FFF_FFFF_FFFF;
     extra_sync_edge = -1;
-    scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
