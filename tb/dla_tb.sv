@@ -71,16 +71,12 @@ module dla_tb;
   logic rx_rst_n;
   logic scan_clk;
   logic scan_mode;
-  bit scan_clk_on = 0;
   logic scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   // One slave, so the bus ready is its own
   assign hready = hreadyout;
-
-  // Run scan_clk as a copy of core_clk, so the core tree keeps its edges
-  assign scan_clk = core_clk & scan_clk_on;
 
   dla_top dut (
     .core_clk      (core_clk),
@@ -3532,35 +3528,46 @@ module dla_tb;
       release_at_count_limit();
     endtask
 
-    // Pulse rx_rst_n while scan_mode selects scan_clk, run as a copy of
-    // core_clk, on every tree. Every reset synchronizer output is held
-    // inactive in scan mode, so the read side never sees the rx reset, and
-    // LOCK must still read 1 after scan mode ends. The rx trees take
-    // core_clk's edges meanwhile, which may slip a word, but a lane unlocks
-    // only after three missed markers, 1.9 us at K = 40.
+    // Pulse rx_rst_n in scan mode, where scan_clk drives every tree and
+    // every reset synchronizer output is held inactive. The read side must
+    // not see the rx reset, so LOCK still reads 1 afterwards. scan_clk
+    // gives four cycles of 10 ns and then stays low. Scan mode lasts for
+    // 684 core_clk edges, across one sync, so the core tree counts exactly
+    // one sync period between the syncs that it sees and raises no
+    // OFF_PERIOD. The rx trees lose about one frame of words, but a lane
+    // unlocks only after three missed markers, 1.9 us at K = 40.
+    localparam int SCAN_CORE_EDGES = 684;
+
     task automatic rx_reset_in_scan_mode();
       logic [31:0] status;
+      longint first_edge;
       for (int unsigned link = 0; link < LINKS; link++) begin
         reg_read(link_reg(link, REG_LINK_STATUS), status);
         if (status[3:0] != ST_FAIL || !status[4])
           fail($sformatf("bench: link %0d LINK_STATUS %h before scan mode, expected FAIL with LOCK", link, status));
       end
 
-      // Enter scan mode with both clocks low
+      // Enter scan mode with the clocks low, 20 cycles after a sync
+      wait_edge(sync_edge(sync_after(core_edge)) + 20);
       @(negedge core_clk);
+      first_edge = core_edge + 1;
       scan_mode = 1'b1;
-      scan_clk_on = 1'b1;
-      note("scan_mode set, scan_clk following core_clk");
-      @(negedge core_clk);
       rx_rst_n = 1'b0;
-      note("rx_rst_n asserted in scan mode");
-      repeat (3) @(negedge core_clk);
-      rx_rst_n = 1'b1;
-      note("rx_rst_n released in scan mode");
+      note("scan_mode set, rx_rst_n asserted");
 
-      // Leave time for the rate muxes to restart their legs
-      repeat (16) @(negedge core_clk);
-      scan_clk_on = 1'b0;
+      // Give one scan_clk edge in the rx reset and three after it
+      for (int cycle = 0; cycle < 4; cycle++) begin
+        wait_fs(5 * NS);
+        scan_clk = 1'b1;
+        wait_fs(5 * NS);
+        scan_clk = 1'b0;
+        if (cycle == 0) begin
+          rx_rst_n = 1'b1;
+          note("rx_rst_n released in scan mode");
+        end
+      end
+      wait_edge(first_edge + SCAN_CORE_EDGES - 1);
+      @(negedge core_clk);
       scan_mode = 1'b0;
       note("scan_mode cleared");
 
@@ -3625,12 +3632,21 @@ module dla_tb;
     // point, so at K = 40 every link waits in RELEASE_WAIT for more than 600
     // cycles, far longer than the snapshot's refresh and lag. Each link must
     // be read there before it reads OPEN_WAIT or RUN.
+    //
+    // After phy_stagger link n differs from link 0 only by n words of PHY
+    // latency, and every link takes the same number of cycles for each
+    // step, so link n+1 is never in a later step than link n. The links are
+    // read from 3 down to 0 in each round, and as snapshots only move
+    // forward, the STATE codes (IDLE to RUN in training order) must not
+    // fall from one read to the next.
     task automatic bring_up_through_release_wait(logic [31:0] open);
       longint start_index;
       longint limit;
       logic [31:0] status;
       logic [3:0] waited;
       logic [3:0] early;
+      logic [3:0] previous_state;
+      bit order_failed;
       wait_config_done();
       cfg_write(REG_FRAME, default_frame());
       cfg_write(REG_LATENCY, LATENCY_RESET);
@@ -3648,9 +3664,18 @@ module dla_tb;
       waited = 4'h0;
       early = 4'h0;
       limit = core_edge + sync_edge(cfg_syncs() + 4);
+      order_failed = 0;
       while (!sb_settled(4'hF) && core_edge < limit) begin
-        for (int unsigned link = 0; link < LINKS; link++) begin
+        previous_state = ST_IDLE;
+        for (int link = LINKS - 1; link >= 0; link--) begin
           reg_read(link_reg(link, REG_LINK_STATUS), status);
+          if (status[3:0] < previous_state && !order_failed) begin
+            order_failed = 1;
+            fail($sformatf("link %0d LINK_STATUS %h, an earlier step than STATE %0d of link %0d, which has more PHY latency",
+                           link, status, previous_state, link + 1));
+          end
+          if (status[3:0] <= ST_RUN)
+            previous_state = status[3:0];
           if (status[3:0] == ST_RELEASE_WAIT) begin
             waited[link] = 1'b1;
           end else if ((status[3:0] == ST_OPEN_WAIT || status[3:0] == ST_RUN) && !waited[link] && !early[link]) begin
@@ -3904,6 +3929,7 @@ module dla_tb;
     sync_in = 1'b0;
     sync_from = 64'h7FFF_FFFF_FFFF;
     extra_sync_edge = -1;
+    scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
