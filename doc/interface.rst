@@ -173,7 +173,9 @@ and set the rate, release the write side, wait for link lock, arm and measure
 ``ARRIVAL``, compute ``RELEASE`` and ``PAD``, re-arm, release at the first sync
 whose start word is written, and wait for the open sync. How many cycles each
 step takes is left to the implementation, and apart from ``LINK_STATUS.STATE``
-it shows only in whether the link is ready at its open sync. The open sync is the
+it shows only in whether the link is ready at its open sync. It is the same in
+every link, so links that differ only in PHY latency pass the steps in the
+order of that latency. The open sync is the
 ``OPEN.SYNCS``-th sync after the start sync. At the open sync a ready link
 opens: ``mesh_valid_<n>`` rises with the start word of the frame sent at the
 open sync, at ``S_open + TARGET``, and stays on for every later word. A link

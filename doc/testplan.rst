@@ -206,7 +206,7 @@ second round, that the case covers.
      - ``lockstep``
      -
    * - near-markers
-     - After each of the first seven offset trainings, lane (n + round + 3) mod 4 of link n receives, in three frames in a row, the marker with one bit inverted in place of its marker. The bits are the lane's offset plus 2, 13 and 24, modulo 32. Each link must stop with ``LOCK_LOSS`` alone before the start word of the third frame, and the two earlier start words are delivered with the received words in place of the markers.
+     - After each of the first seven offset trainings, lane (n + round + 3) mod 4 of link n receives, in three frames in a row, the marker with one bit inverted in place of its marker. The bits are the lane's offset plus 2, 13 and 24, modulo 32. Each link must stop with ``LOCK_LOSS`` alone before the start word of the third frame, and the two earlier start words are delivered with the received words in place of the markers. These stops happen with ``CTRL.EN`` and ``LINK_EN`` set, so ``LINK_DOWN`` must read 1111 after the offset rounds.
      - ``lockstep``
      -
    * - PHY clocks stopped during a training
@@ -369,6 +369,14 @@ second round, that the case covers.
      - The bring-up at ``K`` = 40 polls every link's ``LINK_STATUS`` until the links open. MEASURE ends a few cycles after the arrival and REARM takes 32 cycles, so the re-arm always ends after the release point of the arrival's sync period (``MARGIN`` is at most 15), and the link waits in RELEASE_WAIT until the release point of the next sync, more than 600 cycles later. That is longer than a snapshot's refresh and lag, so each link must read RELEASE_WAIT before it reads OPEN_WAIT or RUN.
      - ``relock``
      -
+   * - training order of staggered links
+     - In the same bring-up, link n differs from link 0 only by n words of PHY latency, and every link passes each step in the same number of cycles or on the same event, so link n+1 is never in a later step than link n. Each polling round reads the links from 3 down to 0. Snapshots only move forward, so the ``STATE`` codes (IDLE 0 to RUN 7) must not fall from one read to the next.
+     - ``relock``
+     -
+   * - ``rx_rst_n`` in scan mode
+     - After the rx resets every link is failed and locked. ``scan_mode`` is set, ``rx_rst_n`` is low for the first of four ``scan_clk`` cycles of 10 ns, and scan mode lasts 684 ``core_clk`` cycles across one sync, so the core tree counts exactly one sync period between the syncs that it sees. Every reset synchronizer output is held inactive in scan mode, so the read side never sees the rx reset, and 420 ns after scan mode ends every link must read FAIL with ``LOCK`` and ``LOCK_LOSS`` alone. The rx trees lose words, but a lane needs three missed markers (1.9 us) to unlock.
+     - ``relock``
+     -
    * - ``RELEASE`` of 255
      - In the same run, every link takes the PHY latency of one link plus a multiple of 16 words, which moves ``ARRIVAL`` by exactly 17 cycles for each 16 words, to between 240 and 254. ``MARGIN`` is then set so that ``RELEASE`` is 255, with ``TARGET`` = 300. The read side's cycle count stops at 255 for the rest of each 680-cycle sync period, and every link must release at cycle 255, check only there, and run with every word checked.
      - ``relock``
@@ -448,9 +456,9 @@ stopped during a training" and "``RELEASE`` of 255" were added, in
 ``rtl/top/``, ``rtl/common/`` and ``rtl/link/`` alike, with its answer. A
 mutant that a run now catches names the run and its first error. For each
 of the others the table gives the reason why no input sequence at the top's
-ports shows it, or, for the two that shorten REARM, why the specification
-leaves the difference open. The run record "Mutant survivors of the top"
-gives the figures.
+ports shows it. Of the two that shorten REARM, seed 2, 90 is now caught, and
+default 23 stays open with its reason. The run record "Mutant survivors of
+the top" gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +475,7 @@ gives the figures.
      - Argued. The rx clock mux stops the write side's clock whenever this synchronizer is in reset, because both take the same reset net, and restarts it with a rising edge after two falling edges of the leg clock. The first stage therefore releases half an rx cycle later, before any edge reads it, and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
    * - default, 23
      - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles instead of 32
-     - Argued from the specification, not from the ports. The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). A shorter REARM shows in ``LINK_STATUS.STATE`` when a snapshot falls in its last cycle, and as a release one sync earlier when the re-arm reaches the write side in the cycle before a start word is written, which the synchronizers' phase decides and which, by the cycle count of the steps after MEASURE, only a short frame (``K`` of about 3) can bring about. That matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with one cycle less, so no test may require the 32 cycles.
+     - Open. The case "training order of staggered links" cannot show it, because link 0 has the least PHY latency and leads the others, so ending its REARM a cycle early keeps the order. A twin link with the same PHY would show it only in a snapshot taken in the one cycle by which the two differ, which the free-running snapshot reaches in about one training of 25, too many for the time budget. It was argued from the specification before. The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). A shorter REARM shows in ``LINK_STATUS.STATE`` when a snapshot falls in its last cycle, and as a release one sync earlier when the re-arm reaches the write side in the cycle before a start word is written, which the synchronizers' phase decides and which, by the cycle count of the steps after MEASURE, only a short frame (``K`` of about 3) can bring about. That matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with one cycle less, so no test may require the 32 cycles.
    * - seed 2, 1
      - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
      - Caught by ``lockstep``, case "PHY clocks stopped during a training": lane 2 of link 0 returns from the one-frame stop at offset 30, the mutant keeps confirming its old offset, and link 0 delivers wrong words: ``link 0 edge 20976: frame 307 word 0 expected bc4af31dbc4af31dbc4af31dbc4af31d start 1, got bc4af31d895e63b2bc4af31dbc4af31d start 1``.
@@ -476,7 +484,7 @@ gives the figures.
      - Caught by ``lockstep``, same case: the mutant trusts a lock only if it reads low within the settle time, so with the PHY clock still stopped then, link 3 never takes its new lock and fails with ``LATE``: ``link 3 did not open at edge 20976 (open sync 307, TARGET 100)``.
    * - seed 2, 90
      - ``dla_retrain_seq.sv:223``, link 2's REARM decode inverted, so REARM lasts one cycle
-     - Argued from the specification, as for the default draw's 23. The partition clears ``armed`` and waits for the write side to echo the disarm before it arms again, so a one-cycle disarm still clears the buffer, and the link is only ready earlier. The bound on a training's length under ``LINK_DOWN`` still holds with 31 cycles less.
+     - Caught by ``relock``, case "training order of staggered links": link 2 reaches RELEASE_WAIT while link 1, with less PHY latency, is still in REARM: ``link 1 LINK_STATUS 00000014, an earlier step than STATE 5 of link 2, which has more PHY latency``.
    * - seed 2, 102
      - ``dla_link_ctrl.sv:96``, link 2 ``armed`` without its core reset
      - Argued. The partition's copy of ``ctl_arm`` resets at the first edge of a core reset, and ``armed`` clears whenever that copy is low, so ``armed`` keeps a 1 for one cycle only. ``core_rst_n`` stops the write side's clock at once through the clock mux, so the rx side never samples it, and the read count, the arrival registers and the flags that read it are in reset at that edge, because the reset lasts at least 4 cycles.
@@ -507,9 +515,8 @@ inside ``dla_link`` and judges them with this bench, through ``dla_top``,
 so the ports at which a mutant must show are those of ``dla_top``. The
 table lists every survivor of the default draw and of seeds 2, 3 and 4
 before the checks above were added, and how each is answered. A mutant that
-a run now catches names that run. The others are argued below, except one
-that stays open. The run record "Partition mutant survivors" gives the
-figures.
+a run now catches names that run, and the others are argued below. The run
+record "Partition mutant survivors" gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +561,7 @@ figures.
    * - seed 2
      - 104
      - ``dla_reset_sync.sv:28``, ``scan_mode`` stuck at 0 in the rx reset's core-side synchronizer
-     - open: needs a capture in scan mode
+     - ``relock``: ``rx_rst_n`` in scan mode
    * - seed 3
      - 10
      - ``dla_lane_align.sv:128``, ``candidate`` loaded in every cycle while not tracking
@@ -702,19 +709,13 @@ Seed 4 mutant 102 holds ``sts_running`` at 1, so the sequencer leaves
 RELEASE_WAIT one cycle after entering it, and no poll of the bring-up at
 ``K`` = 40 reads RELEASE_WAIT before OPEN_WAIT.
 
-Survivor still open
-^^^^^^^^^^^^^^^^^^^
-
 Seed 2 mutant 104 changes the rx reset's synchronizer in the core domain
 only while ``scan_mode`` is 1, where every reset synchronizer output must be
-held inactive. In functional mode the mutant is the design, but
-``scan_mode`` is a port of ``dla_top``, so it can be told apart: in a
-capture with ``scan_mode`` at 1 and ``rx_rst_n`` low, the mutant asserts
-the link's core-side rx reset, which clears its lock and stops an armed
-link, while the design holds it inactive. No run of this bench drives
-``scan_mode`` or toggles ``scan_clk``, and such a case needs every tree on
-``scan_clk``, with the PHY and the AHB master timed to it, so the survivor
-stays open.
+held inactive. In the case "``rx_rst_n`` in scan mode" the mutant asserts
+the link's core-side rx reset at the second and third ``scan_clk`` edges.
+That clears the trust in the lane lock, which returns only after the lock
+has read low, so every link reads ``LINK_STATUS`` 00001008 (``LOCK`` at 0)
+where the design reads 00001018.
 
 Gate-level runs
 ---------------

@@ -404,7 +404,7 @@ mutant check took 647 s, 770 s, 551 s and 592 s before, and 613 s, 673 s,
      - argued; survives
    * - default, 23
      - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles
-     - argued from the specification; survives
+     - open; see "The last REARM survivors and the merged lockstep run"
    * - seed 2, 1
      - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
      - ``lockstep``, PHY clocks stopped during a training; caught
@@ -413,7 +413,7 @@ mutant check took 647 s, 770 s, 551 s and 592 s before, and 613 s, 673 s,
      - ``lockstep``, same case; caught
    * - seed 2, 90 (control)
      - ``dla_retrain_seq.sv:223``, link 2's REARM decode inverted
-     - argued from the specification; survives
+     - ``relock``, training order of staggered links; caught after ``a30c078``: ``link 1 LINK_STATUS 00000014, an earlier step than STATE 5 of link 2, which has more PHY latency``
    * - seed 2, 102 (control)
      - ``dla_link_ctrl.sv:96``, link 2 ``armed`` without its core reset
      - argued; survives
@@ -449,3 +449,56 @@ and ``relock``, were also run in the simulator (the commands of
 ``make bench-sim``), and printed the same lines as in Verilator. The other
 ten were not run there again, and the gate-level runs, equivalence and the
 layout checks were not run for this change.
+
+The last REARM survivors and the merged lockstep run
+----------------------------------------------------
+
+On the merge ``28bc9f5`` the ``lockstep`` run failed without a mutant, so
+no draw could start on it::
+
+    ERROR [23815.700 ns] training with the PHY clocks stopped: IRQ_STATUS 00001eff, expected LINK_DOWN 0000
+
+The near-marker rounds of the partition's branch stop every link with
+``LOCK_LOSS`` while ``CTRL.EN`` and ``LINK_EN`` are set, which sets
+``LINK_DOWN``, and nothing cleared it before the top's case with the PHY
+clocks stopped, which expects none. Each branch passed alone. The bench now
+checks that ``LINK_DOWN`` reads 1111 after the offset rounds and clears it
+(``4f644f7``), and ``lockstep`` passes.
+
+Seed 2, 90 ends link 2's REARM after one cycle. The ``relock`` bring-up
+staggers the links by one word of PHY latency each, and the interface
+specification now says that every link takes the same number of cycles
+for each step, so a link is never in a later step than a link with less
+latency. Each polling round reads the links from 3 down to 0, and the
+``STATE`` codes must not fall from one read to the next (``a30c078``).
+
+Default 23 stays open. Link 0 has the least latency and leads the others,
+so its REARM ending a cycle early keeps the order. Only a snapshot taken in
+the one cycle by which link 0 would then lead a twin link with the same PHY
+shows it, and the snapshot runs freely at about one refresh every 25 core
+cycles, so a case would need some 25 or more trainings to reach that cycle.
+That does not fit the time budget, and no such case was written.
+
+Both changes were confirmed in Verilator. Seed 2, 90 was applied to a copy
+of the RTL outside the repository, limited to the instance that the draw
+names (``step_q != DisarmLastStep`` in ``u_retrain_seq2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - tree
+     - run
+     - result
+   * - design
+     - ``relock``
+     - BENCH PASS
+   * - seed 2, 90
+     - ``relock``
+     - ``link 1 LINK_STATUS 00000014, an earlier step than STATE 5 of link 2, which has more PHY latency``
+   * - design, ``28bc9f5``
+     - ``lockstep``
+     - the ``LINK_DOWN`` error above
+   * - design, ``4f644f7``
+     - ``lockstep``
+     - BENCH PASS

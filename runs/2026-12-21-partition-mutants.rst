@@ -347,7 +347,7 @@ Survivors on the merged bench
      - argued in the testplan
    * - seed 2, 104
      - ``scan_mode`` stuck at 0 in the rx reset's core synchronizer
-     - open, see below
+     - ``relock``, ``rx_rst_n`` in scan mode: ``link 0 LINK_STATUS 00001008 after rx_rst_n in scan mode, expected FAIL with LOCK and LOCK_LOSS alone``
    * - seed 3, 10
      - ``candidate`` loaded while not tracking
      - argued in the testplan
@@ -367,13 +367,13 @@ Survivors on the merged bench
      - ``sts_running`` stuck at 1
      - ``relock``: ``link 3 LINK_STATUS 00000016, read before RELEASE_WAIT was seen``
 
-Seed 2 mutant 104 stays open. Its argument in the testplan shows that it
+Seed 2 mutant 104 was left open on this bench. Its argument in the testplan showed that it
 changes nothing while ``scan_mode`` is 0, but ``scan_mode`` is a port of
 ``dla_top``, so an input sequence exists that shows it: a capture with
 ``scan_mode`` at 1 and ``rx_rst_n`` low, in which the mutant asserts the
 link's core-side rx reset that the design holds inactive. No run of this
-bench drives ``scan_mode`` or ``scan_clk``, and such a case needs every
-tree on ``scan_clk``, with the PHY and the AHB master timed to it.
+bench drove ``scan_mode`` or ``scan_clk`` then. The section "Seed 2 mutant
+104 in scan mode" gives the case that now catches it.
 
 Simulation time and other checks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -417,3 +417,34 @@ Coverage passes at both levels with every line and branch reached (272 of
 ``build/signoff/h13e_coverage_link``, and 995 of 995 and 422 of 422 at the
 top, ``build/signoff/h13e_coverage_top``). The gate-level runs, the
 simulator and the top's mutant draws were not run with the new checks.
+
+Seed 2 mutant 104 in scan mode
+------------------------------
+
+``scan_mode`` acts in two places: the clock muxes put ``scan_clk`` on the
+core, ``hclk`` and rx trees, and every reset synchronizer output is held
+inactive. ``rx_rst_n`` still clears the rate mux legs and presets the first
+stage of both rx reset synchronizers, so with ``scan_clk`` toggling the
+mutant's core-side synchronizer asserts the link's rx reset in the core
+domain, which the design holds inactive. That reset clears ``fresh``, and
+``fresh`` returns only after the lane lock has read low, so a locked link
+shows it in ``LINK_STATUS.LOCK``.
+
+The ``relock`` run now has the case "``rx_rst_n`` in scan mode" after its
+rx resets, where every link is failed and locked at ``K`` = 40. Twenty
+cycles after a sync, ``scan_mode`` rises and ``rx_rst_n`` falls. ``rx_rst_n``
+rises after the first of four ``scan_clk`` cycles of 10 ns, and scan mode
+ends after 684 ``core_clk`` edges, which puts one sync inside it and leaves
+the core tree with exactly one sync period between the syncs that it
+counts, so no ``OFF_PERIOD`` is raised. 420 ns later every link must read
+FAIL with ``LOCK`` and ``LOCK_LOSS`` alone. ``scan_clk`` is now toggled by a
+run, so both design files give its 10 ns period.
+
+The change was applied to a copy of the RTL outside the repository, limited
+to ``u_rx_reset_core_sync`` (``~second_reset | 1'b0``), and ``relock``
+failed in Verilator with four errors, the first::
+
+    ERROR [29255.782 ns] link 0 LINK_STATUS 00001008 after rx_rst_n in scan mode, expected FAIL with LOCK and LOCK_LOSS alone
+
+The design passes the same run, with ``LINK_STATUS`` 00001018 on every
+link.
