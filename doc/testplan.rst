@@ -475,7 +475,7 @@ the top" gives the figures.
      - Argued. The rx clock mux stops the write side's clock whenever this synchronizer is in reset, because both take the same reset net, and restarts it with a rising edge after two falling edges of the leg clock. The first stage therefore releases half an rx cycle later, before any edge reads it, and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
    * - default, 23
      - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles instead of 32
-     - Open. The case "training order of staggered links" cannot show it, because link 0 has the least PHY latency and leads the others, so ending its REARM a cycle early keeps the order. A twin link with the same PHY would show it only in a snapshot taken in the one cycle by which the two differ, which the free-running snapshot reaches in about one training of 25, too many for the time budget. It was argued from the specification before. The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). A shorter REARM shows in ``LINK_STATUS.STATE`` when a snapshot falls in its last cycle, and as a release one sync earlier when the re-arm reaches the write side in the cycle before a start word is written, which the synchronizers' phase decides and which, by the cycle count of the steps after MEASURE, only a short frame (``K`` of about 3) can bring about. That matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with one cycle less, so no test may require the 32 cycles.
+     - Open. The case "training order of staggered links" cannot show it, because link 0 has the least PHY latency and leads the others, so ending its REARM a cycle early keeps the order. A twin link with the same PHY would show it only in a snapshot taken in the one cycle by which the two differ, which the free-running snapshot, refreshed about every 25 core cycles by the stages of its handshake, reaches in about one training of 25. That many trainings do not fit the time budget. It was argued from the specification before. The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). A shorter REARM shows in ``LINK_STATUS.STATE`` when a snapshot falls in its last cycle, and as a release one sync earlier when the re-arm reaches the write side in the cycle before a start word is written, which the synchronizers' phase decides and which, by the cycle count of the steps after MEASURE, only a short frame (``K`` of about 3) can bring about. That matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with one cycle less, so no test may require the 32 cycles.
    * - seed 2, 1
      - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
      - Caught by ``lockstep``, case "PHY clocks stopped during a training": lane 2 of link 0 returns from the one-frame stop at offset 30, the mutant keeps confirming its old offset, and link 0 delivers wrong words: ``link 0 edge 20976: frame 307 word 0 expected bc4af31dbc4af31dbc4af31dbc4af31d start 1, got bc4af31d895e63b2bc4af31dbc4af31d start 1``.

@@ -475,9 +475,10 @@ latency. Each polling round reads the links from 3 down to 0, and the
 Default 23 stays open. Link 0 has the least latency and leads the others,
 so its REARM ending a cycle early keeps the order. Only a snapshot taken in
 the one cycle by which link 0 would then lead a twin link with the same PHY
-shows it, and the snapshot runs freely at about one refresh every 25 core
-cycles, so a case would need some 25 or more trainings to reach that cycle.
-That does not fit the time budget, and no such case was written.
+shows it. The snapshot runs freely, and by the stages of its handshake it
+is refreshed about every 25 core cycles (an estimate from the RTL, not
+measured), so a case would need some 25 or more trainings to reach that
+cycle. That does not fit the time budget, and no such case was written.
 
 Both changes were confirmed in Verilator. Seed 2, 90 was applied to a copy
 of the RTL outside the repository, limited to the instance that the draw
@@ -502,3 +503,34 @@ names (``step_q != DisarmLastStep`` in ``u_retrain_seq2``):
    * - design, ``4f644f7``
      - ``lockstep``
      - BENCH PASS
+
+The bench and the seed 2 draw were run from an export of ``a30c078``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - folder (``build/signoff/``)
+   * - bench, ``dla_top``
+     - 25 of 25 items, 36.2 s (``rtl_simulation_s``)
+     - ``g_top``
+   * - coverage
+     - 995 of 995 lines, 422 of 422 branches
+     - ``g_top``
+   * - bench, ``dla_link``
+     - 18 of 18 items, 38.2 s
+     - ``g_link``
+   * - mutants, seed 2
+     - 30 of 30 all, 17 of 20 control (16 of 20 before), 1301 s at ``-j 2``
+     - ``g_top_mut_s2``
+
+``relock`` now simulates 39.7 us (2.8 s) and ``lockstep`` 24.2 us (2.9 s).
+The two bench figures of the same twelve runs differ by 2 s on a loaded
+machine, so the margin to the 40 s limit is 2 to 4 s. In the seed 2 draw,
+mutant 90 fails ``relock`` with the error given above, and 102, 103 and 104
+survive as argued in the test plan. The fault check and the default draw
+were not run on this bench: a first fault run was stopped to leave the
+four cores to the two seed 2 draws before the deadline, so the default
+draw's 27 of 30 and 20 of 20 and the fault check's 12 of 12 stand from
+``e884765`` only.

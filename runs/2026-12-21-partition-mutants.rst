@@ -448,3 +448,10 @@ failed in Verilator with four errors, the first::
 
 The design passes the same run, with ``LINK_STATUS`` 00001018 on every
 link.
+
+The seed 2 draw, run from an export of ``a30c078`` with ``-j 2``
+(``build/signoff/g_link_mut_s2``, 1280 s), catches 27 of 30 and 20 of 20
+(27 of 30 and 19 of 20 before). Mutant 104 fails ``relock`` with the error
+above, and 15, 19 and 29 survive as argued in the test plan. The
+partition's bench check passes 18 of 18 items in 38.2 s
+(``build/signoff/g_link``). The other three draws were not run again.
