@@ -2034,6 +2034,7 @@ module dla_tb;
         check_flags(link, 16'h1 << FLAG_LOCK_LOSS, "three near-markers in a row");
         phy_end_edits(link);
       end
+      check_link_down(4'hF, "three near-markers in a row");
     endtask
 
     function automatic string offset_text();
