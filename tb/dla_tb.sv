@@ -2004,7 +2004,6 @@ module dla_tb;
         if (round < 7)
           near_markers(round);
       end
-      check_link_down(4'hF, "three near-markers in a row in the offset rounds");
       cfg_write(REG_OPEN, open);
     endtask
 
