@@ -2,64 +2,32 @@ name,figure,value
 dla_link,bench_full_rate_words_per_17_cycles,16
 dla_link,bench_half_rate_words_per_17_cycles,8
 dla_link,bench_zero_pad_latency_cycles,5
-dla_link,cell_area_um2,2976.38
+dla_link,cell_area_um2,3003.93
 dla_link,core_area_um2,4498.92
 dla_link,die_area_um2,4806.5
 dla_link,excepted_endpoints,654
 dla_link,exceptions,22
-dla_link,hold_slack_ns,0.011537
+dla_link,hold_slack_ns,0.011536
 dla_link,max_delays_ns,0.8
 dla_link,period_ns,0.941
-dla_link,power_mw,6.78961
-dla_link,setup_slack_ns,0.069145
+dla_link,power_mw,6.78993
+dla_link,setup_slack_ns,0.069143
 dla_link,synth_cells,11953
 dla_link,timed_endpoints,32349
-dla_link,wire_length_um,67350.8
-dla_link_eco,bench_full_rate_words_per_17_cycles,16
-dla_link_eco,bench_half_rate_words_per_17_cycles,8
-dla_link_eco,bench_zero_pad_latency_cycles,5
-dla_link_eco,cell_area_um2,3003.93
-dla_link_eco,core_area_um2,4498.92
-dla_link_eco,die_area_um2,4806.5
-dla_link_eco,excepted_endpoints,654
-dla_link_eco,exceptions,22
-dla_link_eco,hold_slack_ns,0.011536
-dla_link_eco,max_delays_ns,0.8
-dla_link_eco,period_ns,0.941
-dla_link_eco,power_mw,6.78993
-dla_link_eco,setup_slack_ns,0.069143
-dla_link_eco,synth_cells,11953
-dla_link_eco,timed_endpoints,32349
-dla_link_eco,wire_length_um,67519.5
+dla_link,wire_length_um,67519.5
 dla_top,bench_full_rate_words_per_17_cycles,16
 dla_top,bench_half_rate_words_per_17_cycles,8
 dla_top,bench_zero_pad_latency_cycles,5
-dla_top,cell_area_um2,3675.27
+dla_top,cell_area_um2,3762.19
 dla_top,core_area_um2,38228.6
 dla_top,die_area_um2,39050.7
-dla_top,excepted_endpoints,1492
+dla_top,excepted_endpoints,1524
 dla_top,exceptions,27
 dla_top,hold_slack_ns,0.011879
 dla_top,max_delays_ns,2.8
 dla_top,period_ns,0.941
-dla_top,power_mw,120.366
-dla_top,setup_slack_ns,0.167147
-dla_top,synth_cells,17911
-dla_top,timed_endpoints,37605
-dla_top,wire_length_um,212968
-dla_top_eco,bench_full_rate_words_per_17_cycles,16
-dla_top_eco,bench_half_rate_words_per_17_cycles,8
-dla_top_eco,bench_zero_pad_latency_cycles,5
-dla_top_eco,cell_area_um2,3762.19
-dla_top_eco,core_area_um2,38228.6
-dla_top_eco,die_area_um2,39050.7
-dla_top_eco,excepted_endpoints,1524
-dla_top_eco,exceptions,27
-dla_top_eco,hold_slack_ns,0.011879
-dla_top_eco,max_delays_ns,2.8
-dla_top_eco,period_ns,0.941
-dla_top_eco,power_mw,120.395
-dla_top_eco,setup_slack_ns,0.167103
-dla_top_eco,synth_cells,17906
-dla_top_eco,timed_endpoints,37629
-dla_top_eco,wire_length_um,224020
+dla_top,power_mw,120.399
+dla_top,setup_slack_ns,0.167103
+dla_top,synth_cells,17752
+dla_top,timed_endpoints,37629
+dla_top,wire_length_um,224633
