@@ -10,10 +10,13 @@ cases are described in ``doc/testplan.rst``.
 
 The last column holds the result on the release commit, by the names of
 the runs below, all on the layouts of release 1.1 (``runs/2026-12-21-release.rst``).
-Release 1.2 changes only the register map. Its bench runs, its sign-off
-runs of both levels and the own checks passed again on its RTL and layouts,
-with one draw of DRC windows at the top (``runs/2026-12-21-link-down.rst``,
-``runs/2026-12-21-eco-link-down.rst``).
+Releases 1.2 and 1.3 change only the register map. Their bench runs,
+their sign-off runs of both levels and the own checks passed again on
+their RTL and layouts (``runs/2026-12-21-link-down.rst``,
+``runs/2026-12-21-eco-link-down.rst``,
+``runs/2026-12-21-link-down-gating.rst``,
+``runs/2026-12-21-metal-eco-link-down.rst``). The findings of the reading
+of release 1.2 are in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +188,70 @@ Second review
      - ``hreadyout`` is high while ``hresetn`` is low and low for two cycles after it rises, so the first access is held.
      - ``+test=resets`` at both rates: a write presented in the first cycle after ``hresetn`` must wait exactly two cycles and land, and a read of ``ID`` presented as ``hresetn`` rises must be held two cycles and return the ID. The bus monitor checks ``hreadyout`` in every ``hclk`` cycle.
      - passed, bench and gatesim
+
+Reading of release 1.2
+----------------------
+
+Release 1.2 was read as landed (README, its run records, the sign-off
+excerpts, ``signoff/`` and ``eco/``) before release 1.3. Each finding is
+answered in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 36 36
+
+   * - id
+     - finding
+     - fix
+     - answered by
+   * - F1
+     - Release 1.2 signed off as ``dla_link_eco`` and ``dla_top_eco``, so
+       the locked limits of ``dla_link`` and ``dla_top`` did not apply and
+       ``lock`` read 1 of 1. Its fresh-clone release run had no lock beside
+       it.
+     - ``signoff/dla_link.toml`` and ``signoff/dla_top.toml`` describe the
+       current release, and the ``_eco`` configurations and their rows in
+       ``runs/signoff.csv`` are gone from the tree. An earlier release's
+       configuration stays at its commit.
+     - The recording runs and the fresh clone's release runs of both
+       levels, beside the lock: ``lock`` 2 of 2
+       (``runs/2026-12-21-metal-eco-link-down.rst``, section Sign-off).
+   * - F2
+     - ``rtl/``, ``model/`` and ``tb/`` held release 1.1, and release 1.2's
+       function existed only as patches applied inside ``build/``.
+     - The patches are folded into the tree, which holds the current
+       release's sources. An earlier release is rebuilt from its own
+       commit by ``make start``. The full flow on the tree builds a fresh
+       layout of the current RTL, for an all-layer spin, and the ECO
+       chain builds the release.
+     - The ``design``, ``bench`` and ``rtl`` checks of both recording runs
+       read the tree's RTL, and ``make ci`` runs on it.
+   * - F3
+     - The default mutant draw left survivors 0, 6 and 23 at the top and
+       105 in the partition, and the draws of seeds 2 to 4 left more, none
+       of them answered. Seed 4 caught 24 of 30 at the top, under the bar
+       of 26.
+     - New checks inside the twelve bench runs, and an argument per
+       mutant in ``doc/testplan.rst`` where no test can tell a mutant from
+       the design.
+     - The four draws at each level before and after, every survivor with
+       its answer (``runs/2026-12-21-mutant-survivors.rst``,
+       ``runs/2026-12-21-partition-mutants.rst``).
+   * - F4
+     - The specification left open what ``LINK_DOWN`` does when a link
+       stops while ``hresetn`` is low.
+     - The interface specification, section Where requests meet, states
+       the outcome by when the stop and the first ``CTRL`` write fall.
+     - ``+test=resets`` at both rates stops every link by an rx reset
+       during ``hresetn`` and checks ``LINK_DOWN`` for a ``CTRL`` write in
+       the first transfer after the reset and for one 80 ``hclk`` cycles
+       later (``runs/2026-12-21-link-down-gating.rst``).
+   * - F5
+     - The eight registers that release 1.2 added are on no scan chain,
+       and a metal-only fix cannot change that.
+     - The hand-off names every register on no chain with its reason
+       (``unscanned.txt``), and the release notes keep the item as a
+       known weakness.
+     - ``make handoff``: 20 registers at the top besides the 54 spare
+       flops, 7 in each partition besides its 30
+       (``doc/integration.rst``, section Hand-off files).

@@ -15,30 +15,35 @@ The ports, registers and reset behaviour are specified in the interface
 specification (``interface.rst``), and the floorplan and clocking are
 derived in the design plan (``plan.rst``).
 
-The block as handed off is release 1.2, a functional ECO of release 1.1's
-routed layouts. It adds the ``LINK_DOWN`` interrupt (see `Interrupts`_) and
-spare cells at both levels (see `Spare cells`_). The ports, the partitions'
-logic and the core domain are unchanged. Release 1.2 keeps every placed
-cell of release 1.1 where it was. The ECO added its cells in free sites,
-and at the top it removed the 57 cells that fed only the changed
-registers. The figures for what the ECO kept (clock insertion, IR drop,
-power and the hand-off SPEF difference) were measured on release 1.1's
-layouts. Unless a figure names another run, it comes from the
-recording sign-off of its level on those layouts, rebuilt at commit
-``4bbeb24`` (``runs/2026-12-21-release.rst``), or from the project's flat
-timing on those runs' netlists and parasitics. Release 1.2's own sign-off is
-recorded in ``runs/2026-12-21-eco-link-down.rst``.
+The block as handed off is release 1.3. Its partition is release 1.2's,
+unchanged. Its top is a metal-only ECO of release 1.2's routed top, which
+reports in ``LINK_DOWN`` only the stops that software did not command (see
+`Interrupts`_). Twelve spare cells were connected for it (see `Spare
+cells`_), and no cell was added, removed, moved or resized, so a spin can
+reuse every base mask and the masks from V4 to M9. Release 1.2 added the
+``LINK_DOWN`` interrupt and the spare cells as a functional ECO of release
+1.1's routed layouts, keeping every placed cell of release 1.1 where it
+was. The figures for what both ECOs kept (clock insertion, IR drop, power
+and the hand-off SPEF difference) were measured on release 1.1's layouts.
+Unless a figure names another run, it comes from the recording sign-off of
+its level on those layouts, rebuilt at commit ``4bbeb24``
+(``runs/2026-12-21-release.rst``), or from the project's flat timing on
+those runs' netlists and parasitics. The sign-off of release 1.3 is
+recorded in ``runs/2026-12-21-metal-eco-link-down.rst``.
 
 Views
 -----
 
-``make all`` builds release 1.2 at both levels to GDS with their views, in
-``build/eco/<level>/``, and ``make handoff`` collects them from there. The
-ECO starts from release 1.1's routed layouts, which ``make start`` builds
-from that release's own commit (``aee17d3``) in ``build/release-1.1`` and
-checks against the checksums of its final DEFs in
-``eco/release-1.1.sha256``. The table says how each view is made and which
-run has read it. The files themselves are listed under `Hand-off files`_.
+``make all`` builds release 1.3 and its hand-off files. The ECO starts from
+release 1.2's routed layouts, which ``make start`` builds from that
+release's own commit (``88024e1``) in ``build/release-1.2`` and checks
+against the checksums of its final DEFs in ``eco/release-1.2.sha256``.
+Release 1.2's build rebuilds release 1.1 from its own commit in turn, so
+the clone needs its whole history. The partition's views are release 1.2's
+(``build/release-1.2/build/eco/dla_link/``), and the top's are the metal
+ECO's (``build/metal/dla_top/``). The table says how each view is made and
+which run has read it. The files themselves are listed under `Hand-off
+files`_.
 
 .. list-table::
    :header-rows: 1
@@ -55,12 +60,13 @@ run has read it. The files themselves are listed under `Hand-off files`_.
        ``levels`` check confirms that the partition GDS in it is the one
        that the partition's own run judged.
    * - DEF
-     - Written by the ECO's final stage after fill
-       (``flow/scripts/final.tcl``).
+     - Written after fill by the final stage of release 1.2's ECO
+       (``flow/scripts/final.tcl``) for the partition, and by the metal
+       ECO's final stage (``flow/scripts/metal_final.tcl``) for the top.
      - Sign-off ``placement``, ``routing``, ``grid`` and ``ir`` of each
        level.
    * - netlist
-     - Written by the ECO's final stage without tap, fill and decap cells.
+     - Written by the same final stages without tap, fill and decap cells.
      - Sign-off ``equiv`` against the RTL (with ``scan_en`` at 0), and
        ``gatesim``, in which all 12 testbench runs pass on the synthesized
        and the final netlist from three random start states and from all
@@ -98,7 +104,7 @@ Hand-off files
 --------------
 
 ``make handoff`` fills ``build/handoff/dla_link/`` and
-``build/handoff/dla_top/`` from the ECO's build in ``build/eco/<level>/``.
+``build/handoff/dla_top/`` from the builds named under `Views`_.
 Give it ``-j 3`` to write the constraint files three at a time. Every file
 below is in both folders, with ``<level>`` standing for the folder's level.
 
@@ -110,12 +116,19 @@ below is in both folders, with ``<level>`` standing for the folder's level.
      - how it is built
      - read by
    * - ``final.gds``, ``final.def``, ``final.v``
-     - Copied from the ECO's routed level (see `Views`_).
+     - Copied from the routed level (see `Views`_).
      - ``make check-handoff`` reads the netlist.
    * - ``spares.txt``
-     - Written by the ECO's change stage (``flow/scripts/eco_change.tcl``).
-       It lists the level's spare cells (see `Spare cells`_).
-     - You, for a metal-only fix. No run reads it.
+     - Written by release 1.2's ECO when it placed the spares. At the top,
+       the metal fix (``flow/scripts/metal_fix.py``) puts ahead of that list
+       the spares that it used and the cells left in their clusters (see
+       `Spare cells`_).
+     - You, for the next metal-only fix. No run reads it.
+   * - ``unscanned.txt``
+     - Written by ``flow/scripts/unscanned.py`` from ``final.v`` and the
+       scan chains that release 1.1's flow stitched. It names every
+       register on no scan chain, with the reason.
+     - The test engineer. No run reads it.
    * - ``<level>.lef``
      - Copied from the slow-corner view session.
      - ``make check-handoff`` reads the partition's abstract at the top.
@@ -390,12 +403,13 @@ Interrupts
 ----------
 
 ``irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit,
-and you clear a bit of ``IRQ_STATUS`` by writing 1 to it. Release 1.2 adds
-``LINK_DOWN`` in bits 12:9 of both registers. ``LINK_DOWN[n]`` is set when
-link n closes after it was open for any cause but a clear of ``CTRL.EN`` or
+and you clear a bit of ``IRQ_STATUS`` by writing 1 to it. ``LINK_DOWN``
+lies in bits 12:9 of both registers. ``LINK_DOWN[n]`` is set when link n
+closes after it was open for any cause but a clear of ``CTRL.EN`` or
 ``CTRL.LINK_EN[n]``, a core reset included, so you can enable it to learn,
-without polling ``LINK_STATUS``, of a link that stopped on its own. The interface specification, section Registers, gives
-when each bit is set and cleared.
+without polling ``LINK_STATUS``, of a link that stopped on its own. In
+release 1.2 a commanded stop set it too. The interface specification,
+section Registers, gives when each bit is set and cleared.
 
 Pins
 ----
@@ -652,6 +666,18 @@ line, with the instance, the master, the x and y of its lower left corner
 in um, and its orientation. A partition's spares are listed in the
 partition's file, in its own coordinates, and not in the top's.
 
+The top's file begins with the twelve spares that release 1.3 uses, each
+on a ``used`` line with its master, the net that it now drives, the gate
+that it helps to build and the net that the gate sits on, followed by a
+``left`` line for each of their five clusters with the cells still free
+there. The full list of release 1.2 follows and still names the used cells,
+so count a cell as free only if no ``used`` line names it. ``spare_10_9``
+(``AO22x1``) is free but its pins could not be reached beside its tie
+net's wires on M2, so leave it out of the next fix. Spares whose tie nets
+run on V4 or above (the 26 cells of clusters 2 and 25) were left out of release
+1.3 so that those masks stay unchanged. The same holds for the next fix if
+it must keep them.
+
 For a metal-only fix, choose spares near the logic that you change and
 connect their inputs in place of the tie net, then route their outputs to
 the loads. Inputs that the fix does not use stay on the tie net. Leave
@@ -660,7 +686,7 @@ every other cell where it is.
 Open items
 ----------
 
-Both levels of release 1.2 are signed off, and ``signoff/pending`` is
+Both levels of release 1.3 are signed off, and ``signoff/pending`` is
 empty. These items remain, each with its figure.
 
 .. list-table::
@@ -682,7 +708,7 @@ empty. These items remain, each with its figure.
      - 10% derate, about 9.9 mW each, top drop 2.03%
      - top run
    * - The die holds fewer cells than the requirements' size.
-     - 65,683 cells over all levels (sign-off's count, buffers and ties
+     - 65,524 cells over all levels (sign-off's count, buffers and ties
        aside) against the first estimate of
        about 109,000. The partition synthesizes to 11,953 cells against the
        23,000 first planned, and the plan's size is corrected to about
@@ -692,8 +718,19 @@ empty. These items remain, each with its figure.
        hand.
      - four copies of about 100 lines each (lines 180 to 587), one per link
      - source
-   * - The eight registers that the ECO of release 1.2 adds (the
+   * - The eight registers that the ECO of release 1.2 added (the
        ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are on no
-       scan chain, so scan does not test them.
-     - 8 flops untested by scan
-     - source, ``eco/link_down_rtl.patch``
+       scan chain, so scan does not test them or the logic that only they
+       observe, the twelve spares of release 1.3 included. A metal-only
+       fix cannot stitch them. ``unscanned.txt`` names them with the other
+       registers on no chain.
+     - 8 flops untested by scan, 20 registers on no chain at the top
+       besides the spare flops (7 in each partition)
+     - hand-off ``unscanned.txt``
+   * - The full flow on this commit (``make synth-L`` to ``final-L``)
+       builds a fresh layout of the current RTL, as an all-layer spin
+       would start from, in ``build/<level>/``. It inserts no spare cells
+       and has not been signed off. The release is built by the ECO
+       chain alone.
+     - none
+     - none

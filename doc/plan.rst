@@ -265,9 +265,11 @@ synchronizer's first stage. ``scan_en`` gets a buffer tree. The scan ports are
 in the RTL, and the chains are stitched by location after the first global
 placement.
 
-Release 1.2 keeps the chains of release 1.1. The eight registers that its
-ECO adds (the ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are
-plain flops on no chain, so scan does not test them.
+Releases 1.2 and 1.3 keep the chains of release 1.1. The eight registers
+that the ECO of release 1.2 adds (the ``LINK_DOWN`` bits of ``IRQ_STATUS``
+and ``IRQ_ENABLE``) are plain flops on no chain, so scan does not test
+them, and the spare cells that release 1.3 uses feed only those. The
+hand-off's ``unscanned.txt`` names every register on no chain.
 
 Spare cells
 -----------
@@ -313,3 +315,5 @@ The top's reach is longer because its logic lies in a strip 410 um long
 and in the row of port buffers above the partitions, which the grid does
 not cover. A share of 1 to 2% of the logic is usual for spares. The
 hand-off lists each spare with its master and place (``spares.txt``).
+Release 1.3 uses twelve two-input spares of the top in five clusters
+(``runs/2026-12-21-metal-eco-link-down.rst``).

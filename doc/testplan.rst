@@ -607,14 +607,9 @@ record "Partition mutant survivors" gives the figures.
      - ``dla_link_ctrl.sv:192``, ``sts_running`` stuck at 1
      - ``relock``: RELEASE_WAIT before OPEN_WAIT
 
-The top's own draws also leave survivors inside the links. Its default draw
-has none there. In seed 4, occupancy bit 0 of link 0's elastic buffer
-inverted turns 4 words into 5 at link 0's first check in ``workload``, and
-``WIN_HI`` bit 2 of link 0 stuck at 1 opens link 0 in the ``pads`` case
-with ``WIN_HI`` = 2, where it must fail. Both were tried as patches to a
-copy of the RTL and failed those runs. The survivors of seeds 2 and 3 in
-the links were not listed one by one, because those draws were not run
-again here.
+The top's own draws also place mutants inside the links. Their survivors
+there are answered in "Mutant survivors of the top" above, from the top's
+four draws on the merged bench.
 
 Argued survivors
 ^^^^^^^^^^^^^^^^
