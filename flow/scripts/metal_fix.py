@@ -462,6 +462,8 @@ class Fix:
         for key in changed:
             self.say(f"  {describe(key)}")
         self.places = read_places(self.args.def_file)
+        self.scan_buffers = scan_path_buffers(self.old)
+        self.say(f"buffers and inverters on scan paths, whose inputs the fix never gates: {len(self.scan_buffers)}")
         self.held_nets = read_wired_nets(self.args.def_file, self.args.tech_lef, set(self.args.held_layers))
         self.say(f"nets wired on the held layers {' '.join(self.args.held_layers) or '(none)'}: "
                  f"{len(self.held_nets)}, none of which the fix rewires")
@@ -632,7 +634,8 @@ class Fix:
             if net in self.held_nets:
                 continue
             loads = tuple(sorted(load for load in self.old.loads.get(net, [])
-                                 if load not in pin_overlay and load[1] not in SCAN_PINS))
+                                 if load not in pin_overlay and load[1] not in SCAN_PINS
+                                 and load[0] not in self.scan_buffers))
             if not loads:
                 continue
             subsets = [loads] + [(load,) for load in loads] if len(loads) > 5 else \
@@ -1439,6 +1442,30 @@ def read_places(path):
                     name = match.group(1).replace("\\", "")
                     places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
     return places
+
+
+def scan_path_buffers(netlist):
+    """Buffers and inverters between a register and the next one's scan input
+
+    A gate ahead of one of them would sit in the scan chain, which the
+    proofs, made with scan_en held at 0, do not see."""
+    found = set()
+    stack = [inputs[pin] for inputs in netlist.inputs_of.values() for pin in SCAN_PINS[:1] if pin in inputs]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None or netlist.kind(driver[0]) != "logic":
+            continue
+        inputs = netlist.inputs_of[driver[0]]
+        if len(inputs) != 1:
+            continue
+        found.add(driver[0])
+        stack.extend(inputs.values())
+    return found
 
 
 def read_wired_nets(path, tech_lef, layers):
