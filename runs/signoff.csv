@@ -26,8 +26,8 @@ dla_top,exceptions,27
 dla_top,hold_slack_ns,0.011879
 dla_top,max_delays_ns,2.8
 dla_top,period_ns,0.941
-dla_top,power_mw,120.399
+dla_top,power_mw,120.398
 dla_top,setup_slack_ns,0.167103
 dla_top,synth_cells,17752
 dla_top,timed_endpoints,37629
-dla_top,wire_length_um,224633
+dla_top,wire_length_um,224517
