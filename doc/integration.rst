@@ -669,7 +669,7 @@ partition's file, in its own coordinates, and not in the top's.
 The top's file begins with the twelve spares that release 1.3 uses, each
 on a ``used`` line with its master, the net that it now drives, the gate
 that it helps to build and the net that the gate sits on, followed by a
-``left`` line for each of their five clusters with the cells still free
+``left`` line for each of their four clusters with the cells still free
 there. The full list of release 1.2 follows and still names the used cells,
 so count a cell as free only if no ``used`` line names it. ``spare_10_9``
 (``AO22x1``) is free but its pins could not be reached beside its tie

@@ -315,5 +315,5 @@ The top's reach is longer because its logic lies in a strip 410 um long
 and in the row of port buffers above the partitions, which the grid does
 not cover. A share of 1 to 2% of the logic is usual for spares. The
 hand-off lists each spare with its master and place (``spares.txt``).
-Release 1.3 uses twelve two-input spares of the top in five clusters
+Release 1.3 uses twelve two-input spares of the top in four clusters
 (``runs/2026-12-21-metal-eco-link-down.rst``).

@@ -1,13 +1,14 @@
 Release notes
 =============
 
-Release 1.2 of Oronoco-DLA is the deterministic-latency receive alignment
+Release 1.3 of Oronoco-DLA is the deterministic-latency receive alignment
 block of the lockstep server processor, built in ASAP7 as four hardened link
 partitions (``dla_link``) under the top level ``dla_top`` with eight 128x64
-register-file macros, at a core clock period of 941 ps. It adds the
-``LINK_DOWN`` interrupt and spare cells at both levels to release 1.1, as an
-ECO of release 1.1's routed layouts, and both levels give SIGNOFF PASS under
-the release bars in all three modes on one routed database.
+register-file macros, at a core clock period of 941 ps. ``LINK_DOWN`` now
+reports only the stops that software did not command. The change is a
+metal-only ECO of release 1.2's routed top on its spare cells, the
+partition is release 1.2's, and both levels give SIGNOFF PASS under the
+release bars in all three modes on one routed database.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +17,20 @@ the release bars in all three modes on one routed database.
    * - field
      - value
    * - release commit
-     - ``88024e1`` (release 1.1 was ``aee17d3``, release 1.0
-       ``6acd3a2``)
-   * - ``make signoff`` on a fresh clone of it, build folder empty
-     - SIGNOFF PASS on ``dla_link`` (28 checks) and on ``dla_top`` (31 checks) under ``--release``, record 18 of 18 at each level, and every own check and self-test passed; the final DEFs equal the recording runs'
+     - named in the README's release table (release 1.2 was ``88024e1``,
+       release 1.1 ``aee17d3``, release 1.0 ``6acd3a2``)
+   * - ``make signoff`` on a fresh clone of it, build folder empty, beside
+       the lock
+     - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top``
+       (32 checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18
+       of 18 at each level, and every own check and self-test passed; the
+       final DEFs equal the recording runs'. The top's run and the own
+       checks were repeated by hand in the same clone after a stray file
+       of a stopped earlier run made sign-off refuse the top's output
+       folder (``runs/2026-12-21-metal-eco-link-down.rst``, section Release
+       run).
    * - run time of that ``make signoff``
-     - 115 minutes (6,873 s) with 8 layout threads and 8 sign-off jobs
+     - 87 minutes (5,245 s) with 8 layout threads and 11 sign-off jobs (14 for the top's run)
 
 Contents
 --------
@@ -35,51 +44,48 @@ Contents
      - state
    * - RTL
      - ``rtl/``, one module a file, with the SRAM, clock gates, clock muxes
-       and synchronizers behind wrappers, frozen at release 1.1 (last
-       changed in commit ``f070eaf``); release 1.2's change as
-       ``eco/link_down_rtl.patch``, which make applies to a copy in
-       ``build/eco/src``
-     - the freeze was lifted for the ``LINK_DOWN`` change only
+       and synchronizers behind wrappers. It holds release 1.3's function,
+       with release 1.2's change folded in.
+     - changed after the freeze for the ``LINK_DOWN`` rule only, one line
+       of ``rtl/top/dla_regs.sv``
    * - reference model and testbench
-     - ``model/dla_model.sv``, ``tb/dla_tb.sv`` and
-       ``eco/link_down_bench.patch``, the 12 runs of
-       ``designs/dla_top_eco.json``, the latency runs (``make latency``)
-     - every run passes on release 1.2's RTL
+     - ``model/dla_model.sv``, ``tb/dla_tb.sv``, the 12 runs of
+       ``design.json`` and ``designs/dla_link.json``, the latency runs
+       (``make latency``)
+     - every run passes on release 1.3's RTL
    * - constraints
      - ``constraints/``, for each level the flow, driver, interface and view
        constraints and one file for each mode
-     - read by every sign-off run
+     - read by every sign-off run, unchanged since release 1.1
    * - flow
      - ``flow/`` (one script for each stage, settings for each level, and
-       the ECO of release 1.2 in ``flow/eco.mk``), ``tools/`` (the
-       implementation tools' command lines, the synthesis script and the
-       hooks), ``Makefile``
-     - builds release 1.1 from its own commit and release 1.2 from it, both
-       levels to GDS, from a clean checkout
+       the metal-only ECO of release 1.3 in ``flow/metal_eco.mk``),
+       ``tools/`` (the implementation tools' command lines, the synthesis
+       script and the hooks), ``Makefile``
+     - builds release 1.2 from its own commit (which builds release 1.1
+       from its own) and release 1.3 from it, from a clean checkout
    * - sign-off configuration
-     - ``signoff/``: each level's release 1.2 configuration
-       (``<level>_eco.toml``, with its ``[frozen]`` table), release 1.1's
-       configuration, the limits, the top's bump points
-       (``dla_top_power.toml``) and ``pending``
+     - ``signoff/``: ``dla_link.toml`` and ``dla_top.toml`` for release
+       1.3 (the top's with its ``[frozen]`` table), the locked limits, the
+       top's bump points (``dla_top_power.toml``) and ``pending``
      - ``pending`` is empty
    * - own checks
      - ``scripts/``: flat timing, the hand-off check, scan flush, unknown
        control outputs after reset, SLVT share, floorplan and scan targets,
-       each with a self-test
+       each with a self-test, and the list of DRC windows
      - every check and self-test passes
    * - hand-off files
      - ``make handoff`` writes them to ``build/handoff/<level>/`` with the
-       spare list and a manifest
+       spare list, the registers on no scan chain and a manifest
      - listed in ``doc/integration.rst``, section Hand-off files
 
 Sign-off
 --------
 
-The figures come from the recording runs on release 1.2's layouts built at
-commit ``8965dc6`` (``runs/2026-12-21-eco-link-down.rst``,
-``runs/signoff.csv``), the ECO of release 1.1's layouts rebuilt from
-commit ``aee17d3``. The release runs of the fresh clone rebuilt the same
-layouts and gave them again within the record's 2%.
+The figures come from the recording runs on release 1.3's layouts
+(``runs/2026-12-21-metal-eco-link-down.rst``, ``runs/signoff.csv``). The
+release runs of the fresh clone rebuilt the same layouts and gave them
+again within the record's 2%.
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +95,17 @@ layouts and gave them again within the record's 2%.
      - ``dla_link``
      - ``dla_top``
    * - verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-   * - ``[frozen]`` against release 1.1
-     - logic, clock tree, placement, pins and outline kept; 210 cells
-       added, none moved, removed or resized
-     - placement, pins and outline kept; 903 cells added, 57 removed (the old cones, listed by name), none moved or resized
+     - SIGNOFF PASS, ``lock`` 2 of 2
+     - SIGNOFF PASS, ``lock`` 2 of 2
+   * - ``[frozen]`` against release 1.2
+     - netlist, clock tree, placement, pins, outline and every layer kept;
+       no net rerouted
+     - base layers, placement, pins, pin order, outline, clock tree and
+       V4 to M9 kept; no cell added, removed, resized or moved; 24 nets
+       rerouted on M2 to M4
    * - setup slack, worst of all modes and corners
      - +69.1 ps (SS)
-     - +167.1 ps (FF), +189.2 ps at SS
+     - +167.1 ps (FF), +188.5 ps at SS
    * - hold slack at FF
      - +11.5 ps
      - +11.9 ps
@@ -106,24 +114,23 @@ layouts and gave them again within the record's 2%.
      - 2.03% (2.5%), estimate
    * - DRC, LVS
      - no violation
-     - no violation
+     - no violation, in the recording draw and four more
    * - power at TT on the workload
      - 6.79 mW
      - 120.4 mW, estimate
    * - cells
      - 11,953 synthesized
-     - 17,906 synthesized, 65,678 over all levels (buffers and ties aside)
+     - 17,752 synthesized, 65,524 over all levels (buffers and ties aside)
    * - die area (goal)
      - 4,806.5 um² (4,950)
      - 39,050.7 um² (40,250)
 
-The project's own checks passed on the netlists and parasitics of those
-runs: flat timing across the hierarchy (146 items, every mode at SS and FF,
-every hold item at +11.5 ps or more), the hand-off check (276 figures
+The project's own checks passed on the release layouts in the release
+run: flat timing across the hierarchy (146 items, every mode at SS and
+FF, every hold item at +11.5 ps or more), the hand-off check (276 figures
 within 1 ps), the scan flush through all 30 chains, no unknown control
 output after reset, an SLVT share of 2.5% over the die, and the floorplan
-and scan targets of both levels, on release 1.1's placement that release
-1.2 keeps and on release 1.2's routed layouts.
+and scan targets of both levels, each with its self-test.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +139,7 @@ and scan targets of both levels, on release 1.1's placement that release
    * - function
      - ``dla_link``
      - ``dla_top``
-   * - bench runs (Verilator), on release 1.2's RTL
+   * - bench runs (Verilator), on release 1.3's RTL
      - 12 of 12
      - 12 of 12
    * - gate-level runs, synthesized and final netlists
@@ -141,18 +148,48 @@ and scan targets of both levels, on release 1.1's placement that release
    * - lines and branches covered
      - 100% and 100%, one exclusion
      - 100% and 100%, four exclusions
-   * - mutants caught, all and control
+   * - mutants caught in the default draw, all and control
      - 30 of 30 and 19 of 20
      - 27 of 30 and 20 of 20
    * - deliberate ``LINK_DOWN`` bugs caught
      - none planted
-     - 8 of 8
+     - 12 of 12
    * - throughput at full and half rate
      - 16 and 8 words per 17 cycles
      - 16 and 8 words per 17 cycles
    * - largest zero-pad latency
      - 5 cycles
      - 5 cycles
+
+Changes in release 1.3
+----------------------
+
+* ``LINK_DOWN[n]`` reports only the stops that software did not command.
+  It is set when a snapshot shows link n not open after one that showed it
+  open, and ``CTRL.EN`` and ``CTRL.LINK_EN[n]`` both read 1 in the
+  ``hclk`` cycle of that snapshot, so clearing either enable sets nothing.
+  A flag, a retrain request, a rate switch, ``rx_rst_n`` and a core reset
+  still set it. The interface specification states the edge cases: an
+  enable cleared and set again before the snapshot, an enable written in
+  the cycle of the snapshot, and a stop while ``hresetn`` is low (section
+  Where requests meet). The reference model, the bench and four more
+  deliberate bugs follow it (``runs/2026-12-21-link-down-gating.rst``).
+* The change is a metal-only ECO of release 1.2's routed top on twelve
+  of its spare cells. No cell was added, removed, moved or resized, fill
+  and decap stayed, and the masks from V4 to M9 are unchanged. Seven masks
+  change: M1, V1, M2, V2, M3, V3 and M4
+  (``runs/2026-12-21-metal-eco-link-down.rst``). The partition is release
+  1.2's, unchanged.
+* Both levels sign off under the locked level names, ``dla_link`` and
+  ``dla_top`` (finding F1 of the reading of release 1.2,
+  ``doc/design_review.rst``). ``rtl/``, ``model/`` and ``tb/`` hold the
+  current release's sources, with release 1.2's patches folded in (F2).
+* The bench holds new checks against mutant survivors of both levels,
+  and the testplan argues each survivor that no test can tell from the
+  design (F3, ``runs/2026-12-21-mutant-survivors.rst``,
+  ``runs/2026-12-21-partition-mutants.rst``).
+* The hand-off lists every register on no scan chain (``unscanned.txt``)
+  and marks in ``spares.txt`` each spare that the fix used (F5).
 
 Changes in release 1.2
 ----------------------
@@ -211,20 +248,41 @@ Changes in release 1.0 since the first signed-off layouts
 Open items and known weaknesses
 -------------------------------
 
-* The eight registers that release 1.2 adds (``LINK_DOWN`` status and
+* The eight registers that release 1.2 added (``LINK_DOWN`` status and
   enable bits) are plain flops on no scan chain, so scan does not test
-  them or the logic that only they observe.
-* The default mutant draw places no mutant in the new logic. Three review
-  draws placed two there, both caught, but the draw of seed 4 catches 24
-  of 30, under the bar of 26, with six survivors in older logic that no
-  test answers yet (``runs/2026-12-21-link-down.rst``).
+  them or the logic that only they observe, the twelve spares that
+  release 1.3 uses included. A metal-only fix cannot stitch them. The
+  hand-off's ``unscanned.txt`` names every register on no chain (finding
+  F5).
+* Survivor 23 of the top's default mutant draw (``REARM`` ending one cycle
+  early) is caught by no check. It shows only in a ``LINK_STATUS``
+  snapshot taken in that one cycle, and a check that meets it would need
+  about 25 trainings, which the bench's time does not allow. Every other
+  survivor of the default draw and of seeds 2, 3 and 4 at both levels is
+  caught or argued (``doc/testplan.rst``).
+* The bench's twelve runs take 35 to 41 s on this machine, at the edge of
+  the 40 s that the sign-off command asks them to stay under, so gatesim
+  and the mutant draws run long.
+* The fix used two-input spares only: the router could not reach the pins
+  of two ``AO22x1`` spares (``spare_8_9`` and ``spare_10_9``) beside their
+  tie nets' wires on M2. The tie nets of clusters 2 and 25 run on M5 and
+  V4, so their 26 spares cannot be used without changing those masks.
+  339 of the top's 351 logic spares are unused.
 * The top's spare reach is 30 um, twice the partition's, because the row
   of port buffers above the partitions and the SRAM columns break the grid.
-* The ECO's copied cones needed 241 buffers in the timing ECO, for long
-  wires from the new cells to registers across the strip. The copied cones
-  also duplicate some read-address decode that the old logic shares.
-* ``make start`` builds release 1.1 from its commit, so a clone without the
-  whole history cannot build release 1.2.
+* The ECO of release 1.2 copied cones that needed 241 buffers in its
+  timing ECO, for long wires from the new cells to registers across the
+  strip, and that duplicate some read-address decode that the old logic
+  shares.
+* ``make start`` builds releases 1.2 and 1.1 from their commits, so a
+  clone without the whole history cannot build release 1.3.
+* The full flow on the tree (``make final-L``) lays out the current RTL
+  afresh for an all-layer spin. It inserts no spare cells, and it was not
+  run to the end or signed off for this release.
+* The partition's ``[frozen]`` start is release 1.2's routed database
+  written again as DEF, because the sign-off command refuses the hand-off
+  copy's own source file as the start and reads no database of the layout
+  tool's schema.
 
 * The top's tree stage levels the partitions' scan_clk and core_clk pins
   on placement estimates, and nothing levels them on the routed top. The
@@ -264,18 +322,20 @@ Rebuilding
 
 From a clean checkout with its whole history, with the ASAP7 platform of
 the OpenROAD flow scripts under ``FLOW_HOME``, run ``make signoff``. It
-builds release 1.1 from its own commit in ``build/release-1.1``, checks its
-final DEFs against the release's checksums, runs the ECO of both levels to
-GDS with their views and hand-off files, checks the committed bump points
-against the routed top, runs the sign-off command under the release bars on the
-partition and then on the top, and runs the project's own checks with
-their self-tests. It runs every step and fails at the end if any failed.
-Layout runs take ``THREADS`` threads (8 by default), and a rebuild repeats
-the layout exactly only with the same count. Sign-off runs take
-``SIGNOFF_JOBS`` jobs (8 by default). ``SIGNOFF_FLAGS=--record`` writes the
-figures to ``runs/signoff.csv`` in place of the release bars.
+builds release 1.2 from its own commit in ``build/release-1.2``, which
+builds release 1.1 from its own commit in turn, checks the final DEFs of
+both against their releases' checksums, runs the metal-only ECO of the top
+to GDS with its views, writes the hand-off files of both levels, checks the
+committed bump points against the routed top, runs the sign-off command
+under the release bars on the partition and then on the top, and runs the
+project's own checks with their self-tests. It runs every step and fails
+at the end if any failed. Layout runs take ``THREADS`` threads (8 by
+default), and a rebuild repeats the layout exactly only with the same
+count. Sign-off runs take ``SIGNOFF_JOBS`` jobs (8 by default).
+``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv`` in
+place of the release bars.
 
 The tools needed are the sign-off command ``signoff``, OpenROAD, OpenSTA,
-Yosys, Verilator, KLayout's Python module (``PYTHON_EXE``), Python 3 and
-Tcl, and the four implementation tools that ``tools/README.rst`` names with
-their versions.
+Yosys, Verilator, KLayout's Python module (``PYTHON_EXE``), Python 3, Tcl
+and the z3 solver, and the four implementation tools that
+``tools/README.rst`` names with their versions.
