@@ -17,8 +17,9 @@ release bars in all three modes on one routed database.
    * - field
      - value
    * - release commit
-     - named in the README's release table (release 1.2 was ``88024e1``,
-       release 1.1 ``aee17d3``, release 1.0 ``6acd3a2``)
+     - ``a4e5ec3`` (release 1.2 was ``88024e1``, release 1.1 ``aee17d3``,
+       release 1.0 ``6acd3a2``); later commits change only run records and
+       documents
    * - ``make signoff`` on a fresh clone of it, build folder empty, beside
        the lock
      - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top``
