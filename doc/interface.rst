@@ -103,7 +103,9 @@ arrival close to a whole frame may alias into the next sync period. Choose
 ``MARGIN`` must be at least 1. With ``MARGIN`` = 0 the read side starts at the
 first cycle in which the start word can be read, and 16 reads in 17 cycles then
 overtake the writer. A margin of 2 or more also covers the uncertainty of the
-write count's synchronizer. ``RELEASE`` is therefore never 0, and what the
+write count's synchronizer. At full rate ``MARGIN`` must be at most 10,
+because the 16-word elastic buffer also holds the words in flight through
+that synchronizer, and a larger margin overflows it (``OVERFLOW``). ``RELEASE`` is therefore never 0, and what the
 partition's read side does with a ``ctl_release_offset`` of 0 is not specified.
 
 Read pattern
@@ -174,8 +176,14 @@ and set the rate, release the write side, wait for link lock, arm and measure
 whose start word is written, and wait for the open sync. How many cycles each
 step takes is left to the implementation, and apart from ``LINK_STATUS.STATE``
 it shows only in whether the link is ready at its open sync. It is the same in
-every link, so links that differ only in PHY latency pass the steps in the
-order of that latency. The open sync is the
+every link, so links with the same PHY pass every step in the same cycle, and
+links that differ only in PHY latency pass the steps in the order of that
+latency. The order has one exception. The write side leaves reset a few rx
+cycles after the hold ends, 32 core cycles after the start sync, and a lane
+whose marker arrives just before that takes its first marker a frame later.
+A link with less PHY latency can then lock a frame after a link with more, so
+the order holds for links none of whose markers arrives in the first 10 ns
+after the end of the hold. The open sync is the
 ``OPEN.SYNCS``-th sync after the start sync. At the open sync a ready link
 opens: ``mesh_valid_<n>`` rises with the start word of the frame sent at the
 open sync, at ``S_open + TARGET``, and stays on for every later word. A link

@@ -74,7 +74,9 @@ exactly. A run fails if the transfer takes longer.
 
 An AHB-Lite master makes single and pipelined transfers. In each data phase it
 moves ``haddr`` to the complement of the transfer's address, so that a slave
-that uses the address after its address phase returns the wrong data. A
+that uses the address after its address phase returns the wrong data. It can
+also make three reads in a row whose address phases overlap the data phase
+before, so that their data are taken at three ``hclk`` edges in a row. A
 monitor checks the slave's responses in every ``hclk`` cycle: ``hreadyout``
 high while ``hresetn`` is low, low for the two cycles after it rises,
 zero-wait OKAY otherwise, and the two-cycle ERROR response. A watchdog ends a run that
@@ -91,6 +93,17 @@ in Verilator with ``make bench-verilator`` and in the simulator with
 ``make bench-sim``; logs go to ``build/tb/runs/``. Add ``+seed=N`` to draw
 other phases, skews and offsets. ``make latency`` makes the latency runs
 outside CI and writes ``doc/latency_table.rst``.
+
+Sign-off and CI run every case at seed 1. At other seeds, ``relock`` fails
+in its case "``RELEASE`` of 255" at 10 of seeds 2 to 16. The case sets
+``MARGIN`` to 255 minus the trained ``ARRIVAL``, which is 11 or more at those
+seeds, and the links then stop with ``OVERFLOW``. A copy of the case with
+other release targets, at seeds 2 and 5, passed with ``MARGIN`` 1 to 10 and
+failed with 11 to 15, which gives the bound of 10 in the interface
+specification (section "Latency"). No case holds ``MARGIN`` at that bound,
+and ``MARGIN`` above 4 was not run at half rate. The case "links with one PHY,
+to the cycle" passed at seeds 1 to 40, and ``workload``, ``pads`` and
+``lockstep`` at seeds 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +224,10 @@ second round, that the case covers.
      -
    * - PHY clocks stopped during a training
      - Every PHY clock stops while the links are idle, so each lane keeps the lock that it had, and a training starts. The clocks return two syncs later, after the hold of the write side and the 31 cycles in which the read side distrusts lock, so the lock that then reads low must still be taken. Once every lane has seen two markers, the clocks stop again for exactly one frame and return with every lane's bit offset five bits further on. Each lane must give up the offset that it was confirming and lock on the new one, and every link opens at its open sync with every word checked.
+     - ``lockstep``
+     -
+   * - links with one PHY, to the cycle
+     - Links 0 and 1 get one PHY with no lane skew, and link 2 the same PHY 0.9 ns earlier, less than a core cycle, so link 2 passes each step in the twins' cycle or one cycle before. ``hclk`` runs at exactly 2.5 ns, so the status snapshots repeat every 255 core cycles. Trainings start 15 syncs (1,020 cycles) apart, each with the PHYs one core cycle later, so the end of REARM moves one cycle against the snapshots in each. Each training reads ``LINK_STATUS`` of links 2, 0 and 1 at three ``hclk`` edges in a row until link 1 reads RELEASE_WAIT. Since snapshots only move forward, a twin must never read an earlier step than the other twin read before it, and link 2 never an earlier step than a twin read before it. Link 2 in RELEASE_WAIT and then link 1 in REARM can only come from the snapshot of link 1's last REARM cycle, and link 0 must read REARM there. The case fails if 48 trainings (two sweeps of 24, the second half a cycle later) give no such snapshot. The markers lie 16 to 39 ns after the end of the hold, clear of the exception to the training order (interface specification, section "Training and the open sync").
      - ``lockstep``
      -
    * - rate switch
@@ -456,9 +473,10 @@ stopped during a training" and "``RELEASE`` of 255" were added, in
 ``rtl/top/``, ``rtl/common/`` and ``rtl/link/`` alike, with its answer. A
 mutant that a run now catches names the run and its first error. For each
 of the others the table gives the reason why no input sequence at the top's
-ports shows it. Of the two that shorten REARM, seed 2, 90 is now caught, and
-default 23 stays open with its reason. The run record "Mutant survivors of
-the top" gives the figures.
+ports shows it. Both mutants that shorten REARM are now caught: seed 2, 90
+by the training order of staggered links, and default 23 by the case "links
+with one PHY, to the cycle". The run record "Mutant survivors of the top"
+gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +493,7 @@ the top" gives the figures.
      - Argued. The rx clock mux stops the write side's clock whenever this synchronizer is in reset, because both take the same reset net, and restarts it with a rising edge after two falling edges of the leg clock. The first stage therefore releases half an rx cycle later, before any edge reads it, and the second stage still releases on the second rising edge. The write side leaves reset on the same edge as in the design.
    * - default, 23
      - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles instead of 32
-     - Open. The case "training order of staggered links" cannot show it, because link 0 has the least PHY latency and leads the others, so ending its REARM a cycle early keeps the order. A twin link with the same PHY would show it only in a snapshot taken in the one cycle by which the two differ, which the free-running snapshot, refreshed about every 25 core cycles by the stages of its handshake, reaches in about one training of 25. That many trainings do not fit the time budget. It was argued from the specification before. The interface specification leaves the length of every training step to the implementation (section "Training and the open sync"). A shorter REARM shows in ``LINK_STATUS.STATE`` when a snapshot falls in its last cycle, and as a release one sync earlier when the re-arm reaches the write side in the cycle before a start word is written, which the synchronizers' phase decides and which, by the cycle count of the steps after MEASURE, only a short frame (``K`` of about 3) can bring about. That matters only for an ``OPEN.SYNCS`` that is exactly as long as the training needs. The bound on a training's length under ``LINK_DOWN`` (section "Registers") still holds with one cycle less, so no test may require the 32 cycles.
+     - Caught by ``lockstep``, case "links with one PHY, to the cycle": in the 13th training three reads come from the snapshot of link 1's last REARM cycle, in which the mutant's link 0 has already left REARM: ``training 13: links 0 and 1 have one PHY, but link 0 reads STATE 5 and link 1 then STATE 4 (LINK_STATUS of links 2, 0, 1: 00000015 00000015 00000014)``.
    * - seed 2, 1
      - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
      - Caught by ``lockstep``, case "PHY clocks stopped during a training": lane 2 of link 0 returns from the one-frame stop at offset 30, the mutant keeps confirming its old offset, and link 0 delivers wrong words: ``link 0 edge 20976: frame 307 word 0 expected bc4af31dbc4af31dbc4af31dbc4af31d start 1, got bc4af31d895e63b2bc4af31dbc4af31d start 1``.

@@ -241,15 +241,19 @@ module dla_tb;
     end
   end
 
+  // The period is HCLK_FS, except in a case that needs hclk locked to the
+  // core clock
+  longint hclk_period_fs = HCLK_FS;
+
   initial begin : ahb_clock
     hclk = 1'b0;
     wait (bench_ready);
     wait_fs(hclk_phase_fs);
     forever begin
       hclk = 1'b1;
-      wait_fs(HCLK_FS / 2);
+      wait_fs(hclk_period_fs / 2);
       hclk = 1'b0;
-      wait_fs(HCLK_FS - HCLK_FS / 2);
+      wait_fs(hclk_period_fs - hclk_period_fs / 2);
     end
   end
 
@@ -934,6 +938,7 @@ module dla_tb;
   localparam int BUS_WRITE = 2;
   localparam int BUS_EXPECT = 3;
   localparam int BUS_ERROR = 4;
+  localparam int BUS_READ3 = 5;
 
   bit bus_pending = 0;
   int bus_kind;
@@ -949,10 +954,48 @@ module dla_tb;
   bit bus_error;
   int bus_address_waits;
   int bus_data_waits;
+  logic [11:0] bus_read3_address [3];
+  logic [31:0] bus_read3_data [3];
+
+  // Three reads back to back: each address phase lies in the data phase of
+  // the read before, so the data are sampled at three hclk edges in a row.
+  // Every read must answer OKAY without a wait state.
+  task automatic bus_read3();
+    @(negedge hclk);
+    for (int index = 0; index <= 3; index++) begin
+      if (index < 3) begin
+        hsel = 1'b1;
+        haddr = bus_read3_address[index];
+        htrans = HTRANS_NONSEQ;
+        hwrite = 1'b0;
+        hsize = HSIZE_WORD;
+      end else begin
+        hsel = 1'b0;
+        haddr = ~bus_read3_address[2];
+        htrans = HTRANS_IDLE;
+      end
+      #10ps;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("pipelined read of %h: hreadyout %b hresp %b in the %s", bus_read3_address[index > 0 ? index - 1 : 0],
+                       hreadyout, hresp, index > 0 ? "data phase" : "address phase"));
+      if (index > 0) begin
+        bus_read3_data[index - 1] = hrdata;
+        if ($isunknown(hrdata))
+          fail($sformatf("pipelined read of %h returned %h", bus_read3_address[index - 1], hrdata));
+      end
+      if (index < 3)
+        @(negedge hclk);
+    end
+  endtask
 
   initial begin : bus_driver
     forever begin
       wait (bus_pending);
+      if (bus_kind == BUS_READ3) begin
+        bus_read3();
+        bus_pending = 1'b0;
+        continue;
+      end
       if (bus_align)
         @(negedge hclk);
       hsel = 1'b1;
@@ -1894,6 +1937,173 @@ module dla_tb;
 
       case_begin("PHY clocks stopped through the hold, and a bit slip across a stop during lock");
       phy_clock_stops();
+
+      case_begin("links with one PHY pass every step together, to the cycle");
+      twin_steps();
+    endtask
+
+    // Links 0 and 1 get one PHY, twins, and link 2 the same PHY
+    // TWIN_LEAD_FS earlier. That is less than a core cycle, so each of
+    // link 2's crossings into the core domain comes in the same cycle as
+    // the twins' or one cycle before, and link 2 passes each step in the
+    // same cycle or one cycle earlier. Every training polls LINK_STATUS of
+    // links 2, 0 and 1 by three pipelined reads at three hclk edges in a
+    // row, until link 1 reads RELEASE_WAIT. Snapshots only move forward, so
+    // a read of one twin never shows an earlier step than a read of the
+    // other before it, and link 2 never an earlier step than a twin read
+    // before it. Three reads that show link 2 in RELEASE_WAIT and then link
+    // 1 in REARM all come from the snapshot of link 1's last REARM cycle,
+    // in which link 0 must read REARM too: a REARM of link 0 one cycle
+    // short shows only there.
+    //
+    // hclk runs at exactly 2.5 ns in this case, 32 hclk cycles to 85 core
+    // cycles, so the snapshots repeat with the same timing every 255 core
+    // cycles. A training starts every 15 syncs (1,020 cycles), each with
+    // the PHYs one core cycle later, so the end of REARM moves one cycle
+    // against the snapshots in each training. This design's snapshots
+    // come 18 to 21 cycles apart, so 24 trainings reach one. A second sweep half a cycle
+    // later covers a phase in which link 2 would pass REARM in the twins'
+    // cycle. The markers stay 16 to 39 ns after the end of the hold, away
+    // from the write side's release (see the interface specification,
+    // section "Training and the open sync").
+    localparam longint TWIN_LEAD_FS = 64'd900_000;
+    localparam longint TWIN_CORE_FS = REF_FS / 17;
+    localparam longint TWIN_HCLK_FS = 64'd2_500_000;
+    localparam int unsigned TWIN_MARKER_NS = 16;
+    localparam int unsigned TWIN_PERIOD = 15;
+    localparam int unsigned TWIN_SWEEP = 24;
+    localparam int unsigned TWIN_TRAININGS = 2 * TWIN_SWEEP;
+
+    // PHYs for a training that starts at the given sync: no lane skew,
+    // every marker of links 0 and 1 the given time after the end of the
+    // hold (32 core cycles after the start sync), and link 2's
+    // TWIN_LEAD_FS earlier
+    task automatic twin_phy(longint start_index, longint offset_fs);
+      longint target;
+      longint phase;
+      longint words;
+      for (int unsigned link = 0; link < 3; link++) begin
+        rx_run[link][0] = 1'b0;
+        rx_run[link][1] = 1'b0;
+      end
+      wait_fs(3 * HALF_FS);
+      for (int unsigned link = 0; link < 3; link++) begin
+        target = core_rise_fs(sync_edge(start_index) + 32) + offset_fs - (link == 2 ? TWIN_LEAD_FS : 0);
+        phase = target % FULL_FS;
+        words = ((target - phase) / FULL_FS - ceil_div(core_rise_fs(0) - phase, FULL_FS)) % longint'(frame_words(1'b0, k_run));
+        if (words <= 0)
+          words += longint'(frame_words(1'b0, k_run));
+        rx_phase[link][0] = phase;
+        rx_phase[link][1] = rx_phase[0][1];
+        phy_latency[link] = int'(words);
+        for (int unsigned lane = 0; lane < LANES; lane++) begin
+          phy_skew[link][lane] = 0;
+          phy_offset[link][lane] = phy_offset[0][lane];
+        end
+        rx_run[link][0] = 1'b1;
+        rx_run[link][1] = 1'b1;
+      end
+    endtask
+
+    task automatic twin_steps();
+      longint start_index;
+      longint limit;
+      logic [31:0] status [3];
+      logic [3:0] step [3];
+      logic [3:0] earlier [3];
+      bit have_before;
+      bit covered;
+      int trainings;
+      longint next_start;
+      int unsigned read_order [3] = '{2, 0, 1};
+      disable_links(4'hF);
+      hclk_period_fs = TWIN_HCLK_FS;
+
+      // Keep the open sync past each training and allow every arrival
+      cfg_write(REG_OPEN, 32'd20);
+      cfg_write(REG_FRAME, frame_value(k_run, sync_period(k_run) - 1));
+      wait_config_done();
+
+      // Train links 0 to 2 every TWIN_PERIOD syncs
+      covered = 0;
+      trainings = 0;
+      next_start = sync_after(core_edge) + 2;
+      while (!covered && trainings < TWIN_TRAININGS) begin
+        wait_edge(sync_edge(next_start - 2) + 20);
+        twin_phy(next_start, longint'(TWIN_MARKER_NS) * NS + longint'(trainings % TWIN_SWEEP) * TWIN_CORE_FS
+                             + (trainings >= TWIN_SWEEP ? TWIN_CORE_FS / 2 : 0));
+        if (sync_after(core_edge) != next_start - 1)
+          fail($sformatf("bench: training %0d cannot start at sync %0d", trainings + 1, next_start));
+        wait_edge(sync_edge(next_start - 1) - 1);
+        window_begin();
+        if (trainings == 0)
+          cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'h7));
+        else
+          reg_write(REG_RETRAIN, 32'h7);
+        window_end(start_index);
+        if (start_index != next_start)
+          fail($sformatf("bench: training %0d started at sync %0d, expected %0d", trainings + 1, start_index, next_start));
+        next_start += TWIN_PERIOD;
+        trainings++;
+
+        // Poll from past the lag of every snapshot taken before the start
+        // sync
+        wait_edge(sync_edge(start_index) + 200);
+        limit = sync_edge(start_index + 12);
+        have_before = 0;
+        step[1] = ST_IDLE;
+        while (step[1] != ST_RELEASE_WAIT && core_edge < limit) begin
+          foreach (read_order[index])
+            bus_read3_address[index] = link_reg(read_order[index], REG_LINK_STATUS);
+          bus_request(BUS_READ3, 1'b0, 1'b0, 12'h0, 32'h0, HSIZE_WORD, 32'h0, 32'h0, "");
+          foreach (read_order[index]) begin
+            status[read_order[index]] = bus_read3_data[index];
+            step[read_order[index]] = status[read_order[index]][3:0];
+            if (step[read_order[index]] > ST_RELEASE_WAIT || step[read_order[index]] < ST_RESET) begin
+              fail($sformatf("link %0d LINK_STATUS %h in training %0d, expected RESET to RELEASE_WAIT",
+                             read_order[index], status[read_order[index]], trainings));
+              return;
+            end
+          end
+          if (step[1] < step[0]) begin
+            fail($sformatf("training %0d: links 0 and 1 have one PHY, but link 0 reads STATE %0d and link 1 then STATE %0d (LINK_STATUS of links 2, 0, 1: %h %h %h)",
+                           trainings, step[0], step[1], status[2], status[0], status[1]));
+            return;
+          end
+          if (have_before && step[0] < earlier[1]) begin
+            fail($sformatf("training %0d: links 0 and 1 have one PHY, but link 1 reads STATE %0d and link 0 then STATE %0d",
+                           trainings, earlier[1], step[0]));
+            return;
+          end
+          if (have_before && (step[2] < earlier[0] || step[2] < earlier[1])) begin
+            fail($sformatf("training %0d: link 2 reads STATE %0d, an earlier step than links 0 and 1 read before it (STATE %0d, %0d), with less PHY latency",
+                           trainings, step[2], earlier[0], earlier[1]));
+            return;
+          end
+          if (step[2] == ST_RELEASE_WAIT && step[1] == ST_REARM && !covered) begin
+            covered = 1;
+            note($sformatf("training %0d: link 1's last REARM cycle read, LINK_STATUS of links 2, 0, 1: %h %h %h",
+                           trainings, status[2], status[0], status[1]));
+          end
+          earlier = step;
+          have_before = 1;
+        end
+        if (step[1] != ST_RELEASE_WAIT) begin
+          fail($sformatf("training %0d: link 1 not in RELEASE_WAIT by sync %0d", trainings, start_index + 12));
+          return;
+        end
+      end
+      if (!covered)
+        fail($sformatf("bench: no snapshot of link 1's last REARM cycle in %0d trainings", trainings));
+      else
+        note($sformatf("link 1's last REARM cycle read in training %0d", trainings));
+
+      // Stop the three links before their open sync
+      disable_links(4'h0);
+      cfg_write(REG_FRAME, default_frame());
+      cfg_write(REG_OPEN, OPEN_RESET);
+      wait_config_done();
+      hclk_period_fs = HCLK_FS;
     endtask
 
     // Stop every PHY clock while the links are idle, so each lane keeps its
