@@ -236,7 +236,10 @@ answered in release 1.3.
        the design.
      - The four draws at each level before and after, every survivor with
        its answer (``runs/2026-12-21-mutant-survivors.rst``,
-       ``runs/2026-12-21-partition-mutants.rst``).
+       ``runs/2026-12-21-partition-mutants.rst``). The last, default 23,
+       is caught by ``lockstep``, case "links with one PHY, to the cycle",
+       and the four draws of both levels were repeated on that bench
+       (``runs/2026-12-21-rearm-survivor.rst``).
    * - F4
      - The specification left open what ``LINK_DOWN`` does when a link
        stops while ``hresetn`` is low.

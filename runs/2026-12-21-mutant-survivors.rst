@@ -404,7 +404,7 @@ mutant check took 647 s, 770 s, 551 s and 592 s before, and 613 s, 673 s,
      - argued; survives
    * - default, 23
      - ``dla_retrain_seq.sv:223``, link 0's REARM of 31 cycles
-     - open; see "The last REARM survivors and the merged lockstep run"
+     - open here; caught since ``8e10b99`` by ``lockstep``, case "links with one PHY, to the cycle" (record "The last REARM survivor")
    * - seed 2, 1
      - ``dla_lane_align.sv:126``, link 0 lane 2 ``candidate_mask[30]`` stuck at 1
      - ``lockstep``, PHY clocks stopped during a training; caught
@@ -479,6 +479,10 @@ shows it. The snapshot runs freely, and by the stages of its handshake it
 is refreshed about every 25 core cycles (an estimate from the RTL, not
 measured), so a case would need some 25 or more trainings to reach that
 cycle. That does not fit the time budget, and no such case was written.
+The record "The last REARM survivor" (``8e10b99``) later made that snapshot
+certain within 24 trainings and catches default 23. It also found the
+exception to the training order that the specification now states, for
+markers that arrive just before the write side leaves reset.
 
 Both changes were confirmed in Verilator. Seed 2, 90 was applied to a copy
 of the RTL outside the repository, limited to the instance that the draw

@@ -401,3 +401,13 @@ reached.
      - 0
      - 0
      - 3,003.9 (link), 3,762.2 (top)
+   * - `2026-12-21 the last REARM survivor <2026-12-21-rearm-survivor.rst>`_
+     - ``8e10b99``
+     - RTL simulation; mutants, 4 draws at each level
+     - both
+     -
+     -
+     -
+     -
+     -
+     -
