@@ -17,21 +17,21 @@ release bars in all three modes on one routed database.
    * - field
      - value
    * - release commit
-     - ``a4e5ec3`` (release 1.2 was ``88024e1``, release 1.1 ``aee17d3``,
+     - ``8e10b99`` (release 1.2 was ``88024e1``, release 1.1 ``aee17d3``,
        release 1.0 ``6acd3a2``); later commits change only run records and
-       documents
+       documents. Release 1.3 was first named at ``a4e5ec3``, which builds
+       the same layouts with a bench that did not yet catch the top's
+       default survivor 23.
    * - ``make signoff`` on a fresh clone of it, build folder empty, beside
        the lock
      - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top``
        (32 checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18
        of 18 at each level, and every own check and self-test passed; the
-       final DEFs equal the recording runs'. The top's run and the own
-       checks were repeated by hand in the same clone after a stray file
-       of a stopped earlier run made sign-off refuse the top's output
-       folder (``runs/2026-12-21-metal-eco-link-down.rst``, section Release
-       run).
+       final DEFs equal the recording runs'
+       (``runs/2026-12-21-metal-eco-link-down.rst``, section Release run).
    * - run time of that ``make signoff``
-     - 87 minutes (5,245 s) with 8 layout threads and 11 sign-off jobs (14 for the top's run)
+     - 107 minutes (6,423 s) with 8 layout threads and 8 sign-off jobs, beside a
+       ``make ci`` run at 4 threads and 4 jobs
 
 Contents
 --------
@@ -151,7 +151,7 @@ and scan targets of both levels, each with its self-test.
      - 100% and 100%, four exclusions
    * - mutants caught in the default draw, all and control
      - 30 of 30 and 19 of 20
-     - 27 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
    * - deliberate ``LINK_DOWN`` bugs caught
      - none planted
      - 12 of 12
@@ -191,6 +191,14 @@ Changes in release 1.3
   ``runs/2026-12-21-partition-mutants.rst``).
 * The hand-off lists every register on no scan chain (``unscanned.txt``)
   and marks in ``spares.txt`` each spare that the fix used (F5).
+* The ``lockstep`` run gains the case "links with one PHY, to the cycle",
+  which reads twin links in the snapshot of their last REARM cycle and
+  catches the top's default survivor 23, the last of F3
+  (``runs/2026-12-21-rearm-survivor.rst``). On the way the interface
+  specification gained two statements that it lacked: the exception to the
+  training order for markers that arrive just before the write side leaves
+  reset (section Training and the open sync), and the bound of 10 on
+  ``MARGIN`` at full rate (section Latency).
 
 Changes in release 1.2
 ----------------------
@@ -255,15 +263,19 @@ Open items and known weaknesses
   release 1.3 uses included. A metal-only fix cannot stitch them. The
   hand-off's ``unscanned.txt`` names every register on no chain (finding
   F5).
-* Survivor 23 of the top's default mutant draw (``REARM`` ending one cycle
-  early) is caught by no check. It shows only in a ``LINK_STATUS``
-  snapshot taken in that one cycle, and a check that meets it would need
-  about 25 trainings, which the bench's time does not allow. Every other
-  survivor of the default draw and of seeds 2, 3 and 4 at both levels is
-  caught or argued (``doc/testplan.rst``).
-* The bench's twelve runs take 35 to 41 s on this machine, at the edge of
-  the 40 s that the sign-off command asks them to stay under, so gatesim
-  and the mutant draws run long.
+* The bench runs at seed 1 only. At other seeds the ``relock`` run fails
+  in 9 of seeds 2 to 16, in its case "``RELEASE`` of 255", which sets
+  ``MARGIN`` to 12 to 14 there and overflows the elastic buffer. The bound
+  of 10 that the specification now gives rests on scratch runs at two
+  seeds; no case holds ``MARGIN`` at 10 or 11, and half rate was not run
+  above 4 (``doc/testplan.rst``, section Running the bench).
+* Survivors that no test can tell from the design remain in every draw,
+  each argued in ``doc/testplan.rst``: 0 and 6 in the top's default draw,
+  and 105 in the partition's.
+* The bench's twelve runs take 30.7 s one after another on an idle
+  machine and 35 to 41 s under load, near the 40 s that the sign-off
+  command asks them to stay under, so gatesim and the mutant draws run
+  long.
 * The fix used two-input spares only: the router could not reach the pins
   of two ``AO22x1`` spares (``spare_8_9`` and ``spare_10_9``) beside their
   tie nets' wires on M2. The tie nets of clusters 2 and 25 run on M5 and
@@ -300,9 +312,6 @@ Open items and known weaknesses
   gives the corrected size.
 * The four per-link blocks of ``rtl/top/dla_top.sv`` are written out by
   hand, about 100 lines each.
-* Surviving mutants, each with its reason against the specification in
-  ``runs/2026-12-20-bench.rst``: three of 30 at the top and one of 20
-  control mutants in the partition.
 * No run builds the aliasing case of review finding R9 or the early start
   word of S2. Each is covered through its flag (``doc/design_review.rst``).
 * The hand-off SPEF is the layout tool's extraction. With it, the

@@ -383,6 +383,23 @@ The whole took 87 minutes from the clone's first build step to the last own chec
 ``runs/excerpts/2026-12-21-release-1.3-dla_link-release.txt`` and
 ``-dla_top-release.txt``.
 
+Release 1.3 was then named at ``8e10b99``, which adds the bench case that
+catches the top's default survivor 23 (record "The last REARM survivor")
+and changes no design, constraint or flow file. ``make signoff`` ran in a
+fresh clone of ``8e10b99`` beside the lock, with an empty build folder and
+an empty HOME, at its defaults (8 layout threads, 8 sign-off jobs) and
+beside a ``make ci`` run at 4 threads and 4 jobs. It rebuilt releases 1.2
+and 1.1 from their commits, both final DEFs equal to their releases', and
+the metal-only ECO gave the same final DEF as the recording run
+(``a111f685…``). Both levels gave **SIGNOFF PASS** under ``--release``:
+``dla_link`` with 29 checks and ``dla_top`` with 32, each with ``lock`` 2
+of 2 and ``record`` 18 of 18. The top's default mutant draw read 28 of 30
+and 20 of 20, the partition's 30 of 30 and 19 of 20, and the fault check
+12 of 12. Every own check and its 55 self-tests passed, and the target
+returned 0 after 107 minutes (6,423 s). The verdict lines are in
+``runs/excerpts/2026-12-21-release-1.3-8e10b99-dla_link-release.txt`` and
+``-dla_top-release.txt``.
+
 Pictures
 --------
 

@@ -411,3 +411,13 @@ reached.
      -
      -
      -
+   * - `2026-12-21 release 1.3, release run at 8e10b99 <2026-12-21-metal-eco-link-down.rst>`_
+     - ``8e10b99``
+     - sign-off (release)
+     - both
+     - +69.1 (link), +188.5 (top)
+     - 0
+     - +11.5 (link), +11.9 (top), FF
+     - 0
+     - 0
+     - 3,003.9 (link), 3,762.2 (top)
