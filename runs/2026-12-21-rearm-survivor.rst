@@ -32,8 +32,9 @@ cycles apart found the snapshot after 1 to 114 trainings over seeds 1 to
 24, because the snapshots drift against the core clock. With the PHYs moved
 by whole core cycles it also failed at some seeds altogether, since link
 2's lead then stays the same in every training, and at seeds 9 and 12 it
-was 0 cycles throughout (with a lead of 0.8 ns). Holding ``hclk``, starting the trainings 1,020
-cycles apart and giving the second sweep half a cycle more bounded it.
+was 0 cycles throughout (with a lead of 0.8 ns). Holding ``hclk``,
+starting the trainings 1,020 cycles apart and giving the second sweep half
+a cycle more bounded it.
 
 Two findings on the way
 -----------------------
