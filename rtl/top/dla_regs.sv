@@ -202,7 +202,10 @@ module dla_regs
 
   // Send the whole set after any configuration write, and whenever the
   // core domain asks for it after its reset. The first request after
-  // either reset waits for the acknowledge to be low.
+  // either reset waits for the acknowledge to be low. No transfer starts
+  // while the core domain is in reset, and one in flight when it enters
+  // reset is dropped, so the first set that the core domain takes after
+  // its reset holds every write accepted before the reset ended.
   dla_sync_bit u_config_ack_sync (
     .clk (clk),
     .d   (config_ack),
@@ -215,7 +218,7 @@ module dla_regs
     .q   (config_need_sync)
   );
 
-  assign config_start = !config_req_q & !config_load_q & !config_ack_sync & (config_pending_q | config_need_sync);
+  assign config_start = core_rst_n & !config_req_q & !config_load_q & !config_ack_sync & (config_pending_q | config_need_sync);
 
   assign config_pending_next = config_start ? config_write : (config_pending_q | config_write);
 
@@ -255,7 +258,7 @@ module dla_regs
   assign config_req_next = config_load_q | (config_req_q & !config_ack_sync);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !core_rst_n) begin
       config_load_q <= 1'b0;
       config_req_q <= 1'b0;
     end else begin

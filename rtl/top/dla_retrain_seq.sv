@@ -34,6 +34,7 @@ module dla_retrain_seq
   output logic [4:0] ctl_win_hi,
   input  logic       pad_applied,
   output logic       link_open,
+  output logic       train_latch,
   output logic [6:0] pad,
   output logic [3:0] state,
   output logic       lock,
@@ -417,6 +418,7 @@ module dla_retrain_seq
   assign ctl_win_lo = win_lo_out_q;
   assign ctl_win_hi = win_hi_out_q;
   assign link_open = link_open_q;
+  assign train_latch = start_latch;
   assign pad = pad_q;
   assign state = state_q;
   assign lock = lock_q;

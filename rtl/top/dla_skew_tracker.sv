@@ -7,6 +7,8 @@ module dla_skew_tracker (
   input  logic            sync_pulse,
   input  logic [3:0]      link_pulse,
   input  logic [12:0]     period,
+  input  logic [3:0]      period_load,
+  input  logic [3:0][7:0] release_offset,
   input  logic [3:0]      mesh_start,
   input  logic [3:0]      link_open,
   input  logic [3:0][4:0] occupancy,
@@ -21,6 +23,7 @@ module dla_skew_tracker (
   // has a whole cycle to cross the strip, and works exactly one cycle
   // behind. Ages and arrivals come out the same, a cycle later.
   localparam logic [9:0] OpenSeenEdge = 10'd4;
+  localparam logic [7:0] OpenSeenSince = 8'd2;
 
   logic [3:0]        open_in_q;
   logic [3:0]        pulse_in_q;
@@ -30,6 +33,8 @@ module dla_skew_tracker (
   logic [3:0][9:0]   age_q;
   logic [3:0][12:0]  period_q;
   logic [3:0][9:0]   period_short;
+  logic [3:0][7:0]   since_q;
+  logic [3:0]        close_pulse;
   logic [3:0][4:0]   occupancy_q;
   logic [3:0][8:0]   arrival_q;
   logic [1:0][8:0]   pair_max_q;
@@ -46,8 +51,12 @@ module dla_skew_tracker (
   // Track the oldest sync whose start word has not reached the mesh port.
   // TARGET may exceed the sync period, so several frames can be in the
   // delay line at once. Start words leave in sync order, and the next
-  // oldest sync is exactly one period younger. Each link's part sits in
-  // its own strip, with the link's reset, sync copy and period copy.
+  // oldest sync is exactly one period younger. A sync that comes RELEASE
+  // or fewer cycles after the one before it cancels that one's release
+  // check in the partition, which then has no start word of its own, so
+  // here too it takes the place of the one before it. Each link's part
+  // sits in its own strip, with the link's reset, sync copy and period
+  // copy.
   for (genvar link = 0; link < 4; link++) begin : gen_link
     always_ff @(posedge clk) begin
       if (!link_rst_n[link]) begin
@@ -61,15 +70,35 @@ module dla_skew_tracker (
       end
     end
 
-    // No reset: the copy is read only while the link is open
+    // No reset: the copy is read only while the link is open. It takes
+    // the period of the training that the link's sequencer starts, in
+    // the cycle in which the sequencer latches K.
     always_ff @(posedge clk) begin
-      period_q[link] <= period;
+      if (period_load[link]) begin
+        period_q[link] <= period;
+      end
     end
 
     assign period_short[link] = (period_q[link][12:10] != 3'd0) ? 10'h3ff : period_q[link][9:0];
 
+    // Cycles since the last sync, saturating. A sync finds here the
+    // cycles since the one before it.
+    always_ff @(posedge clk) begin
+      if (!running_q[link]) begin
+        since_q[link] <= OpenSeenSince;
+      end else if (pulse_in_q[link]) begin
+        since_q[link] <= 8'd1;
+      end else if (since_q[link] != 8'hff) begin
+        since_q[link] <= since_q[link] + 8'd1;
+      end
+    end
+
+    assign close_pulse[link] = pulse_in_q[link] & (since_q[link] <= release_offset[link]);
+
     // The count and age take no reset: the sequencer's reset closes the
     // link, which clears the count, and the age is loaded when it opens.
+    // A close sync replaces the youngest counted sync; when that one is
+    // the oldest left, the age starts again from the close sync.
     always_ff @(posedge clk) begin
       if (!open_in_q[link]) begin
         pending_q[link] <= '0;
@@ -78,8 +107,12 @@ module dla_skew_tracker (
         age_q[link] <= OpenSeenEdge;
       end else if (start_in_q[link]) begin
         if (pending_q[link] > 5'd1) begin
-          pending_q[link] <= pending_q[link] - 5'd1 + {4'd0, pulse_in_q[link]};
-          age_q[link] <= age_q[link] + 10'd1 - period_short[link];
+          pending_q[link] <= pending_q[link] - 5'd1 + {4'd0, pulse_in_q[link] & ~close_pulse[link]};
+          if (close_pulse[link] & (pending_q[link] == 5'd2)) begin
+            age_q[link] <= 10'd3;
+          end else begin
+            age_q[link] <= age_q[link] + 10'd1 - period_short[link];
+          end
         end else if (pulse_in_q[link]) begin
           age_q[link] <= 10'd3;
         end else begin
@@ -88,8 +121,10 @@ module dla_skew_tracker (
       end else if (pulse_in_q[link] & (pending_q[link] == 5'd0)) begin
         pending_q[link] <= 5'd1;
         age_q[link] <= 10'd3;
+      end else if (close_pulse[link] & (pending_q[link] == 5'd1)) begin
+        age_q[link] <= 10'd3;
       end else begin
-        if (pulse_in_q[link] & (pending_q[link] != 5'd31)) begin
+        if (pulse_in_q[link] & ~close_pulse[link] & (pending_q[link] != 5'd31)) begin
           pending_q[link] <= pending_q[link] + 5'd1;
         end
         if (age_q[link] != 10'h3ff) begin

@@ -5,8 +5,8 @@ module dla_sync_dist (
   input  logic        rst_n,
   input  logic [3:0]  link_rst_n,
   input  logic        sync_in,
-  input  logic        check_enable,
   input  logic [7:0]  frame_k,
+  input  logic [3:0]  train_latch,
   output logic [3:0]  link_sync,
   output logic [3:0]  link_pulse,
   output logic [3:0]  latch_pulse,
@@ -27,6 +27,8 @@ module dla_sync_dist (
   logic        top_stage_q;
   logic        sync_pulse_q;
   logic [12:0] period_expected_q;
+  logic [12:0] period_check_q;
+  logic        check_armed_q;
   logic [12:0] period_count_q;
   logic        seen_sync_q;
   logic        off_period_hit;
@@ -83,7 +85,9 @@ module dla_sync_dist (
   assign track_pulse = track_pulse_q;
   assign sync_pulse = sync_pulse_q;
 
-  // Expected period, 17 * K
+  // Period of the set that the core domain holds, 17 * K. It is taken
+  // from the same configuration as the sequencers' strip copies, so that
+  // a sequencer and the tracker latch the same K in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_expected_q <= '0;
@@ -93,6 +97,18 @@ module dla_sync_dist (
   end
 
   assign period = period_expected_q;
+
+  // The sync check uses the period of the last training that started,
+  // and checks nothing until a training has started after the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_check_q <= '0;
+      check_armed_q <= 1'b0;
+    end else if (|train_latch) begin
+      period_check_q <= period_expected_q;
+      check_armed_q <= 1'b1;
+    end
+  end
 
   // Count cycles since the last sync, saturating
   always_ff @(posedge clk) begin
@@ -114,7 +130,7 @@ module dla_sync_dist (
   end
 
   // Check each sync after the first against the period
-  assign off_period_hit = capture_q & seen_sync_q & check_enable & (period_count_q != period_expected_q);
+  assign off_period_hit = capture_q & seen_sync_q & check_armed_q & (period_count_q != period_check_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

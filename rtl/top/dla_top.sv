@@ -64,6 +64,7 @@ module dla_top
   logic [3:0]             link_pulse;
   logic [3:0]             latch_pulse;
   logic [3:0]             track_pulse;
+  logic [3:0]             train_latch;
   logic                   sync_pulse;
   logic [12:0]            sync_period;
   logic [15:0]            sync_count;
@@ -164,8 +165,8 @@ module dla_top
     .rst_n            (core_reset_n),
     .link_rst_n       (link_reset_n),
     .sync_in          (sync_in),
-    .check_enable     (config_valid),
     .frame_k          (config_core.frame_k),
+    .train_latch      (train_latch),
     .link_sync        (link_sync),
     .link_pulse       (link_pulse),
     .latch_pulse      (latch_pulse),
@@ -260,6 +261,7 @@ module dla_top
     .ctl_win_hi         (ctl_win_hi[0]),
     .pad_applied        (pad_applied[0]),
     .link_open          (link_open[0]),
+    .train_latch        (train_latch[0]),
     .pad                (pad[0]),
     .state              (link_state[0]),
     .lock               (link_lock[0]),
@@ -361,6 +363,7 @@ module dla_top
     .ctl_win_hi         (ctl_win_hi[1]),
     .pad_applied        (pad_applied[1]),
     .link_open          (link_open[1]),
+    .train_latch        (train_latch[1]),
     .pad                (pad[1]),
     .state              (link_state[1]),
     .lock               (link_lock[1]),
@@ -462,6 +465,7 @@ module dla_top
     .ctl_win_hi         (ctl_win_hi[2]),
     .pad_applied        (pad_applied[2]),
     .link_open          (link_open[2]),
+    .train_latch        (train_latch[2]),
     .pad                (pad[2]),
     .state              (link_state[2]),
     .lock               (link_lock[2]),
@@ -563,6 +567,7 @@ module dla_top
     .ctl_win_hi         (ctl_win_hi[3]),
     .pad_applied        (pad_applied[3]),
     .link_open          (link_open[3]),
+    .train_latch        (train_latch[3]),
     .pad                (pad[3]),
     .state              (link_state[3]),
     .lock               (link_lock[3]),
@@ -607,6 +612,8 @@ module dla_top
     .sync_pulse     (sync_pulse),
     .link_pulse     (track_pulse),
     .period         (sync_period),
+    .period_load    (train_latch),
+    .release_offset (ctl_release_offset),
     .mesh_start     (track_start),
     .link_open      (link_open),
     .occupancy      (sts_occupancy),
