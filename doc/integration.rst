@@ -261,7 +261,9 @@ write side is held in reset, and a static mux after it passes ``scan_clk``
 in scan mode. Only one clock of each pair needs to run. You may stop the
 unused one or leave it running, and the PHY may stop the old clock at any
 time after a rate switch is requested, because the mux's enable registers
-clear asynchronously with the write side's reset.
+clear asynchronously with the write side's reset. While the old clock runs,
+the PHY must keep the old rate's words on the lanes until the training
+starts at the next sync.
 
 Port budgets
 ------------
@@ -371,13 +373,18 @@ Each reset may also be asserted alone in traffic. The testbench run
        two-cycle ERROR from two ``hclk`` edges after ``core_rst_n`` falls
        until ``CFG_STATUS.CORE_READY`` reads 1, an access in the first
        cycle after the release included. A configuration write made during
-       the reset is sent once it ends.
+       the reset is in the first set sent after it, with which every
+       enabled link trains.
    * - ``rx_rst_n``
      - Every link's write side resets and its lanes unlock, and PHY data is
        ignored while it is low. Every read side stops before the write
-       counts can move, so no link carries a valid word until it retrains.
-       Each running link raises ``LOCK_LOSS`` and fails. With
-       ``CTRL.AUTO_RETRAIN`` the links retrain at the sync after the flag.
+       counts can move. No word written after the reset is delivered. The
+       words read before it still reach the mesh port at their normal
+       cycles. Each running link raises ``LOCK_LOSS`` and fails. With
+       ``CTRL.AUTO_RETRAIN`` a training starts at the first sync after the
+       flag, also while ``rx_rst_n`` is still low. A training that has not
+       locked by its open sync fails with ``LATE``, and ``AUTO_RETRAIN``
+       starts another.
      - The AHB slave is not reset, and an access in the first cycle after
        the release answers OKAY. Without ``AUTO_RETRAIN``, write
        ``RETRAIN`` to bring the links back.

@@ -95,7 +95,9 @@ The elastic-buffer read register of the link holds the start word after edge
 ``S + 8 + RELEASE + PAD = S + TARGET``. With ``PAD`` = 0 a word therefore
 leaves its elastic buffer and is at the mesh port 5 register stages later
 (the zero-pad latency, 5 cycles). A ``PAD`` outside 0 to 127 sets the link's
-``PAD_ERR`` flag and the link fails training. An ``ARRIVAL`` larger than
+``PAD_ERR`` flag and the link fails training. ``ARRIVAL`` stops at 255. A
+``RELEASE`` above 255 sets ``PAD_ERR``, and the link fails training. An
+``ARRIVAL`` larger than
 ``FRAME.ARRIVAL_BOUND`` sets ``ALIAS`` and the link fails training, because an
 arrival close to a whole frame may alias into the next sync period. Choose
 ``K`` so that ``17*K`` exceeds the largest arrival by at least 16 cycles.
@@ -103,10 +105,14 @@ arrival close to a whole frame may alias into the next sync period. Choose
 ``MARGIN`` must be at least 1. With ``MARGIN`` = 0 the read side starts at the
 first cycle in which the start word can be read, and 16 reads in 17 cycles then
 overtake the writer. A margin of 2 or more also covers the uncertainty of the
-write count's synchronizer. At full rate ``MARGIN`` must be at most 10,
-because the 16-word elastic buffer also holds the words in flight through
-that synchronizer, and a larger margin overflows it (``OVERFLOW``). ``RELEASE`` is therefore never 0, and what the
-partition's read side does with a ``ctl_release_offset`` of 0 is not specified.
+write count's synchronizer. At full rate ``MARGIN`` must be at most 9. The
+write side judges the 16-word elastic buffer full by the synchronized read
+count, which lags the reads, so at the worst phase its view of the buffer
+reaches ``MARGIN + 6`` entries, two more than the buffer holds, and a larger
+margin overflows it (``OVERFLOW``). A margin of 8 or less also covers the
+uncertainty of the read count's synchronizer. ``RELEASE`` is therefore never
+0, and what the partition's read side does with a ``ctl_release_offset``
+below ``ARRIVAL + 1`` is not specified.
 
 Read pattern
 ^^^^^^^^^^^^
@@ -139,7 +145,8 @@ not yet read. No stale or wrong word is ever delivered valid.
 ========= ============ ==========================================================
 bit       flag         raised when
 ========= ============ ==========================================================
-8         OVERFLOW     a write would overwrite an unread entry
+8         OVERFLOW     a write finds the buffer full by the synchronized read
+                       count
 9         UNDERFLOW    a read slot finds no written entry
 10        WINDOW       the occupancy at a release check lies outside
                        ``WIN_LO`` to ``WIN_HI``
@@ -153,8 +160,12 @@ bit       flag         raised when
 ========= ============ ==========================================================
 
 A release check is made at the first release and at every later sync, at edge
-``S + 4 + RELEASE``. The occupancy seen there is reported as
-``LINK_TRACK.OCCUPANCY``. Flags are cleared when a training starts.
+``S + 4 + RELEASE``. The read side's count restarts at each sync, so a sync
+that comes ``RELEASE`` or fewer cycles after the one before it cancels that
+one's check. A link therefore runs on across an extra sync that close to the
+next one, with ``OFF_PERIOD`` and ``SYNC_ERR`` only. The occupancy seen at a
+check is reported as ``LINK_TRACK.OCCUPANCY``. Flags are cleared when a
+training starts.
 
 Training and the open sync
 --------------------------
@@ -164,11 +175,11 @@ start sync, when any of these holds at that sync:
 
 * the configuration is loaded, ``CTRL.EN`` and ``CTRL.LINK_EN[n]`` are 1, and the
   link is idle,
-* ``RETRAIN[n]`` was written with 1 since the last sync,
+* ``RETRAIN[n]`` was written with 1 since the last sync and the link is
+  enabled,
 * ``CTRL.RATE`` differs from the rate of the last training and the link is
   enabled (every enabled link retrains, whatever its state),
-* ``CTRL.AUTO_RETRAIN`` is 1 and the link has failed or raised a flag since the
-  last sync.
+* ``CTRL.AUTO_RETRAIN`` is 1 and the link is in FAIL.
 
 A training runs these steps: stop the read side, hold the write side in reset
 and set the rate, release the write side, wait for link lock, arm and measure
@@ -202,7 +213,10 @@ training fail with ``LATE``.
 
 A rate switch under traffic runs the whole training at the new rate and ends
 at the same ``TARGET``. The PHY may stop the old clock at any time after the
-switch is requested.
+switch is requested. Until the training starts at the next sync, the link
+keeps reading at the old rate and delivers the words that it takes. While the
+old clock runs, the PHY must keep the old rate's words on the lanes until the
+training starts at the next sync.
 
 Resets
 ------
@@ -211,16 +225,20 @@ Resets
 reset       what asserting it alone does
 =========== ===============================================================================
 core_rst_n  Every core-domain register returns to its reset value: read sides, delay lines,
-            mesh outputs (``mesh_valid_<n>`` low), sequencers, sync distribution and tracker.
+            mesh outputs, sequencers, sync distribution and tracker. ``mesh_valid_<n>`` is
+            low from the second ``core_clk`` edge after ``core_rst_n`` falls.
             The links' write sides are held in reset with them. The core domain's copy of
             the configuration is cleared, and after the reset the configuration is sent
             again from the AHB registers. The sequencers stay idle until it has arrived,
             then train every enabled link at the first sync. Every enabled link that
             was open sets ``LINK_DOWN`` at the first snapshot after the reset.
 rx_rst_n    Every link's write side resets and its lanes unlock. PHY data is ignored while
-            it is low. Every read side stops before the write counts can move, so the mesh
-            outputs carry no valid word until the links retrain. Each running link raises
-            ``LOCK_LOSS``. With ``AUTO_RETRAIN`` the links retrain after the reset ends.
+            it is low. Every read side stops before the write counts can move. No word
+            written after the reset is delivered. The words read before it still reach the
+            mesh port at their normal cycles. Each running link raises ``LOCK_LOSS``. With
+            ``AUTO_RETRAIN`` a training starts at the first sync after the flag, also while
+            ``rx_rst_n`` is still low. A training that has not locked by its open sync
+            fails with ``LATE``, and ``AUTO_RETRAIN`` starts another.
 hresetn     Every AHB register, including ``IRQ_STATUS``, returns to its reset value, and
             ``irq`` falls. The last status snapshot is forgotten, and ``CTRL.EN`` reads 0
             until it is written, so no stop sets ``LINK_DOWN`` until then. The core
@@ -284,8 +302,13 @@ scan_out           out   30     scan_clk  chain outputs
 
 ``sync_in`` must be high for exactly one cycle. A sync that does not come
 ``17*K`` cycles after the previous one sets ``SYNC.OFF_PERIOD`` and
-``IRQ_STATUS.SYNC_ERR``. Links that see their start word move then raise
-``START_MISS``.
+``IRQ_STATUS.SYNC_ERR``. The check takes ``K`` from the last training that
+started, so a new ``FRAME.K`` counts from the next training, and it judges
+no sync before the first training after a core reset. Links that see their
+start word move then raise ``START_MISS``. The tracker counts a sync that
+comes ``RELEASE`` or fewer cycles after the one before it in that one's
+place, as the read side does (section Elastic buffer and checks), so
+``MESH_ARRIVAL`` counts from the later sync.
 
 Scan chains 6n to 6n+5 belong to link n (6n to 6n+4 on its rx tree, 6n+5 on
 its core tree). Chains 24 to 28 are the top's ``core_clk`` chains and chain 29
@@ -311,7 +334,7 @@ ctl_sync             in    1      core      sync, from the top's register of edg
 ctl_rate_half        in    1      core      rate, changed only with the write side held
 ctl_wr_reset         in    1      core      hold the write side in reset
 ctl_arm              in    1      core      arm the elastic buffer
-ctl_release_en       in    1      core      allow the read side to release
+ctl_release_en       in    1      core      allow the read side to release (see below)
 ctl_release_offset   in    8      core      ``RELEASE``, 1 to 255
 ctl_frame_k          in    8      core      ``K``, changed only with the write side held
 ctl_win_lo           in    5      core      ``WIN_LO``, held while ``ctl_release_en`` is 1
@@ -335,7 +358,10 @@ scan_out             out   6      scan_clk  chain outputs
 ==================== ===== ====== ========= =========================================
 
 ``ctl_sync`` is driven by the top's register that is loaded at edge ``S + 2``,
-so the partition's pin register holds the sync after edge ``S + 3``. The
+so the partition's pin register holds the sync after edge ``S + 3``. The read
+side releases at the first edge ``S + 4 + ctl_release_offset`` at which
+``ctl_release_en`` is 1 and the start word is written, also for a sync ``S``
+that came before ``ctl_release_en`` rose. The
 partition's write side is reset while ``rx_rst_n``, ``core_rst_n`` or
 ``ctl_wr_reset`` is asserted. The glitch-free clock mux
 selects ``rx_half_clk`` when ``ctl_rate_half`` is 1; its enables clear
@@ -364,7 +390,9 @@ configuration register (``CTRL`` to ``OPEN``, and ``RETRAIN``) marks the registe
 set dirty, and the whole set is then sent to the core domain in one four-phase
 handshake. The core domain uses each field from the training that starts after
 the set arrives, except ``CTRL.EN``, ``CTRL.LINK_EN``, ``CTRL.RATE`` and
-``RETRAIN``, which act at the next sync.
+``RETRAIN``, which act at the next sync, except that clearing ``CTRL.EN`` or
+``CTRL.LINK_EN[n]`` stops the link as soon as the set arrives. Reserved bits
+read 0, and writes to them are ignored.
 
 ====== ============= ====== ====== ============ =========================================
 offset register      access domain reset        fields
@@ -391,12 +419,16 @@ offset register      access domain reset        fields
 0x044  LINK_TRAIN    RO     core   0            [7:0] ARRIVAL, [15:8] RELEASE, [22:16] PAD
        + 0x10*n
 0x048  LINK_TRACK    RO     core   0            [4:0] OCCUPANCY, [24:16] MESH_ARRIVAL,
-       + 0x10*n                                 cycles from ``S`` to the start word at
-                                                the mesh port at the last sync
+       + 0x10*n                                 cycles from a sync to the start word of
+                                                its own frame at the mesh port, for the
+                                                last start word delivered (``TARGET``
+                                                while the link runs)
 ====== ============= ====== ====== ============ =========================================
 
 Registers marked "core" show a snapshot that the core domain refreshes at
-least every 64 ``hclk`` cycles. ``irq`` is high while ``IRQ_STATUS`` and
+least every 64 ``hclk`` cycles. A snapshot is taken at the ``hclk`` edge at
+which it sets ``IRQ_STATUS``. Reads of the core registers show it from the
+next edge on. ``irq`` is high while ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` share a set bit. ``LINK_ERR[n]`` is set when link n's flags
 become non-zero, ``LINK_UP[n]`` when link n opens, ``SYNC_ERR`` when an
 off-period sync is seen. A write of 1 clears a bit; a cause still present in
@@ -464,7 +496,13 @@ Where requests meet
 -------------------
 
 * An AHB write and the core domain's reset: the write is accepted in the hclk
-  domain and sent once the core domain is out of reset.
+  domain and sent once the core domain is out of reset. No transfer starts
+  while the ``hclk`` domain sees the core domain in reset, from two ``hclk``
+  edges after ``core_rst_n`` falls to two after it rises, and a transfer in
+  flight when that begins is dropped. The first set that the core domain
+  takes after its reset therefore holds every write accepted before then,
+  and the sequencers train with it at the first sync. A later write reaches
+  the core domain in a transfer of its own.
 * A configuration transfer and ``hresetn``: the transfer data is held in
   registers that have no reset and change only while both request and
   acknowledge are low, so the core domain loads either the old set or the
@@ -475,7 +513,9 @@ Where requests meet
 * A retrain request during a training: the training restarts at the next sync.
 * An error flag and the open sync in the same cycle: the flag wins, the link
   does not open. The flag counts when its cause is present at the ports at
-  the edge that samples the open sync.
+  the edge that samples the open sync. ``rx_rst_n`` counts when it falls at
+  least one core cycle before that edge. Nearer the edge, the link may open
+  and then fail with ``LOCK_LOSS``.
 * ``rx_rst_n`` against traffic: the read side stops before any word written
   after the reset could be read.
 * Two status flags raised in the same cycle: both are recorded.

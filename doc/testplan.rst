@@ -99,10 +99,11 @@ in its case "``RELEASE`` of 255" at 9 of seeds 2 to 16. The case sets
 ``MARGIN`` to 255 minus the trained ``ARRIVAL``, which is 12 to 14 at those
 seeds, and the links then stop with ``OVERFLOW``. A copy of the case with
 other release targets, at seeds 2 and 5, passed with ``MARGIN`` 1 to 10 and
-failed with 11 to 15, which gives the bound of 10 in the interface
-specification (section "Latency"). The case "``MARGIN`` past the buffer"
-checks 15, and no case holds ``MARGIN`` at 10 or 11. ``MARGIN`` above 4 was
-not run at half rate. The case "links with one PHY,
+failed with 11 to 15. The interface specification (section "Latency") bounds
+``MARGIN`` at 9, since at the worst phase of the read count's synchronizer
+the write side sees ``MARGIN + 6`` entries, a phase that those two seeds did
+not reach at 10. The case "``MARGIN`` past the buffer" checks 15, and no case
+holds ``MARGIN`` at 9 to 11. ``MARGIN`` above 4 was not run at half rate. The case "links with one PHY,
 to the cycle" passed at seeds 1 to 40, and ``workload``, ``pads`` and
 ``lockstep`` at seeds 2 and 3.
 
