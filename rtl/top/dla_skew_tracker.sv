@@ -34,6 +34,8 @@ module dla_skew_tracker (
   logic [3:0][12:0]  period_q;
   logic [3:0][9:0]   period_short;
   logic [3:0][7:0]   since_q;
+  logic [3:0][7:0]   since_next;
+  logic [3:0]        near_q;
   logic [3:0]        close_pulse;
   logic [3:0][4:0]   occupancy_q;
   logic [3:0][8:0]   arrival_q;
@@ -81,19 +83,27 @@ module dla_skew_tracker (
 
     assign period_short[link] = (period_q[link][12:10] != 3'd0) ? 10'h3ff : period_q[link][9:0];
 
-    // Cycles since the last sync, saturating. A sync finds here the
-    // cycles since the one before it.
-    always_ff @(posedge clk) begin
+    // Cycles since the last sync, saturating, and whether a sync in the
+    // next cycle would come RELEASE or fewer cycles after it. The compare
+    // is registered to keep it off the count's own path.
+    always_comb begin
       if (!running_q[link]) begin
-        since_q[link] <= OpenSeenSince;
+        since_next[link] = OpenSeenSince;
       end else if (pulse_in_q[link]) begin
-        since_q[link] <= 8'd1;
+        since_next[link] = 8'd1;
       end else if (since_q[link] != 8'hff) begin
-        since_q[link] <= since_q[link] + 8'd1;
+        since_next[link] = since_q[link] + 8'd1;
+      end else begin
+        since_next[link] = since_q[link];
       end
     end
 
-    assign close_pulse[link] = pulse_in_q[link] & (since_q[link] <= release_offset[link]);
+    always_ff @(posedge clk) begin
+      since_q[link] <= since_next[link];
+      near_q[link] <= since_next[link] <= release_offset[link];
+    end
+
+    assign close_pulse[link] = pulse_in_q[link] & near_q[link];
 
     // The count and age take no reset: the sequencer's reset closes the
     // link, which clears the count, and the age is loaded when it opens.
