@@ -90,7 +90,7 @@ gate_command = $(call layout_command,$(1),placement_gate,gate) && \
   if grep -E 'STA-0(363|366|367|368|369|471)|There (is|are) [0-9]+ ' build/$(1)/logs/gate.log; then \
     echo "gate: FAIL constraints or endpoints (build/$(1)/logs/gate.log)"; exit 1; fi
 
-# Metal-only ECO of release 1.2 (flow/metal_eco.mk)
+# ECO of the released top (flow/eco.mk)
 # Synthesis of the current top, with the partition's release views
 eco_synth_command = DESIGN=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) \
   MACRO_LIB_FILES="$(ECO_MACRO_LIBS)" RTL_FILES="$(RTL_$(1))" \
@@ -104,7 +104,7 @@ eco_synth_command = DESIGN=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) \
     echo "synthesis: constraint lines failed"; exit 1; fi
 
 # ECO layout script $(2) of level $(1), logged as stage $(3)
-eco_layout_command = LEVEL=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_SETTINGS=flow/metal_eco_$(1).tcl \
+eco_layout_command = LEVEL=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_SETTINGS=$(ECO_SETTINGS_$(1)) \
   MACRO_LIB_FILES="$(ECO_MACRO_LIBS)" MACRO_FAST_LIB_FILES="$(ECO_MACRO_FAST_LIBS)" \
   MACRO_LEFS="$(ECO_MACRO_LEFS)" SDC_FILE=$(SDC_$(1)) MODE_SDC_FILES="$(MODE_SDC_$(1))" \
   flow/scripts/run_stage.sh $(3) $(ECO_DIR)/$(1)/logs \
