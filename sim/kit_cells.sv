@@ -8,15 +8,38 @@ module DFFASRHQNx1_ASAP7_75t_R (
   output logic QN
 );
 
-  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
-    if (!RESETN) begin
-      QN <= 1'b1;
-    end else if (!SETN) begin
-      QN <= 1'b0;
-    end else begin
-      QN <= ~D;
+  // The cell holds QN while SETN or RESETN is low, SETN first, and keeps
+  // that value after the release until the next CLK edge. A flop with
+  // negedge set and reset would miss a reset that is low from time zero,
+  // so the latch and the flop below each mark their write and QN shows
+  // the later one. The marks are two-state, so that they start equal in a
+  // four-state simulation.
+  logic taken;
+  logic held;
+  bit taken_mark;
+  bit held_mark;
+
+  // Take ~D while set and reset are high
+  always_ff @(posedge CLK) begin
+    if (SETN && RESETN) begin
+      taken <= ~D;
+      taken_mark <= held_mark;
     end
   end
+
+  // Hold the set or reset value while either is low
+  always_latch begin
+    if (!SETN) begin
+      held = 1'b0;
+      held_mark = ~taken_mark;
+    end else if (!RESETN) begin
+      held = 1'b1;
+      held_mark = ~taken_mark;
+    end
+  end
+
+  // Show the later write
+  assign QN = (held_mark != taken_mark) ? held : taken;
 
 endmodule
 
