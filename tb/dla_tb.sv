@@ -1416,17 +1416,30 @@ module dla_tb;
 
     // Resets and bring-up
 
-    task automatic power_on(bit half, int unsigned spread);
-      // Assert each reset with a falling edge. Asynchronous set and reset
-      // models act on edges, so a reset that is low from time zero would
-      // leave the synchronizers in their random start state.
-      core_rst_n = 1'b1;
-      rx_rst_n = 1'b1;
-      hresetn = 1'b1;
-      wait_fs(NS);
+    // Power-up of the whole block, also in a run in progress. rx_rst_n is
+    // released 10 ns before core_rst_n, or 20 ns after it with rx_last.
+    // other_stopped leaves the clock of the unused rate stopped.
+    task automatic power_on(bit half, int unsigned spread, bit rx_last = 1'b0, bit other_stopped = 1'b0);
+      bit clocks_running;
+      string order;
+      string other_clock;
+
+      // Assert every reset, and stop the syncs and PHY clocks of a run in
+      // progress
+      clocks_running = 0;
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_stop(link, core_edge + 20);
+        clocks_running |= rx_run[link][0] | rx_run[link][1];
+        rx_run[link][0] = 1'b0;
+        rx_run[link][1] = 1'b0;
+      end
       core_rst_n = 1'b0;
       rx_rst_n = 1'b0;
       hresetn = 1'b0;
+      sync_from = 64'h7FFF_FFFF_FFFF;
+      wait_fs(clocks_running ? 3 * HALF_FS : NS);
+
+      // Start the PHY
       for (int unsigned link = 0; link < LINKS; link++) begin
         phy_half[link] = half;
         phy_draw(link, half, spread < DESKEW_DEPTH ? spread : int'(rand_below(DESKEW_DEPTH)));
@@ -1435,16 +1448,28 @@ module dla_tb;
         rx_period[link][1] = HALF_FS;
         rx_phase[link][0] = rand_below(FULL_FS);
         rx_phase[link][1] = rand_below(HALF_FS);
-        rx_run[link][0] = 1'b1;
-        rx_run[link][1] = 1'b1;
+        rx_run[link][half] = 1'b1;
+        rx_run[link][!half] = !other_stopped;
         note($sformatf("PHY %s", phy_text(link)));
       end
       wait_fs(60 * NS);
       checks_on = 1;
       monitor_on = 1;
-      rx_rst_n = 1'b1;
-      wait_fs(10 * NS);
-      core_rst_n = 1'b1;
+
+      // Release the resets, hresetn last
+      if (rx_last) begin
+        core_rst_n = 1'b1;
+        wait_fs(20 * NS);
+        rx_rst_n = 1'b1;
+      end else begin
+        rx_rst_n = 1'b1;
+        wait_fs(10 * NS);
+        core_rst_n = 1'b1;
+      end
+      order = rx_last ? "after" : "before";
+      other_clock = other_stopped ? "stopped" : "running";
+      note($sformatf("power-up: rx_rst_n released %s core_rst_n, rx_%s_clk %s", order, half ? "full" : "half",
+                     other_clock));
       @(negedge hclk);
       hresetn = 1'b1;
       hclk_cycles(4);
@@ -2477,8 +2502,12 @@ module dla_tb;
       latency = latency_value(110, 4);
       open = 32'd20;
 
-      case_begin($sformatf("%s rate bring-up with programmed settings", half ? "half" : "full"));
-      power_on(half, 3);
+      // Only the first power-up of a run starts from unknown register
+      // state, so it takes the release order and stopped clock under which
+      // the write side's reset can be low from the start
+      case_begin($sformatf("%s rate power-up, rx_rst_n released after core_rst_n, rx_%s_clk stopped, programmed settings",
+                           half ? "half" : "full", half ? "full" : "half"));
+      power_on(half, 3, 1'b1, 1'b1);
       bring_up(ctrl, frame, latency, WINDOW_RESET, open, IRQ_LINK_DOWN_MASK);
       traffic(4);
       for (int unsigned link = 0; link < LINKS; link++)
@@ -2571,6 +2600,19 @@ module dla_tb;
       cfg_write(REG_CTRL, ctrl);
       core_release_and_train(4'hF);
       check_link_down(4'h0, "both resets, hresetn released first");
+      traffic(2);
+
+      case_begin("power-up in mid-traffic, rx_rst_n released after core_rst_n, both rx clocks running");
+      power_on(half, 3, 1'b1, 1'b0);
+      bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
+      check_link_down(4'h0, "power-up, rx_rst_n released last");
+      traffic(2);
+
+      case_begin($sformatf("power-up in mid-traffic, rx_rst_n released before core_rst_n, rx_%s_clk stopped",
+                           half ? "full" : "half"));
+      power_on(half, 3, 1'b0, 1'b1);
+      bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
+      check_link_down(4'h0, "power-up, unused clock stopped");
       traffic(2);
     endtask
 
