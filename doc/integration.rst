@@ -347,7 +347,9 @@ slowest clock that it resets. At start-up, release ``core_rst_n``,
 that you want in ``CTRL.LINK_EN``. Every enabled link trains and opens at
 the sync that ``OPEN.SYNCS`` names, so the first delivered frame is the
 same in every run. Wait for ``IRQ_STATUS.LINK_UP`` of every link, or poll
-``LINK_STATUS``.
+``LINK_STATUS``. At power-up the testbench releases ``rx_rst_n`` before
+or after ``core_rst_n``, with the unused rate's clock running or stopped,
+and ``hresetn`` last (test plan, section Cases, "power-up orders").
 
 Each reset may also be asserted alone in traffic. The testbench run
 ``+test=resets`` does so at both rates and makes an access in the first

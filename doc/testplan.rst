@@ -175,6 +175,10 @@ second round, that the case covers.
      - Four links train from a cold start and open at ``S_open + TARGET``; ``LINK_TRAIN``, ``LINK_TRACK``, ``LINK_STATUS`` and ``SKEW`` follow the training rules.
      - every run
      - R1
+   * - power-up orders
+     - The run starts with ``rx_rst_n`` released 20 ns after ``core_rst_n`` and the clock of the unused rate stopped, from the simulator's start state. It ends with two power-ups in mid-traffic, in which every reset is asserted and held for more than 60 ns: one releases ``rx_rst_n`` 20 ns after ``core_rst_n`` with both rx clocks running, the other 10 ns before it with the unused rate's clock stopped. Every other run releases ``rx_rst_n`` 10 ns before ``core_rst_n`` with both rx clocks running, and every power-up releases ``hresetn`` last. Every enabled link must train and open at the sync that ``OPEN.SYNCS`` names, with every word checked and the trained registers following the training rules. ``LINK_DOWN`` stays clear after the power-ups in mid-traffic, because ``hresetn`` forgets the snapshot.
+     - ``resets`` (both rates)
+     -
    * - sustained traffic
      - 32 syncs with every word checked; 16 words in every 17 cycles at full rate and 8 at half rate; the occupancy at the release check does not move.
      - ``workload``, ``half_rate``
@@ -735,15 +739,14 @@ Gate-level runs
 ---------------
 
 The sign-off check runs the bench on the netlists from three random start
-states and from all ones. The bench drives every reset high for 1 ns and
-then low, because the asynchronous set and reset models act on the falling
-edge, starts the clocks 10 ns later and checks the ports only after 60 ns
-in reset, so no output is judged before the resets have acted. The design's
+states and from all ones. The bench holds every reset low from time zero,
+starts the PHY clocks 1 ns later and checks the ports only after 60 ns in
+reset, so no output is judged before the resets have acted. The design's
 own assertions are held off until their reset has been seen low, since a
 reset synchronizer holds its start value until its first edges. The same
 runs pass in Verilator with ``--x-initial unique`` and
-``+verilator+rand+reset+2`` from random starts
-(``runs/2026-12-20-random-start.rst``).
+``+verilator+rand+reset+2`` from random starts (run record "Gate-level
+runs from random start states").
 
 Latency runs outside CI
 -----------------------
