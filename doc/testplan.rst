@@ -239,6 +239,10 @@ second round, that the case covers.
      - ``core_rst_n`` in mid-traffic: the links stop; core registers answer ERROR in reset and in the first ``hclk`` cycle after it; a write during the reset is sent afterwards; the links retrain at the first sync after the configuration arrives, with the programmed settings, at the same ``TARGET``. Two syncs into that training, ``LINK_TRAIN`` and ``LINK_TRACK`` still read 0.
      - ``resets`` (both rates)
      - S3, R12
+   * - configuration written in a core reset
+     - ``core_rst_n`` is held for about 60 ns and released 18 cycles before a sync, with ``LATENCY`` (``TARGET`` 113) and ``OPEN`` (``SYNCS`` 12) written 20 ns into the reset. In a second reset ``LATENCY`` is written just before ``core_rst_n`` falls, so that its transfer is under way as the reset comes, and written again in the reset with the run's ``TARGET``. Once ``CFG_STATUS`` reads ``CORE_READY`` 1 and ``PENDING`` 0, ``LATENCY`` must read the last value written, and the links must open at ``S_open + TARGET`` of that value after the ``OPEN.SYNCS`` written, counted from the sync just after the release or the one after it. ``LINK_TRAIN``, ``LINK_TRACK`` and ``SKEW`` follow the training rules, and ``LINK_DOWN`` reads 1111.
+     - ``resets`` (both rates)
+     -
    * - rx reset alone
      - ``rx_rst_n`` in mid-traffic, held for 420 ns (the snapshot's lag and the lock path): ``LINK_STATUS.LOCK`` reads 0 on every link before the release, although the stopped rx clock holds the lock registers; every link stops with no stale word, raises ``LOCK_LOSS`` and stays quiet until a retrain; an access in the first cycle after the reset answers OKAY.
      - ``resets`` (both rates)

@@ -2506,6 +2506,14 @@ module dla_tb;
       check_link_down(4'hF, "core_rst_n alone");
       traffic(4);
 
+      case_begin("LATENCY and OPEN written in a core reset released just before a sync");
+      core_reset_near_sync(1'b0, 32'h0, latency_value(113, 4), 32'd12);
+
+      case_begin("transfer in flight as core_rst_n falls, LATENCY written again in the reset");
+      core_reset_near_sync(1'b1, latency_value(116, 4), latency, 32'd12);
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+
       case_begin("rx_rst_n alone in mid-traffic");
       rx_reset_held(4'hF, longint'(cfg_target()) + 40);
       wait_settled(4'hF, longint'(cfg_target()) + 60);
@@ -2572,6 +2580,51 @@ module dla_tb;
       core_release_and_train(4'hF);
       check_link_down(4'h0, "both resets, hresetn released first");
       traffic(2);
+    endtask
+
+    // Hold core_rst_n for about 60 ns and release it 18 cycles before a
+    // sync, with LATENCY written 20 ns into the reset and OPEN after it
+    // if it changes. With in_flight, LATENCY is also written just before
+    // the reset falls, so that its transfer is under way as the reset
+    // comes. The links must train on the last values written, at the
+    // first sync after the set arrives, which is the sync just after the
+    // release or the one after it.
+    task automatic core_reset_near_sync(bit in_flight, logic [31:0] early, logic [31:0] latency, logic [31:0] open);
+      longint first_index;
+      longint release_edge;
+      first_index = sync_after(core_edge + 120);
+      release_edge = sync_edge(first_index) - 19;
+      wait_edge(release_edge - (in_flight ? 72 : 64));
+      if (in_flight) begin
+        cfg_write(REG_LATENCY, early);
+        @(posedge hclk);
+      end
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, core_edge + 20);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      note("core_rst_n asserted");
+      wait_fs(20 * NS);
+      cfg_write(REG_LATENCY, latency);
+      if (open != cfg_open)
+        cfg_write(REG_OPEN, open);
+      note($sformatf("LATENCY written with TARGET %0d during core reset, OPEN.SYNCS %0d", cfg_target(), cfg_syncs()));
+
+      // Release 18.5 cycles before the sync
+      wait_edge(release_edge);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      note($sformatf("core_rst_n released, sync %0d at edge %0d", first_index, sync_edge(first_index)));
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_open(link, first_index, cfg_syncs(), cfg_target(), cfg_half());
+        sb_expect_alternative(link, first_index + 1, cfg_syncs(), cfg_target(), cfg_half());
+      end
+      wait_config_done();
+      reg_expect(REG_LATENCY, latency, 32'hFFFF_FFFF, "LATENCY written during core reset");
+      wait_open(4'hF);
+      note($sformatf("links trained from sync %0d", first_index + longint'(sb_choice[0])));
+      check_all_running(4'hF);
+      check_link_down(4'hF, "core_rst_n released just before a sync");
     endtask
 
     // Stop every link by an rx reset while hresetn is low. The core keeps
