@@ -255,8 +255,12 @@ second round, that the case covers.
      - In mid-traffic: traffic goes on undisturbed; a write in the first cycle after the reset is held two cycles and lands; the registers read their reset values; rewriting them keeps the links running.
      - ``resets`` (both rates)
      - S5, R12
+   * - ``K`` rewritten after hresetn
+     - At half rate, where ``K`` is 6 and ``TARGET`` (110) exceeds the sync period, ``hresetn`` is held for 20 ns. Once ``CORE_READY`` reads 1, the registers are rewritten back to back in the documented order, ``CTRL`` with its running value first, starting 12, 20 and 28 cycles before a sync. A sync and the arrival of a start word then fall between the set sent for ``CTRL``, which still holds ``K`` at its reset value of 4, and the set sent for ``FRAME``. ``K`` acts only from the next training, so every link keeps running, ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` stay clear, ``MESH_ARRIVAL`` reads ``TARGET`` and ``SKEW.SPREAD`` reads 0.
+     - ``resets`` at half rate
+     -
    * - both resets
-     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured. With ``core_rst_n`` released first, a read of ``ID`` is presented in the cycle in which ``hresetn`` rises: its data phase is held for two cycles and returns the ID.
+     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured. With ``core_rst_n`` released first, a read of ``ID`` is presented in the cycle in which ``hresetn`` rises: its data phase is held for two cycles and returns the ID. The core then takes the register set at its reset values, and two syncs pass on it before the bring-up. Its ``K`` of 4 does not match the sync period at half rate, but no training has started since the core reset, so no sync is checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` stay clear.
      - ``resets`` (both rates)
      - R12
    * - hresetn during a transfer

@@ -2470,6 +2470,7 @@ module dla_tb;
       logic [31:0] latency;
       logic [31:0] open;
       int unsigned release_before [LINKS];
+      int unsigned rewrite_leads [3] = '{12, 20, 28};
 
       // Settings away from their reset values
       ctrl = ctrl_value(half, 1'b0, 4'hF);
@@ -2550,6 +2551,14 @@ module dla_tb;
         check_running(link);
       check_link_down(4'h0, "links running through hresetn");
 
+      // The set that the CTRL write sends carries K at its reset value,
+      // which differs from the running K at half rate only
+      if (frame[7:0] != FRAME_RESET[7:0])
+        foreach (rewrite_leads[index]) begin
+          case_begin($sformatf("registers rewritten after hresetn from %0d cycles before a sync", rewrite_leads[index]));
+          rewrite_across_sync(rewrite_leads[index]);
+        end
+
       for (int unsigned attempt = 0; attempt < 5; attempt++)
         hclk_reset_during_transfer(half, frame, open, attempt);
 
@@ -2562,12 +2571,16 @@ module dla_tb;
       link_stop_in_hclk_reset(1'b0, ctrl);
 
       // hresetn forgets the snapshot from before the resets, in which every
-      // link was open, so LINK_DOWN stays clear. FRAME is written at once,
-      // because the reset value of K makes the syncs of the half-rate runs
-      // off-period.
+      // link was open, so LINK_DOWN stays clear. The set sent after hresetn
+      // holds the reset value of K, which at half rate does not match the
+      // sync period. No sync is checked before the first training after
+      // the core reset, so two syncs pass on that set with no flag.
       case_begin("core_rst_n and hresetn together, core_rst_n released first");
       both_resets(1'b1);
+      wait_config_done();
+      traffic(2);
       bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with K at its reset value");
       check_link_down(4'h0, "both resets, core_rst_n released first");
       traffic(2);
 
@@ -2580,6 +2593,42 @@ module dla_tb;
       core_release_and_train(4'hF);
       check_link_down(4'h0, "both resets, hresetn released first");
       traffic(2);
+    endtask
+
+    // Pulse hresetn and rewrite the registers back to back in the
+    // documented order, starting lead cycles before a sync. The set that
+    // the CTRL write sends holds FRAME.K at its reset value until the
+    // FRAME write's set follows. K acts only from the next training, so
+    // the sync check and the tracker must keep the running K.
+    task automatic rewrite_across_sync(int unsigned lead);
+      logic [31:0] ctrl;
+      logic [31:0] frame;
+      logic [31:0] latency;
+      logic [31:0] window;
+      logic [31:0] open;
+      longint regular;
+      ctrl = cfg_ctrl;
+      frame = cfg_frame;
+      latency = cfg_latency;
+      window = cfg_window;
+      open = cfg_open;
+      @(negedge hclk);
+      hresetn = 1'b0;
+      hclk_cycles(8);
+      hresetn = 1'b1;
+      cfg_reset_values();
+      wait_config_done();
+      regular = sync_after(core_edge + longint'(lead));
+      wait_edge(sync_edge(regular) - longint'(lead));
+      restore_config(ctrl, frame, latency, window, open);
+      wait_edge(sync_edge(regular + 1) + longint'(cfg_target()) + 2);
+      wait_snapshot();
+      expect_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after the rewrite");
+      reg_expect(REG_SYNC, 32'h0, 32'h1_0000, "SYNC.OFF_PERIOD after the rewrite");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after the rewrite");
     endtask
 
     // Hold core_rst_n for about 60 ns and release it 18 cycles before a
