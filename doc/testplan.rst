@@ -307,6 +307,10 @@ second round, that the case covers.
      - ``WIN_LO`` at the lower occupancy that ``MARGIN`` allows, then an extra sync 30 cycles into a period, which finds every read side in slot 13 after a read: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, and every link stops with ``START_MISS``, and with ``WINDOW`` exactly when the ``LINK_TRACK.OCCUPANCY`` of that check lies outside the window. A core reset clears ``OFF_PERIOD`` and the links retrain.
      - ``errors``
      -
+   * - extra sync just before a regular sync
+     - After the core reset, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, and again at 100, above it. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
+     - ``errors``
+     -
    * - off-period sync in slot 0
      - An extra sync 34 cycles into a period finds every read side in slot 0, where only the missing start tag of the word read can stop it: every link stops with ``START_MISS``, and ``WINDOW`` as above.
      - ``errors``

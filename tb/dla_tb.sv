@@ -3006,6 +3006,9 @@ module dla_tb;
       check_link_down(4'h0, "core reset with every link failed");
       traffic(4);
 
+      case_begin("extra syncs just before regular syncs");
+      extra_syncs_before_regular();
+
       // A sync two read patterns after a regular one finds every read side
       // in slot 0, so only the start tag of the word read there stops it
       case_begin("off-period sync in slot 0 of the read pattern");
@@ -3053,6 +3056,56 @@ module dla_tb;
 
       case_begin("off-period sync above WIN_HI after a left-out sync");
       off_period_above_win_hi();
+    endtask
+
+    // An extra sync 2 cycles before a regular one, and then one as many
+    // cycles before it as the smallest RELEASE, is off-period. The regular
+    // sync comes within RELEASE cycles of it and takes its place, so every
+    // link finds its start word at the release check and runs on with no
+    // flag. From the next regular sync on, MESH_ARRIVAL must read TARGET
+    // again and SPREAD 0. TARGET is first below the sync period, then the
+    // run's own value above it, which the later cases keep.
+    task automatic extra_syncs_before_regular();
+      int unsigned targets [2];
+      int unsigned leads [2];
+      logic [31:0] open;
+      longint regular;
+      open = cfg_open;
+      targets[0] = sync_period(k_run) - 20;
+      targets[1] = cfg_target();
+      foreach (targets[round])
+        if (pads_in_range(targets[round]) != 4'hF)
+          fail($sformatf("bench: TARGET %0d leaves a pad out of range", targets[round]));
+      cfg_write(REG_OPEN, 32'd12);
+      foreach (targets[round]) begin
+        cfg_write(REG_LATENCY, latency_value(targets[round], cfg_margin()));
+        retrain(4'hF);
+        wait_snapshot();
+        leads[0] = 2;
+        leads[1] = 255;
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          check_running(link);
+          if (trained_release[link] < leads[1])
+            leads[1] = trained_release[link];
+        end
+        foreach (leads[index]) begin
+          reg_write(REG_IRQ_STATUS, IRQ_MASK);
+          regular = sync_after(core_edge) + 1;
+          extra_sync_edge = sync_edge(regular) - longint'(leads[index]);
+          note($sformatf("extra sync at edge %0d, %0d cycles before sync %0d, TARGET %0d", extra_sync_edge,
+                         leads[index], regular, cfg_target()));
+          wait_edge(sync_edge(regular + 1) + longint'(cfg_target()) + 2);
+          wait_snapshot();
+          expect_running(4'hF);
+          for (int unsigned link = 0; link < LINKS; link++)
+            check_running(link);
+          reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after an extra sync");
+          reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after an extra sync");
+          reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SYNC_ERR, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after an extra sync");
+        end
+      end
+      cfg_write(REG_OPEN, open);
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
     endtask
 
     // At full rate a MARGIN of 15 lets the read side see 15 or 16 words at
