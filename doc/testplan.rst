@@ -244,6 +244,10 @@ second round, that the case covers.
      - ``core_rst_n`` in mid-traffic: the links stop; core registers answer ERROR in reset and in the first ``hclk`` cycle after it; a write during the reset is sent afterwards; the links retrain at the first sync after the configuration arrives, with the programmed settings, at the same ``TARGET``. Two syncs into that training, ``LINK_TRAIN`` and ``LINK_TRACK`` still read 0.
      - ``resets`` (both rates)
      - S3, R12
+   * - configuration written in a core reset
+     - ``core_rst_n`` is held for about 60 ns and released 18 cycles before a sync, with ``LATENCY`` (``TARGET`` 113) and ``OPEN`` (``SYNCS`` 12) written 20 ns into the reset. In a second reset ``LATENCY`` is written just before ``core_rst_n`` falls, so that its transfer is under way as the reset comes, and written again in the reset with the run's ``TARGET``. Once ``CFG_STATUS`` reads ``CORE_READY`` 1 and ``PENDING`` 0, ``LATENCY`` must read the last value written, and the links must open at ``S_open + TARGET`` of that value after the ``OPEN.SYNCS`` written, counted from the sync just after the release or the one after it. ``LINK_TRAIN``, ``LINK_TRACK`` and ``SKEW`` follow the training rules, and ``LINK_DOWN`` reads 1111.
+     - ``resets`` (both rates)
+     -
    * - rx reset alone
      - ``rx_rst_n`` in mid-traffic, held for 420 ns (the snapshot's lag and the lock path): ``LINK_STATUS.LOCK`` reads 0 on every link before the release, although the stopped rx clock holds the lock registers; every link stops with no stale word, raises ``LOCK_LOSS`` and stays quiet until a retrain; an access in the first cycle after the reset answers OKAY.
      - ``resets`` (both rates)
@@ -256,8 +260,12 @@ second round, that the case covers.
      - In mid-traffic: traffic goes on undisturbed; a write in the first cycle after the reset is held two cycles and lands; the registers read their reset values; rewriting them keeps the links running.
      - ``resets`` (both rates)
      - S5, R12
+   * - ``K`` rewritten after hresetn
+     - At half rate, where ``K`` is 6 and ``TARGET`` (110) exceeds the sync period, ``hresetn`` is held for 20 ns. Once ``CORE_READY`` reads 1, the registers are rewritten back to back in the documented order, ``CTRL`` with its running value first, starting 12, 20 and 28 cycles before a sync. A sync and the arrival of a start word then fall between the set sent for ``CTRL``, which still holds ``K`` at its reset value of 4, and the set sent for ``FRAME``. ``K`` acts only from the next training, so every link keeps running, ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` stay clear, ``MESH_ARRIVAL`` reads ``TARGET`` and ``SKEW.SPREAD`` reads 0.
+     - ``resets`` at half rate
+     -
    * - both resets
-     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured. With ``core_rst_n`` released first, a read of ``ID`` is presented in the cycle in which ``hresetn`` rises: its data phase is held for two cycles and returns the ID.
+     - ``core_rst_n`` and ``hresetn`` asserted together and released in either order, with three syncs between: nothing trains, no valid word, the first access after ``hresetn`` is held two cycles, ``SYNC.OFF_PERIOD`` stays clear, and the links train once configured. With ``core_rst_n`` released first, a read of ``ID`` is presented in the cycle in which ``hresetn`` rises: its data phase is held for two cycles and returns the ID. The core then takes the register set at its reset values, and two syncs pass on it before the bring-up. Its ``K`` of 4 does not match the sync period at half rate, but no training has started since the core reset, so no sync is checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` stay clear.
      - ``resets`` (both rates)
      - R12
    * - hresetn during a transfer
@@ -302,6 +310,10 @@ second round, that the case covers.
      - R9
    * - off-period sync
      - ``WIN_LO`` at the lower occupancy that ``MARGIN`` allows, then an extra sync 30 cycles into a period, which finds every read side in slot 13 after a read: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, and every link stops with ``START_MISS``, and with ``WINDOW`` exactly when the ``LINK_TRACK.OCCUPANCY`` of that check lies outside the window. A core reset clears ``OFF_PERIOD`` and the links retrain.
+     - ``errors``
+     -
+   * - extra sync just before a regular sync
+     - After the core reset, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, and again at 100, above it. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
      - ``errors``
      -
    * - off-period sync in slot 0

@@ -2495,6 +2495,7 @@ module dla_tb;
       logic [31:0] latency;
       logic [31:0] open;
       int unsigned release_before [LINKS];
+      int unsigned rewrite_leads [3] = '{12, 20, 28};
 
       // Settings away from their reset values
       ctrl = ctrl_value(half, 1'b0, 4'hF);
@@ -2535,6 +2536,14 @@ module dla_tb;
       check_link_down(4'hF, "core_rst_n alone");
       traffic(4);
 
+      case_begin("LATENCY and OPEN written in a core reset released just before a sync");
+      core_reset_near_sync(1'b0, 32'h0, latency_value(113, 4), 32'd12);
+
+      case_begin("transfer in flight as core_rst_n falls, LATENCY written again in the reset");
+      core_reset_near_sync(1'b1, latency_value(116, 4), latency, 32'd12);
+      cfg_write(REG_OPEN, open);
+      wait_config_done();
+
       case_begin("rx_rst_n alone in mid-traffic");
       rx_reset_held(4'hF, longint'(cfg_target()) + 40);
       wait_settled(4'hF, longint'(cfg_target()) + 60);
@@ -2571,6 +2580,14 @@ module dla_tb;
         check_running(link);
       check_link_down(4'h0, "links running through hresetn");
 
+      // The set that the CTRL write sends carries K at its reset value,
+      // which differs from the running K at half rate only
+      if (frame[7:0] != FRAME_RESET[7:0])
+        foreach (rewrite_leads[index]) begin
+          case_begin($sformatf("registers rewritten after hresetn from %0d cycles before a sync", rewrite_leads[index]));
+          rewrite_across_sync(rewrite_leads[index]);
+        end
+
       for (int unsigned attempt = 0; attempt < 5; attempt++)
         hclk_reset_during_transfer(half, frame, open, attempt);
 
@@ -2583,12 +2600,16 @@ module dla_tb;
       link_stop_in_hclk_reset(1'b0, ctrl);
 
       // hresetn forgets the snapshot from before the resets, in which every
-      // link was open, so LINK_DOWN stays clear. FRAME is written at once,
-      // because the reset value of K makes the syncs of the half-rate runs
-      // off-period.
+      // link was open, so LINK_DOWN stays clear. The set sent after hresetn
+      // holds the reset value of K, which at half rate does not match the
+      // sync period. No sync is checked before the first training after
+      // the core reset, so two syncs pass on that set with no flag.
       case_begin("core_rst_n and hresetn together, core_rst_n released first");
       both_resets(1'b1);
+      wait_config_done();
+      traffic(2);
       bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with K at its reset value");
       check_link_down(4'h0, "both resets, core_rst_n released first");
       traffic(2);
 
@@ -2614,6 +2635,87 @@ module dla_tb;
       bring_up(ctrl, frame, latency, WINDOW_RESET, open, 32'h0);
       check_link_down(4'h0, "power-up, unused clock stopped");
       traffic(2);
+    endtask
+
+    // Pulse hresetn and rewrite the registers back to back in the
+    // documented order, starting lead cycles before a sync. The set that
+    // the CTRL write sends holds FRAME.K at its reset value until the
+    // FRAME write's set follows. K acts only from the next training, so
+    // the sync check and the tracker must keep the running K.
+    task automatic rewrite_across_sync(int unsigned lead);
+      logic [31:0] ctrl;
+      logic [31:0] frame;
+      logic [31:0] latency;
+      logic [31:0] window;
+      logic [31:0] open;
+      longint regular;
+      ctrl = cfg_ctrl;
+      frame = cfg_frame;
+      latency = cfg_latency;
+      window = cfg_window;
+      open = cfg_open;
+      @(negedge hclk);
+      hresetn = 1'b0;
+      hclk_cycles(8);
+      hresetn = 1'b1;
+      cfg_reset_values();
+      wait_config_done();
+      regular = sync_after(core_edge + longint'(lead));
+      wait_edge(sync_edge(regular) - longint'(lead));
+      restore_config(ctrl, frame, latency, window, open);
+      wait_edge(sync_edge(regular + 1) + longint'(cfg_target()) + 2);
+      wait_snapshot();
+      expect_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after the rewrite");
+      reg_expect(REG_SYNC, 32'h0, 32'h1_0000, "SYNC.OFF_PERIOD after the rewrite");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after the rewrite");
+    endtask
+
+    // Hold core_rst_n for about 60 ns and release it 18 cycles before a
+    // sync, with LATENCY written 20 ns into the reset and OPEN after it
+    // if it changes. With in_flight, LATENCY is also written just before
+    // the reset falls, so that its transfer is under way as the reset
+    // comes. The links must train on the last values written, at the
+    // first sync after the set arrives, which is the sync just after the
+    // release or the one after it.
+    task automatic core_reset_near_sync(bit in_flight, logic [31:0] early, logic [31:0] latency, logic [31:0] open);
+      longint first_index;
+      longint release_edge;
+      first_index = sync_after(core_edge + 120);
+      release_edge = sync_edge(first_index) - 19;
+      wait_edge(release_edge - (in_flight ? 72 : 64));
+      if (in_flight) begin
+        cfg_write(REG_LATENCY, early);
+        @(posedge hclk);
+      end
+      for (int unsigned link = 0; link < LINKS; link++)
+        sb_expect_stop(link, core_edge + 20);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      note("core_rst_n asserted");
+      wait_fs(20 * NS);
+      cfg_write(REG_LATENCY, latency);
+      if (open != cfg_open)
+        cfg_write(REG_OPEN, open);
+      note($sformatf("LATENCY written with TARGET %0d during core reset, OPEN.SYNCS %0d", cfg_target(), cfg_syncs()));
+
+      // Release 18.5 cycles before the sync
+      wait_edge(release_edge);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      note($sformatf("core_rst_n released, sync %0d at edge %0d", first_index, sync_edge(first_index)));
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        sb_expect_open(link, first_index, cfg_syncs(), cfg_target(), cfg_half());
+        sb_expect_alternative(link, first_index + 1, cfg_syncs(), cfg_target(), cfg_half());
+      end
+      wait_config_done();
+      reg_expect(REG_LATENCY, latency, 32'hFFFF_FFFF, "LATENCY written during core reset");
+      wait_open(4'hF);
+      note($sformatf("links trained from sync %0d", first_index + longint'(sb_choice[0])));
+      check_all_running(4'hF);
+      check_link_down(4'hF, "core_rst_n released just before a sync");
     endtask
 
     // Stop every link by an rx reset while hresetn is low. The core keeps
@@ -2946,6 +3048,9 @@ module dla_tb;
       check_link_down(4'h0, "core reset with every link failed");
       traffic(4);
 
+      case_begin("extra syncs just before regular syncs");
+      extra_syncs_before_regular();
+
       // A sync two read patterns after a regular one finds every read side
       // in slot 0, so only the start tag of the word read there stops it
       case_begin("off-period sync in slot 0 of the read pattern");
@@ -2993,6 +3098,56 @@ module dla_tb;
 
       case_begin("off-period sync above WIN_HI after a left-out sync");
       off_period_above_win_hi();
+    endtask
+
+    // An extra sync 2 cycles before a regular one, and then one as many
+    // cycles before it as the smallest RELEASE, is off-period. The regular
+    // sync comes within RELEASE cycles of it and takes its place, so every
+    // link finds its start word at the release check and runs on with no
+    // flag. From the next regular sync on, MESH_ARRIVAL must read TARGET
+    // again and SPREAD 0. TARGET is first below the sync period, then the
+    // run's own value above it, which the later cases keep.
+    task automatic extra_syncs_before_regular();
+      int unsigned targets [2];
+      int unsigned leads [2];
+      logic [31:0] open;
+      longint regular;
+      open = cfg_open;
+      targets[0] = sync_period(k_run) - 20;
+      targets[1] = cfg_target();
+      foreach (targets[round])
+        if (pads_in_range(targets[round]) != 4'hF)
+          fail($sformatf("bench: TARGET %0d leaves a pad out of range", targets[round]));
+      cfg_write(REG_OPEN, 32'd12);
+      foreach (targets[round]) begin
+        cfg_write(REG_LATENCY, latency_value(targets[round], cfg_margin()));
+        retrain(4'hF);
+        wait_snapshot();
+        leads[0] = 2;
+        leads[1] = 255;
+        for (int unsigned link = 0; link < LINKS; link++) begin
+          check_running(link);
+          if (trained_release[link] < leads[1])
+            leads[1] = trained_release[link];
+        end
+        foreach (leads[index]) begin
+          reg_write(REG_IRQ_STATUS, IRQ_MASK);
+          regular = sync_after(core_edge) + 1;
+          extra_sync_edge = sync_edge(regular) - longint'(leads[index]);
+          note($sformatf("extra sync at edge %0d, %0d cycles before sync %0d, TARGET %0d", extra_sync_edge,
+                         leads[index], regular, cfg_target()));
+          wait_edge(sync_edge(regular + 1) + longint'(cfg_target()) + 2);
+          wait_snapshot();
+          expect_running(4'hF);
+          for (int unsigned link = 0; link < LINKS; link++)
+            check_running(link);
+          reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after an extra sync");
+          reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after an extra sync");
+          reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SYNC_ERR, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after an extra sync");
+        end
+      end
+      cfg_write(REG_OPEN, open);
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
     endtask
 
     // At full rate a MARGIN of 15 lets the read side see 15 or 16 words at
