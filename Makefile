@@ -5,7 +5,7 @@ LEVELS := dla_link dla_top
 
 include flow/config.mk
 include tools/flow.mk
-include flow/metal_eco.mk
+include flow/eco.mk
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF
@@ -38,11 +38,11 @@ ROUTE_COMMON = $(LAYOUT_COMMON) $(MACRO_FAST_LIBS_$*)
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-# Release 1.3, the metal-only ECO of release 1.2 (flow/metal_eco.mk), and
-# its hand-off. The flow's own stages (synth-L to final-L) build a fresh
+# Release 1.4, the ECO of release 1.3's top (flow/eco.mk), and its
+# hand-off. The flow's own stages (synth-L to final-L) build a fresh
 # layout of the current RTL in build/dla_link and build/dla_top, as an
 # all-layer spin would start from; no release is built that way.
-all: eco-dla_top handoff $(ECO_DIR)/dla_link/release.def
+all: eco-dla_top handoff $(LINK_RELEASE_DEF)
 
 # Stage targets
 # Each builds a level up to that stage. A stage runs again only when the
@@ -180,8 +180,8 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 build/dla_top/stamps/views_%: $(LINK_VIEWS)/dla_link_%.lib
 
-# Hand-off of each level of release 1.3
-# The partition is release 1.2's, the top the metal-only ECO's. The GDS,
+# Hand-off of each level of release 1.4
+# The partition is release 1.2's, the top the ECO's. The GDS,
 # DEF, netlist, abstract, timing views, parasitics, the spare list and the
 # registers on no scan chain are copied from each level's build. The
 # constraints of each mode, and those that the views were written from,
@@ -296,6 +296,7 @@ SIGNOFF_FLAGS ?= --release
 signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
+	$(MAKE) --no-print-directory check-frozen-except check-frozen-except-selftest || status=1; \
 	signoff run signoff/dla_link.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_link || status=1; \
 	signoff run signoff/dla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dla_top || status=1; \
 	$(MAKE) --no-print-directory -k check-own check-own-selftest check-floorplan-release || status=1; \
@@ -304,7 +305,7 @@ signoff: all
 # Bump points of the top for sign-off's drop analysis (a generated file,
 # committed). Detailed routing writes them from the M9 straps; sign-off
 # reads the committed copy, which check-power-sources holds to the layout.
-# Both ECOs keep the grid of release 1.1, whose routing wrote them.
+# Every ECO keeps the grid of release 1.1, whose routing wrote them.
 POWER_SOURCES := signoff/dla_top_power.toml
 POWER_SOURCES_BUILT := $(FIRST_BUILD)/dla_top/reports/power_sources.toml
 
@@ -323,6 +324,30 @@ check-power-sources: build/power_sources.toml
 	else \
 	  echo "power sources: FAIL $(POWER_SOURCES) differs from the routed top; run make power-sources"; exit 1; \
 	fi
+
+# Cells that the ECO swept, as the top's [frozen] except list (generated
+# lines of signoff/dla_top.toml): make frozen-except writes them from the
+# ECO stage's report, and check-frozen-except holds the file to it. The
+# self-test drops one name from a copy and must see the check fail.
+FROZEN_CONFIG := signoff/dla_top.toml
+FROZEN_SWEPT := $(ECO_DIR)/dla_top/reports/eco_swept.txt
+
+.PHONY: frozen-except check-frozen-except check-frozen-except-selftest
+frozen-except: $(ECO_DIR)/dla_top/9_drt.odb
+	$(PYTHON_EXE) flow/scripts/frozen_except.py --swept $(FROZEN_SWEPT) --config $(FROZEN_CONFIG)
+
+check-frozen-except: $(ECO_DIR)/dla_top/9_drt.odb
+	@$(PYTHON_EXE) flow/scripts/frozen_except.py --swept $(FROZEN_SWEPT) --config $(FROZEN_CONFIG) --check
+
+check-frozen-except-selftest: $(ECO_DIR)/dla_top/9_drt.odb
+	@mkdir -p build/own/selftest
+	@tail -n +2 $(FROZEN_SWEPT) > build/own/selftest/eco_swept_short.txt
+	@if $(PYTHON_EXE) flow/scripts/frozen_except.py --swept build/own/selftest/eco_swept_short.txt \
+	    --config $(FROZEN_CONFIG) --check > build/own/selftest/frozen_except.log 2>&1; then \
+	  echo "self-test frozen-except: FAIL, the check passed with a name left out"; exit 1; fi
+	@grep -q 'differs from' build/own/selftest/frozen_except.log \
+	  && echo "self-test frozen-except: PASS, failed with 'differs from'" \
+	  || { echo "self-test frozen-except: FAIL, no 'differs from' (build/own/selftest/frozen_except.log)"; exit 1; }
 
 # Pictures of the routed levels for the documents (generated files,
 # committed): make layout-picture writes doc/layout.png,
@@ -367,14 +392,14 @@ layout-picture:
 
 # ECO region of the top from the released and from the changed layout
 # Both are drawn in one window, ECO_PICTURE_AREA (x0 y0 x1 y1 in um, the
-# whole die when empty), into build/pictures, with the spare cells that
-# the fix uses in yellow and the other spare cells in cyan. The changed
-# layout's log, the last one written, gives the box around each set, to
-# choose the window from.
+# whole die when empty), into build/pictures, with the cells and
+# registers that the change adds in yellow and the spare cells in cyan.
+# The changed layout's log, the last one written, gives the box around
+# each set, to choose the window from.
 ECO_PICTURE_AREA ?=
-ECO_PICTURE_CELLS ?= $(shell awk '$$1 == "used" {print $$2}' $(ECO_DIR)/dla_top/spares_used.txt 2>/dev/null)
+ECO_PICTURE_CELLS ?= $(ECO_PREFIX)_cell_* u_sync_dist.period_check_q* u_sync_dist.check_armed_q* u_skew_tracker.since_q*
 ECO_PICTURE_SPARES ?= spare_*
-ECO_PICTURE_NETS ?= $(shell cat $(ECO_DIR)/dla_top/metal_nets.txt 2>/dev/null)
+ECO_PICTURE_NETS ?=
 ECO_PICTURE_RELEASED ?= $(TOP_RELEASE)/final.def
 ECO_PICTURE_CHANGED ?= $(ECO_DIR)/dla_top/final.def
 ECO_PICTURE_LINK_LEF ?= $(LINK_RELEASE_VIEWS)/dla_link.lef

@@ -20,7 +20,7 @@ check-floorplan-dla_link check-floorplan-dla_top: check-floorplan-%:
 	  > $(CHECK_DIR)/floorplan_$*$(CHECK_TAG).log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan_$*$(CHECK_TAG).log; exit $$status
 
-# Release 1.3: the placed layouts of release 1.1, which both ECOs keep,
+# Release 1.4: the placed layouts of release 1.1, which every ECO keeps,
 # and the routed layouts of the release, whose utilization carries the
 # tree, the repairs and the spares and is not judged
 CHECK_ROUTED ?= 0

@@ -9,12 +9,12 @@ OWN_KIT_MODELS := $(OWN_DIR)/cells/kit_cells.v
 OWN_SRAM_MODEL := sim/fakeregfile_128x64.v
 
 # Final netlist of each level of the release
-# The checks judge release 1.3: the partition of release 1.2 and the top
-# that the metal-only ECO changed. The scan chains are release 1.1's,
-# which both ECOs keep.
+# The checks judge release 1.4: the partition of release 1.2 and the top
+# that the ECO changed. The scan chains are release 1.1's, which every
+# ECO keeps.
 OWN_LEVEL_DIR_dla_link ?= $(LINK_RELEASE)
 OWN_LEVEL_DIR_dla_top ?= $(ECO_DIR)/dla_top
-OWN_CHAINS ?= $(START_BUILD)/release-1.1/build
+OWN_CHAINS ?= $(FIRST_BUILD)
 own_netlist = $(OWN_LEVEL_DIR_$(1))/final.v
 
 .PHONY: check-own check-own-selftest check-flat-timing check-flat-timing-selftest check-handoff check-handoff-selftest \
