@@ -1,23 +1,23 @@
 include = "signoff/dla_link.limits.toml"
 design = "designs/dla_link.json"
 
-# Release 1.3: the partition of release 1.2, unchanged. Sign-off reads the
+# Release 1.4: the partition of release 1.2, unchanged. Sign-off reads the
 # hand-off copies (make handoff), and [frozen] holds them to the routed
-# database of release 1.2's build, written again as DEF
-# (flow/metal_eco.mk). Its netlist from synthesis is release 1.1's, which
-# release 1.2 kept.
+# database of release 1.2's build, written again as DEF by release 1.3's
+# build, which flow/eco.mk runs. Its netlist from synthesis is release
+# 1.1's, which release 1.2 kept.
 [files]
-synth = "build/release-1.2/build/release-1.1/build/dla_link/1_synth.v"
+synth = "build/release-1.3/build/release-1.2/build/release-1.1/build/dla_link/1_synth.v"
 def = "build/handoff/dla_link/final.def"
 gds = "build/handoff/dla_link/final.gds"
 
 # The partition of release 1.2 stands as it was: the same cells, fill and
 # connections in the same places, and no net routed again
 [frozen]
-start = "build/metal/dla_link/release.def"
+start = "build/release-1.3/build/metal/dla_link/release.def"
 keep = ["netlist", "base_layers", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 changes only the top; the partition is release 1.2's layout"
+reason = "releases 1.3 and 1.4 change only the top; the partition is release 1.2's layout"
 
 [[goal]]
 figure = "nets_rerouted"

@@ -4,36 +4,32 @@ design = "design.json"
 # The top is the largest run: give every tool three times its time-out
 patience = 3
 
-# The partition of release 1.2, which release 1.3 keeps. The early check
+# The partition of release 1.2, which release 1.4 keeps. The early check
 # in make ci reads the flow's own partition views instead
 # (-D link=build/dla_link).
 [vars]
-link = "build/release-1.2/build/eco/dla_link"
+link = "build/release-1.3/build/release-1.2/build/eco/dla_link"
 
-# Release 1.3: LINK_DOWN gated by the enables, as a metal-only ECO of the
-# routed top of release 1.2 on its spare cells (flow/metal_eco.mk).
-# files.synth is the synthesis of the current RTL.
+# Release 1.4: the configuration transfer across a core reset, the sync
+# check's K and the tracker's close syncs, as an ECO of the routed top of
+# release 1.3 (flow/eco.mk). files.synth is the synthesis of the current
+# RTL.
 [files]
-synth = "build/metal/dla_top/1_synth.v"
-def = "build/metal/dla_top/final.def"
-gds = "build/metal/dla_top/final.gds"
+synth = "build/eco/dla_top/1_synth.v"
+def = "build/eco/dla_top/final.def"
+gds = "build/eco/dla_top/final.gds"
 
-# Only spare cells' connections and wires change: no cell is added,
-# removed, resized or moved, fill and decap stay, and the masks that the
-# fix needs no change on are held.
+# The ECO adds cells and moves, resizes or removes none but the cells that
+# fed only the changed registers before the change, which it sweeps. The
+# list of those is written by make frozen-except from the ECO stage's
+# report, and make signoff checks it against the report.
 [frozen]
-start = "build/release-1.2/build/eco/dla_top/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change on the spare cells of release 1.2: the fix is routed on M2 to M4 and the vias below them, and rewires no net that runs on V4 or above"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+start = "build/release-1.3/build/metal/dla_top/final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+# frozen-except begin
+except = []
+# frozen-except end
+reason = "the cells that fed only the changed registers before the change, swept once their registers took the new cones; build/eco/dla_top/reports/eco_swept.txt lists the same names from the ECO stage"
 
 [[goal]]
 figure = "cells_resized"
@@ -137,16 +133,6 @@ text = "end else if ((|read_marker) && !(&read_marker)) begin"
 reason = "each lane's marker comes from its aligner's frame counter, which keeps its phase while the lane is locked, so the markers read in lockstep cannot part; a lane that slips loses its own lock first, which clears the deskew lock"
 
 [[coverage.exclude]]
-module = "dla_skew_tracker"
-text = "if (age_q[link] != 10'h3ff) begin"
-reason = "reached only if a running link delivers no start word for 1023 core cycles after a sync; the delay line delivers one within TARGET (at most 390) cycles, a start word missing at the read side raises START_MISS and stops the link, and no run holds a running link without start words that long"
-
-[[coverage.exclude]]
-module = "dla_skew_tracker"
-text = "arrival_q[link] <= (age_q[link][9] == 1'b0) ? age_q[link][8:0] : 9'h1ff;"
-reason = "an arrival of 512 core cycles or more after its sync needs a TARGET above 390 (RELEASE at most 255, PAD at most 127, plus 8), which training refuses with PAD_ERR"
-
-[[coverage.exclude]]
 module = "dla_sync_dist"
 text = "end else if (period_count_q != '1) begin"
 reason = "the period counter saturates after 8191 core cycles (7.7 us) without a sync; the runs stop sync_in for shorter gaps, since all runs together must stay within the testbench's time budget, and OFF_PERIOD is raised at the first missing sync"
@@ -212,4 +198,36 @@ fails = "bench"
 [[fault]]
 name = "link_down_written_ctrl"
 patch = "tests/cases/faults/link_down_written_ctrl.patch"
+fails = "bench"
+
+# Deliberate bugs in the configuration transfer across a core reset, the
+# sync check's K and the tracker's close syncs
+[[fault]]
+name = "config_in_flight_kept"
+patch = "tests/cases/faults/config_in_flight_kept.patch"
+fails = "bench"
+
+[[fault]]
+name = "sync_check_new_k"
+patch = "tests/cases/faults/sync_check_new_k.patch"
+fails = "bench"
+
+[[fault]]
+name = "sync_check_before_training"
+patch = "tests/cases/faults/sync_check_before_training.patch"
+fails = "bench"
+
+[[fault]]
+name = "tracker_period_new_k"
+patch = "tests/cases/faults/tracker_period_new_k.patch"
+fails = "bench"
+
+[[fault]]
+name = "tracker_close_counted"
+patch = "tests/cases/faults/tracker_close_counted.patch"
+fails = "bench"
+
+[[fault]]
+name = "tracker_close_age_kept"
+patch = "tests/cases/faults/tracker_close_age_kept.patch"
 fails = "bench"
