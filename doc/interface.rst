@@ -368,7 +368,8 @@ selects ``rx_half_clk`` when ``ctl_rate_half`` is 1; its enables clear
 asynchronously with the write side's reset, so a switch completes even if the
 old clock has stopped. The partition's copy of ``ctl_wr_reset`` is released
 by a core reset and taken again a cycle after it, so the write side's reset
-net always falls once after a core reset. The rx side stays in reset in the
+net falls once after a core reset that ends with ``rx_rst_n`` high. The rx
+side stays in reset in the
 three core cycles between, because its clock mux and reset synchronizer need
 four rx edges to start the clock and release it.
 

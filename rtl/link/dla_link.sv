@@ -86,11 +86,11 @@ module dla_link #(
   );
 
   // Register control pins
-  // wr_run_q resets to 1, so that the write side's reset falls again when
-  // the sequencer holds it after a core reset. Asynchronous set and reset
-  // models act only on that edge, and a simulation from a random start
-  // state would otherwise leave the rx synchronizer and clock-mux enables
-  // unreset. The rx side stays in reset throughout.
+  // wr_run_q resets to 1, so that the write side's reset net, low through
+  // a core reset, rises and falls again when the sequencer holds it, while
+  // rx_rst_n is high. A simulation model whose set and reset act only on a
+  // falling edge then sees one after every such core reset. The rx side
+  // stays in reset throughout.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       sync_q <= 1'b0;
