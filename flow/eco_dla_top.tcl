@@ -15,8 +15,10 @@ set eco_repair_placed 1
 set eco_placed_setup_margin 60
 
 # Hold aim of the timing ECO
-# The routed change holds 10.4 ps at FF in the flow's extraction, above
-# the flow's 10 ps aim, on five scan-shift endpoints of the release. The
-# full build's aim of 13 ps put 1,560 hold buffers on paths of the release
-# to raise those five by 3.8 ps, in a trial.
+# The routed change holds 10.4 ps at FF in the flow's extraction, on scan
+# paths of the release, which meets the flow's 10 ps aim. The repair also
+# pads endpoints that meet hold narrowly, for coupling and variation: at
+# this aim it added 1,240 hold buffers, against 1,560 at the full build's
+# 13 ps and 630 at 0 ps in trials. A trial that left the padding out kept
+# 19 pins over their slew or capacitance limits after four rounds.
 set eco_hold_margin 10
