@@ -23,7 +23,7 @@ module dla_skew_tracker (
   // has a whole cycle to cross the strip, and works exactly one cycle
   // behind. Ages and arrivals come out the same, a cycle later.
   localparam logic [9:0] OpenSeenEdge = 10'd4;
-  localparam logic [7:0] OpenSeenSince = 8'd2;
+  localparam logic [9:0] OpenSeenSince = 10'd2;
 
   logic [3:0]        open_in_q;
   logic [3:0]        pulse_in_q;
@@ -33,10 +33,13 @@ module dla_skew_tracker (
   logic [3:0][9:0]   age_q;
   logic [3:0][12:0]  period_q;
   logic [3:0][9:0]   period_short;
-  logic [3:0][7:0]   since_q;
-  logic [3:0][7:0]   since_next;
+  logic [3:0][9:0]   since_q;
+  logic [3:0][9:0]   since_next;
   logic [3:0]        near_q;
+  logic [3:0]        due_q;
   logic [3:0]        close_pulse;
+  logic [3:0]        missed_pulse;
+  logic [3:0]        sync_seen;
   logic [3:0][4:0]   occupancy_q;
   logic [3:0][8:0]   arrival_q;
   logic [1:0][8:0]   pair_max_q;
@@ -56,9 +59,10 @@ module dla_skew_tracker (
   // oldest sync is exactly one period younger. A sync that comes RELEASE
   // or fewer cycles after the one before it cancels that one's release
   // check in the partition, which then has no start word of its own, so
-  // here too it takes the place of the one before it. Each link's part
-  // sits in its own strip, with the link's reset, sync copy and period
-  // copy.
+  // here too it takes the place of the one before it. A sync that does
+  // not come a period after the one before it is counted as if it had,
+  // since its frame's start word still comes. Each link's part sits in
+  // its own strip, with the link's reset, sync copy and period copy.
   for (genvar link = 0; link < 4; link++) begin : gen_link
     always_ff @(posedge clk) begin
       if (!link_rst_n[link]) begin
@@ -84,15 +88,16 @@ module dla_skew_tracker (
     assign period_short[link] = (period_q[link][12:10] != 3'd0) ? 10'h3ff : period_q[link][9:0];
 
     // Cycles since the last sync, saturating, and whether a sync in the
-    // next cycle would come RELEASE or fewer cycles after it. The compare
-    // is registered to keep it off the count's own path.
+    // next cycle would come RELEASE or fewer cycles after it, or would be
+    // due. The compares are registered to keep them off the count's own
+    // path. A period of 1023 or more is never due.
     always_comb begin
       if (!running_q[link]) begin
         since_next[link] = OpenSeenSince;
-      end else if (pulse_in_q[link]) begin
-        since_next[link] = 8'd1;
-      end else if (since_q[link] != 8'hff) begin
-        since_next[link] = since_q[link] + 8'd1;
+      end else if (sync_seen[link]) begin
+        since_next[link] = 10'd1;
+      end else if (since_q[link] != 10'h3ff) begin
+        since_next[link] = since_q[link] + 10'd1;
       end else begin
         since_next[link] = since_q[link];
       end
@@ -100,10 +105,13 @@ module dla_skew_tracker (
 
     always_ff @(posedge clk) begin
       since_q[link] <= since_next[link];
-      near_q[link] <= since_next[link] <= release_offset[link];
+      near_q[link] <= since_next[link] <= {2'b00, release_offset[link]};
+      due_q[link] <= (since_next[link] == period_short[link]) & (period_short[link] != 10'h3ff);
     end
 
     assign close_pulse[link] = pulse_in_q[link] & near_q[link];
+    assign missed_pulse[link] = due_q[link] & ~pulse_in_q[link];
+    assign sync_seen[link] = pulse_in_q[link] | missed_pulse[link];
 
     // The count and age take no reset: the sequencer's reset closes the
     // link, which clears the count, and the age is loaded when it opens.
@@ -117,24 +125,24 @@ module dla_skew_tracker (
         age_q[link] <= OpenSeenEdge;
       end else if (start_in_q[link]) begin
         if (pending_q[link] > 5'd1) begin
-          pending_q[link] <= pending_q[link] - 5'd1 + {4'd0, pulse_in_q[link] & ~close_pulse[link]};
+          pending_q[link] <= pending_q[link] - 5'd1 + {4'd0, sync_seen[link] & ~close_pulse[link]};
           if (close_pulse[link] & (pending_q[link] == 5'd2)) begin
             age_q[link] <= 10'd3;
           end else begin
             age_q[link] <= age_q[link] + 10'd1 - period_short[link];
           end
-        end else if (pulse_in_q[link]) begin
+        end else if (sync_seen[link]) begin
           age_q[link] <= 10'd3;
         end else begin
           pending_q[link] <= '0;
         end
-      end else if (pulse_in_q[link] & (pending_q[link] == 5'd0)) begin
+      end else if (sync_seen[link] & (pending_q[link] == 5'd0)) begin
         pending_q[link] <= 5'd1;
         age_q[link] <= 10'd3;
       end else if (close_pulse[link] & (pending_q[link] == 5'd1)) begin
         age_q[link] <= 10'd3;
       end else begin
-        if (pulse_in_q[link] & ~close_pulse[link] & (pending_q[link] != 5'd31)) begin
+        if (sync_seen[link] & ~close_pulse[link] & (pending_q[link] != 5'd31)) begin
           pending_q[link] <= pending_q[link] + 5'd1;
         end
         if (age_q[link] != 10'h3ff) begin
