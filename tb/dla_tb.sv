@@ -3106,15 +3106,19 @@ module dla_tb;
     // link finds its start word at the release check and runs on with no
     // flag. From the next regular sync on, MESH_ARRIVAL must read TARGET
     // again and SPREAD 0. TARGET is first below the sync period, then the
-    // run's own value above it, which the later cases keep.
+    // period plus 2, then the run's own value above it, which the later
+    // cases keep. At the period plus 2 the start word of the sync before
+    // reaches the mesh port 2 cycles after the regular sync, so the tracker
+    // takes the two in the same cycle, with two syncs counted.
     task automatic extra_syncs_before_regular();
-      int unsigned targets [2];
+      int unsigned targets [3];
       int unsigned leads [2];
       logic [31:0] open;
       longint regular;
       open = cfg_open;
       targets[0] = sync_period(k_run) - 20;
-      targets[1] = cfg_target();
+      targets[1] = sync_period(k_run) + 2;
+      targets[2] = cfg_target();
       foreach (targets[round])
         if (pads_in_range(targets[round]) != 4'hF)
           fail($sformatf("bench: TARGET %0d leaves a pad out of range", targets[round]));
