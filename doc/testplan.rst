@@ -416,6 +416,10 @@ second round, that the case covers.
      - In the same run, every link takes the PHY latency of one link plus a multiple of 16 words, which moves ``ARRIVAL`` by exactly 17 cycles for each 16 words, to between 240 and 254. ``MARGIN`` is then set so that ``RELEASE`` is 255, with ``TARGET`` = 300. The read side's cycle count stops at 255 for the rest of each 680-cycle sync period, and every link must release at cycle 255, check only there, and run with every word checked.
      - ``relock``
      -
+   * - one sync left out
+     - In the same run, at ``TARGET`` 300 and ``RELEASE`` 255, one sync of the 680-cycle period is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The frame of the left-out sync reaches the mesh port with no sync of its own, 980 cycles after the last sync, and the next sync comes 1,360 cycles after the last, so the skew tracker counts past 511 and 1,023. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - ``relock``
+     -
    * - latency runs
      - Random phase, skew and offsets; training at ``TARGET`` = 100 and again with the slowest link at pad 0; every word on its cycle on every link. Each payload word is also found by its content among the words sent and timed from its own frame's sync less its read slot, and a start word by the word after it. Every flit must arrive exactly ``TARGET`` cycles after its sync.
      - ``latency`` (both rates)

@@ -3937,6 +3937,9 @@ module dla_tb;
 
       case_begin("RELEASE of 255, past which the read side's cycle count holds");
       release_at_count_limit();
+
+      case_begin("one sync left out, TARGET below the sync period");
+      left_out_sync();
     endtask
 
     // Pulse rx_rst_n in scan mode, where scan_clk drives every tree and
@@ -4036,6 +4039,30 @@ module dla_tb;
           fail($sformatf("link %0d ARRIVAL %0d after %0d words more PHY latency, expected %0d", link,
                          trained_arrival[link], 16 * steps, arrival));
       traffic(2);
+    endtask
+
+    // Leave out one sync of the 680-cycle period at TARGET 300. The read
+    // side checks nothing in that period, and the next regular sync finds
+    // the start word, so every link runs on with no flag and every word
+    // checked, and SYNC.OFF_PERIOD and SYNC_ERR are set. The frame sent at
+    // the left-out sync has no sync of its own, so MESH_ARRIVAL is read
+    // only after the start word of the next regular sync, where it must
+    // read TARGET again, and SPREAD 0.
+    task automatic left_out_sync();
+      longint skipped;
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      skipped = sync_after(core_edge) + 1;
+      skipped_sync_edge = sync_edge(skipped);
+      note($sformatf("sync %0d left out, TARGET %0d", skipped, cfg_target()));
+      wait_edge(sync_edge(skipped + 1) + longint'(cfg_target()) + 2);
+      skipped_sync_edge = -1;
+      wait_snapshot();
+      expect_running(4'hF);
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after a left-out sync");
+      reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after a left-out sync");
+      reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SYNC_ERR, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after a left-out sync");
     endtask
 
     // Bring-up polling LINK_STATUS until the links open. The re-arm ends at
