@@ -432,6 +432,29 @@ second round, that the case covers.
 Findings R6, R7 and R8 concern timing and power and are covered by sign-off
 runs, not by the bench. R14 concerns the cell count.
 
+Coverage exclusions
+-------------------
+
+The twelve runs reach every line and branch of the RTL except those below,
+which the sign-off configuration of the top excludes with these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - module
+     - branch
+     - reason
+   * - ``dla_lane_deskew``
+     - markers read in lockstep that part
+     - Each lane's marker comes from its aligner's frame counter, which keeps its phase while the lane is locked. A lane that slips loses its own lock first, which clears the deskew lock.
+   * - ``dla_sync_dist``
+     - period counter held at 8191
+     - The counter saturates after 7.7 us without a sync. The runs stop ``sync_in`` for shorter gaps, and ``OFF_PERIOD`` is raised at the first missing sync.
+   * - ``dla_skew_tracker``
+     - period copy of 1,024 or more, taken as 1,023
+     - Only a training at ``FRAME.K`` of 61 or more, a sync period of 1,037 cycles or more, loads it. Each run keeps the ``K`` of its transmitter and syncs (4, 6 or 40), all twelve runs are in use, and a training at ``K`` = 61 lasts ``OPEN.SYNCS`` periods of about 1 us each.
+
 Deliberate bugs
 ---------------
 
