@@ -313,7 +313,7 @@ second round, that the case covers.
      - ``errors``
      -
    * - extra sync just before a regular sync
-     - After the core reset, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, and again at 100, above it. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
+     - After the core reset, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, at 70, the period plus 2, and again at 100. At 70 the start word of the sync before reaches the mesh port 2 cycles after the regular sync, so the skew tracker takes the start word and the regular sync in the same cycle with two syncs counted. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
      - ``errors``
      -
    * - off-period sync in slot 0
@@ -416,6 +416,10 @@ second round, that the case covers.
      - In the same run, every link takes the PHY latency of one link plus a multiple of 16 words, which moves ``ARRIVAL`` by exactly 17 cycles for each 16 words, to between 240 and 254. ``MARGIN`` is then set so that ``RELEASE`` is 255, with ``TARGET`` = 300. The read side's cycle count stops at 255 for the rest of each 680-cycle sync period, and every link must release at cycle 255, check only there, and run with every word checked.
      - ``relock``
      -
+   * - one sync left out
+     - In the same run, at ``TARGET`` 300 and ``RELEASE`` 255, one sync of the 680-cycle period is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The frame of the left-out sync reaches the mesh port with no sync of its own, 980 cycles after the last sync, and the next sync comes 1,360 cycles after the last, so the skew tracker counts past 511 and 1,023. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - ``relock``
+     -
    * - latency runs
      - Random phase, skew and offsets; training at ``TARGET`` = 100 and again with the slowest link at pad 0; every word on its cycle on every link. Each payload word is also found by its content among the words sent and timed from its own frame's sync less its read slot, and a start word by the word after it. Every flit must arrive exactly ``TARGET`` cycles after its sync.
      - ``latency`` (both rates)
@@ -427,6 +431,29 @@ second round, that the case covers.
 
 Findings R6, R7 and R8 concern timing and power and are covered by sign-off
 runs, not by the bench. R14 concerns the cell count.
+
+Coverage exclusions
+-------------------
+
+The twelve runs reach every line and branch of the RTL except those below,
+which the sign-off configuration of the top excludes with these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - module
+     - branch
+     - reason
+   * - ``dla_lane_deskew``
+     - markers read in lockstep that part
+     - Each lane's marker comes from its aligner's frame counter, which keeps its phase while the lane is locked. A lane that slips loses its own lock first, which clears the deskew lock.
+   * - ``dla_sync_dist``
+     - period counter held at 8191
+     - The counter saturates after 7.7 us without a sync. The runs stop ``sync_in`` for shorter gaps, and ``OFF_PERIOD`` is raised at the first missing sync.
+   * - ``dla_skew_tracker``
+     - period copy of 1,024 or more, taken as 1,023
+     - Only a training at ``FRAME.K`` of 61 or more, a sync period of 1,037 cycles or more, loads it. Each run keeps the ``K`` of its transmitter and syncs (4, 6 or 40), all twelve runs are in use, and a training at ``K`` = 61 lasts ``OPEN.SYNCS`` periods of about 1 us each.
 
 Deliberate bugs
 ---------------
