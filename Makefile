@@ -397,7 +397,8 @@ layout-picture:
 # The changed layout's log, the last one written, gives the box around
 # each set, to choose the window from.
 ECO_PICTURE_AREA ?=
-ECO_PICTURE_CELLS ?= $(ECO_PREFIX)_cell_* u_sync_dist.period_check_q* u_sync_dist.check_armed_q* u_skew_tracker.since_q*
+ECO_PICTURE_CELLS ?= $(ECO_PREFIX)_cell_* u_sync_dist.period_check_q* u_sync_dist.check_armed_q* \
+  u_skew_tracker.since_q* u_skew_tracker.near_q* u_skew_tracker.due_q*
 ECO_PICTURE_SPARES ?= spare_*
 ECO_PICTURE_NETS ?=
 ECO_PICTURE_RELEASED ?= $(TOP_RELEASE)/final.def

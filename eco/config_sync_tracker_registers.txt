@@ -11,9 +11,10 @@ u_sync_dist.period_check_q*
 u_sync_dist.check_armed_q*
 u_sync_dist.off_period_q*
 u_sync_dist.off_period_event_q*
-# Tracker: each link's period from its training, and close syncs
+# Tracker: each link's period from its training, close and missing syncs
 u_skew_tracker.period_q*
 u_skew_tracker.pending_q*
 u_skew_tracker.age_q*
 u_skew_tracker.since_q*
 u_skew_tracker.near_q*
+u_skew_tracker.due_q*
