@@ -315,7 +315,7 @@ patch = "tests/cases/faults/link_down_written_ctrl.patch"
 fails = "bench"
 
 # Deliberate bugs in the configuration transfer across a core reset, the
-# sync check's K and the tracker's close syncs
+# sync check's K and the tracker's close and missing syncs
 [[fault]]
 name = "config_in_flight_kept"
 patch = "tests/cases/faults/config_in_flight_kept.patch"
@@ -342,6 +342,11 @@ patch = "tests/cases/faults/tracker_close_counted.patch"
 fails = "bench"
 
 [[fault]]
-name = "tracker_close_age_kept"
-patch = "tests/cases/faults/tracker_close_age_kept.patch"
+name = "tracker_missing_sync_lost"
+patch = "tests/cases/faults/tracker_missing_sync_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "tracker_gap_saturates_at_255"
+patch = "tests/cases/faults/tracker_gap_saturates_at_255.patch"
 fails = "bench"
