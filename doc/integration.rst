@@ -370,11 +370,12 @@ Each reset may also be asserted alone in traffic. The testbench run
        ``mesh_valid_<n>`` is low. The core's copy of the configuration is
        cleared. After the reset it is sent again from the AHB registers,
        and every enabled link trains at the first sync after it arrives.
-     - The AHB registers answer OKAY throughout. The core registers
-       (``SYNC``, ``SKEW`` and the ``LINK_*`` registers) answer with the
-       two-cycle ERROR from two ``hclk`` edges after ``core_rst_n`` falls
-       until ``CFG_STATUS.CORE_READY`` reads 1, an access in the first
-       cycle after the release included. A configuration write made during
+     - The AHB registers answer OKAY throughout, but for a write to
+       ``RETRAIN``. That write and the core registers (``SYNC``, ``SKEW``
+       and the ``LINK_*`` registers) answer with the two-cycle ERROR from
+       two ``hclk`` edges after ``core_rst_n`` falls until
+       ``CFG_STATUS.CORE_READY`` reads 1, an access in the first cycle
+       after the release included. A configuration write made during
        the reset is in the first set sent after it, with which every
        enabled link trains.
    * - ``rx_rst_n``
@@ -398,8 +399,8 @@ Each reset may also be asserted alone in traffic. The testbench run
      - ``hreadyout`` is high while ``hresetn`` is low and low for two
        ``hclk`` cycles after it rises, so a transfer presented in the first
        cycle is held two cycles and then completes. ``CORE_READY`` reads 0,
-       and the core registers answer ERROR, until the first status snapshot
-       arrives about 10 ``hclk`` cycles later.
+       and the core registers and ``RETRAIN`` writes answer ERROR, until
+       the first status snapshot arrives about 10 ``hclk`` cycles later.
 
 After ``hresetn`` alone, the first configuration write sends the whole
 register set to the core, including every field still at its reset value.

@@ -379,11 +379,12 @@ Registers
 The AHB-Lite slave accepts 32-bit accesses (``hsize`` = 3'b010) to word-aligned
 addresses. It answers with a zero-wait-state OKAY, or with the two-cycle ERROR
 response for an unmapped address, a size other than a word, an unaligned
-address, and for an access to a register marked "core" while the core domain is
-in reset. The core domain counts as in reset from two ``hclk`` edges after
-``core_rst_n`` falls until ``CFG_STATUS.CORE_READY`` reads 1. After ``hresetn``
-alone, ``CORE_READY`` reads 0 until the first status snapshot arrives, about 10
-``hclk`` cycles later, and the core registers answer ERROR until then. Writes to read-only registers are ignored
+address, and for an access to a register marked "core" or a write to
+``RETRAIN`` while the core domain is in reset. The core domain counts as in
+reset from two ``hclk`` edges after ``core_rst_n`` falls until
+``CFG_STATUS.CORE_READY`` reads 1. After ``hresetn`` alone, ``CORE_READY`` reads
+0 until the first status snapshot arrives, about 10 ``hclk`` cycles later, and
+the core registers and ``RETRAIN`` writes answer ERROR until then. Writes to read-only registers are ignored
 and answered OKAY. IDLE and BUSY transfers get a zero-wait-state OKAY.
 
 Register writes do not reach the core domain one by one. Every write to a
