@@ -2322,11 +2322,13 @@ module dla_tb;
       rate_switch(1'b1, 1'b0, 2);
       check_link_down(4'hF, "rate switch from full rate");
       traffic(6);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with every sync on its period");
       link_down_causes();
       case_begin("rate switch half to full, with a retrain request at the same sync");
       rate_switch(1'b0, 1'b1, 2);
       check_link_down(4'hF, "rate switch from half rate");
       traffic(6);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with every sync on its period");
     endtask
 
     // Close links through RETRAIN, LINK_EN and EN at the present rate, one
@@ -4355,10 +4357,13 @@ module dla_tb;
       rx_run[link][0] = 1'b0;
       rx_run[link][1] = 1'b0;
     end
+    // Take an odd K in the rate switch run, so that one run checks syncs
+    // an odd number of cycles apart
     if (test_name == "relock")
       k_run = RELOCK_K;
-    else if (rate_name == "half" || test_name == "half_rate" || test_name == "rate_switch"
-             || test_name == "latency_switch")
+    else if (test_name == "rate_switch")
+      k_run = 5;
+    else if (rate_name == "half" || test_name == "half_rate" || test_name == "latency_switch")
       k_run = 6;
     else
       k_run = 4;
