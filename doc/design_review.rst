@@ -82,7 +82,7 @@ First review
      - The glitch-free mux hung when the PHY stopped the old clock during a switch.
      - serious
      - The mux's enable flops clear asynchronously with the write side's reset.
-     - ``+test=rate_switch``, in which the PHY stops the old clock at a random time up to one and a half sync periods after the request. In the run's seed the old clock stopped before the training began on two links of the first switch and on all four of the second.
+     - ``+test=rate_switch``, in which the PHY stops the old clock at a random time up to one and a half sync periods after the request. In the run's seed the old clock stopped before the training began on two links of the first switch and on three of the second.
      - passed, bench (the order of the stops was read from that run's log)
    * - R5
      - After an rx reset or a loss of lock the read side kept reading and delivered ring entries 16 words old as valid.

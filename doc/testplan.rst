@@ -127,7 +127,7 @@ to the cycle" passed at seeds 1 to 40, and ``workload``, ``pads`` and
      - 4
      -
    * - ``+test=rate_switch``
-     - 6
+     - 5
      -
    * - ``+test=resets``
      - 4
@@ -240,6 +240,10 @@ second round, that the case covers.
      - Full to half and back under traffic; the PHY stops the old clock; each switch retrains and opens at the same ``TARGET``. The switch back also carries a retrain request at the same sync, and one training runs.
      - ``rate_switch``
      - R3, R4
+   * - sync check at an odd period
+     - The run takes ``K`` = 5, so the syncs come 85 cycles apart, the only odd period in the runs. Every sync is on its period, so ``SYNC.OFF_PERIOD`` must read 0 after every training, and ``IRQ_STATUS.SYNC_ERR`` must read 0 six syncs after each rate switch.
+     - ``rate_switch``
+     -
    * - core reset alone
      - ``core_rst_n`` in mid-traffic: the links stop; core registers answer ERROR in reset and in the first ``hclk`` cycle after it; a write during the reset is sent afterwards; the links retrain at the first sync after the configuration arrives, with the programmed settings, at the same ``TARGET``. Two syncs into that training, ``LINK_TRAIN`` and ``LINK_TRACK`` still read 0.
      - ``resets`` (both rates)
@@ -496,6 +500,12 @@ by the training order of staggered links, and default 23 by the case "links
 with one PHY, to the cycle". The run record "Mutant survivors of the top"
 gives the figures.
 
+The default draw of the top on the current RTL leaves four survivors: 0, 2,
+6 and 14. Its 0 and 6 are default 0 and 6 below, with 0 now reported at the
+reset branch of ``link_open_q`` (``dla_retrain_seq.sv:399``). Its 2 and 14
+are the last two rows of the table. The case "sync check at an odd period"
+catches 2, and 14 is argued.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 30 60
@@ -542,6 +552,12 @@ gives the figures.
    * - seed 4, 94
      - ``dla_link_ctrl.sv:116``, link 2 ``cycle != 8'hff`` stuck at 1
      - Caught by ``relock``, case "``RELEASE`` of 255": while the read side's cycle count holds at 255, the mutant finds a release point in every cycle, so link 2 checks again in slot 1, stops with ``START_MISS`` and never opens: ``link 2 did not open at edge 39060 (open sync 57, TARGET 300)``.
+   * - current default, 2
+     - ``dla_sync_dist.sv:103``, bit 11 of ``period_check_q`` inverted at the flop's output, so that the bit flips in every cycle in which no training loads it
+     - Caught by ``rate_switch``, case "sync check at an odd period". After a training's load the bit reads right in every other cycle. The load comes a fixed number of cycles after a sync, so at an even ``K`` every sync falls on a right cycle, and no other run sees the mutant. At ``K`` = 5 the first sync after the start sync falls on a wrong one, and the check after the bring-up fails: ``SYNC.OFF_PERIOD set without an off-period sync``.
+   * - current default, 14
+     - ``dla_regs_core.sv:68``, ``config_valid_q`` set at the first core edge after a core reset instead of when the register set arrives
+     - Argued. A sequencer starts a training only with ``CTRL.EN`` from the core's copy of the set, which the core reset clears and which the mutant loads at the same edge as the design, so no link acts before the set arrives. Only ``CFG_STATUS.CORE_READY`` changes. The first snapshot after a core reset is taken before the set can arrive, and the mutant sends it with the ready bit set. A copy of the bench that reads ``CFG_STATUS`` back to back after the release in both ``resets`` runs shows ``CORE_READY`` at 1 from about 14 ns after the release, while ``PENDING`` still reads 1, where the design reads 1 from the next snapshot, 31 to 34 ns after the release and after ``PENDING`` has fallen. The core registers answer OKAY from then on, with their reset values. The interface specification says when ``CORE_READY`` rises after ``hresetn`` alone, at the first snapshot, and counts the core domain as in reset until ``CORE_READY`` reads 1. It does not say whether ``CORE_READY`` waits for the set after a core reset, so both timings meet it, and no check taken from it tells them apart.
 
 Mutant survivors of the partition
 ---------------------------------
