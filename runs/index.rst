@@ -421,3 +421,13 @@ reached.
      - 0
      - 0
      - 3,003.9 (link), 3,762.2 (top)
+   * - `2026-12-22 sync check and core-ready survivors <2026-12-22-sync-check-survivor.rst>`_
+     - ``d72107b``
+     - RTL simulation; mutants, default draw
+     - dla_top
+     -
+     -
+     -
+     -
+     -
+     -
