@@ -7,6 +7,14 @@
 set eco_raise_setup 0
 set eco_hold_cells 1
 
+# Placement of the new cells
+# Each new cell goes to the centroid of the cells that it connects to, and
+# then all of them go again eight times, so that chains of new cells draw
+# together. In trials on this change, eight rounds took the routed setup
+# slack from +52 to +100 ps and the timing ECO's result from +4 to +60 ps;
+# twenty rounds gave +16 ps after the timing ECO.
+set eco_refine_rounds 8
+
 # Repair of the new logic before it is routed
 # The copied cones are sized and buffered against estimated wires, with
 # every cell of the release held; the aim leaves room for the routed

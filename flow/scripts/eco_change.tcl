@@ -73,6 +73,9 @@ if {$edits ne ""} {
   set empty [eco_remove_empty_nets]
   puts "eco: [llength $::eco_new_insts] cells added, [llength $removed] swept, $empty empty nets removed"
   eco_seed_all $::eco_new_insts
+  if {[info exists eco_refine_rounds]} {
+    eco_refine_places $::eco_new_insts $eco_refine_rounds
+  }
   detailed_placement
   if {[info exists eco_repair_placed] && $eco_repair_placed} {
     eco_repair_new_cells $start_status

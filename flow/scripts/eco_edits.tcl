@@ -243,6 +243,15 @@ proc eco_seed_place {inst max_pins} {
   $inst setPlacementStatus PLACED
 }
 
+# Move each new cell to the centroid of its placed neighbours again, a
+# few rounds over all of them, so that chains of new cells draw together
+# rather than stay where the first round left them
+proc eco_refine_places {insts rounds {max_pins 24}} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    eco_seed_places $insts $max_pins
+  }
+}
+
 # Seeding by centroid runs in rounds, since new cells feed one another
 proc eco_seed_all {insts} {
   foreach inst $insts {
