@@ -119,6 +119,10 @@ foreach name [dict keys $::eco_touched_nets] {
   incr rerouted
 }
 global_route -end_incremental
+# The start database of a metal-only release was read back from DEF and
+# holds no supply rules, so they are given again
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 detailed_route -output_drc $reports/9_drt_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
