@@ -312,8 +312,12 @@ second round, that the case covers.
      - ``WIN_LO`` at the lower occupancy that ``MARGIN`` allows, then an extra sync 30 cycles into a period, which finds every read side in slot 13 after a read: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, and every link stops with ``START_MISS``, and with ``WINDOW`` exactly when the ``LINK_TRACK.OCCUPANCY`` of that check lies outside the window. A core reset clears ``OFF_PERIOD`` and the links retrain.
      - ``errors``
      -
+   * - one sync left out, ``TARGET`` above the sync period
+     - After the core reset, at ``TARGET`` 100 and the sync period of 68, one sync is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The start word of each frame is still on its way when the next sync comes. ``MESH_ARRIVAL`` is read after the start word of the sync that follows the left-out one, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - ``errors``
+     -
    * - extra sync just before a regular sync
-     - After the core reset, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, at 70, the period plus 2, and again at 100. At 70 the start word of the sync before reaches the mesh port 2 cycles after the regular sync, so the skew tracker takes the start word and the regular sync in the same cycle with two syncs counted. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
+     - After the left-out sync, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, at 70, the period plus 2, and again at 100. At 70 the start word of the sync before reaches the mesh port 2 cycles after the regular sync, so the skew tracker takes the start word and the regular sync in the same cycle with two syncs counted. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
      - ``errors``
      -
    * - off-period sync in slot 0

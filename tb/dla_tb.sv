@@ -3046,7 +3046,9 @@ module dla_tb;
       wait_open(4'hF);
       check_all_running(4'hF);
       check_link_down(4'h0, "core reset with every link failed");
-      traffic(4);
+
+      case_begin("one sync left out, TARGET above the sync period");
+      left_out_sync();
 
       case_begin("extra syncs just before regular syncs");
       extra_syncs_before_regular();
@@ -4041,13 +4043,15 @@ module dla_tb;
       traffic(2);
     endtask
 
-    // Leave out one sync of the 680-cycle period at TARGET 300. The read
-    // side checks nothing in that period, and the next regular sync finds
-    // the start word, so every link runs on with no flag and every word
-    // checked, and SYNC.OFF_PERIOD and SYNC_ERR are set. The frame sent at
-    // the left-out sync has no sync of its own, so MESH_ARRIVAL is read
-    // only after the start word of the next regular sync, where it must
-    // read TARGET again, and SPREAD 0.
+    // Leave out one sync. The read side checks nothing in that period, and
+    // the next regular sync finds the start word, so every link runs on
+    // with no flag and every word checked, and SYNC.OFF_PERIOD and SYNC_ERR
+    // are set. The frame sent at the left-out sync has no sync of its own,
+    // so MESH_ARRIVAL is read only after the start word of the next regular
+    // sync, where it must read TARGET, and SPREAD 0. With TARGET above the
+    // period, the start word of the frame before is still on its way at
+    // each sync, so every later start word must still be timed from its
+    // own sync.
     task automatic left_out_sync();
       longint skipped;
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
