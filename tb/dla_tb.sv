@@ -3942,6 +3942,16 @@ module dla_tb;
 
       case_begin("one sync left out, TARGET below the sync period");
       left_out_sync();
+
+      case_begin("RELEASE of 255 at K = 17, TARGET above the sync period");
+      train_at_k(17);
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      traffic(2);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD at RELEASE 255 and K = 17");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with syncs at the trained K");
     endtask
 
     // Pulse rx_rst_n in scan mode, where scan_clk drives every tree and
@@ -4067,6 +4077,32 @@ module dla_tb;
       reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after a left-out sync");
       reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after a left-out sync");
       reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SYNC_ERR, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after a left-out sync");
+    endtask
+
+    // Stop the links, move the transmitter and the syncs to another K while
+    // the links are idle, and train them there on the same PHY, LATENCY and
+    // MARGIN. The start word arrives as many cycles after its sync at any K,
+    // so ARRIVAL and RELEASE keep their values. Until the training starts,
+    // the sync check keeps the old K and finds the syncs off-period.
+    task automatic train_at_k(int unsigned k);
+      longint start_index;
+      int unsigned release_before [LINKS];
+      for (int unsigned link = 0; link < LINKS; link++)
+        release_before[link] = trained_release[link];
+      disable_links(4'hF);
+      k_run = k;
+      note($sformatf("transmitter and syncs at K = %0d, a sync period of %0d cycles", k_run, period_cycles()));
+      cfg_write(REG_FRAME, default_frame());
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
+      wait_open(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        check_running(link);
+        if (trained_release[link] != release_before[link])
+          fail($sformatf("link %0d RELEASE %0d at K = %0d, %0d before", link, trained_release[link], k_run,
+                         release_before[link]));
+      end
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, $sformatf("SKEW.SPREAD at K = %0d", k_run));
     endtask
 
     // Bring-up polling LINK_STATUS until the links open. The re-arm ends at
