@@ -148,7 +148,7 @@ to the cycle" passed at seeds 1 to 40, and ``workload``, ``pads`` and
      - 6
      - ``zero_pad_latency_cycles``
    * - ``+test=relock``
-     - 40, then 17
+     - 40, then 17 and 61
      -
 
 The throughput figure is the least, over the four links, of the valid words
@@ -421,11 +421,15 @@ second round, that the case covers.
      - ``relock``
      -
    * - one sync left out
-     - In the same run, at ``TARGET`` 300 and ``RELEASE`` 255, one sync of the 680-cycle period is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The frame of the left-out sync reaches the mesh port with no sync of its own, 980 cycles after the last sync, and the next sync comes 1,360 cycles after the last, so the skew tracker counts past 511 and 1,023. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - In the same run, at ``TARGET`` 300 and ``RELEASE`` 255, one sync of the 680-cycle period is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The frame of the left-out sync reaches the mesh port with no sync of its own, 980 cycles after the last sync, and the next sync comes 1,360 cycles after the last. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
      - ``relock``
      -
    * - ``RELEASE`` of 255 with ``TARGET`` above the sync period
      - In the same run, the links are disabled, the transmitter and the syncs move to ``K`` = 17, a sync period of 289 cycles, and the links train there on the same PHY, ``LATENCY`` and ``MARGIN``. The start word arrives as many cycles after its sync at any ``K``, so ``RELEASE`` must again be 255, and ``TARGET`` 300 now exceeds the period. Each sync comes 289 cycles after the one before it, more than ``RELEASE``, while the start word of the frame before it is still on its way. ``MESH_ARRIVAL`` must read ``TARGET`` on every link and ``SKEW.SPREAD`` 0 at the first snapshot after the open and again two syncs later, and ``SYNC_ERR`` must stay clear once the training at the new ``K`` has started.
+     - ``relock``
+     -
+   * - one sync left out at ``K`` = 61
+     - The links move in the same way to ``K`` = 61, the bench's only sync period above 1,023 cycles (1,037), and train with ``RELEASE`` 255 and ``TARGET`` 300. One sync is left out as at ``K`` = 40, so the frame of the left-out sync reaches the mesh port 1,337 cycles after the last sync. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
      - ``relock``
      -
    * - latency runs
@@ -459,9 +463,6 @@ which the sign-off configuration of the top excludes with these reasons.
    * - ``dla_sync_dist``
      - period counter held at 8191
      - The counter saturates after 7.7 us without a sync. The runs stop ``sync_in`` for shorter gaps, and ``OFF_PERIOD`` is raised at the first missing sync.
-   * - ``dla_skew_tracker``
-     - period copy of 1,024 or more, taken as 1,023
-     - Only a training at ``FRAME.K`` of 61 or more, a sync period of 1,037 cycles or more, loads it. Each run keeps the ``K`` of its transmitter and syncs (4, 6 or 40), all twelve runs are in use, and a training at ``K`` = 61 lasts ``OPEN.SYNCS`` periods of about 1 us each.
 
 Deliberate bugs
 ---------------

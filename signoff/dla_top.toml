@@ -246,11 +246,6 @@ module = "dla_sync_dist"
 text = "end else if (period_count_q != '1) begin"
 reason = "the period counter saturates after 8191 core cycles (7.7 us) without a sync; the runs stop sync_in for shorter gaps, since all runs together must stay within the testbench's time budget, and OFF_PERIOD is raised at the first missing sync"
 
-[[coverage.exclude]]
-module = "dla_skew_tracker"
-text = "period_short[link] = (period_q[link][12:10] != 3'd0)"
-reason = "the tracker's period copy reaches 1024 only at a training with FRAME.K of 61 or more, a sync period of 1037 cycles or more; each run keeps the K of its transmitter and syncs (4, 6 or 40), all twelve runs are in use, and a training at K = 61 lasts OPEN.SYNCS periods of about 1 us each"
-
 # Deliberate bugs in LINK_DOWN, each to be caught by the testbench
 # Each patch breaks the RTL that the bench reads.
 [[fault]]

@@ -3952,6 +3952,10 @@ module dla_tb;
         check_running(link);
       reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD at RELEASE 255 and K = 17");
       reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with syncs at the trained K");
+
+      case_begin("one sync left out at K = 61, a sync period above 1,023 cycles");
+      train_at_k(61);
+      left_out_sync();
     endtask
 
     // Pulse rx_rst_n in scan mode, where scan_clk drives every tree and
