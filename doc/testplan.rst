@@ -468,10 +468,13 @@ Deliberate bugs
 ---------------
 
 The sign-off configuration of the top plants each of these bugs in a copy
-of ``dla_regs`` and expects the bench to fail. The patches are in
-``tests/cases/faults/``. The last four break the gating by ``CTRL.EN`` and
-``CTRL.LINK_EN``. The column on the right lists every run that failed in the
-fault check, not only the first.
+of the RTL and expects the bench to fail. The patches are in
+``tests/cases/faults/``. The first eight break ``LINK_DOWN`` in ``dla_regs``,
+the next four its gating by ``CTRL.EN`` and ``CTRL.LINK_EN``, and the last
+seven the configuration transfer across a core reset, the sync check's ``K``
+and the skew tracker. The column on the right lists every run that failed
+in the fault check, not only the first, and for the last seven the case
+that catches the bug.
 
 .. list-table::
    :header-rows: 1
@@ -485,13 +488,13 @@ fault check, not only the first.
      - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
    * - ``link_down_clear_ignored``
      - a write of 1 leaves ``LINK_DOWN`` set
-     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
    * - ``link_down_clear_wins``
      - a write of 1 in the cycle of a new cause clears it
      - ``registers``
    * - ``link_down_enable_ignored``
      - ``irq`` rises for ``LINK_DOWN`` whatever ``IRQ_ENABLE`` holds
-     - ``registers``, ``resets`` (both rates)
+     - ``registers``, ``resets`` (both rates), ``lockstep``
    * - ``link_down_enable_dropped``
      - ``IRQ_ENABLE`` keeps no ``LINK_DOWN`` bits
      - ``registers``, ``rate_switch``
@@ -516,6 +519,27 @@ fault check, not only the first.
    * - ``link_down_written_ctrl``
      - the gating takes the value that a ``CTRL`` write in the snapshot's cycle brings
      - ``registers``, ``rate_switch``
+   * - ``config_in_flight_kept``
+     - a configuration transfer in flight when the core reset comes is kept, and delivers its older set after the reset
+     - ``resets`` (both rates): configuration written in a core reset
+   * - ``sync_check_new_k``
+     - the sync check takes a newly arrived ``FRAME.K`` at once, not from the next training
+     - ``resets`` at half rate: ``K`` rewritten after hresetn
+   * - ``sync_check_before_training``
+     - the sync check judges syncs before the first training after a core reset
+     - every run: training and release, where ``SYNC.OFF_PERIOD`` reads 1 after the bring-up
+   * - ``tracker_period_new_k``
+     - each link's tracker takes a newly arrived ``FRAME.K`` at once, not from its next training
+     - ``resets`` at half rate: ``K`` rewritten after hresetn
+   * - ``tracker_close_counted``
+     - the tracker counts a sync that cancels the release check before it as a sync of its own
+     - ``errors``: extra sync just before a regular sync
+   * - ``tracker_missing_sync_lost``
+     - the tracker does not count a sync that is due and does not come, so a frame's start word is taken for the next sync's
+     - ``errors``: one sync left out, ``TARGET`` above the sync period
+   * - ``tracker_gap_saturates_at_255``
+     - the tracker's count of cycles since the last sync stops at 255, so at ``RELEASE`` 255 every sync looks close
+     - ``relock``: ``RELEASE`` of 255 with ``TARGET`` above the sync period
 
 Mutant survivors of the top
 ---------------------------
