@@ -148,7 +148,7 @@ to the cycle" passed at seeds 1 to 40, and ``workload``, ``pads`` and
      - 6
      - ``zero_pad_latency_cycles``
    * - ``+test=relock``
-     - 40
+     - 40, then 17 and 61
      -
 
 The throughput figure is the least, over the four links, of the valid words
@@ -316,8 +316,12 @@ second round, that the case covers.
      - ``WIN_LO`` at the lower occupancy that ``MARGIN`` allows, then an extra sync 30 cycles into a period, which finds every read side in slot 13 after a read: ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, and every link stops with ``START_MISS``, and with ``WINDOW`` exactly when the ``LINK_TRACK.OCCUPANCY`` of that check lies outside the window. A core reset clears ``OFF_PERIOD`` and the links retrain.
      - ``errors``
      -
+   * - one sync left out, ``TARGET`` above the sync period
+     - After the core reset, at ``TARGET`` 100 and the sync period of 68, one sync is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The start word of each frame is still on its way when the next sync comes. ``MESH_ARRIVAL`` is read after the start word of the sync that follows the left-out one, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - ``errors``
+     -
    * - extra sync just before a regular sync
-     - After the core reset, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, at 70, the period plus 2, and again at 100. At 70 the start word of the sync before reaches the mesh port 2 cycles after the regular sync, so the skew tracker takes the start word and the regular sync in the same cycle with two syncs counted. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
+     - After the left-out sync, an extra sync 2 cycles before a regular one and later another as many cycles before one as the smallest ``RELEASE``, at ``TARGET`` 48, below the sync period of 68, at 70, the period plus 2, and again at 100. At 70 the start word of the sync before reaches the mesh port 2 cycles after the regular sync, so the skew tracker takes the start word and the regular sync in the same cycle with two syncs counted. The regular sync comes within ``RELEASE`` cycles of the extra one, so the links find their start words at the release checks. ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set, every link runs on with no flag and every word checked, and from the next regular sync on ``MESH_ARRIVAL`` reads ``TARGET`` on every link and ``SKEW.SPREAD`` reads 0.
      - ``errors``
      -
    * - off-period sync in slot 0
@@ -421,7 +425,15 @@ second round, that the case covers.
      - ``relock``
      -
    * - one sync left out
-     - In the same run, at ``TARGET`` 300 and ``RELEASE`` 255, one sync of the 680-cycle period is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The frame of the left-out sync reaches the mesh port with no sync of its own, 980 cycles after the last sync, and the next sync comes 1,360 cycles after the last, so the skew tracker counts past 511 and 1,023. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - In the same run, at ``TARGET`` 300 and ``RELEASE`` 255, one sync of the 680-cycle period is left out. The read side checks nothing in that period and the next sync finds the start word, so every link runs on with no flag and every word checked, and ``SYNC.OFF_PERIOD`` and ``SYNC_ERR`` are set. The frame of the left-out sync reaches the mesh port with no sync of its own, 980 cycles after the last sync, and the next sync comes 1,360 cycles after the last. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
+     - ``relock``
+     -
+   * - ``RELEASE`` of 255 with ``TARGET`` above the sync period
+     - In the same run, the links are disabled, the transmitter and the syncs move to ``K`` = 17, a sync period of 289 cycles, and the links train there on the same PHY, ``LATENCY`` and ``MARGIN``. The start word arrives as many cycles after its sync at any ``K``, so ``RELEASE`` must again be 255, and ``TARGET`` 300 now exceeds the period. Each sync comes 289 cycles after the one before it, more than ``RELEASE``, while the start word of the frame before it is still on its way. ``MESH_ARRIVAL`` must read ``TARGET`` on every link and ``SKEW.SPREAD`` 0 at the first snapshot after the open and again two syncs later, and ``SYNC_ERR`` must stay clear once the training at the new ``K`` has started.
+     - ``relock``
+     -
+   * - one sync left out at ``K`` = 61
+     - The links move in the same way to ``K`` = 61, the bench's only sync period above 1,023 cycles (1,037), and train with ``RELEASE`` 255 and ``TARGET`` 300. One sync is left out as at ``K`` = 40, so the frame of the left-out sync reaches the mesh port 1,337 cycles after the last sync. ``MESH_ARRIVAL`` is read after the start word of the next sync, where it must read ``TARGET`` on every link, and ``SKEW.SPREAD`` 0.
      - ``relock``
      -
    * - latency runs
@@ -455,18 +467,18 @@ which the sign-off configuration of the top excludes with these reasons.
    * - ``dla_sync_dist``
      - period counter held at 8191
      - The counter saturates after 7.7 us without a sync. The runs stop ``sync_in`` for shorter gaps, and ``OFF_PERIOD`` is raised at the first missing sync.
-   * - ``dla_skew_tracker``
-     - period copy of 1,024 or more, taken as 1,023
-     - Only a training at ``FRAME.K`` of 61 or more, a sync period of 1,037 cycles or more, loads it. Each run keeps the ``K`` of its transmitter and syncs (4, 6 or 40), all twelve runs are in use, and a training at ``K`` = 61 lasts ``OPEN.SYNCS`` periods of about 1 us each.
 
 Deliberate bugs
 ---------------
 
 The sign-off configuration of the top plants each of these bugs in a copy
-of ``dla_regs`` and expects the bench to fail. The patches are in
-``tests/cases/faults/``. The last four break the gating by ``CTRL.EN`` and
-``CTRL.LINK_EN``. The column on the right lists every run that failed in the
-fault check, not only the first.
+of the RTL and expects the bench to fail. The patches are in
+``tests/cases/faults/``. The first eight break ``LINK_DOWN`` in ``dla_regs``,
+the next four its gating by ``CTRL.EN`` and ``CTRL.LINK_EN``, and the last
+seven the configuration transfer across a core reset, the sync check's ``K``
+and the skew tracker. The column on the right lists every run that failed
+in the fault check, not only the first, and for the last seven the case
+that catches the bug.
 
 .. list-table::
    :header-rows: 1
@@ -480,13 +492,13 @@ fault check, not only the first.
      - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
    * - ``link_down_clear_ignored``
      - a write of 1 leaves ``LINK_DOWN`` set
-     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``
+     - ``registers``, ``rate_switch``, ``resets`` (both rates), ``errors``, ``lockstep``
    * - ``link_down_clear_wins``
      - a write of 1 in the cycle of a new cause clears it
      - ``registers``
    * - ``link_down_enable_ignored``
      - ``irq`` rises for ``LINK_DOWN`` whatever ``IRQ_ENABLE`` holds
-     - ``registers``, ``resets`` (both rates)
+     - ``registers``, ``resets`` (both rates), ``lockstep``
    * - ``link_down_enable_dropped``
      - ``IRQ_ENABLE`` keeps no ``LINK_DOWN`` bits
      - ``registers``, ``rate_switch``
@@ -511,6 +523,27 @@ fault check, not only the first.
    * - ``link_down_written_ctrl``
      - the gating takes the value that a ``CTRL`` write in the snapshot's cycle brings
      - ``registers``, ``rate_switch``
+   * - ``config_in_flight_kept``
+     - a configuration transfer in flight when the core reset comes is kept, and delivers its older set after the reset
+     - ``resets`` (both rates): configuration written in a core reset
+   * - ``sync_check_new_k``
+     - the sync check takes a newly arrived ``FRAME.K`` at once, not from the next training
+     - ``resets`` at half rate: ``K`` rewritten after hresetn
+   * - ``sync_check_before_training``
+     - the sync check judges syncs before the first training after a core reset
+     - every run: training and release, where ``SYNC.OFF_PERIOD`` reads 1 after the bring-up
+   * - ``tracker_period_new_k``
+     - each link's tracker takes a newly arrived ``FRAME.K`` at once, not from its next training
+     - ``resets`` at half rate: ``K`` rewritten after hresetn
+   * - ``tracker_close_counted``
+     - the tracker counts a sync that cancels the release check before it as a sync of its own
+     - ``errors``: extra sync just before a regular sync
+   * - ``tracker_missing_sync_lost``
+     - the tracker does not count a sync that is due and does not come, so a frame's start word is taken for the next sync's
+     - ``errors``: one sync left out, ``TARGET`` above the sync period
+   * - ``tracker_gap_saturates_at_255``
+     - the tracker's count of cycles since the last sync stops at 255, so at ``RELEASE`` 255 every sync looks close
+     - ``relock``: ``RELEASE`` of 255 with ``TARGET`` above the sync period
 
 Mutant survivors of the top
 ---------------------------

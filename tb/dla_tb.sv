@@ -3048,7 +3048,9 @@ module dla_tb;
       wait_open(4'hF);
       check_all_running(4'hF);
       check_link_down(4'h0, "core reset with every link failed");
-      traffic(4);
+
+      case_begin("one sync left out, TARGET above the sync period");
+      left_out_sync();
 
       case_begin("extra syncs just before regular syncs");
       extra_syncs_before_regular();
@@ -3942,6 +3944,20 @@ module dla_tb;
 
       case_begin("one sync left out, TARGET below the sync period");
       left_out_sync();
+
+      case_begin("RELEASE of 255 at K = 17, TARGET above the sync period");
+      train_at_k(17);
+      reg_write(REG_IRQ_STATUS, IRQ_MASK);
+      traffic(2);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++)
+        check_running(link);
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD at RELEASE 255 and K = 17");
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR with syncs at the trained K");
+
+      case_begin("one sync left out at K = 61, a sync period above 1,023 cycles");
+      train_at_k(61);
+      left_out_sync();
     endtask
 
     // Pulse rx_rst_n in scan mode, where scan_clk drives every tree and
@@ -4043,13 +4059,15 @@ module dla_tb;
       traffic(2);
     endtask
 
-    // Leave out one sync of the 680-cycle period at TARGET 300. The read
-    // side checks nothing in that period, and the next regular sync finds
-    // the start word, so every link runs on with no flag and every word
-    // checked, and SYNC.OFF_PERIOD and SYNC_ERR are set. The frame sent at
-    // the left-out sync has no sync of its own, so MESH_ARRIVAL is read
-    // only after the start word of the next regular sync, where it must
-    // read TARGET again, and SPREAD 0.
+    // Leave out one sync. The read side checks nothing in that period, and
+    // the next regular sync finds the start word, so every link runs on
+    // with no flag and every word checked, and SYNC.OFF_PERIOD and SYNC_ERR
+    // are set. The frame sent at the left-out sync has no sync of its own,
+    // so MESH_ARRIVAL is read only after the start word of the next regular
+    // sync, where it must read TARGET, and SPREAD 0. With TARGET above the
+    // period, the start word of the frame before is still on its way at
+    // each sync, so every later start word must still be timed from its
+    // own sync.
     task automatic left_out_sync();
       longint skipped;
       reg_write(REG_IRQ_STATUS, IRQ_MASK);
@@ -4065,6 +4083,32 @@ module dla_tb;
       reg_expect(REG_SKEW, 32'h0, 32'h1FF, "SKEW.SPREAD after a left-out sync");
       reg_expect(REG_SYNC, 32'h1_0000, 32'h1_0000, "SYNC.OFF_PERIOD after a left-out sync");
       reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_SYNC_ERR, 32'h1 << IRQ_SYNC_ERR, "IRQ_STATUS.SYNC_ERR after a left-out sync");
+    endtask
+
+    // Stop the links, move the transmitter and the syncs to another K while
+    // the links are idle, and train them there on the same PHY, LATENCY and
+    // MARGIN. The start word arrives as many cycles after its sync at any K,
+    // so ARRIVAL and RELEASE keep their values. Until the training starts,
+    // the sync check keeps the old K and finds the syncs off-period.
+    task automatic train_at_k(int unsigned k);
+      longint start_index;
+      int unsigned release_before [LINKS];
+      for (int unsigned link = 0; link < LINKS; link++)
+        release_before[link] = trained_release[link];
+      disable_links(4'hF);
+      k_run = k;
+      note($sformatf("transmitter and syncs at K = %0d, a sync period of %0d cycles", k_run, period_cycles()));
+      cfg_write(REG_FRAME, default_frame());
+      train_with(REG_CTRL, ctrl_value(1'b0, 1'b0, 4'hF), 4'hF, start_index);
+      wait_open(4'hF);
+      wait_snapshot();
+      for (int unsigned link = 0; link < LINKS; link++) begin
+        check_running(link);
+        if (trained_release[link] != release_before[link])
+          fail($sformatf("link %0d RELEASE %0d at K = %0d, %0d before", link, trained_release[link], k_run,
+                         release_before[link]));
+      end
+      reg_expect(REG_SKEW, 32'h0, 32'h1FF, $sformatf("SKEW.SPREAD at K = %0d", k_run));
     endtask
 
     // Bring-up polling LINK_STATUS until the links open. The re-arm ends at
