@@ -185,11 +185,14 @@ build/dla_top/stamps/views_%: $(LINK_VIEWS)/dla_link_%.lib
 # DEF, netlist, abstract, timing views, parasitics, the spare list and the
 # registers on no scan chain are copied from each level's build. The
 # constraints of each mode, and those that the views were written from,
-# are written by the timer on the routed netlist, so that they read
-# without the sign-off helper that the source files use.
+# are written by the timer on the routed netlist, one file for each of the
+# slow and fast corners, so that they read without the sign-off helper
+# that the source files use.
 HANDOFF_DIR := build/handoff
 HANDOFF_SDC_DIR := build/handoff_sdc
 HANDOFF_SDCS := $(MODES) view
+HANDOFF_SDC_CORNERS := ss ff
+HANDOFF_SDC_FILES = $(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(1)_$(sdc)_$(corner).sdc))
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 HANDOFF_FROM_dla_link := $(LINK_RELEASE)
 HANDOFF_FROM_dla_top := $(ECO_DIR)/dla_top
@@ -202,7 +205,7 @@ HANDOFF_LIBS_dla_top_ff := $(ECO_VIEW_MACRO_LIBS_ff)
 HANDOFF_LEFS_dla_link :=
 HANDOFF_LEFS_dla_top := $(ECO_MACRO_LEFS)
 handoff_files = final.gds final.def final.v spares.txt unscanned.txt $(1).lef $(1).spef \
-  $(foreach corner,ss tt ff,$(1)_$(corner).lib) $(foreach sdc,$(HANDOFF_SDCS),$(1)_$(sdc).sdc)
+  $(foreach corner,ss tt ff,$(1)_$(corner).lib) $(call HANDOFF_SDC_FILES,$(1))
 
 # Manifest of folder $(1): every file with its size, SHA-256 and commit
 write_manifest = (cd $(1) && { \
@@ -211,12 +214,13 @@ write_manifest = (cd $(1) && { \
     echo "$$file $$(stat -L -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $(HANDOFF_COMMIT)"; \
   done; } > manifest.txt)
 
-# Stand-alone SDC of source constraints $(2) at level $(1) into $(3)
-# One session for each file, with the slow and fast corners loaded.
+# Stand-alone SDC of source constraints $(2) at level $(1) and corner $(4)
+# (ss or ff) into $(3). One session for each file, with its corner alone
+# loaded, as sign-off times each corner.
 handoff_sdc_command = LEVEL=$(1) HANDOFF_SOURCE_SDC=$(2) HANDOFF_OUTPUT=$(3) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+  HANDOFF_CORNER=$(4) \
   HANDOFF_NETLIST=$(HANDOFF_FROM_$(1))/final.v HANDOFF_SPEF=$(HANDOFF_FROM_$(1))/7_views/$(1).spef \
-  LIB_FILES="$(LIBS_ss)" FAST_LIB_FILES="$(LIBS_ff)" \
-  MACRO_LIB_FILES="$(HANDOFF_LIBS_$(1)_ss)" MACRO_FAST_LIB_FILES="$(HANDOFF_LIBS_$(1)_ff)" \
+  LIB_FILES="$(LIBS_$(4))" MACRO_LIB_FILES="$(HANDOFF_LIBS_$(1)_$(4))" \
   MACRO_LEFS="$(HANDOFF_LEFS_$(1))" \
   flow/scripts/run_stage.sh handoff_$(notdir $(basename $(3))) $(HANDOFF_SDC_DIR)/$(1)/logs \
   $(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 flow/scripts/handoff_sdc.tcl
@@ -232,9 +236,11 @@ $(HANDOFF_SDC_DIR)/$(1)/stamps/handoff_sdc: $(HANDOFF_FROM_$(1))/final.v $(HANDO
 	  $(HANDOFF_FROM_$(1))/final.v $(HANDOFF_FROM_$(1))/7_views/$(1).spef $(HANDOFF_LIBS_$(1)_ss) \
 	  $(HANDOFF_LIBS_$(1)_ff) $(HANDOFF_LEFS_$(1)) $(SDC_FILES_$(1)) flow/scripts/handoff_sdc.tcl
 
-$(HANDOFF_SDC_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_SDC_DIR)/$(1)/stamps/handoff_sdc
+$(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_SDC_CORNERS),
+$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(sdc)_$(corner).sdc: $(HANDOFF_SDC_DIR)/$(1)/stamps/handoff_sdc
 	@mkdir -p $(HANDOFF_SDC_DIR)/$(1)
-	@$$(call handoff_sdc_command,$(1),constraints/$(1)_$$*.sdc,$$@)
+	@$$(call handoff_sdc_command,$(1),constraints/$(1)_$(sdc).sdc,$$@,$(corner))
+))
 
 $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt: $(HANDOFF_FROM_$(1))/final.v $(FIRST_BUILD)/$(1)/5_scan_chains.txt \
   $(HANDOFF_SPARES_$(1)) flow/scripts/unscanned.py
@@ -243,7 +249,7 @@ $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt: $(HANDOFF_FROM_$(1))/final.v $(FIRST_BUIL
 
 handoff-$(1): $(HANDOFF_FROM_$(1))/final.gds $(foreach corner,ss tt ff,$(HANDOFF_FROM_$(1))/7_views/$(1)_$(corner).lib) \
   $(HANDOFF_FROM_$(1))/7_views/$(1).lef $(HANDOFF_FROM_$(1))/7_views/$(1).spef $(HANDOFF_SPARES_$(1)) \
-  $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(sdc).sdc)
+  $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt $(addprefix $(HANDOFF_SDC_DIR)/$(1)/,$(call HANDOFF_SDC_FILES,$(1)))
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_FROM_$(1))/final.v $(HANDOFF_FROM_$(1))/final.def $(HANDOFF_DIR)/$(1)/
@@ -251,7 +257,7 @@ handoff-$(1): $(HANDOFF_FROM_$(1))/final.gds $(foreach corner,ss tt ff,$(HANDOFF
 	cp $(HANDOFF_SDC_DIR)/$(1)/unscanned.txt $(HANDOFF_DIR)/$(1)/
 	cp $(HANDOFF_FROM_$(1))/7_views/$(1).lef $(HANDOFF_FROM_$(1))/7_views/$(1).spef \
 	  $(foreach corner,ss tt ff,$(HANDOFF_FROM_$(1))/7_views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(sdc).sdc) $(HANDOFF_DIR)/$(1)/
+	cp $(addprefix $(HANDOFF_SDC_DIR)/$(1)/,$(call HANDOFF_SDC_FILES,$(1))) $(HANDOFF_DIR)/$(1)/
 	@$$(call write_manifest,$(HANDOFF_DIR)/$(1))
 	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), $$$$(grep -vc '^#' $(HANDOFF_DIR)/$(1)/manifest.txt) files at $(HANDOFF_COMMIT)"
 endef

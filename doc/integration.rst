@@ -81,7 +81,7 @@ files`_.
    * - Liberty
      - One timing model for each corner (SS, TT and FF), each written in a
        session of its own from the view constraints
-       (``<level>_view.sdc``). These define every clock and the port
+       (``constraints/<level>_view.sdc``). These define every clock and the port
        budgets but no drivers or derates, which you apply yourself.
      - The partition's models time it inside the top's sign-off. The
        project's flat timing times the same paths on the partition's
@@ -93,9 +93,10 @@ files`_.
      - ``make check-handoff`` times every mode on it at SS and FF.
        Sign-off extracts its own parasitics from the DEF.
    * - constraints
-     - One SDC for each mode and one for the views, written by the timer
-       on the routed level from the mode files in ``constraints/``, with
-       every port budget resolved (see `Hand-off files`_).
+     - One SDC for each mode and for the views at each of SS and FF,
+       written by the timer on the routed level from the mode files in
+       ``constraints/``, with every port budget resolved (see `Hand-off
+       files`_).
      - ``make check-handoff`` times each one against the source mode file
        at SS and FF. The source mode files are the ones that every
        sign-off run reads.
@@ -140,16 +141,18 @@ below is in both folders, with ``<level>`` standing for the folder's level.
      - Extracted by the layout tool in the slow-corner view session with
        the kit's only set of rules, so the same file serves SS and FF.
      - ``make check-handoff``, at SS and FF.
-   * - ``<level>_func_full.sdc``, ``<level>_func_half.sdc``,
-       ``<level>_scan_shift.sdc``
+   * - ``<level>_func_full_ss.sdc``, ``<level>_func_half_ss.sdc``,
+       ``<level>_scan_shift_ss.sdc`` and the same three ending in
+       ``_ff.sdc``
      - Written by the timer (``flow/scripts/handoff_sdc.tcl``) from the
        mode file of the same name in ``constraints/``, on ``final.v`` and
-       ``<level>.spef`` with the slow and fast corners loaded.
-     - ``make check-handoff``, at SS and FF.
-   * - ``<level>_view.sdc``
+       ``<level>.spef``, one file for each corner in a session with that
+       corner's libraries alone.
+     - ``make check-handoff``, each file at its corner.
+   * - ``<level>_view_ss.sdc``, ``<level>_view_ff.sdc``
      - Written in the same way from ``constraints/<level>_view.sdc``, the
        constraints that the Liberty models were written from.
-     - ``make check-handoff``, at SS and FF.
+     - ``make check-handoff``, each file at its corner.
    * - ``manifest.txt``
      - Written by make: the name, size in bytes, SHA-256 and commit of every
        other file. The commit is ``git describe --always --dirty`` of the
@@ -160,9 +163,15 @@ below is in both folders, with ``<level>`` standing for the folder's level.
 The source constraints count the port budgets from the mean clock arrival
 at the registers, through a helper of the sign-off tool that you do not
 have. The hand-off files need nothing but the files in their folder. Each
-budget names the register whose clock arrival is nearest the mean at both
-corners as its ``-reference_pin``, so read a file after the libraries, the
-level's ``final.v`` and its SPEF. The files set every clock propagated and
+budget names the register whose clock arrival is nearest the mean at the
+file's corner as its ``-reference_pin``, so time SS with the ``_ss`` file
+and FF with the ``_ff`` file, and read a file after the libraries, the
+level's ``final.v`` and its SPEF. The hand-off gives no constraints for
+TT, whose Liberty models serve power estimates. Up to release 1.3 one file
+for each mode named the register nearest the mean at both corners; at
+release 1.4's top that register's arrival lies 2.85 ps from the slow
+corner's mean in scan shift, so a file for both corners would time the
+ports 2.85 ps apart from the source constraints at SS. The files set every clock propagated and
 put ``set_units -time ps -capacitance fF`` ahead of the constraints, which
 warns in a session whose libraries use other units. Their header names the source files and
 commit, and repeats the reason that the source files give for every
@@ -179,7 +188,7 @@ partition (``func_full``, ``runs/2026-12-21-release.rst``).
 ``make check-handoff`` checks each folder against its manifest, then times
 every mode and the view constraints at SS and FF in fresh sessions on the
 delivered netlist, SPEF and partition models, once with the hand-off file
-and once with the source constraints. It fails on a missing or changed
+of that corner and once with the source constraints. It fails on a missing or changed
 file, any warning or error while the SDC is read, a hand-off SDC that
 sources another file, and any worst slack (overall, by capturing clock,
 from the inputs and to the outputs) that differs by more than 1 ps. The

@@ -209,12 +209,13 @@ HANDOFF_CHECK_TABLES = $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(
 
 # Session of one table, named LEVEL.MODE.CORNER.KIND.tsv
 # The source session reads the level's constraints from constraints/, the
-# hand-off session the delivered file of the same mode.
+# hand-off session the delivered file of the same mode and corner.
 handoff_part = $(word $(1),$(subst ., ,$(2)))
+lowercase = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
 
 $(HANDOFF_CHECK_OUT)/%.tsv: FORCE
 	@level=$(call handoff_part,1,$*); mode=$(call handoff_part,2,$*); kind=$(call handoff_part,4,$*); \
-	  sdc=$(HANDOFF_CHECK_DIR)/$$level/$${level}_$$mode.sdc; \
+	  sdc=$(HANDOFF_CHECK_DIR)/$$level/$${level}_$${mode}_$(call lowercase,$(call handoff_part,3,$*)).sdc; \
 	  if [ $$kind = source ]; then sdc=constraints/$${level}_$$mode.sdc; fi; \
 	  CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$(call handoff_part,3,$*) CHECK_KIND=$$kind CHECK_SDC=$$sdc \
 	  CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/$$level/final.v CHECK_SPEF=$(HANDOFF_CHECK_DIR)/$$level/$$level.spef \
@@ -244,7 +245,7 @@ check-handoff:
 # Each fault folder links to the partition's hand-off set and holds its
 # own copy of every file that it changes.
 HANDOFF_FAULT_DIR := $(OWN_SELFTEST_DIR)/handoff
-HANDOFF_FAULT_SDC := dla_link/dla_link_func_full.sdc
+HANDOFF_FAULT_SDC := dla_link/dla_link_func_full_ss.sdc
 
 handoff_fault_copy = rm -rf $(HANDOFF_FAULT_DIR)/$(1) && mkdir -p $(HANDOFF_FAULT_DIR)/$(1) && \
   cp -rs $(abspath $(HANDOFF_DIR))/dla_link $(HANDOFF_FAULT_DIR)/$(1)/ && \
