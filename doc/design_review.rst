@@ -258,3 +258,106 @@ answered in release 1.3.
      - ``make handoff``: 20 registers at the top besides the 54 spare
        flops, 7 in each partition besides its 30
        (``doc/integration.rst``, section Hand-off files).
+
+Reading of release 1.3
+----------------------
+
+Release 1.3 was simulated against the interface specification and the
+integration guide, and its verification was read against what the
+documents claim of it, before release 1.4. Each finding is answered in
+release 1.4 (``runs/2026-12-22-eco-config-sync-tracker.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 36 36
+
+   * - id
+     - finding
+     - fix
+     - answered by
+   * - G1
+     - A configuration write made while ``core_rst_n`` was low could be
+       lost: a transfer started inside the reset carried the registers as
+       they stood then, the core domain took it at its first edge out of
+       reset, and the links trained at the first sync on the older set,
+       while ``LATENCY`` read the new value and ``PENDING`` read 0.
+     - No transfer starts while the ``hclk`` side sees the core domain in
+       reset, and a transfer in flight when the reset comes is dropped
+       (``rtl/top/dla_regs.sv``). The interface specification states the
+       rule (section Where requests meet).
+     - ``resets`` at both rates: a write 20 ns into a 60 ns reset released
+       just before a sync, and a transfer in flight as the reset falls
+       with another write inside it; the deliberate bug
+       ``config_in_flight_kept``.
+   * - G2
+     - A newly arrived ``FRAME.K`` acted on the sync check and on the
+       tracker's period at once, so a rewrite after ``hresetn`` could set
+       ``OFF_PERIOD`` and ``SYNC_ERR`` with every sync on its period, and
+       leave ``MESH_ARRIVAL`` wrong until the next training.
+     - The sync check takes the period of the last training that started
+       and judges nothing before the first training after a core reset;
+       each link's tracker takes the period of its own training
+       (``dla_sync_dist.sv``, ``dla_skew_tracker.sv``,
+       ``dla_retrain_seq.sv``).
+     - ``resets +rate=half``: the documented rewrite after ``hresetn`` at
+       three leads before a sync; ``rate_switch`` at K 5; the deliberate
+       bugs ``sync_check_new_k``, ``sync_check_before_training`` and
+       ``tracker_period_new_k``.
+   * - G3
+     - After one extra sync a few cycles before a regular one, the tracker
+       kept counting a sync that had no start word, and ``MESH_ARRIVAL``
+       read 511 from then on.
+     - A sync that comes ``RELEASE`` or fewer cycles after the one before
+       it takes that one's place in the count, as it cancels that one's
+       release check in the partition.
+     - ``errors``, case "extra syncs just before regular syncs", at
+       ``TARGET`` below, near and above the sync period; the deliberate
+       bug ``tracker_close_counted``.
+   * - G4
+     - The simulation model of the kit's asynchronous flop acted on set and
+       reset only at their falling edge, and every run released
+       ``rx_rst_n`` before ``core_rst_n`` with both rx clocks running, so
+       no power-up in another order was simulated.
+     - The model holds set and reset on their level
+       (``sim/kit_cells.sv``), and ``resets`` powers up with ``rx_rst_n``
+       released last and with the unused rate's clock stopped.
+     - ``resets`` at both rates, case "power-up orders". From a random
+       start state it fails with the edge-only model in 27 of 48 runs
+       (seeds 1 to 24, both rates) and passes with the level model in all
+       48; from the all-zero start that CI uses it passes with either.
+   * - G5
+     - Two coverage exclusions of the tracker rested on reasons that an
+       extra sync disproved.
+     - Both withdrawn. The lines they named are reached by cases of the
+       bench: ``relock``, cases "one sync left out" at ``K`` 40 and "one
+       sync left out at ``K`` = 61", and ``errors``, case "one sync left
+       out, ``TARGET`` above the sync period". Two exclusions remain, in
+       the deskew and the sync check (``doc/testplan.rst``, section
+       Coverage exclusions).
+     - The ``coverage`` check of the recording run: 100% of lines and
+       branches with the two exclusions.
+   * - G6
+     - The specification's bound of 10 on ``MARGIN`` at full rate was
+       wrong, and fifteen cases were left open or answered twice.
+     - The interface specification and the integration guide state what
+       the RTL does, with the bound of 9.
+     - Documents only; no RTL or test changed for them.
+   * - G7
+     - While G3 was mended: with ``TARGET`` above the sync period, a sync
+       left out made the tracker read ``TARGET`` minus the period until
+       the next training, and at ``RELEASE`` 255 its count of cycles
+       since a sync, which stopped at 255, made every sync look close.
+     - A sync that is due and does not come is counted as if it had come,
+       and the count runs to 1023.
+     - ``errors``, case "one sync left out, ``TARGET`` above the sync
+       period" (``TARGET`` 100, period 68); ``relock``, cases "one sync
+       left out" (``TARGET`` 300, ``RELEASE`` 255, period 680) and "one
+       sync left out at ``K`` = 61"; the deliberate bugs
+       ``tracker_missing_sync_lost`` and ``tracker_gap_saturates_at_255``,
+       each caught by the bench.
+   * - G8
+     - The register file refuses a ``RETRAIN`` write with ERROR while
+       ``CORE_READY`` reads 0, which the documents gave to the core
+       registers only.
+     - The interface specification and the integration guide say so.
+     - Documents only.

@@ -1,14 +1,15 @@
 Release notes
 =============
 
-Release 1.3 of Oronoco-DLA is the deterministic-latency receive alignment
+Release 1.4 of Oronoco-DLA is the deterministic-latency receive alignment
 block of the lockstep server processor, built in ASAP7 as four hardened link
 partitions (``dla_link``) under the top level ``dla_top`` with eight 128x64
-register-file macros, at a core clock period of 941 ps. ``LINK_DOWN`` now
-reports only the stops that software did not command. The change is a
-metal-only ECO of release 1.2's routed top on its spare cells, the
-partition is release 1.2's, and both levels give SIGNOFF PASS under the
-release bars in all three modes on one routed database.
+register-file macros, at a core clock period of 941 ps. It mends three
+faults of the top's RTL and two more found while mending them. The change
+is an ECO of release 1.3's routed top, the partition is release 1.2's, and
+both levels give SIGNOFF PASS under the release bars in all three modes on
+one routed database. One of the project's own checks is open: flat timing
+fails one reset path by less than 0.05 ps (see Open items).
 
 .. list-table::
    :header-rows: 1
@@ -17,21 +18,20 @@ release bars in all three modes on one routed database.
    * - field
      - value
    * - release commit
-     - ``8e10b99`` (release 1.2 was ``88024e1``, release 1.1 ``aee17d3``,
-       release 1.0 ``6acd3a2``); later commits change only run records and
-       documents. Release 1.3 was first named at ``a4e5ec3``, which builds
-       the same layouts with a bench that did not yet catch the top's
-       default survivor 23.
-   * - ``make signoff`` on a fresh clone of it, build folder empty, beside
-       the lock
-     - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top``
-       (32 checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18
-       of 18 at each level, and every own check and self-test passed; the
-       final DEFs equal the recording runs'
-       (``runs/2026-12-21-metal-eco-link-down.rst``, section Release run).
-   * - run time of that ``make signoff``
-     - 107 minutes (6,423 s) with 8 layout threads and 8 sign-off jobs, beside a
-       ``make ci`` run at 4 threads and 4 jobs
+     - ``3ab0549``, whose design, constraint and layout files equal those
+       of ``7944898``, where the layouts were built and signed off; it
+       adds the per-corner hand-off constraints. Release 1.3 was
+       ``8e10b99``, release 1.2 ``88024e1``, release 1.1 ``aee17d3``,
+       release 1.0 ``6acd3a2``. Later commits change only run records and
+       documents.
+   * - ``make signoff`` from an empty build folder at ``7944898``
+     - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top`` (32
+       checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18 of
+       18 at each level; every own check and self-test passed except flat
+       timing, 1 of 146 items
+       (``runs/2026-12-22-eco-config-sync-tracker.rst``, section Release
+       run). The hand-off check ran again on the constraints of
+       ``3ab0549`` and passed.
 
 Contents
 --------
@@ -45,48 +45,49 @@ Contents
      - state
    * - RTL
      - ``rtl/``, one module a file, with the SRAM, clock gates, clock muxes
-       and synchronizers behind wrappers. It holds release 1.3's function,
-       with release 1.2's change folded in.
-     - changed after the freeze for the ``LINK_DOWN`` rule only, one line
-       of ``rtl/top/dla_regs.sv``
+       and synchronizers behind wrappers.
+     - changed after the freeze in ``dla_regs.sv``, ``dla_sync_dist.sv``,
+       ``dla_retrain_seq.sv`` and ``dla_skew_tracker.sv``, for the faults
+       of the design review's section Reading of release 1.3
    * - reference model and testbench
      - ``model/dla_model.sv``, ``tb/dla_tb.sv``, the 12 runs of
        ``design.json`` and ``designs/dla_link.json``, the latency runs
-       (``make latency``)
-     - every run passes on release 1.3's RTL
+       (``make latency``), the kit cell models in ``sim/kit_cells.sv``
+     - every run passes on release 1.4's RTL
    * - constraints
      - ``constraints/``, for each level the flow, driver, interface and view
        constraints and one file for each mode
      - read by every sign-off run, unchanged since release 1.1
    * - flow
      - ``flow/`` (one script for each stage, settings for each level, and
-       the metal-only ECO of release 1.3 in ``flow/metal_eco.mk``),
-       ``tools/`` (the implementation tools' command lines, the synthesis
-       script and the hooks), ``Makefile``
-     - builds release 1.2 from its own commit (which builds release 1.1
-       from its own) and release 1.3 from it, from a clean checkout
+       the ECO of release 1.4 in ``flow/eco.mk``), ``tools/``,
+       ``Makefile``
+     - builds release 1.3 from its own commit (which builds 1.2 and 1.1
+       from theirs) and release 1.4 from it, from a clean checkout
    * - sign-off configuration
-     - ``signoff/``: ``dla_link.toml`` and ``dla_top.toml`` for release
-       1.3 (the top's with its ``[frozen]`` table), the locked limits, the
-       top's bump points (``dla_top_power.toml``) and ``pending``
+     - ``signoff/``: ``dla_link.toml`` and ``dla_top.toml`` (the top's with
+       its ``[frozen]`` table and the 626 swept cells as exceptions,
+       written by ``make frozen-except``), the locked limits, the top's
+       bump points and ``pending``
      - ``pending`` is empty
    * - own checks
      - ``scripts/``: flat timing, the hand-off check, scan flush, unknown
        control outputs after reset, SLVT share, floorplan and scan targets,
-       each with a self-test, and the list of DRC windows
-     - every check and self-test passes
+       each with a self-test
+     - every check and self-test passes except flat timing, 1 of 146
+       items
    * - hand-off files
-     - ``make handoff`` writes them to ``build/handoff/<level>/`` with the
-       spare list, the registers on no scan chain and a manifest
+     - ``make handoff`` writes them to ``build/handoff/<level>/``, now
+       with one SDC for each mode and corner
      - listed in ``doc/integration.rst``, section Hand-off files
 
 Sign-off
 --------
 
-The figures come from the recording runs on release 1.3's layouts
-(``runs/2026-12-21-metal-eco-link-down.rst``, ``runs/signoff.csv``). The
-release runs of the fresh clone rebuilt the same layouts and gave them
-again within the record's 2%.
+The figures come from the release runs on release 1.4's layouts at
+``7944898`` (``runs/signoff.csv``, written by the recording runs at the
+same commit on an earlier machine, which the release runs gave again
+within the record's 2%).
 
 .. list-table::
    :header-rows: 1
@@ -98,40 +99,35 @@ again within the record's 2%.
    * - verdict
      - SIGNOFF PASS, ``lock`` 2 of 2
      - SIGNOFF PASS, ``lock`` 2 of 2
-   * - ``[frozen]`` against release 1.2
-     - netlist, clock tree, placement, pins, outline and every layer kept;
-       no net rerouted
-     - base layers, placement, pins, pin order, outline, clock tree and
-       V4 to M9 kept; no cell added, removed, resized or moved; 24 nets
-       rerouted on M2 to M4
-   * - setup slack, worst of all modes and corners
-     - +69.1 ps (SS)
-     - +167.1 ps (FF), +188.5 ps at SS
+   * - ``[frozen]``
+     - against release 1.2: netlist, clock tree, placement, pins, outline
+       and every layer kept
+     - against release 1.3: 2,920 cells added, 626 swept (listed), none
+       moved or resized; 5,843 nets rerouted
+   * - setup slack at SS
+     - +69.1 ps
+     - +72.2 ps
    * - hold slack at FF
      - +11.5 ps
-     - +11.9 ps
+     - +12.5 ps
    * - static IR drop (share)
      - 0.307% (0.5%)
      - 2.03% (2.5%), estimate
    * - DRC, LVS
      - no violation
-     - no violation, in the recording draw and four more
+     - no violation
    * - power at TT on the workload
      - 6.79 mW
-     - 120.4 mW, estimate
+     - 120.9 mW, estimate
    * - cells
      - 11,953 synthesized
-     - 17,752 synthesized, 65,524 over all levels (buffers and ties aside)
+     - 18,513 synthesized, 66,285 over all levels (buffers and ties aside)
+   * - cell area
+     - 3,003.9 um²
+     - 3,958.1 um²
    * - die area (goal)
      - 4,806.5 um² (4,950)
      - 39,050.7 um² (40,250)
-
-The project's own checks passed on the release layouts in the release
-run: flat timing across the hierarchy (146 items, every mode at SS and
-FF, every hold item at +11.5 ps or more), the hand-off check (276 figures
-within 1 ps), the scan flush through all 30 chains, no unknown control
-output after reset, an SLVT share of 2.5% over the die, and the floorplan
-and scan targets of both levels, each with its self-test.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +136,7 @@ and scan targets of both levels, each with its self-test.
    * - function
      - ``dla_link``
      - ``dla_top``
-   * - bench runs (Verilator), on release 1.3's RTL
+   * - bench runs (Verilator), on release 1.4's RTL
      - 12 of 12
      - 12 of 12
    * - gate-level runs, synthesized and final netlists
@@ -148,19 +144,48 @@ and scan targets of both levels, each with its self-test.
      - 24 of 24
    * - lines and branches covered
      - 100% and 100%, one exclusion
-     - 100% and 100%, four exclusions
+     - 100% and 100%, two exclusions
    * - mutants caught in the default draw, all and control
      - 30 of 30 and 19 of 20
-     - 28 of 30 and 20 of 20
-   * - deliberate ``LINK_DOWN`` bugs caught
+     - 27 of 30 and 20 of 20
+   * - deliberate bugs caught
      - none planted
-     - 12 of 12
+     - 19 of 19
    * - throughput at full and half rate
      - 16 and 8 words per 17 cycles
      - 16 and 8 words per 17 cycles
    * - largest zero-pad latency
      - 5 cycles
      - 5 cycles
+
+Changes in release 1.4
+----------------------
+
+* A configuration write accepted while the core domain is in reset now
+  reaches the first training after the reset: no transfer starts while
+  the ``hclk`` side sees the core reset, and a transfer in flight when the
+  reset comes is dropped (``dla_regs.sv``, design review G1).
+* The sync check and the skew tracker take ``K`` when a sequencer latches
+  it at a training, and the sync check judges nothing before the first
+  training after a core reset (``dla_sync_dist.sv``,
+  ``dla_retrain_seq.sv``, ``dla_skew_tracker.sv``, G2).
+* The skew tracker lets a sync that comes ``RELEASE`` or fewer cycles
+  after the one before take that one's place, counts a due sync that does
+  not come, and counts up to 1,023 cycles since a sync (G3, G7).
+* The simulation model of the kit's asynchronous flop acts on the level
+  of set and reset, and the ``resets`` run powers up in more orders (G4).
+  Two coverage exclusions of the tracker are withdrawn (G5). The interface
+  specification and integration guide state the ``MARGIN`` bound of 9 and
+  fifteen more cases (G6, G8).
+* Seven deliberate bugs in the mended logic, each caught by the bench.
+* The change is an ECO of release 1.3's routed top: the changed registers'
+  cones copied from the new synthesis, the old cones swept, the new cells
+  placed near their connections and repaired before routing with every
+  released cell held (``runs/2026-12-22-eco-config-sync-tracker.rst``).
+* The hand-off gives each mode's constraints as one file for SS and one
+  for FF, each written with that corner alone loaded, since the register
+  nearest the mean clock arrival differs between the corners
+  (``doc/integration.rst``, section Hand-off files).
 
 Changes in release 1.3
 ----------------------
@@ -257,25 +282,51 @@ Changes in release 1.0 since the first signed-off layouts
 Open items and known weaknesses
 -------------------------------
 
-* The eight registers that release 1.2 added (``LINK_DOWN`` status and
+* Open: the project's flat timing fails one item of 146, so ``make
+  signoff`` exits with an error. In ``func_half`` at SS the raw
+  ``core_rst_n`` reaches the set pin of
+  ``u_link3/u_rx_clock_mux.u_half_en2`` at 795.6 ps, against its 800 ps
+  bound less 4.4 ps of recovery: a slack of -0.0 ps (under 0.05 ps). The
+  ECO's repair of slew and capacitance put a chain of buffers on
+  ``core_rst_n`` at the top to reach the new registers. The top's sign-off
+  times the partition through its Liberty model and passes the path; the
+  flat timing on the partition's netlist and parasitics does not. In
+  ``func_full`` the worst setup item of ``rx_full_3`` reads +3.2 ps,
+  against +137 ps on the other links; its path was not read. The
+  fix belongs in the ECO's timing stage, followed by a new sign-off.
+* The 62 registers that release 1.4 adds (the sync check's period and
+  flag, and each link's count of cycles since a sync with its two
+  flags) and the eight that release 1.2 added (``LINK_DOWN`` status and
   enable bits) are plain flops on no scan chain, so scan does not test
   them or the logic that only they observe, the twelve spares that
-  release 1.3 uses included. A metal-only fix cannot stitch them. The
-  hand-off's ``unscanned.txt`` names every register on no chain (finding
-  F5).
+  release 1.3 uses included. The hand-off's ``unscanned.txt`` names every
+  register on no chain (finding F5).
 * The bench runs at seed 1 only. At other seeds the ``relock`` run fails
   in 9 of seeds 2 to 16, in its case "``RELEASE`` of 255", which sets
-  ``MARGIN`` to 12 to 14 there and overflows the elastic buffer. The bound
-  of 10 that the specification now gives rests on scratch runs at two
-  seeds; no case holds ``MARGIN`` at 10 or 11, and half rate was not run
-  above 4 (``doc/testplan.rst``, section Running the bench).
+  ``MARGIN`` to 12 to 14 there, above the specification's bound of 9, and
+  overflows the elastic buffer. No case holds ``MARGIN`` at 9 to 11, and
+  half rate was not run above 4 (``doc/testplan.rst``, section Running the
+  bench).
+* The power-up case with ``rx_rst_n`` released last and the unused
+  rate's clock stopped fails with an edge-only model of the asynchronous
+  flop only from a random start state (27 of 48 runs). From the all-zero
+  start that the bench and CI use, it passes with either model, so CI
+  alone would not catch a return to the old model.
+* No power-up releases ``hresetn`` before the other resets; the
+  integration guide allows any order.
 * Survivors that no test can tell from the design remain in every draw,
-  each argued in ``doc/testplan.rst``: 0 and 6 in the top's default draw,
-  and 105 in the partition's.
-* The bench's twelve runs take 30.7 s one after another on an idle
-  machine and 35 to 41 s under load, near the 40 s that the sign-off
-  command asks them to stay under, so gatesim and the mutant draws run
-  long.
+  each argued in ``doc/testplan.rst``: 0, 6 and 14 in the top's default
+  draw, and 105 in the partition's. Survivor 14 (``config_valid`` raised
+  before the set arrives) moves only ``CORE_READY``, which the
+  specification times only after ``hresetn`` alone.
+* For the frame of a sync left out at ``K`` 61 or more (a period of 1,037
+  cycles or more, never counted as due), ``MESH_ARRIVAL`` reads 511 until
+  the next sync's start word; the specification does not say what it
+  reads for such a frame.
+* A transfer started inside a core reset is allowed by nothing now, but
+  the hold of the start (``config_start`` waits for the core reset to
+  end) is redundant beside the drop of a transfer in flight: no output
+  tells them apart, so no deliberate bug tests it.
 * The fix used two-input spares only: the router could not reach the pins
   of two ``AO22x1`` spares (``spare_8_9`` and ``spare_10_9``) beside their
   tie nets' wires on M2. The tie nets of clusters 2 and 25 run on M5 and
@@ -287,8 +338,14 @@ Open items and known weaknesses
   timing ECO, for long wires from the new cells to registers across the
   strip, and that duplicate some read-address decode that the old logic
   shares.
-* ``make start`` builds releases 1.2 and 1.1 from their commits, so a
-  clone without the whole history cannot build release 1.3.
+* Release 1.4's ECO copied whole next-state cones (1,372 cells for 62
+  new registers and 241 changed endpoints, 626 old cells swept), which
+  duplicate logic that other registers still share, and its timing ECO
+  put 1,221 hold buffers on paths of the release that already met the
+  flow's 10 ps aim, as padding for coupling and variation
+  (``runs/2026-12-22-eco-config-sync-tracker.rst``).
+* ``make start`` builds releases 1.3, 1.2 and 1.1 from their commits, so a
+  clone without the whole history cannot build release 1.4.
 * The full flow on the tree (``make final-L``) lays out the current RTL
   afresh for an all-layer spin. It inserts no spare cells, and it was not
   run to the end or signed off for this release.
@@ -332,10 +389,10 @@ Rebuilding
 
 From a clean checkout with its whole history, with the ASAP7 platform of
 the OpenROAD flow scripts under ``FLOW_HOME``, run ``make signoff``. It
-builds release 1.2 from its own commit in ``build/release-1.2``, which
-builds release 1.1 from its own commit in turn, checks the final DEFs of
-both against their releases' checksums, runs the metal-only ECO of the top
-to GDS with its views, writes the hand-off files of both levels, checks the
+builds release 1.3 from its own commit in ``build/release-1.3``, which
+builds releases 1.2 and 1.1 from their own commits in turn, checks the
+final DEFs of each against their releases' checksums, runs the ECO of the
+top to GDS with its views, writes the hand-off files of both levels, checks the
 committed bump points against the routed top, runs the sign-off command
 under the release bars on the partition and then on the top, and runs the
 project's own checks with their self-tests. It runs every step and fails

@@ -431,3 +431,23 @@ reached.
      -
      -
      -
+   * - `2026-12-22 release 1.4, ECO of the top (recording runs) <2026-12-22-eco-config-sync-tracker.rst>`_
+     - ``7944898``
+     - sign-off (record)
+     - both
+     - +69.1 (link), +72.2 (top)
+     - 0
+     - +11.5 (link), +12.5 (top), FF
+     - 0
+     - 0
+     - 3,003.9 (link), 3,958.1 (top)
+   * - `2026-12-22 release 1.4, release run from an empty build <2026-12-22-eco-config-sync-tracker.rst>`_
+     - ``7944898``
+     - sign-off (release); own checks, flat timing 1 of 146 failed
+     - both
+     - +69.1 (link), +72.2 (top); flat -0.0
+     - 0
+     - +11.5 (link), +12.5 (top), FF
+     - 0
+     - 0
+     - 3,003.9 (link), 3,958.1 (top)
