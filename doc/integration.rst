@@ -167,11 +167,7 @@ budget names the register whose clock arrival is nearest the mean at the
 file's corner as its ``-reference_pin``, so time SS with the ``_ss`` file
 and FF with the ``_ff`` file, and read a file after the libraries, the
 level's ``final.v`` and its SPEF. The hand-off gives no constraints for
-TT, whose Liberty models serve power estimates. Up to release 1.3 one file
-for each mode named the register nearest the mean at both corners; at
-release 1.4's top that register's arrival lies 2.85 ps from the slow
-corner's mean in scan shift, so a file for both corners would time the
-ports 2.85 ps apart from the source constraints at SS. The files set every clock propagated and
+TT, whose Liberty models serve power estimates. The files set every clock propagated and
 put ``set_units -time ps -capacitance fF`` ahead of the constraints, which
 warns in a session whose libraries use other units. Their header names the source files and
 commit, and repeats the reason that the source files give for every
