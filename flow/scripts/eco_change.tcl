@@ -32,9 +32,13 @@ set start_cells [llength [$block getInsts]]
 
 # Size and buffer the new logic against estimated wires
 # The copied cones come as synthesis maps them, unsized. Every start cell
-# is dont_touch meanwhile, so only new cells change, and buffers go in on
-# their nets. The new cells are counted again after it, since it also
-# removes some of synthesis's buffers.
+# is dont_touch meanwhile, so only new cells change, and so is every net
+# that joins start cells alone, so that buffers go in only on nets with a
+# new cell's pin. A start net is routed, and its estimate here is not its
+# wire: left free, the repair put two buffers in series on the trunk of
+# core_rst_n, which took the path into a partition's reset pin past its
+# budget in flat timing. The new cells are counted again after it, since
+# it also removes some of synthesis's buffers.
 proc eco_repair_new_cells {start_status} {
   set block [ord::get_db_block]
   set held {}
@@ -44,6 +48,24 @@ proc eco_repair_new_cells {start_status} {
       lappend held $inst
     }
   }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set changed 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_status [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "eco: [llength $held_nets] start nets held through the repair of the new logic"
   estimate_parasitics -placement
   report_slack_by_clock $::reports/9_drt_slack_placed_before.txt
   repair_design
@@ -53,6 +75,9 @@ proc eco_repair_new_cells {start_status} {
   report_slack_by_clock $::reports/9_drt_slack_placed.txt
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   set before [llength $::eco_new_insts]
   set ::eco_new_insts {}
