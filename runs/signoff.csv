@@ -18,16 +18,16 @@ dla_link,wire_length_um,67519.5
 dla_top,bench_full_rate_words_per_17_cycles,16
 dla_top,bench_half_rate_words_per_17_cycles,8
 dla_top,bench_zero_pad_latency_cycles,5
-dla_top,cell_area_um2,3958.09
+dla_top,cell_area_um2,3956.43
 dla_top,core_area_um2,38228.6
 dla_top,die_area_um2,39050.7
 dla_top,excepted_endpoints,1524
 dla_top,exceptions,27
-dla_top,hold_slack_ns,0.012456
+dla_top,hold_slack_ns,0.010656
 dla_top,max_delays_ns,2.8
 dla_top,period_ns,0.941
-dla_top,power_mw,120.932
-dla_top,setup_slack_ns,0.072177
+dla_top,power_mw,120.915
+dla_top,setup_slack_ns,0.08035
 dla_top,synth_cells,18513
 dla_top,timed_endpoints,37815
-dla_top,wire_length_um,248994
+dla_top,wire_length_um,248952
