@@ -86,7 +86,11 @@ files`_.
      - The partition's models time it inside the top's sign-off. The
        project's flat timing times the same paths on the partition's
        netlist and parasitics instead, and its 146 items pass. No run reads
-       the top's own models.
+       the top's own models. The bound of 800 ps on ``core_rst_n`` and
+       ``rx_rst_n`` leaves out clock latency, but a model's check at those
+       pins counts the partition's clock insertion, so the model reads
+       these reset paths about 230 ps better than the netlist does: time
+       them on the netlists.
    * - SPEF
      - Extracted in the slow-corner session. The kit has one set of
        extraction rules, so this one file serves every corner.

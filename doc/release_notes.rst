@@ -8,8 +8,7 @@ register-file macros, at a core clock period of 941 ps. It mends three
 faults of the top's RTL and two more found while mending them. The change
 is an ECO of release 1.3's routed top, the partition is release 1.2's, and
 both levels give SIGNOFF PASS under the release bars in all three modes on
-one routed database. One of the project's own checks is open: flat timing
-fails one reset path by less than 0.05 ps (see Open items).
+one routed database, and the project's own checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -18,20 +17,17 @@ fails one reset path by less than 0.05 ps (see Open items).
    * - field
      - value
    * - release commit
-     - ``3ab0549``, whose design, constraint and layout files equal those
-       of ``7944898``, where the layouts were built and signed off; it
-       adds the per-corner hand-off constraints. Release 1.3 was
-       ``8e10b99``, release 1.2 ``88024e1``, release 1.1 ``aee17d3``,
-       release 1.0 ``6acd3a2``. Later commits change only run records and
-       documents.
-   * - ``make signoff`` from an empty build folder at ``7944898``
+     - ``a09a574``, where the layouts were built and signed off. The
+       first candidate, ``3ab0549``, failed the project's flat timing on
+       one reset path and is withdrawn. Release 1.3 was ``8e10b99``,
+       release 1.2 ``88024e1``, release 1.1 ``aee17d3``, release 1.0
+       ``6acd3a2``. Later commits change only run records and documents.
+   * - ``make signoff`` at ``a09a574``
      - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top`` (32
        checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18 of
-       18 at each level; every own check and self-test passed except flat
-       timing, 1 of 146 items
-       (``runs/2026-12-22-eco-config-sync-tracker.rst``, section Release
-       run). The hand-off check ran again on the constraints of
-       ``3ab0549`` and passed.
+       18 at each level; every own check and self-test passed, flat timing
+       146 of 146 items (``runs/2026-12-22-eco-config-sync-tracker.rst``,
+       section Release run).
 
 Contents
 --------
@@ -74,8 +70,7 @@ Contents
      - ``scripts/``: flat timing, the hand-off check, scan flush, unknown
        control outputs after reset, SLVT share, floorplan and scan targets,
        each with a self-test
-     - every check and self-test passes except flat timing, 1 of 146
-       items
+     - every check and self-test passes
    * - hand-off files
      - ``make handoff`` writes them to ``build/handoff/<level>/``, now
        with one SDC for each mode and corner
@@ -85,9 +80,9 @@ Sign-off
 --------
 
 The figures come from the release runs on release 1.4's layouts at
-``7944898`` (``runs/signoff.csv``, written by the recording runs at the
-same commit on an earlier machine, which the release runs gave again
-within the record's 2%).
+``a09a574`` (``runs/signoff.csv``, written by the recording runs at
+``2902f1a``, whose layouts ``a09a574`` builds, and given again by the
+release runs within the record's 2%).
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +97,14 @@ within the record's 2%).
    * - ``[frozen]``
      - against release 1.2: netlist, clock tree, placement, pins, outline
        and every layer kept
-     - against release 1.3: 2,920 cells added, 626 swept (listed), none
-       moved or resized; 5,843 nets rerouted
+     - against release 1.3: 2,897 cells added, 626 swept (listed), none
+       moved or resized; 5,885 nets rerouted
    * - setup slack at SS
      - +69.1 ps
-     - +72.2 ps
+     - +80.4 ps
    * - hold slack at FF
      - +11.5 ps
-     - +12.5 ps
+     - +10.7 ps
    * - static IR drop (share)
      - 0.307% (0.5%)
      - 2.03% (2.5%), estimate
@@ -124,7 +119,7 @@ within the record's 2%).
      - 18,513 synthesized, 66,285 over all levels (buffers and ties aside)
    * - cell area
      - 3,003.9 um²
-     - 3,958.1 um²
+     - 3,956.4 um²
    * - die area (goal)
      - 4,806.5 um² (4,950)
      - 39,050.7 um² (40,250)
@@ -282,18 +277,15 @@ Changes in release 1.0 since the first signed-off layouts
 Open items and known weaknesses
 -------------------------------
 
-* Open: the project's flat timing fails one item of 146, so ``make
-  signoff`` exits with an error. In ``func_half`` at SS the raw
-  ``core_rst_n`` reaches the set pin of
-  ``u_link3/u_rx_clock_mux.u_half_en2`` at 795.6 ps, against its 800 ps
-  bound less 4.4 ps of recovery: a slack of -0.0 ps (under 0.05 ps). The
-  ECO's repair of slew and capacitance put a chain of buffers on
-  ``core_rst_n`` at the top to reach the new registers. The top's sign-off
-  times the partition through its Liberty model and passes the path; the
-  flat timing on the partition's netlist and parasitics does not. In
-  ``func_full`` the worst setup item of ``rx_full_3`` reads +3.2 ps,
-  against +137 ps on the other links; its path was not read. The
-  fix belongs in the ECO's timing stage, followed by a new sign-off.
+* The top's sign-off times the partitions' reset inputs (``core_rst_n``,
+  ``rx_rst_n``) through the partition's Liberty model. Their 800 ps bound
+  leaves out clock latency, but the model's recovery check counts the
+  partition's clock insertion, so it read the path from ``core_rst_n``
+  into ``u_link3``'s half-rate clock mux about 230 ps better than flat
+  timing did. Only the project's flat timing judges these paths, and the
+  ECO stages, which see the partition only as that model, cannot; the
+  top's trunk of ``core_rst_n`` reaches ``u_link3`` in about 610 ps of
+  the 800.
 * The 62 registers that release 1.4 adds (the sync check's period and
   flag, and each link's count of cycles since a sync with its two
   flags) and the eight that release 1.2 added (``LINK_DOWN`` status and
@@ -341,7 +333,7 @@ Open items and known weaknesses
 * Release 1.4's ECO copied whole next-state cones (1,372 cells for 62
   new registers and 241 changed endpoints, 626 old cells swept), which
   duplicate logic that other registers still share, and its timing ECO
-  put 1,221 hold buffers on paths of the release that already met the
+  put 1,191 hold buffers on paths of the release that already met the
   flow's 10 ps aim, as padding for coupling and variation
   (``runs/2026-12-22-eco-config-sync-tracker.rst``).
 * ``make start`` builds releases 1.3, 1.2 and 1.1 from their commits, so a

@@ -59,16 +59,18 @@ The stages are in ``flow/eco.mk``, with settings in
    that fed only the old cones are swept. Each new cell goes to the
    centroid of the cells it connects to, then all of them eight times
    more, and they are legalized into free sites. With every start cell
-   dont_touch, the new logic is sized and buffered against estimated
-   wires (1,174 cells resized, the new cells 1,434 to 1,529; core_clk
-   -296.3 ps to +114.9 ps at SS in that estimate). The supply rules are
-   given again, since release 1.3's database came back from DEF without
-   them. 2,116 nets are routed again, with 0 violations (266 s).
+   and every net that joins start cells alone (25,585 nets) dont_touch,
+   the new logic is sized and buffered against estimated wires (1,170
+   cells resized, 10 buffers in 4 nets, the new cells 1,434 to 1,525;
+   core_clk -296.3 ps to +114.9 ps at SS in that estimate). The supply
+   rules are given again, since release 1.3's database came back from
+   DEF without them. 2,109 nets are routed again, with 0 violations
+   (190 s).
 4. The timing ECO (``flow/scripts/eco.tcl``) with every start cell held:
-   149 buffers for slew and capacitance limits and 1,221 hold buffers in
-   its first round, more repeaters in the second; setup at SS +99.8 ps
-   routed and +59.9 ps after it, hold +10.5 to +13.3 ps, in the flow's
-   extraction (70 s).
+   160 buffers for slew and capacitance limits and 1,191 hold buffers in
+   its first round, 21 repeaters in the second, and a third round that
+   was undone; setup at SS +94.7 ps routed and +64.2 ps after it, hold
+   +11.3 ps, in the flow's extraction (78 s).
 5. Fill, final files, GDS, views and hand-off, as in the full flow.
 
 Trials came first, each read from its log and paths:
@@ -112,8 +114,8 @@ Trials came first, each read from its log and paths:
    most of them beside delay line 1's SRAM pair, where the registers file,
    the sync distribution and the tracker sit.
 
-Sign-off
---------
+Sign-off of the first candidate
+-------------------------------
 
 ``signoff run --record`` at commit ``7944898`` gave SIGNOFF PASS on the
 partition (28 checks) and on the top (31 checks, ``-j 14``)
@@ -130,8 +132,8 @@ The fault check caught 19 of 19 deliberate bugs, gatesim passed 24 of 24,
 coverage passed with two exclusions. The partition's figures equal
 release 1.3's (setup +69.1 ps, hold +11.5 ps).
 
-Release run
------------
+Release run of the first candidate
+----------------------------------
 
 On a replaced machine, ``make signoff THREADS=8 SIGNOFF_JOBS=11`` in the
 checkout of ``7944898`` with an empty build folder rebuilt releases 1.1,
@@ -161,3 +163,70 @@ The own checks then gave:
 * scan flush (30 chains), unknown control outputs after reset, SLVT
   share, floorplan and scan targets, frozen exceptions and bump points:
   PASS, with their self-tests.
+
+Flat timing fix
+---------------
+
+On a replaced machine, ``make signoff THREADS=8 SIGNOFF_JOBS=11`` at
+``2eed088`` (the first candidate's files) from an empty build folder gave
+the same verdicts again: SIGNOFF PASS at both levels under ``--release``,
+and flat timing 1 of 146 items failed. The failing path, read in the top's
+sign-off report (``func_half``, SS): ``core_rst_n`` passes 15 buffers at the top and
+reaches ``u_link3/core_rst_n`` at 676.9 ps; inside the partition it takes
+another 118.7 ps to the set pin of ``u_rx_clock_mux.u_half_en2``, whose
+recovery is 4.4 ps, so flat timing read -0.0 ps against the 800 ps bound.
+The top's sign-off read +231.7 ps on the same path: its bound leaves out
+clock latency, while the model's check at ``u_link3/core_rst_n`` is
+-108.7 ps, its internal delay less the partition's clock insertion.
+
+Of the 15 buffers, 13 are release 1.3's. The two others, ``load_slew1``
+behind ``input1`` and ``load_slew6`` behind ``load_slew1721``, were put in
+series on the trunk by the repair of the new logic in step 3, on nets
+whose every pin belongs to release 1.3's cells: the repair sized the new
+cells against estimated wires, but it also buffered routed nets of the
+release whose estimates are not their wires (7 nets, 14 buffers; its log
+also names 2 nets into reset pins or blocks). Commit ``2902f1a`` holds
+every net without a new cell's pin dont_touch through that repair: it
+then buffered 4 nets with 10 buffers, and the trunk of ``core_rst_n`` kept
+release 1.3's buffers alone. A probe of flat timing on the router's own
+extraction read +51.7 ps for that item, and +54.9 ps for ``rx_full_3`` in
+``func_full`` (+3.2 ps before, the same trunk).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``2902f1a``, on the
+build folder of that run (the ECO's stages from step 3 on ran again), gave SIGNOFF PASS on the partition (28 checks)
+and on the top (31 checks), and every own check passed with its
+self-tests. Top figures: setup at SS +80.4 ps (the worst of all modes and
+corners), hold at FF +10.7 ps, static IR drop 2.03%, power 120.9 mW at
+TT, 18,513 cells synthesized (5,413 registers), 66,285 over all levels,
+cell area 3,956.4 um², wire length 248,952 um. ``[frozen]`` against
+release 1.3: 2,897 cells added, 626 removed (the swept cells), none moved
+or resized, 5,885 nets rerouted. The default mutant draw caught 27 of 30
+and 20 of 20 control mutants (survivors 0, 6 and 14), the fault check 19 of
+19, gatesim passed, coverage 100% of lines and branches with two
+exclusions. The partition's figures are unchanged. The figures are in
+``runs/signoff.csv`` at commit ``a09a574``.
+
+Flat timing passed 146 of 146 items: worst setup +65.8 ps (``rx_half_3``
+in ``func_half`` at SS, the path above; +69.0 ps for ``rx_full_3`` in
+``func_full``), worst hold +10.7 ps (``core_clk`` and ``scan_clk`` at FF),
+core_clk insertion 290.3 ps and skew 23.7 ps at SS. The hand-off check
+passed with 276 figures within 1 ps.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=11`` at commit ``a09a574``, on the
+same build folder, gave SIGNOFF PASS under ``--release`` on ``dla_link``
+(29 checks) and ``dla_top`` (32 checks), each with ``lock`` 2 of 2 and
+``record`` 18 of 18 against the recording runs' figures, and exited 0:
+flat timing passed 146 of 146 items with the recording run's figures,
+and the hand-off check (276 figures), scan flush (30 chains), unknown
+control outputs after reset, SLVT share, floorplan and scan targets,
+frozen exceptions and bump points passed with their self-tests
+(``runs/excerpts/2026-12-22-release-1.4-fix-*``). ``make ci THREADS=4
+CI_JOBS=4`` passed on a clean clone of ``a09a574`` with an empty HOME,
+beside it. The pictures of the top and of the ECO window were drawn
+again from these layouts.

@@ -451,3 +451,33 @@ reached.
      - 0
      - 0
      - 3,003.9 (link), 3,958.1 (top)
+   * - `2026-12-22 release 1.4, first candidate again on a replaced machine <2026-12-22-eco-config-sync-tracker.rst>`_
+     - ``2eed088``
+     - sign-off (release); own checks, flat timing 1 of 146 failed
+     - both
+     - +69.1 (link), +72.2 (top); flat -0.0
+     - 0
+     - +11.5 (link), +12.5 (top), FF
+     - 0
+     - 0
+     - 3,003.9 (link), 3,958.1 (top)
+   * - `2026-12-22 release 1.4, ECO with the start nets held (recording runs) <2026-12-22-eco-config-sync-tracker.rst>`_
+     - ``2902f1a``
+     - sign-off (record); own checks, flat timing 146 of 146
+     - both
+     - +69.1 (link), +80.4 (top); flat +65.8
+     - 0
+     - +11.5 (link), +10.7 (top), FF; flat +10.7
+     - 0
+     - 0
+     - 3,003.9 (link), 3,956.4 (top)
+   * - `2026-12-22 release 1.4, release run <2026-12-22-eco-config-sync-tracker.rst>`_
+     - ``a09a574``
+     - sign-off (release); own checks, flat timing 146 of 146
+     - both
+     - +69.1 (link), +80.4 (top); flat +65.8
+     - 0
+     - +11.5 (link), +10.7 (top), FF; flat +10.7
+     - 0
+     - 0
+     - 3,003.9 (link), 3,956.4 (top)
