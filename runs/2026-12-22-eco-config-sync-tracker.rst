@@ -1,5 +1,5 @@
 Release 1.4: configuration across a core reset, the sync check's K and the tracker, as an ECO
-============================================================================================
+=============================================================================================
 
 Release 1.4 mends three faults of the top's RTL and two more found while
 mending the third (design review, section Reading of release 1.3, G1 to
