@@ -15,35 +15,39 @@ The ports, registers and reset behaviour are specified in the interface
 specification (``interface.rst``), and the floorplan and clocking are
 derived in the design plan (``plan.rst``).
 
-The block as handed off is release 1.3. Its partition is release 1.2's,
-unchanged. Its top is a metal-only ECO of release 1.2's routed top, which
-reports in ``LINK_DOWN`` only the stops that software did not command (see
-`Interrupts`_). Twelve spare cells were connected for it (see `Spare
-cells`_), and no cell was added, removed, moved or resized, so a spin can
-reuse every base mask and the masks from V4 to M9. Release 1.2 added the
-``LINK_DOWN`` interrupt and the spare cells as a functional ECO of release
-1.1's routed layouts, keeping every placed cell of release 1.1 where it
-was. The figures for what both ECOs kept (clock insertion, IR drop, power
-and the hand-off SPEF difference) were measured on release 1.1's layouts.
-Unless a figure names another run, it comes from the recording sign-off of
-its level on those layouts, rebuilt at commit ``4bbeb24``
-(``runs/2026-12-21-release.rst``), or from the project's flat timing on
-those runs' netlists and parasitics. The sign-off of release 1.3 is
-recorded in ``runs/2026-12-21-metal-eco-link-down.rst``.
+The block as handed off is release 1.4. Its partition is release 1.2's,
+unchanged. Its top is an ECO of release 1.3's routed top, which mends the
+configuration across a core reset, the sync check's ``K`` and the skew
+tracker (release notes, section Changes in release 1.4). The ECO copied the
+cones of the changed registers from the synthesis of the current RTL into
+the routed top, swept the 626 cells that fed only the old cones, and placed
+the new cells in free sites: 2,897 cells were added, and no cell of release
+1.3 was moved or resized. Cells were added, so a spin needs new masks on
+every layer. Release 1.3 before it was a metal-only ECO of release 1.2 on
+twelve spare cells, which reports in ``LINK_DOWN`` only the stops that
+software did not command (see `Interrupts`_), and release 1.2 added the
+``LINK_DOWN`` interrupt and the spare cells as an ECO of release 1.1's
+routed layouts. No ECO moved or resized a cell of the release that it
+started from, and each kept its clock buffers and power grid. Unless a
+figure names another run, it comes from the release run of ``make signoff``
+at commit ``a09a574`` on release 1.4's layouts: the sign-off of each level
+in that run or the project's own checks in it
+(``runs/2026-12-22-eco-config-sync-tracker.rst``, section Release run).
 
 Views
 -----
 
-``make all`` builds release 1.3 and its hand-off files. The ECO starts from
-release 1.2's routed layouts, which ``make start`` builds from that
-release's own commit (``88024e1``) in ``build/release-1.2`` and checks
-against the checksums of its final DEFs in ``eco/release-1.2.sha256``.
-Release 1.2's build rebuilds release 1.1 from its own commit in turn, so
-the clone needs its whole history. The partition's views are release 1.2's
-(``build/release-1.2/build/eco/dla_link/``), and the top's are the metal
-ECO's (``build/metal/dla_top/``). The table says how each view is made and
-which run has read it. The files themselves are listed under `Hand-off
-files`_.
+``make all`` builds release 1.4 and its hand-off files. The ECO starts from
+release 1.3's routed layouts, which ``make start`` builds from that
+release's own commit (``8e10b99``) in ``build/release-1.3`` and checks
+against the checksums of its final DEFs in ``eco/release-1.3.sha256``.
+Release 1.3's build rebuilds release 1.2 from its own commit, which
+rebuilds release 1.1 in turn, so the clone needs its whole history. The
+partition's views are release 1.2's
+(``build/release-1.3/build/release-1.2/build/eco/dla_link/``), and the
+top's are the ECO's (``build/eco/dla_top/``). The table says how each view
+is made and which run has read it. The files themselves are listed under
+`Hand-off files`_.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +64,9 @@ files`_.
        ``levels`` check confirms that the partition GDS in it is the one
        that the partition's own run judged.
    * - DEF
-     - Written after fill by the final stage of release 1.2's ECO
-       (``flow/scripts/final.tcl``) for the partition, and by the metal
-       ECO's final stage (``flow/scripts/metal_final.tcl``) for the top.
+     - Written after fill by the final stage (``flow/scripts/final.tcl``)
+       of release 1.2's ECO for the partition, and of release 1.4's ECO
+       for the top.
      - Sign-off ``placement``, ``routing``, ``grid`` and ``ir`` of each
        level.
    * - netlist
@@ -125,14 +129,15 @@ below is in both folders, with ``<level>`` standing for the folder's level.
      - ``make check-handoff`` reads the netlist.
    * - ``spares.txt``
      - Written by release 1.2's ECO when it placed the spares. At the top,
-       the metal fix (``flow/scripts/metal_fix.py``) puts ahead of that list
-       the spares that it used and the cells left in their clusters (see
+       release 1.3's metal fix (``flow/scripts/metal_fix.py``) put ahead of
+       that list the spares that it used and the cells left in their
+       clusters, and release 1.4's ECO copies that file unchanged (see
        `Spare cells`_).
      - You, for the next metal-only fix. No run reads it.
    * - ``unscanned.txt``
      - Written by ``flow/scripts/unscanned.py`` from ``final.v`` and the
-       scan chains that release 1.1's flow stitched. It names every
-       register on no scan chain, with the reason.
+       scan chains that release 1.1's flow stitched, which every ECO
+       kept. It names every register on no scan chain, with the reason.
      - The test engineer. No run reads it.
    * - ``<level>.lef``
      - Copied from the slow-corner view session.
@@ -180,10 +185,10 @@ level above, time the partition through its Liberty models, as the top's
 sign-off does, and leave its SDC files out.
 
 Note that the SPEF is the layout tool's extraction, not the one that
-sign-off makes for itself. On the layouts of release 1.1, the hand-off
-check's timing of the source constraints with it gives 7.7 ps less setup
-slack at SS than sign-off's parasitics at the top, and 3.1 ps less in the
-partition (``func_full``, ``runs/2026-12-21-release.rst``).
+sign-off makes for itself. The hand-off check's timing of the source
+constraints with it gives 15.8 ps less setup slack at SS than sign-off's
+parasitics at the top (+64.6 against +80.4 ps), and 3.3 ps less in the
+partition (+65.8 against +69.1 ps), both in ``func_full``.
 
 ``make check-handoff`` checks each folder against its manifest, then times
 every mode and the view constraints at SS and FF in fresh sessions on the
@@ -203,9 +208,9 @@ Clocks
 Every clock enters at a port and drives a tree of its own inside the block.
 The insertion is the latest arrival at a register after the clock pin, and
 the skew is the spread of arrivals over the clock's registers, both from the
-flat timing run on release 1.1's layouts. For ``hclk`` and ``scan_clk``,
-which the flat timing does not measure, the table gives the mean arrival at the top's port registers from the
-top's sign-off ``clocks`` check.
+project's flat timing. For ``hclk`` and ``scan_clk``, which the flat timing
+does not measure, the table gives the mean arrival at the top's port
+registers from the top's sign-off ``clocks`` check.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +228,7 @@ top's sign-off ``clocks`` check.
        registers, each SRAM through a clock buffer of its own, and the
        ``core_clk`` pins of the four partitions, whose core trees start
        behind delay buffers that match them to the rx tree in scan shift.
-     - 289.1 ps and 23.4 ps (189.3 ps and 19.0 ps), limits 595 ps and
+     - 290.3 ps and 23.7 ps (192.6 ps and 20.5 ps), limits 595 ps and
        100 ps
    * - ``rx_full_<n>``
      - ``rx_full_clk_<n>``, north edge above partition n, M5
@@ -242,13 +247,13 @@ top's sign-off ``clocks`` check.
      - 2500 ps
      - Static scan mux ``u_hclk_mux``, then delay buffers that match the
        hclk tree to the core tree in scan shift.
-     - mean 265 ps (175 ps)
+     - mean 271 ps (179 ps)
    * - ``scan_clk``
      - ``scan_clk``, west edge, M4
      - 10 ns
      - Scan inputs of both root muxes, and the ``scan_clk`` pin of each
        partition, where it enters the rx mux.
-     - mean 356 ps (238 ps)
+     - mean 360 ps (241 ps)
 
 The rx figures are the worst of the four links. ``core_clk`` is 17 times
 the 62.5 MHz board reference, and the tester relies on that ratio. The sync
@@ -352,7 +357,9 @@ Resets
 
 The resets are asynchronous and active low, and each is synchronized in
 every domain that uses it. Hold each one for at least four cycles of the
-slowest clock that it resets. At start-up, release ``core_rst_n``,
+slowest clock that it resets. Hold ``core_rst_n`` for at least four
+``hclk`` cycles, because the ``hclk`` side's configuration transfer is
+reset with it. At start-up, release ``core_rst_n``,
 ``rx_rst_n`` and ``hresetn`` in any order. Then program ``FRAME``,
 ``LATENCY``, ``WINDOW`` and ``OPEN``, and set ``CTRL.EN`` with the links
 that you want in ``CTRL.LINK_EN``. Every enabled link trains and opens at
@@ -426,8 +433,8 @@ and you clear a bit of ``IRQ_STATUS`` by writing 1 to it. ``LINK_DOWN``
 lies in bits 12:9 of both registers. ``LINK_DOWN[n]`` is set when link n
 closes after it was open for any cause but a clear of ``CTRL.EN`` or
 ``CTRL.LINK_EN[n]``, a core reset included, so you can enable it to learn,
-without polling ``LINK_STATUS``, of a link that stopped on its own. In
-release 1.2 a commanded stop set it too. The interface specification,
+without polling ``LINK_STATUS``, of a link that stopped on its own. The
+interface specification,
 section Registers, gives when each bit is set and cleared.
 
 Pins
@@ -562,12 +569,11 @@ partition and 2.5% at the top, since the drops add.
      - 0.303% (2.12 mV)
    * - ``dla_top``
      - 2.5%
-     - 2.01% (14.1 mV, at ``u_delay_line0``'s high SRAM)
+     - 2.02% (14.1 mV, at ``u_delay_line0``'s high SRAM)
      - 2.03% (14.2 mV, at ``u_delay_line2``'s high SRAM)
 
-The drops were measured on release 1.1's layouts. The top's drop is
-computed with each SRAM at an estimated power (see `SRAM estimates`_), so
-it is an estimate too.
+The top's drop is computed with each SRAM at an estimated power (see `SRAM
+estimates`_), so it is an estimate too.
 
 Keep-outs and routing layers
 ----------------------------
@@ -616,9 +622,9 @@ layout, so every figure that passes through them is an estimate:
 * Their GDS cells are empty. Sign-off takes them as black boxes with their
   LEF pins in DRC and LVS.
 * Sign-off counts each SRAM at its Liberty power plus the specification's
-  4 mW, about 9.9 mW each on the workload. The top's power report on
-  release 1.1's layouts gives 106.0 mW of macro power, of which 27.2 mW
-  are the four partitions' own, and 120.4 mW in all at TT.
+  4 mW, about 9.9 mW each on the workload. The top's power report gives
+  106.0 mW of macro power, of which 27.2 mW are the four partitions' own,
+  and 120.9 mW in all at TT.
 * The top's IR drop is worst at the SRAMs (see `Power`_).
 
 Each SRAM's clock pins take a clock buffer of their own, fed three levels
@@ -644,8 +650,10 @@ could alias into the next sync period fails the training with ``ALIAS``.
 
 ``doc/latency_table.rst`` gives ``ARRIVAL``, ``RELEASE``, ``PAD`` and the
 arrival at the mesh port of every link in 16 latency runs (eight seeds at
-each rate). Its largest zero-pad latency is 5 cycles. The table was made
-from the runs at commit ``2f04547``, and ``make latency`` makes it again.
+each rate) and four rate switches. Its largest zero-pad latency is 5
+cycles. ``make latency`` makes it again: on release 1.4's RTL and bench
+(at commit ``01972ae``, whose RTL and bench are ``a09a574``'s) all 20 runs
+passed and the table came out unchanged.
 The top's sign-off gives the same largest figure over all testbench runs
 (``bench_max_zero_pad_latency_cycles`` = 5).
 
@@ -657,14 +665,19 @@ synchronizer is held inactive. There are 30 chains of at most 1,009 flops.
 Chains 6n to 6n+5 belong to link n (6n to 6n+4 on its rx tree, 6n+5 on its
 core tree), chains 24 to 28 to the top's ``core_clk`` tree and chain 29 to
 its ``hclk`` tree. ASAP7's scan flops have only an inverted output, so a
-chain inverts its data when it holds an odd number of flops. The chain
-lengths are in ``build/release-1.1/build/<level>/5_scan_chains.txt``, and
-the project's scan flush check shifts through all 30 chains of release
-1.2's final netlists.
+chain inverts its data when it holds an odd number of flops. The chains
+are the ones that release 1.1's flow stitched, and every ECO kept them.
+Their lengths are in
+``build/release-1.3/build/release-1.2/build/release-1.1/build/<level>/5_scan_chains.txt``,
+and the project's scan flush check shifts through all 30 chains of release
+1.4's final netlists.
 
-Release 1.2 keeps the chains of release 1.1. The eight registers that its
-ECO adds (the ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are
-plain flops on no chain, so scan does not test them.
+The 70 registers that the ECOs added at the top are plain flops on no
+chain, so scan does not test them (see `Open items`_): the eight
+``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (release 1.2), and
+the 62 of release 1.4, which are the sync check's period of 13 bits and
+its flag, and for each link the skew tracker's count of cycles since a
+sync (10 bits) with its two flags.
 
 Spare cells
 -----------
@@ -685,17 +698,20 @@ line, with the instance, the master, the x and y of its lower left corner
 in um, and its orientation. A partition's spares are listed in the
 partition's file, in its own coordinates, and not in the top's.
 
-The top's file begins with the twelve spares that release 1.3 uses, each
-on a ``used`` line with its master, the net that it now drives, the gate
-that it helps to build and the net that the gate sits on, followed by a
-``left`` line for each of their four clusters with the cells still free
-there. The full list of release 1.2 follows and still names the used cells,
-so count a cell as free only if no ``used`` line names it. ``spare_10_9``
-(``AO22x1``) is free but its pins could not be reached beside its tie
-net's wires on M2, so leave it out of the next fix. Spares whose tie nets
-run on V4 or above (the 26 cells of clusters 2 and 25) were left out of release
-1.3 so that those masks stay unchanged. The same holds for the next fix if
-it must keep them.
+The top's file begins with the twelve spares in use, which release 1.3's
+metal-only fix connected, each on a ``used`` line with its master, the net
+that it drives, the gate that it helps to build and the net that the gate
+sits on, followed by a ``left`` line for each of their four clusters with
+the cells still free there. The full list of release 1.2 follows and still
+names the used cells, so count a cell as free only if no ``used`` line
+names it. Release 1.4's ECO kept every spare where it was, with its
+function, and left the 339 free logic spares on their tie nets, but its
+repair put buffers on some of the nets that the used spares read and
+drive, so take their present connections from ``final.v``. ``spare_8_9``
+and ``spare_10_9`` (both ``AO22x1``) are free, but the router could not
+reach their pins beside their tie nets' wires on M2, so leave them out of
+the next fix. The tie nets of clusters 2 and 25 run on V4 and above, so
+their 26 spares cannot be used without changing those masks.
 
 For a metal-only fix, choose spares near the logic that you change and
 connect their inputs in place of the tie net, then route their outputs to
@@ -705,7 +721,7 @@ every other cell where it is.
 Open items
 ----------
 
-Both levels of release 1.3 are signed off, and ``signoff/pending`` is
+Both levels of release 1.4 are signed off, and ``signoff/pending`` is
 empty. These items remain, each with its figure.
 
 .. list-table::
@@ -720,30 +736,28 @@ empty. These items remain, each with its figure.
        spread that remains after routing with three buffers ahead of each
        first stage. A top whose trees spread the two pins further would
        need them levelled after routing.
-     - scan-shift hold at FF in flat timing +11.6 ps against 0 ps, above
-       the flow's 10 ps margin (+8.8 ps in release 1.0, with two buffers)
-     - flat timing, ``runs/2026-12-21-release.rst``
+     - scan-shift hold at FF in flat timing +11.6 ps inside the
+       partitions against 0 ps, above the flow's 10 ps margin
+     - flat timing
    * - SRAM timing, power and drop are estimates.
      - 10% derate, about 9.9 mW each, top drop 2.03%
      - top run
    * - The die holds fewer cells than the requirements' size.
-     - 65,524 cells over all levels (sign-off's count, buffers and ties
-       aside) against the first estimate of
-       about 109,000. The partition synthesizes to 11,953 cells against the
-       23,000 first planned, and the plan's size is corrected to about
-       12,000.
+     - 66,285 cells over all levels (sign-off's count, buffers and ties
+       aside) against the first estimate of about 109,000. The partition
+       synthesizes to 11,953 cells against the 23,000 first planned, and
+       the plan's size is corrected to about 12,000.
      - top run, ``runs/2026-12-20-first-synthesis.rst``
    * - The per-link blocks of ``rtl/top/dla_top.sv`` are written out by
        hand.
-     - four copies of about 100 lines each (lines 180 to 587), one per link
+     - four copies of about 100 lines each (lines 181 to 591), one per link
      - source
-   * - The eight registers that the ECO of release 1.2 added (the
-       ``LINK_DOWN`` bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``) are on no
-       scan chain, so scan does not test them or the logic that only they
-       observe, the twelve spares of release 1.3 included. A metal-only
-       fix cannot stitch them. ``unscanned.txt`` names them with the other
-       registers on no chain.
-     - 8 flops untested by scan, 20 registers on no chain at the top
+   * - The 70 registers that the ECOs added (see `Scan`_) are on no scan
+       chain, so scan does not test them or the logic that only they
+       observe, the twelve used spares included. A metal-only fix cannot
+       stitch them. ``unscanned.txt`` names them with the other registers
+       on no chain.
+     - 70 flops untested by scan, 82 registers on no chain at the top
        besides the spare flops (7 in each partition)
      - hand-off ``unscanned.txt``
    * - The full flow on this commit (``make synth-L`` to ``final-L``)

@@ -257,7 +257,9 @@ Reset values and widths
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Each reset must be held for at least 4 cycles of the slowest clock that it
-resets. ``core_rst_n`` and ``hresetn`` may be released in either order.
+resets. ``core_rst_n`` resets the ``hclk`` side's configuration transfer
+too, so it must be held for at least 4 ``hclk`` cycles. ``core_rst_n`` and
+``hresetn`` may be released in either order.
 Software must rewrite every configuration register after ``hresetn`` before it
 sets ``CTRL.EN`` again, because the next transfer sends the whole register set.
 
@@ -501,9 +503,10 @@ Where requests meet
   domain and sent once the core domain is out of reset. No transfer starts
   while the ``hclk`` domain sees the core domain in reset, from two ``hclk``
   edges after ``core_rst_n`` falls to two after it rises, and a transfer in
-  flight when that begins is dropped. The first set that the core domain
-  takes after its reset therefore holds every write accepted before then,
-  and the sequencers train with it at the first sync. A later write reaches
+  flight when that begins is dropped. After a core reset held as long as
+  section Reset values and widths asks, the first set that the core domain
+  takes therefore holds every write accepted before then, and the
+  sequencers train with it at the first sync. A later write reaches
   the core domain in a transfer of its own.
 * A configuration transfer and ``hresetn``: the transfer data is held in
   registers that have no reset and change only while both request and

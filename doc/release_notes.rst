@@ -1,14 +1,17 @@
 Release notes
 =============
 
-Release 1.4 of Oronoco-DLA is the deterministic-latency receive alignment
-block of the lockstep server processor, built in ASAP7 as four hardened link
-partitions (``dla_link``) under the top level ``dla_top`` with eight 128x64
-register-file macros, at a core clock period of 941 ps. It mends three
-faults of the top's RTL and two more found while mending them. The change
-is an ECO of release 1.3's routed top, the partition is release 1.2's, and
-both levels give SIGNOFF PASS under the release bars in all three modes on
-one routed database, and the project's own checks pass.
+Release 1.4.1 of Oronoco-DLA is the deterministic-latency receive
+alignment block of the lockstep server processor, built in ASAP7 as four
+hardened link partitions (``dla_link``) under the top level ``dla_top``
+with eight 128x64 register-file macros, at a core clock period of 941 ps.
+Its layouts are release 1.4's, which mends three faults of the top's RTL
+and two more found while mending them, as an ECO of release 1.3's routed
+top; the partition is release 1.2's. Release 1.4.1 changes documents only:
+the integration guide describes release 1.4 as the block handed off, and
+the integration guide and the interface specification give the shortest
+core reset. Both levels give SIGNOFF PASS under the release bars in all
+three modes on one routed database, and the project's own checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -17,12 +20,13 @@ one routed database, and the project's own checks pass.
    * - field
      - value
    * - release commit
-     - ``a09a574``, where the layouts were built and signed off. The
-       first candidate, ``3ab0549``, failed the project's flat timing on
-       one reset path and is withdrawn. Release 1.3 was ``8e10b99``,
+     - 1.4.1 at this commit, whose flow inputs are release 1.4's. Release
+       1.4 is ``a09a574``, where the layouts were built and signed off;
+       its first candidate, ``3ab0549``, failed the project's flat timing
+       on one reset path and is withdrawn. Release 1.3 was ``8e10b99``,
        release 1.2 ``88024e1``, release 1.1 ``aee17d3``, release 1.0
-       ``6acd3a2``. Later commits change only run records and documents.
-   * - ``make signoff`` at ``a09a574``
+       ``6acd3a2``.
+   * - ``make signoff`` at ``a09a574`` (release 1.4)
      - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top`` (32
        checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18 of
        18 at each level; every own check and self-test passed, flat timing
@@ -72,8 +76,8 @@ Contents
        each with a self-test
      - every check and self-test passes
    * - hand-off files
-     - ``make handoff`` writes them to ``build/handoff/<level>/``, now
-       with one SDC for each mode and corner
+     - ``make handoff`` writes them to ``build/handoff/<level>/``, with
+       one SDC for each mode and corner
      - listed in ``doc/integration.rst``, section Hand-off files
 
 Sign-off
@@ -152,6 +156,27 @@ release runs within the record's 2%).
    * - largest zero-pad latency
      - 5 cycles
      - 5 cycles
+
+Changes in release 1.4.1
+------------------------
+
+* The integration guide describes release 1.4 as the block handed off.
+  Its opening, Views, Hand-off files, Scan, Spare cells and Open items
+  still described release 1.3 (a metal-only ECO, 65,524 cells, eight
+  registers on no scan chain), and its clock, drop, power and hand-off
+  SPEF figures came from release 1.1's layouts. They now come from
+  release 1.4's release run, and ``make latency`` made the latency table
+  again on release 1.4's RTL, unchanged.
+* ``core_rst_n`` must be held for at least four ``hclk`` cycles
+  (integration guide, section Resets; interface specification, section
+  Reset values and widths). The ``hclk`` side drops a configuration
+  transfer in flight only at the second ``hclk`` edge after
+  ``core_rst_n`` falls, and the core domain's request synchronizer has
+  no reset, so after a shorter reset the core domain can still take the
+  dropped transfer's set and train with it instead of the set that holds
+  every write (``runs/2026-12-22-release-1.4.1.rst``).
+* No RTL, bench, constraint, flow or sign-off file changed: the layouts
+  and the hand-off files other than the manifest are release 1.4's.
 
 Changes in release 1.4
 ----------------------
@@ -315,15 +340,27 @@ Open items and known weaknesses
   cycles or more, never counted as due), ``MESH_ARRIVAL`` reads 511 until
   the next sync's start word; the specification does not say what it
   reads for such a frame.
+* The shortest core reset of four ``hclk`` cycles rests on the reading of
+  the RTL in ``runs/2026-12-22-release-1.4.1.rst``. No bench case holds
+  ``core_rst_n`` near that width with a configuration transfer in flight,
+  and no case holds it shorter to show the failure.
+* The comment above the configuration transfer in ``rtl/top/dla_regs.sv``
+  says that the first set after a core reset holds every write accepted
+  before the reset ended, without the shortest reset that this needs. The
+  RTL is release 1.4's and was not changed for a comment.
 * A transfer started inside a core reset is allowed by nothing now, but
   the hold of the start (``config_start`` waits for the core reset to
   end) is redundant beside the drop of a transfer in flight: no output
   tells them apart, so no deliberate bug tests it.
-* The fix used two-input spares only: the router could not reach the pins
-  of two ``AO22x1`` spares (``spare_8_9`` and ``spare_10_9``) beside their
-  tie nets' wires on M2. The tie nets of clusters 2 and 25 run on M5 and
-  V4, so their 26 spares cannot be used without changing those masks.
-  339 of the top's 351 logic spares are unused.
+* Release 1.3's metal-only fix used two-input spares only: the router
+  could not reach the pins of two ``AO22x1`` spares (``spare_8_9`` and
+  ``spare_10_9``) beside their tie nets' wires on M2. The tie nets of
+  clusters 2 and 25 run on V4 and above, so their 26 spares cannot be
+  used without changing those masks. 339 of the top's 351 logic spares
+  are unused. Release 1.4's ECO kept them all, but the hand-off's
+  ``spares.txt`` is release 1.3's list, and its ``used`` lines name the
+  nets of release 1.3, some of which now pass through buffers that
+  release 1.4's repair added.
 * The top's spare reach is 30 um, twice the partition's, because the row
   of port buffers above the partitions and the SRAM columns break the grid.
 * The ECO of release 1.2 copied cones that needed 241 buffers in its
@@ -365,12 +402,13 @@ Open items and known weaknesses
   word of S2. Each is covered through its flag (``doc/design_review.rst``).
 * The hand-off SPEF is the layout tool's extraction. With it, the
   hand-off check's timing of the source constraints reads setup at SS in
-  ``func_full`` 7.7 ps (top, +185.1 against +192.8 ps) and 3.1 ps
-  (partition, +66.0 against +69.1 ps) below sign-off's own parasitics
-  (``runs/2026-12-21-release.rst``).
+  ``func_full`` 15.8 ps (top, +64.6 against +80.4 ps) and 3.3 ps
+  (partition, +65.8 against +69.1 ps) below sign-off's own parasitics, in
+  release 1.4's release run.
   No run reads the top's own LEF or Liberty.
 * What the sign-off command leaves out, as its notes state: its DRC deck
-  runs on a sample of windows (the top's three draws covered 138 of 420),
+  runs on a sample of windows (84 of the top's 420 and 36 of the
+  partition's 60 in release 1.4's release run),
   ASAP7 has no LVS deck, so the metal is traced to the cells' pins without
   device extraction, the crossing check is structural, equivalence is
   proved with ``scan_en`` at 0, glitch power is left out, and one set of
