@@ -20,12 +20,19 @@ three modes on one routed database, and the project's own checks pass.
    * - field
      - value
    * - release commit
-     - 1.4.1 at this commit, whose flow inputs are release 1.4's. Release
+     - ``72ee6e6`` (1.4.1), whose flow inputs are release 1.4's. Release
        1.4 is ``a09a574``, where the layouts were built and signed off;
        its first candidate, ``3ab0549``, failed the project's flat timing
        on one reset path and is withdrawn. Release 1.3 was ``8e10b99``,
        release 1.2 ``88024e1``, release 1.1 ``aee17d3``, release 1.0
        ``6acd3a2``.
+   * - ``make signoff`` at ``72ee6e6`` (release 1.4.1)
+     - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top`` (32
+       checks) under ``--release``, ``record`` 18 of 18 at each level with
+       release 1.4's figures; every own check and self-test passed, flat
+       timing 146 of 146 items; exit status 0
+       (``runs/2026-12-22-release-1.4.1.rst``). ``make ci`` passed on a
+       clean clone of ``72ee6e6``.
    * - ``make signoff`` at ``a09a574`` (release 1.4)
      - SIGNOFF PASS on ``dla_link`` (29 checks) and on ``dla_top`` (32
        checks) under ``--release``, ``lock`` 2 of 2 and ``record`` 18 of

@@ -83,3 +83,29 @@ clock-to-output and setup times. A reset of four ``hclk`` cycles (10 ns)
 ends about 3.1 ns after that, and the core domain leaves its reset two
 ``core_clk`` edges later still. A reset of four cycles of the core
 domain's clocks (about 4 ns) does not cover it.
+
+Every core reset in the bench is held for 20 ns or more
+(``tb/dla_tb.sv``), so the bench meets the rule and does not try a
+shorter reset.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=11`` at commit ``72ee6e6``, on the
+build folder of release 1.4's release run, took about 50 minutes and
+exited 0. ``make start`` rebuilt nothing and found the final DEFs of
+releases 1.1, 1.2 and 1.3 equal to their checksums; the ECO's stages were
+up to date, since their inputs' content had not changed; the hand-off
+files were written again, and their manifest names ``72ee6e6``. The sign-off
+command gave SIGNOFF PASS under ``--release`` on ``dla_link`` (29 checks)
+and on ``dla_top`` (32 checks), each with ``lock`` 2 of 2 and ``record``
+18 of 18, with release 1.4's figures: setup at SS +69.1 ps and +80.4 ps,
+hold at FF +11.5 ps and +10.7 ps, 19 of 19 deliberate bugs caught at the
+top. Every own check passed with its self-tests: flat timing 146 of 146
+items (worst setup +65.8 ps, ``rx_half_3`` at SS), the hand-off check
+(276 figures within 1 ps), scan flush through 30 chains, unknown control
+outputs after reset, SLVT share, floorplan and scan targets, frozen
+exceptions and bump points (``runs/excerpts/2026-12-22-release-1.4.1-*``).
+
+``make ci THREADS=4 CI_JOBS=4`` passed on a clean clone of ``72ee6e6``
+with an empty HOME, beside it, in about 20 minutes.

@@ -481,3 +481,13 @@ reached.
      - 0
      - 0
      - 3,003.9 (link), 3,956.4 (top)
+   * - `2026-12-22 release 1.4.1, release run <2026-12-22-release-1.4.1.rst>`_
+     - ``72ee6e6``
+     - sign-off (release); own checks, flat timing 146 of 146
+     - both
+     - +69.1 (link), +80.4 (top); flat +65.8
+     - 0
+     - +11.5 (link), +10.7 (top), FF; flat +10.7
+     - 0
+     - 0
+     - 3,003.9 (link), 3,956.4 (top)
