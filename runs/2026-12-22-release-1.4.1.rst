@@ -93,7 +93,8 @@ Release run
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=11`` at commit ``72ee6e6``, on the
 build folder of release 1.4's release run, took about 50 minutes and
-exited 0. ``make start`` rebuilt nothing and found the final DEFs of
+exited 0. ``make start`` found every stage of the three release builds
+up to date and the final DEFs of
 releases 1.1, 1.2 and 1.3 equal to their checksums; the ECO's stages were
 up to date, since their inputs' content had not changed; the hand-off
 files were written again, and their manifest names ``72ee6e6``. The sign-off
