@@ -47,6 +47,11 @@ at ``a09a574``:
   ``spare_26_2`` now reads ``ctrl_enable_q`` through ``load_slew578``,
   and ``spare_8_1`` drives ``eco_cell_26/B1`` through ``load_slew698``.
   The tie nets of the spares are the same wires in both releases.
+  Every placed logic cell of release 1.4's top (26,982, with the 2,897
+  that its ECO added) lies within 29.8 um of the centre of a spare
+  cluster, the same worst case as release 1.3's, so the guide's reach of
+  30 um holds. This was read from the final DEFs with a short script that
+  is not kept.
 
 ``make latency`` on release 1.4's RTL and bench (a clone of ``01972ae``,
 whose RTL and bench equal ``a09a574``'s, 4 jobs) passed all 20 runs, and
